@@ -96,13 +96,15 @@ def _mix_columns(state, matrix):
         for r in range(4):
             value = 0
             for k in range(4):
-                value ^= gf_multiply(matrix[(k - r) % 4], column[k])
+                value ^= MIX_PRODUCTS[matrix[(k - r) % 4]][column[k]]
             result[r + 4 * c] = value
     return result
 
 
 MIX_FORWARD = (0x02, 0x03, 0x01, 0x01)
 MIX_INVERSE = (0x0E, 0x0B, 0x0D, 0x09)
+MIX_PRODUCTS = {factor: [gf_multiply(factor, value) for value in range(256)]
+                for factor in MIX_FORWARD + MIX_INVERSE}
 
 
 def aes256_encrypt_bytes(key_bytes, block_bytes, round_keys=None):
