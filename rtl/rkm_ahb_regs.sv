@@ -1,0 +1,304 @@
+// ----------------------------------------------------------------------
+// rkm_ahb_regs.sv    AHB-Lite register file and core handshake
+// ----------------------------------------------------------------------
+
+module rkm_ahb_regs (
+  input  logic        clk_fabric,
+  input  logic        rst_fabric,
+  input  logic        clk_core,
+  input  logic        rst_core,
+
+  // AHB-Lite slave
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+
+  // core domain
+  input  logic        core_ready,
+  output logic        core_enable,
+  output logic [9:0]  core_request_address,
+  output logic        core_request_write,
+  output logic [31:0] core_request_write_data,
+  output logic        table_request_valid,
+  input  logic        table_request_done,
+  input  logic [31:0] table_read_data,
+  output logic        status_request_valid,
+  input  logic        status_request_done,
+  input  logic [31:0] status_read_data
+);
+
+  // ======================================================================
+  // Fabric domain
+  // ======================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOCAL,
+    ERROR_FIRST,
+    ERROR_SECOND,
+    CORE_START,
+    CORE_WAIT,
+    CORE_DONE
+  } fabric_state_t;
+
+  fabric_state_t state;
+
+  logic        request;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic        core_ready_seen;
+  logic        core_ready_before;
+  logic [1:0]  settle;
+  logic        enable;
+  logic        core_reset_seen;
+  logic        core_reset_event;
+  logic [31:0] response;
+
+  // crossings into the fabric domain
+  rkm_sync #(
+    .WIDTH (2)
+  ) u_fabric_sync (
+    .clk      (clk_fabric),
+    .rst      (rst_fabric),
+    .data_in  ({acknowledge, core_ready}),
+    .data_out ({acknowledge_seen, core_ready_seen})
+  );
+
+  // The synchronizer outputs mean nothing for two edges after the
+  // fabric reset, so core accesses wait for them.
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      core_ready_before <= 1'b0;
+    end else begin
+      core_ready_before <= core_ready_seen;
+    end
+  end
+
+  assign core_reset_event = core_ready_before && !core_ready_seen;
+
+  // address phase decode
+  logic       transfer;
+  logic [9:0] word;
+  logic       size_ok;
+  logic       is_ctrl;
+  logic       is_status;
+  logic       is_core_status;
+  logic       is_repair;
+  logic       is_cancel;
+  logic       is_count;
+  logic       is_table;
+  logic       mapped;
+  logic       needs_core;
+  logic       to_table;
+
+  assign transfer       = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign word           = ahb_haddr[11:2];
+  assign size_ok        = ahb_hsize == 3'b010 && ahb_haddr[1:0] == 2'b00;
+  assign is_ctrl        = word == 10'h000;
+  assign is_status      = word == 10'h001;
+  assign is_core_status = word == 10'h002;
+  assign is_repair      = word == 10'h003;
+  assign is_cancel      = word == 10'h004;
+  assign is_count       = word >= 10'h040 && word <= 10'h04A;
+  assign is_table       = word[9:8] == 2'b01;
+  assign mapped         = is_ctrl || is_status || is_core_status || is_repair || is_cancel || is_count || is_table;
+  assign needs_core     = is_core_status || is_table || (ahb_hwrite && (is_repair || is_cancel)) || (!ahb_hwrite && is_count);
+  assign to_table       = is_table || is_repair || is_cancel;
+
+  // data phase of local registers
+  logic write_ctrl;
+  logic write_status;
+  logic read_ctrl;
+  logic read_status;
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      write_ctrl   <= 1'b0;
+      write_status <= 1'b0;
+      read_ctrl    <= 1'b0;
+      read_status  <= 1'b0;
+    end else begin
+      write_ctrl   <= transfer && size_ok && is_ctrl && ahb_hwrite;
+      write_status <= transfer && size_ok && is_status && ahb_hwrite;
+      read_ctrl    <= transfer && size_ok && is_ctrl && !ahb_hwrite;
+      read_status  <= transfer && size_ok && is_status && !ahb_hwrite;
+    end
+  end
+
+  // transfer sequencing
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        CORE_START: begin
+          if (settle[1] && !acknowledge_seen) begin
+            state <= core_ready_seen ? CORE_WAIT : ERROR_FIRST;
+          end
+        end
+        CORE_WAIT: begin
+          if (acknowledge_seen) begin
+            state <= CORE_DONE;
+          end else if (!core_ready_seen) begin
+            state <= ERROR_FIRST;
+          end
+        end
+        ERROR_FIRST: begin
+          state <= ERROR_SECOND;
+        end
+        default: begin
+          if (!transfer) begin
+            state <= IDLE;
+          end else if (!size_ok || !mapped) begin
+            state <= ERROR_FIRST;
+          end else if (needs_core) begin
+            state <= CORE_START;
+          end else begin
+            state <= LOCAL;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Request registers carry no reset, so a fabric reset in mid-request
+  // never presents a half-cleared command to the core.
+  always_ff @(posedge clk_fabric) begin
+    if (transfer && ahb_hreadyout && size_ok && mapped && needs_core) begin
+      core_request_address <= word;
+      core_request_write   <= ahb_hwrite;
+    end
+    if (state == CORE_START) begin
+      core_request_write_data <= ahb_hwdata;
+    end
+  end
+
+  logic request_table;
+
+  always_ff @(posedge clk_fabric) begin
+    if (transfer && ahb_hreadyout && size_ok && mapped && needs_core) begin
+      request_table <= to_table;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      request <= 1'b0;
+    end else if (state == CORE_START && settle[1] && !acknowledge_seen && core_ready_seen) begin
+      request <= 1'b1;
+    end else if (state == CORE_WAIT && (acknowledge_seen || !core_ready_seen)) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      response <= 32'd0;
+    end else if (state == CORE_WAIT && acknowledge_seen) begin
+      response <= core_response;
+    end
+  end
+
+  // CTRL and STATUS
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      enable <= 1'b0;
+    end else if (core_reset_event) begin
+      enable <= 1'b0;
+    end else if (state == LOCAL && write_ctrl) begin
+      enable <= ahb_hwdata[0];
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      core_reset_seen <= 1'b0;
+    end else if (core_reset_event) begin
+      core_reset_seen <= 1'b1;
+    end else if (state == LOCAL && write_status && ahb_hwdata[0]) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
+
+  // response
+  assign ahb_hreadyout = state == IDLE || state == LOCAL || state == ERROR_SECOND || state == CORE_DONE;
+  assign ahb_hresp     = state == ERROR_FIRST || state == ERROR_SECOND;
+
+  always_comb begin
+    ahb_hrdata = 32'd0;
+    if (state == LOCAL && read_ctrl) begin
+      ahb_hrdata = {31'd0, enable};
+    end else if (state == LOCAL && read_status) begin
+      ahb_hrdata = {30'd0, core_ready_seen, core_reset_seen};
+    end else if (state == CORE_DONE) begin
+      ahb_hrdata = response;
+    end
+  end
+
+  // ======================================================================
+  // Core domain
+  // ======================================================================
+
+  logic        request_seen;
+  logic        busy;
+  logic        done;
+  logic [31:0] core_response;
+
+  rkm_sync u_core_sync (
+    .clk      (clk_core),
+    .rst      (rst_core),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  rkm_sync u_enable_sync (
+    .clk      (clk_core),
+    .rst      (rst_core),
+    .data_in  (enable),
+    .data_out (core_enable)
+  );
+
+  assign table_request_valid  = busy && request_table;
+  assign status_request_valid = busy && !request_table;
+  assign done                 = request_table ? table_request_done : status_request_done;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      busy        <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (busy) begin
+      if (done) begin
+        busy        <= 1'b0;
+        acknowledge <= 1'b1;
+      end
+    end else if (acknowledge) begin
+      acknowledge <= request_seen;
+    end else if (request_seen && core_ready) begin
+      busy <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      core_response <= 32'd0;
+    end else if (busy && done) begin
+      core_response <= request_table ? table_read_data : status_read_data;
+    end
+  end
+
+endmodule
