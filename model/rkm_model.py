@@ -421,6 +421,7 @@ class MoverModel:
         self.purge_done_tag = None
         self.sent = []
         self.drops = []
+        self.table_log = []
 
     # Key port
 
@@ -506,16 +507,19 @@ class MoverModel:
         keys = ((self.data_keys[source], self.tweak_keys[source]),
                 (self.data_keys[destination], self.tweak_keys[destination]))
         self.counters[COUNT_UNITS_ACCEPTED] += 1
+        self.table_log.append(("lookup", fields["tag"]))
         if fields["pin"]:
             self.pin(fields["tag"])
         return LookupResult(generation_ok, slots_valid, source, destination, keys)
 
     def undo(self, tag):
+        self.table_log.append(("undo", tag))
         self.unpin(tag)
 
     def close(self, header, check):
         """Closing request. Returns the generation compare (True when check is 0)."""
         fields = unpack_header(header)
+        self.table_log.append(("close" if check else "unpin", fields["tag"]))
         generation_ok = True
         if check:
             generation_ok = unpack_entry(self.table[fields["tag"]])["generation"] == fields["generation"]
@@ -574,10 +578,12 @@ class MoverModel:
     def run_units(self, units):
         """Runs units through in header order and returns the program stream.
 
-        units is a list of (header, blocks, framing_ok). The table operations follow the
-        pipelined order: a processed unit's closing check comes after the next unit's lookup,
-        a badly framed unit's undo comes right after its own lookup, and the unpin of a unit
-        dropped at its start waits for every earlier closing check.
+        units is a list of (header, blocks, framing_ok). A callable in the list stands for a
+        table access (AHB write, pin repair) made while the previous unit is in the engines and
+        is called with the model. Table operations follow the pipelined order: a processed
+        unit's closing check comes after the next unit's lookup, a badly framed unit's undo
+        comes right after its own lookup, and the unpin of a unit dropped at its start waits
+        for every earlier closing check.
         """
         queue = CloseQueue()
         in_engines = None
@@ -597,7 +603,11 @@ class MoverModel:
                     self.counters[COUNT_DROP_GENERATION_END] += 1
                     self.drops.append((header, DROP_GENERATION_END))
 
-        for header, blocks, framing_ok in units:
+        for item in units:
+            if callable(item):
+                item(self)
+                continue
+            header, blocks, framing_ok = item
             lookup = self.lookup(header)
             if in_engines is not None:
                 queue.mark_ready(in_engines)
@@ -626,6 +636,12 @@ class MoverModel:
             queue.mark_ready(in_engines)
         close_released()
         return output
+
+    def run_stream(self, beats):
+        """Frames a read stream of (tdata, tlast) beats and runs its units."""
+        units, resync_discards = split_stream(beats)
+        self.counters[COUNT_RESYNC_DISCARDS] += resync_discards
+        return self.run_units(units)
 
 
 # ----------------------------------------------------------------------
