@@ -682,9 +682,10 @@ class _Engine:
         self.unit = None
         self.pair = 0
         self.cycle = 0
+        self.unit_tweak = None
 
 
-def schedule(units=8, sbox_columns=16):
+def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH):
     """Cycle-level schedule of the two engines for back-to-back units and no back-pressure.
 
     Returns the TLAST cycles of the output units. Loads fall on the first two cycles of a pair
@@ -709,7 +710,6 @@ def schedule(units=8, sbox_columns=16):
 
     forward = _Engine()
     forward_unit = 0
-    forward_started = set()
     tweak_done = set()
     destination_tweak = None
 
@@ -755,7 +755,7 @@ def schedule(units=8, sbox_columns=16):
         if inverse.job is not None:
             frozen = False
             if inverse.job == "pair" and inverse.cycle >= slot - 2:
-                frozen = fifo >= FIFO_DEPTH
+                frozen = fifo >= fifo_depth
                 if not frozen:
                     pushes += 1
             if not frozen:
@@ -777,7 +777,6 @@ def schedule(units=8, sbox_columns=16):
                 forward.job, forward.cycle = "pair", 0
             elif (forward.unit != forward_unit and destination_tweak == forward_unit and fifo >= 2
                   and output_slots < 2 and next_keys == forward_unit):
-                forward_started.add(forward_unit)
                 destination_tweak = None
                 next_keys = None
                 output_slots += 1
@@ -804,16 +803,16 @@ def schedule(units=8, sbox_columns=16):
             output_slots -= 1
 
         fifo += pushes - pops
-        if fifo < 0 or fifo > FIFO_DEPTH:
+        if fifo < 0 or fifo > fifo_depth:
             raise RuntimeError(f"block FIFO out of range at cycle {cycle}")
         cycle += 1
 
     return tlast
 
 
-def unit_cycles(sbox_columns=16, units=8):
+def unit_cycles(sbox_columns=16, units=8, fifo_depth=FIFO_DEPTH):
     """Steady-state interval between output TLASTs with no back-pressure."""
-    tlast = schedule(units, sbox_columns)
+    tlast = schedule(units, sbox_columns, fifo_depth)
     intervals = [b - a for a, b in zip(tlast, tlast[1:])]
 
     # The last unit has no successor whose tweaks the forward engine must fit in, so its

@@ -329,6 +329,10 @@ class ScheduleTest(unittest.TestCase):
     def test_unit_cycles_half_width(self):
         self.assertEqual(model.unit_cycles(8), 8256)
 
+    def test_fifo_depth_needed(self):
+        # a 2-block FIFO cannot absorb the forward engine's tweak slot
+        self.assertEqual(model.unit_cycles(16, fifo_depth=2), 4131)
+
     def test_header_to_keys(self):
         self.assertEqual(model.header_to_keys_cycles(False), 5)
         self.assertEqual(model.header_to_keys_cycles(True), 6)
