@@ -760,11 +760,11 @@ def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH):
                     pushes += 1
             if not frozen:
                 inverse.cycle += 1
+                if inverse.job == "pair" and inverse.pair == pairs - 1 and inverse.cycle == 2:
+                    input_slots -= 1
                 if inverse.cycle == slot:
                     if inverse.job == "pair":
                         inverse.pair += 1
-                        if inverse.pair == pairs:
-                            input_slots -= 1
                     inverse.job = None
 
         # forward engine
