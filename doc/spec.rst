@@ -1,0 +1,1138 @@
+.. ----------------------------------------------------------------------
+.. spec.rst    Specification, floorplan and clocking of rkm_mover
+.. ----------------------------------------------------------------------
+
+##########################################
+Arrowwood-RKM rekey mover specification
+##########################################
+
+==========================================
+1 Design
+==========================================
+
+Arrowwood-RKM is the garbage-collection rekey mover of a Key Per I/O SSD
+controller. It takes XTS-AES-256 ciphertext in 4 KiB data units from the
+channel read path, decrypts each unit with the keys of its source slot,
+encrypts it again with the keys of its destination slot and passes it to the
+program path. The controller has four movers, one for every four NAND
+channels. The block is the flat top module ``rkm_mover`` on ASAP7 at
+1.1 GHz, with eleven SRAM macros and about 50,000 placed instances.
+
+A data unit is one header beat and 256 data beats of 128 bits, with TLAST on
+the last data beat. The header carries the LBA, which is the XTS data unit
+number, a 12-bit generation, an 8-bit key tag and a pin and an unpin flag.
+The tag table maps each tag to a source slot, a destination slot and a
+generation, and counts the erase blocks of each tag that are in flight.
+Firmware purges a tag once its count is zero. The ports, data formats,
+registers and all behaviour seen at the ports are specified in the
+Arrowwood-RKM interface specification.
+
+1.1 Data flow
+-------------
+
+A unit moves through the block from west to east. The main path is drawn
+below.
+
+::
+
+   rd_axis -> rkm_stream_rx -> input slots A, B -> rkm_aes_inv -> block FIFO
+                    |                                   ^              |
+                    v                                   |              v
+              rkm_tag_unit -> rkm_key_store -> next-unit keys -> rkm_aes_fwd
+                                                                       |
+   pg_axis <- rkm_stream_tx <- output slots A, B <---------------------+
+
+A unit takes these steps.
+
+1. The receiver accepts a header beat when the core is ready and enabled, an
+   input slot is free, the next-unit key registers are empty and the tag
+   table can take the lookup. The header goes into the slot's header
+   register and the 256 data beats into the slot.
+2. The tag unit reads the tag's entry one edge after the header, compares
+   the generation and checks that both slots hold keys. The pin is written
+   back at the next edge.
+3. The key store reads the source slot and then the destination slot from
+   both key macros and registers the four keys (1,024 bits) in the next-unit
+   key registers, five edges after the header.
+4. The forward engine computes the source and destination tweaks of the
+   unit as one pair and hands the source tweak to the inverse engine.
+5. The inverse engine derives the last round keys of the source data key,
+   then decrypts the 256 blocks in 128 pairs. Plaintext passes to the
+   forward engine through a four-block FIFO. The input slot is free once its
+   last block has been read.
+6. When the forward engine starts the unit, the header and lookup results
+   move into the header register of a free output slot and the next-unit
+   key registers are released. The engine encrypts with the destination keys
+   and writes the output slot.
+7. After the last block the tag unit reads the entry again (the closing
+   check), compares the generation and writes the unpin back at the next
+   edge.
+8. The transmitter sends the header and the 256 blocks from the output
+   slot, or frees the slot if the closing check failed.
+
+Nothing leaves the block before its closing check. A unit is dropped at its
+start when its framing is wrong (TLAST missing on beat 257 or present
+earlier), when its generation mismatches or when a slot it names holds no
+key, with the causes taken in that order. A unit is dropped at its end when
+the closing check finds a new generation. Every drop, and every stretch of
+beats discarded while the receiver resynchronizes, is counted by cause.
+
+==========================================
+2 Units
+==========================================
+
+The RTL is hand-written SystemVerilog, one module per file under ``rtl/``.
+SRAMs, clock gates and synchronizers appear only inside their wrappers. The
+units are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Module
+     - Function
+   * - Inverse engine
+     - ``rkm_aes_inv``
+     - XTS decrypt, inverse key schedule, derivation of the last round keys
+   * - Forward engine
+     - ``rkm_aes_fwd``
+     - both tweaks, XTS encrypt, two key-schedule lanes
+   * - AES parts
+     - ``rkm_aes_sbox``, ``rkm_aes_inv_sbox``, ``rkm_aes_mix_columns``,
+       ``rkm_aes_inv_mix_columns``, ``rkm_aes_key_step``,
+       ``rkm_xts_tweak_step``
+     - datapath pieces shared by both engines
+   * - Tag unit
+     - ``rkm_tag_unit``
+     - tag table and its arbiter, generation checks, pin counts, purges,
+       initialization sweep
+   * - Key store
+     - ``rkm_key_store``
+     - key port, key macros, slot-valid flags, next-unit key registers
+   * - Unit control
+     - ``rkm_unit_ctrl``
+     - slot ownership of both buffers, engine start, closing checks, drops
+   * - Stream receiver
+     - ``rkm_stream_rx``
+     - read stream, header capture, framing check, resynchronization
+   * - Stream transmitter
+     - ``rkm_stream_tx``
+     - program stream with a skid buffer
+   * - Unit buffer
+     - ``rkm_unit_buffer``
+     - two slots of a low and a high 256x64 macro, instanced for input and
+       output
+   * - Block FIFO
+     - ``rkm_block_fifo``
+     - four plaintext blocks between the engines
+   * - Register file
+     - ``rkm_ahb_regs``
+     - AHB-Lite slave on the fabric clock, request and acknowledge to the
+       core
+   * - Counters
+     - ``rkm_counters``
+     - eleven 32-bit event counters and the core status register
+   * - Wrappers
+     - ``rkm_sram_256x64``, ``rkm_sram_64x256``, ``rkm_sram_256x32``,
+       ``rkm_clock_gate``, ``rkm_sync``, ``rkm_reset_sync``
+     - macros, clock gates, synchronizers
+
+==========================================
+3 Memories
+==========================================
+
+All memories are single-port ASAP7 fakeram macros behind wrappers. The
+macros are listed below with their footprints from the kit LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 8 18 20
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - Input buffer, slots A and B, low and high halves
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,808.96
+   * - Output buffer, slots A and B, low and high halves
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,808.96
+   * - Data keys (XTS Key1), 64 slots of 256 bits
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 1,556.10
+   * - Tweak keys (XTS Key2), 64 slots of 256 bits
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 1,556.10
+   * - Tag table, 256 entries of 32 bits
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351.12
+   * - Total
+     -
+     - 11
+     -
+     - 9,081.24
+
+3.1 Rebanked buffers
+--------------------
+
+The plan's 256x128 buffer shape has been withdrawn from the memory release.
+Each 128-bit buffer slot is therefore a pair of 256x64 macros. The low macro
+holds bits 63:0 of every beat and the high macro bits 127:64. Both macros of
+a pair share one address (the data beat index, 0 to 255), one enable and one
+write enable, so a pair behaves exactly like the withdrawn 256x128 macro.
+Ports, latencies and cycle counts are unchanged. No 256x128 instance exists
+in any netlist or database, and the project's layout check fails if one
+appears.
+
+An input slot is written once per cycle while its unit arrives and read
+twice per pair slot by the inverse engine. An output slot is written twice
+per pair slot by the forward engine and read once per cycle while its unit
+is sent. A buffer macro is therefore accessed on 512 of the 4,128 edges of a
+unit, about 12%.
+
+3.2 Wrapper behaviour
+---------------------
+
+A read returns data in the cycle after the edge that samples the enable.
+Every buffer macro has its own clock gate inside ``rkm_sram_256x64``, so it
+is clocked only on the edges where it is accessed and holds its read data
+until the next access. The key and tag macros are not gated. Their read data
+is valid only in the cycle after the read, because the kit model drives X
+after an edge with the enable low, so the data is captured in that cycle. No
+macro has a write mask, and a write replaces the whole word.
+
+The kit ships no simulation model of ``fakeram7_64x256``, so the project
+keeps its own. The kit's SRAM timing is a single typical table (218 ps clock
+to output and 50 ps setup for all three shapes). Every budget below that runs
+through a macro is an estimate until a characterized model replaces it.
+
+==========================================
+4 AES engines and unit schedule
+==========================================
+
+4.1 Round structure
+-------------------
+
+A single-cycle AES round does not fit 909 ps at the slow corner under the
+SLVT cap (section 11.6). Each engine splits a round over two register
+stages, SubBytes and ShiftRows in the first and MixColumns and AddRoundKey
+in the second, and keeps two independent blocks in flight, one in each
+stage. The blocks of one unit are independent in XTS, so the interleave
+costs no throughput.
+
+A pair slot is 32 cycles. The two blocks are loaded in cycles 0 and 1, run
+14 rounds of two cycles in cycles 2 to 29, and are unloaded in cycles 30 and
+31. Slots follow each other without a gap cycle when their inputs are ready.
+The key-schedule step is also registered over two cycles, so one round key
+is ready per two-cycle round and the round loop needs no multicycle
+exception.
+
+The inverse engine needs the round keys from last to first. In its derive
+slot it runs the AES-256 key expansion forward from the source data key in
+13 two-cycle steps (26 cycles) to reach the last two round keys. During
+decryption it steps the schedule backwards. The forward engine has two
+key-schedule lanes, so the source and destination tweaks, which use
+different keys, run as one pair in its tweak slot. Both engines advance the
+tweak by one multiplication by alpha per block (IEEE 1619, section 5.2).
+
+4.2 Unit schedule
+-----------------
+
+Each engine spends 129 pair slots on a unit. The inverse engine uses one
+derive slot and 128 pairs. The forward engine uses one tweak slot, for the
+next unit, and 128 pairs. At every slot boundary the forward engine takes the
+tweak job first if one is pending and its tweak registers are free, else a
+pair if the FIFO holds at least two blocks of its current unit, else it waits
+a cycle. In steady state the tweak slot of unit U+1 falls between two pairs
+of unit U, and the FIFO absorbs it. The forward engine's idle slot falls in
+the inverse engine's derive slot.
+
+The unit interval follows from these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Quantity
+     - Derivation
+     - Cycles
+   * - Pair slot
+     - 2 + 14 x 2 + 2
+     - 32
+   * - Block interval of one engine
+     - 32 / 2
+     - 16
+   * - Pairs of a unit
+     - 256 / 2
+     - 128
+   * - Slots of a unit, derive or tweak slot included
+     - 128 + 1
+     - 129
+   * - Unit interval
+     - 129 x 32
+     - 4,128
+   * - Target
+     -
+     - 4,200
+   * - Margin
+     -
+     - 72 (1.7%)
+
+The unit interval is the steady-state distance between the TLASTs of two
+output units with no back-pressure. At 909 ps it is 3.75 us, about 1.09 GB/s
+per mover. The read stream is busy for 257 of these cycles, so it is idle for
+3,871 cycles of every unit, which hides the wait for the next-unit key
+registers. The sustained workload of the testbench prints
+``FIGURE unit_cycles N``, which sign-off reads as ``bench_unit_cycles``.
+
+4.3 Sizing parameter
+--------------------
+
+The parameter ``SBOX_COLUMNS`` of ``rkm_mover`` sets the S-box columns that
+each engine applies per pass. It is 16 in the plan and may be 8. The key
+schedule's S-boxes are outside this count. The supported values are compared
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - SBOX_COLUMNS = 16
+     - SBOX_COLUMNS = 8
+   * - Round per pass
+     - whole
+     - half
+   * - Pair slot
+     - 32 cycles
+     - 64 cycles
+   * - Unit interval
+     - 4,128 cycles
+     - 8,256 cycles
+   * - Round S-boxes per engine
+     - 16
+     - 8
+
+Every cycle count of the engines doubles at 8. The header-to-keys schedule,
+the table and the streams do not change. The locked throughput goal of
+4,200 cycles holds only at 16, so 8 is the fallback for a round stage that
+cannot close timing.
+
+==========================================
+5 Header-to-keys schedule
+==========================================
+
+The header-to-keys schedule is fixed, so that both slots' keys are
+registered at most 6 cycles after a header beat could be accepted. Edges are
+counted from the header handshake (edge 0). The actions at each edge are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - 0
+     - header register loaded, lookup started
+   * - 1
+     - tag table reads the entry
+   * - 2
+     - generation compare and both slots' valid flags registered, pin written
+       back if the header's pin flag is set
+   * - 3
+     - both key macros read the source slot
+   * - 4
+     - both key macros read the destination slot, source keys registered in
+       the next-unit key registers
+   * - 5
+     - destination keys registered, next-unit keys valid
+
+The table read and the compare share one cycle (section 12.1). The key
+macros are single-port, so the source and destination slots take one edge
+each. This gives 5 cycles from the handshake to valid keys. A header is not
+accepted at an edge where another table update makes its read, because that
+update writes at the edge of the lookup's read. The header then waits one
+cycle and its keys are valid 6 cycles after the edge at which it was first
+offered. It never waits longer, because an update is granted at most every
+other cycle and a header offered in a free cycle wins. The limit is 6 cycles.
+
+The lookup holds the key store, key macros and slot-valid flags included,
+from edge 2 to edge 4. A key write that completes at or before edge 1 is seen
+by the lookup and a later one is not. Each unit carries its own copy of its
+keys from edge 5, so a later key write never changes a unit in flight.
+
+==========================================
+6 Tag table arbitration
+==========================================
+
+The tag table macro takes one access per edge. Every update of an entry is a
+read and a write on consecutive edges that nothing splits. The requests are
+listed below in order of priority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Request
+     - Source
+     - Table edges
+   * - Header lookup
+     - receiver, at the header handshake
+     - read at edge 1, write at edge 2 if the pin flag is set
+   * - Close
+     - unit control, in unit order
+     - read, write if the unit carries an unpin
+   * - Pin undo
+     - unit control, for a badly framed unit with a pin
+     - read, write
+   * - Purge check
+     - purge port, or a write of the purged entry
+     - read
+   * - Register access
+     - AHB (TABLE, PIN_REPAIR, PURGE_CANCEL)
+     - read, write for a TABLE write or PIN_REPAIR, no access for
+       PURGE_CANCEL
+
+A request other than the lookup is granted at edge g, reads at g+1 and
+writes at g+2. The next grant comes at g+2 at the earliest, so every
+granted request holds the arbiter for two cycles. No grant is made in the
+cycle of a header handshake or while a lookup's read is pending. After the
+core reset the sweep writes all 256 entries in the 256 edges after the reset
+ends, and nothing else reaches the table until it has finished.
+
+6.1 Wait bound of a register access
+-----------------------------------
+
+A register access has the lowest priority, so its wait is bounded by the
+work that the other requests can bring in the meantime. A waiting purge adds
+at most one check after each write of its entry and never repeats a failed
+check on its own. Within the window of one access, well-framed traffic can
+bring at most the work below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Work ahead of the register access
+     - Count
+     - Cycles
+   * - Request already granted
+     - 1
+     - 1
+   * - Closes (one closing check, two unpins of units dropped at their start)
+     - 3
+     - 6
+   * - Pin undo of one badly framed unit
+     - 1
+     - 2
+   * - Purge checks, one after each of those writes
+     - 4
+     - 8
+   * - Header lookups (one for each input slot)
+     - 2
+     - 4
+   * - Total wait before the grant
+     -
+     - 21
+
+A register access is therefore granted at most 21 clk_core cycles after it
+reaches the arbiter. This figure enters the fabric reset length in
+section 8.3.
+
+The bound needs the read stream to bring at most one badly framed unit in
+that window. A stream made only of short badly framed units that carry pins
+can fill every free cycle with a lookup and an undo, and a register access
+then waits as long as the stream lasts. Firmware that finds the framing
+error bit set therefore clears the enable bit before it accesses the table.
+With the enable clear no header is accepted and the bound holds again.
+
+==========================================
+7 Clocks
+==========================================
+
+The block has two clocks, which are asynchronous to each other in the
+functional mode. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 16 30
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Setup / hold uncertainty
+   * - ``clk_core``
+     - ``clk_core``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - 30 ps / 10 ps
+   * - ``clk_fabric``
+     - ``clk_fabric``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps / 10 ps
+
+The fabric domain holds the AHB-Lite slave, the control register and the
+fabric status register. Every other register is in the core domain. The
+signals that cross between the domains are listed below. A qualified
+crossing is held stable while its qualifier is high, so it is not
+synchronized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - enable (CTRL bit 0)
+     - fabric to core
+     - ``rkm_sync``, two stages
+   * - request
+     - fabric to core
+     - ``rkm_sync``, two stages
+   * - address, write, write data, target
+     - fabric to core
+     - qualified by the request, registers without reset
+   * - acknowledge
+     - core to fabric
+     - ``rkm_sync``, two stages
+   * - core_ready
+     - core to fabric
+     - ``rkm_sync``, two stages, falling edge detected in the fabric
+   * - response data
+     - core to fabric
+     - qualified by the acknowledge
+
+The crossing of a register access is a four-phase handshake. The fabric
+raises the request only when it sees the acknowledge low. The core starts
+the access only while it is ready, raises the acknowledge when the access
+is done and lowers it after it sees the request low.
+
+==========================================
+8 Resets
+==========================================
+
+8.1 Reset structure
+-------------------
+
+Each domain has one ``rkm_reset_sync``. Its first two stages are asserted
+asynchronously and released synchronously. Two plain flip-flops follow, so
+the assertion also reaches the logic on a clock edge. The output is active
+high and is not scanned. Every other flip-flop has a synchronous active-high
+reset from its own domain's synchronizer, because ASAP7 has no scan
+flip-flop with an asynchronous reset. The engine clock gates are enabled
+during reset, so the engines are reset as well.
+
+The internal reset is asserted at the second edge after the reset input
+falls and released at the fourth edge after it rises. A transition inside the
+setup window of the first edge can add one edge at either end. An input held
+low for N cycles therefore gives an internal reset of at least N + 1 cycles.
+The macros have no reset. The sweep rewrites the tag table after every core
+reset, and the contents of the buffer and key macros do not matter once the
+slot states and slot-valid flags are clear.
+
+8.2 Reset of one domain
+-----------------------
+
+A core reset alone loses every unit in flight. An output unit that is being
+sent stops without TLAST, and the program path discards it. Slot states,
+slot-valid flags, counters, core status and any outstanding purge clear, and
+the table is swept. No core port accepts a transfer until the sweep ends. The
+fabric sees ``core_ready`` fall, clears the enable bit, sets the sticky
+core-reset bit and ends a waiting register access with an ERROR response.
+
+A fabric reset alone clears the enable bit and the fabric status. The core
+stops accepting headers once the cleared enable has crossed and finishes the
+units in flight. A register access in flight either takes effect completely
+or not at all, because its request registers keep their contents. A reset of
+both domains combines the two. The interface specification gives the port
+behaviour in each case.
+
+8.3 Minimum reset lengths
+-------------------------
+
+The minimum length of each reset input is derived from what the reset has to
+clear. Both clocks run during a reset.
+
+The core reset is asserted at most three edges after the input falls and
+reaches every core flip-flop at the next edge. The engines are reached at
+the same edge through their open clock gates. The fabric must also
+register the core reset from the reset itself, without counting on the
+sweep that follows. It does so when its synchronized copy of ``core_ready``
+falls. The project holds every level that a two-stage synchronizer must catch
+for three periods of the receiving clock, one for the sampling phase and one
+for each stage. Three clk_fabric periods are 7.5 ns or 8.25 clk_core cycles.
+The internal reset, and ``core_ready`` with it, is low for at least N + 1
+cycles, so N + 1 must be at least 9.
+
+``rst_core_n`` must be held low for at least 8 clk_core cycles.
+
+The fabric reset must last until a register access that the core may already
+hold has ended and the core's acknowledge is low. Otherwise the first access
+after the reset can start against a core that is still busy with the old one
+and complete on its acknowledge. The longest case is a request that was
+raised just before the reset input fell. Its steps are listed below, with
+the time since the fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Cycles
+     - Time (ns)
+   * - Fabric reset asserted, at most three clk_fabric edges
+     - 3 fabric
+     - 7.5
+   * - Request register cleared at the next clk_fabric edge
+     - 1 fabric
+     - 10.0
+   * - Request caught by the core at the last moment, two synchronizer
+       stages and one edge of phase
+     - 3 core
+     - 12.7
+   * - Core starts the access
+     - 1 core
+     - 13.6
+   * - Wait for the table (section 6.1) and grant
+     - 22 core
+     - 33.6
+   * - Read and write
+     - 2 core
+     - 35.5
+   * - Acknowledge raised, then lowered on the low request
+     - 2 core
+     - 37.3
+
+The fabric reset ends no earlier than N + 3 clk_fabric periods after the
+fall, and the first new access starts then at the earliest. N must be at
+least 12 for the 37.3 ns above. The minimum is set at 16, which ends the
+reset at 47.5 ns and leaves 10.2 ns for the estimate of the table wait.
+
+``rst_fabric_n`` must be held low for at least 16 clk_fabric cycles.
+
+After the fabric reset the register file also waits two clk_fabric edges
+before it trusts its synchronizers. When both resets are asserted together,
+each must meet its own minimum.
+
+==========================================
+9 Modes and scan
+==========================================
+
+The modes are ``func`` and ``shift``. In ``func`` the two clocks run as in
+section 7 and ``scan_en`` is low. In ``shift`` both clock ports carry the same
+100 MHz tester clock, are timed together, and ``scan_en`` is high. The reset
+inputs are held inactive during shift. The constraints are kept in one file
+per mode.
+
+Scan is inserted after synthesis by the project's own odb script, because
+``scan_replace`` fails on ASAP7. The ports ``scan_in`` and ``scan_out`` exist
+in the RTL, with ``scan_out`` tied low until the chains are stitched. The
+rules for the chains are listed below.
+
+* There are eight chains, ``scan_in[n]`` to ``scan_out[n]``, with lengths
+  within 5% of each other. About 7,200 flip-flops give about 900 each.
+* The fabric flip-flops sit at the tail of one chain, behind one lockup latch
+  (``DLLx1_ASAP7_75t_L``) that is transparent while ``clk_core`` is low, so
+  that a skew between the two trees in shift cannot cause a hold failure.
+* No chain ends on the first stage of a synchronizer, so the value that such
+  a stage captures from the other domain is never the first bit shifted out.
+* The flip-flops of ``rkm_reset_sync`` are not scanned, so that shifting can
+  never assert or release an internal reset.
+
+``scan_en`` is also the test enable of every clock gate, so every gated
+clock runs during shift.
+
+==========================================
+10 Clock gating
+==========================================
+
+Each engine has its own ``rkm_clock_gate`` in ``rkm_mover`` with an
+``ICGx4_ASAP7_75t_L`` cell. It is enabled by the engine's own combinational
+clock enable, which is high during reset and whenever the engine has work or
+a pending input. It is low to freeze the engine, for example while its output
+cannot be taken. An idle engine draws no clock power.
+
+A buffer macro's clock pin is 25 fF. Every one of the eight buffer macros
+therefore has its own gate inside its wrapper, with an ``ICGx8DC_ASAP7_75t_L``
+cell enabled by the access enable. A macro is clocked only on the edges
+where it is accessed. The key and tag macros are not gated, and each has its
+own strong leaf buffer. The block has ten clock gates in all.
+
+==========================================
+11 Floorplan and clocking
+==========================================
+
+11.1 Outline
+------------
+
+The die is a rectangle of 1.25:1, and the core fills it. The core is sized
+so that cells and macros fill 53% of the core less the keep-out at the first
+placement. The keep-out takes the south-east 20% of the width and 25% of the
+height, which is 5% of the core. It holds the die's thermal and process
+monitor and receives no cells, no macros and no M1 to M3 shapes, power rails
+included. A placement blockage and a routing blockage on M1 to M3 cover it.
+
+The size is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Macro area (section 3)
+     - 9,081 um2
+   * - Cell area, about 7,200 scan flip-flops of 0.3645 um2 and the logic,
+       clock gates and tap cells
+     - about 6,400 um2
+   * - Core less keep-out at 53%, (9,081 + 6,400) / 0.53
+     - 29,210 um2
+   * - Core area, divided by 0.95
+     - 30,747 um2
+   * - Height at 1.25:1, square root of (30,747 / 1.25)
+     - 156.8 um
+   * - Rows of 0.27 um, rounded to a multiple of 4
+     - 580 rows, 156.60 um
+   * - Width, 1.25 x 156.60 um
+     - 195.75 um (3,625 sites)
+   * - Keep-out, 725 sites by 145 rows
+     - 39.15 x 39.15 um
+   * - Utilization of the core less keep-out
+     - 53.2%
+
+A row count that is a multiple of 4 puts the width, the keep-out's width and
+its height exactly on the site and row grid. All sizes and coordinates in
+this section are the plan's estimate. The die is corrected from the first
+scan netlist with its tap cells, using the same steps, before the floorplan
+is frozen. The macro coordinates then move with the edges they are flush
+with.
+
+11.2 Macro placement
+--------------------
+
+The macros follow the data flow from west to east. The native pin edge of
+each kit macro is its west side. Each 128-bit slot is a low and a high
+256x64 macro placed face to face, with the left macro mirrored (MY) so that
+both pin edges face one channel of 12 um. The channel holds the slot's write
+and read registers. Only R0 and MY are used, so that the M4 pins stay on
+track. Macros lie flush with the core edge or at least 14 um from it, with
+halos for taps. The placement is listed below in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Macro
+     - Place
+     - Orientation and pin edge
+   * - Input slot A
+     - x 0 to 45.44, y 0 to 42.0
+     - low MY at x 0, high R0 at x 28.72, channel x 16.72 to 28.72
+   * - Input slot B
+     - x 0 to 45.44, y 48.0 to 90.0
+     - as slot A
+   * - Tag table
+     - x 14.0 to 22.36, y 114.6 to 156.6
+     - MY, pins east, beside the header path
+   * - Data-key macro
+     - x 50.0 to 83.25, y 109.8 to 156.6
+     - MY, pins east into a 12 um channel running south between the engines
+   * - Tweak-key macro
+     - x 95.25 to 128.5, y 109.8 to 156.6
+     - MY, pins east into a 12 um channel above the forward engine
+   * - Output slot A
+     - x 150.31 to 195.75, y 39.15 to 81.15
+     - low MY, high R0 flush east, channel x 167.03 to 179.03
+   * - Output slot B
+     - x 150.31 to 195.75, y 87.15 to 129.15
+     - as slot A
+
+The inverse engine sits between the input band and the centre (x 48 to 95).
+The forward engine sits between the centre and the output band (x 95 to
+150). The block FIFO and unit control lie on the boundary between them, and
+the next-unit key registers in the data-key channel. Output slot A sits on the
+keep-out. The fabric logic, the tag unit and the purge port take the
+north-west corner around the tag table.
+
+The macros obstruct M1 to M4 only, so signals and straps on M5 to M7 pass
+over them.
+
+11.3 Pins
+---------
+
+The pins are placed by edge and interface. The west and east pins are on M6,
+because the buffer macros are flush with those edges and block M4. The north
+and south pins are on M5. The pin counts and spans are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 26 18
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span (um)
+     - Pitch
+   * - west
+     - read stream (``rd_axis_``)
+     - 131
+     - y 2 to 88
+     - 0.66 um, 10 tracks
+   * - east
+     - program stream (``pg_axis_``)
+     - 131
+     - y 41 to 127
+     - 0.66 um, 10 tracks
+   * - north
+     - AHB-Lite, ``clk_fabric``, ``rst_fabric_n``
+     - 88
+     - x 2 to 40
+     - 0.43 um, 9 tracks
+   * - north
+     - purge request and done (``purge_``)
+     - 20
+     - x 40 to 48
+     - 0.40 um, 8 tracks
+   * - north
+     - key port (``key_``)
+     - 74
+     - x 84 to 95
+     - 0.15 um, 3 tracks
+   * - north
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - x 98
+     -
+   * - south
+     - scan (``scan_``)
+     - 17
+     - x 50 to 150
+     - 5.9 um
+   * - all
+     - total
+     - 463
+     -
+     -
+
+Each stream's pins face its buffer band, so its port registers sit within
+about 25 um of the pins. The key port lies over the data-key channel, where
+the key staging register sits. The scan pins stay west of the keep-out.
+
+11.4 Channels and hold buffer room
+----------------------------------
+
+The channel of a buffer pair is 12 x 42 um, 504 um2 of rows. It holds the
+slot's 128-bit write register and 128-bit read register, 93 um2 as scan
+flip-flops. The gated macro clocks are balanced against these registers, so
+few hold buffers are needed. Even three ``HB1xp67_ASAP7_75t_L`` cells
+(0.058 um2) on each of the pair's 148 macro inputs would take only 26 um2,
+which fills the channel to 24%.
+
+The channel of a key macro is 12 x 46.8 um, 562 um2 of rows. The macro has
+264 inputs (256 write data bits, 6 address bits, the write enable and the
+chip enable). Five hold buffers on each, the worst case of the ungated
+macros, are 1,320 cells and 77 um2, or 14% of the channel. The channel offers
+about 770 vertical tracks on M3, M5 and M7, and about 700 after the straps,
+for the macro's 521 signal pins.
+
+11.5 Power grid
+---------------
+
+The grid uses M1 and M2 followpins on every row, vertical straps on M5 and
+M7, horizontal straps on M6 and M8, and vertical straps on M9. M8 and M9 are
+the chip's power layers and carry the block's supply pins. Signals and clocks
+stay on M2 to M7. The keep-out has no rows, so no followpins and no vias
+below M4 are drawn there. Straps from M5 upward may cross it.
+
+The supply pins of each macro are horizontal M4 stripes across its whole
+width. The M5 straps that cross a macro connect to every stripe they meet,
+which feeds the macros from above without a ring.
+
+The static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail. The
+macro powers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Power each
+     - Total
+   * - ``fakeram_256x64``
+     - 8
+     - 3.0 mW
+     - 24.0 mW
+   * - ``fakeram7_64x256``
+     - 2
+     - 1.5 mW
+     - 3.0 mW
+   * - ``fakeram7_256x32``
+     - 1
+     - 2.0 mW
+     - 2.0 mW
+   * - Total
+     - 11
+     -
+     - 29.0 mW
+
+The macros draw 46 mA at 0.63 V, of which 19 mA fall in each buffer band of
+about 46 x 90 um. The cells' power comes from the activity of the workload
+run. The bands are the worst places on the grid, and the strap pitch over
+them is set by the drop analysis of the first routed database.
+
+11.6 Clock tree and threshold voltages
+--------------------------------------
+
+The core clock enters at the north centre. The tree is built by the
+project's clock script with LVT buffers and M5 wire parasitics. The macro
+clock pins are joined to the register tree after the tree is built and are
+balanced against the channel registers that drive the macros, so that no
+macro is clocked early. The fabric clock enters at the north-west with the
+AHB pins and drives only the fabric logic.
+
+LVT is the primary threshold. SLVT is used only where slack requires it, at
+most 28% of the instances.
+
+==========================================
+12 Budgets
+==========================================
+
+12.1 Timing budgets
+-------------------
+
+A register-to-register path in the core has 909 ps less 30 ps of setup
+uncertainty and 10 ps of skew between a macro's leaf and its capturing
+registers, which leaves 869 ps. The main paths are estimated below at the
+slow corner with LVT cells, about 40 ps per gate level. The macro figures
+come from the kit's typical table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 11 11 11 11
+
+   * - Step
+     - Tag read
+     - Key macro
+     - Buffer macro
+     - Round stage 1
+   * - Clock to output (macro or flip-flop)
+     - 218
+     - 218
+     - 218
+     - 50
+   * - Route, or state select in the round
+     - 60
+     - 50
+     - 30
+     - 45
+   * - Logic
+     - 380
+     -
+     -
+     - 662
+   * - Setup
+     - 27
+     - 27
+     - 27
+     - 27
+   * - Total (ps)
+     - 685
+     - 295
+     - 275
+     - 784
+   * - Margin against 869 ps
+     - 184
+     - 574
+     - 594
+     - 85
+
+The tag read path reads the entry at edge 1. Its slot fields each select one
+of 64 data flags and 64 tweak flags (six levels, 300 ps), and the four
+selected flags are combined (two levels, 80 ps). The 12-bit generation
+compare takes four levels in parallel. The key macro path ends at the
+next-unit key registers in the channel. Round stage 1 holds the state
+select, the 16-level S-box (640 ps) and the ShiftRows wiring (22 ps). The
+split point between the stages may move once placed timing is read. Round stage 2
+holds MixColumns, or InvMixColumns in the inverse engine, and the key add,
+about 450 ps at most. A key-schedule step in one cycle would need about
+912 ps (the same S-box, the round constant and the four-word XOR chain), so
+it is split after SubWord into stages of about 720 and 280 ps.
+
+12.2 Port budgets
+-----------------
+
+The budgets are input and output delays from the mean clock arrival at the
+port registers. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every
+output carries 10 fF. The time left inside the block is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Interface
+     - Clock
+     - Period
+     - Budget
+     - Left inside the block
+   * - Read stream
+     - ``clk_core``
+     - 909 ps
+     - 365 ps
+     - 514 ps
+   * - Program stream
+     - ``clk_core``
+     - 909 ps
+     - 455 ps
+     - 424 ps
+   * - Key port, purge
+     - ``clk_core``
+     - 909 ps
+     - 410 ps
+     - 469 ps
+   * - AHB-Lite
+     - ``clk_fabric``
+     - 2.5 ns
+     - 1.25 ns
+     - 1.175 ns
+   * - Scan
+     - test clock
+     - 10 ns
+     - 3.0 ns (30%)
+     - 6.97 ns
+
+Every data input goes straight into a port register. Every output comes from
+a flip-flop or from at most two gates after flip-flops (``rd_axis_tready``,
+``key_ready``), so the smallest margin, 424 ps on the program stream, covers
+a flip-flop, 25 um of wire and the output buffer. The scan budget is the
+project's own test-interface assumption.
+
+==========================================
+13 Sign-off names
+==========================================
+
+The block is one level, configured in ``signoff/rkm_mover.toml``, which
+includes the locked limits. The names below are fixed because the locked
+limits use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``rkm_mover``
+   * - Clocks
+     - ``clk_core``, ``clk_fabric``
+   * - Resets
+     - ``rst_core_n``, ``rst_fabric_n``
+   * - Modes
+     - ``func``, ``shift``
+   * - Throughput figure
+     - ``FIGURE unit_cycles N``, read as ``bench_unit_cycles``
+   * - Sizing parameter
+     - ``SBOX_COLUMNS``
+
+The project's own scripts measure what the sign-off command does not. These
+are utilization against the core less the keep-out, the keep-out itself, pin
+sides, macro orientation, scan chains (with a shift simulation through every
+chain), SLVT share, routing layers, skew and insertion delay, and the absence
+of any 256x128 instance. A four-state simulation checks that no control
+output is unknown after reset.
+
+==========================================
+14 Verification plan
+==========================================
+
+The top-level testbench is self-checking and is written from this
+specification and the interface specification. Expected data comes from the
+reference model, which implements AES-256 (FIPS 197) and XTS-AES-256
+(IEEE 1619) with the block's byte order, and from its generated unit
+vectors. The runs and what each covers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Coverage
+   * - ``workload``
+     - sustained units with distinct key pairs and no back-pressure, every
+       block checked against the model, ``FIGURE unit_cycles`` measured
+       (4,128 expected), activity for the power analysis
+   * - ``workload`` with seeds
+     - random gaps on the read stream, random back-pressure on the program
+       stream, random choice of units from the vector pool
+   * - ``back_to_back``
+     - two and three units back to back from idle, steady state, program
+       stream stalled while both output slots are full, header to keys in at
+       most 6 cycles, header held one cycle behind a table update
+   * - ``drops``
+     - generation mismatch at the start and at the end, slot without a key,
+       cause priority, drop counters, unpins of units dropped at their start
+       in unit order behind earlier closing checks, purge acknowledged on
+       the right edge
+   * - ``framing``
+     - TLAST on the header, early, late and missing on beat 257,
+       resynchronization discards, pin undo, ignored unpin, framing error
+       bit, purge acknowledgement withheld until the bit is cleared
+   * - ``pins``
+     - counts at 0 and 255, sticky bits, a pin lookup and a closing check of
+       one tag one edge apart in both orders with an AHB write at the same
+       edge, pin repair, purge cancel, purge re-check only after a write of
+       its entry, AHB access served while a purge waits
+   * - ``keys``
+     - key writes at edges 0 to 5 of a lookup that names the slot, with the
+       slot first empty and then valid, a lookup between the data-key and
+       tweak-key writes of a replacement, order and format errors, fourth
+       beat held off during a lookup
+   * - ``ahb``
+     - every register and field, zero-wait and two-cycle ERROR responses,
+       write-only and read-only registers, counter read against an increment
+       in the same cycle, table access in each cycle of the sweep, access
+       while the core is not ready
+   * - ``reset_core``
+     - core reset alone at 8 clk_core cycles in mid-traffic, from a random
+       state and in each cycle of a register access, output stopped without
+       TLAST, ports not ready until the sweep ends, enable cleared and
+       core-reset bit set, no unit moved before the enable is set again,
+       access in the first cycle after the reset
+   * - ``reset_fabric``
+     - fabric reset alone at 16 clk_fabric cycles in each cycle of a table
+       write and a counter read, units in flight finished, control and
+       status cleared, access in the first cycle after the reset
+   * - ``reset_both``
+     - both resets together at their minimum lengths from a random start
+       state, sweep, status after the reset, first access
+
+The flow runs below close the physical findings of the design review.
+
+* The first clock-tree run records the slew and arrival at every macro clock
+  pin against its channel registers, and the number of hold buffers.
+* The first global route records the congestion and overflow around each
+  macro pin edge.
+* The utilization check on the first placed database must read 53% against
+  the core less the keep-out.
+
+The clock-domain crossing check of sign-off covers the synchronizers and
+qualified crossings of section 7. The testbench's runs, coverage and mutants
+are judged by the sign-off command. No run has been made against this
+specification yet, so every figure in it is the plan's estimate.
