@@ -1,0 +1,2512 @@
+// ----------------------------------------------------------------------
+// rkm_mover_tb.sv    Self-checking top-level testbench of rkm_mover
+// ----------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module rkm_mover_tb;
+
+  // ====================================================================
+  // Constants
+  // ====================================================================
+
+  // Reference model count at SBOX_COLUMNS = 16: 129 pair slots of 32 cycles
+  localparam int UNIT_CYCLES      = 4128;
+
+  localparam int RECORDS          = 12;
+  localparam int RECORD_WORDS     = 784;
+  localparam int UNIT_BEATS       = 257;
+  localparam int CORE_RESET_MIN   = 8;
+  localparam int FABRIC_RESET_MIN = 16;
+  localparam int SWEEP_CYCLES     = 256;
+  localparam int SWEEP_SLACK      = 8;
+  localparam int MAX_UNITS        = 256;
+  localparam int MAX_ERRORS       = 10;
+  localparam int SPARE_SLOT       = 40;
+
+  localparam logic [11:0] A_CTRL         = 12'h000;
+  localparam logic [11:0] A_STATUS       = 12'h004;
+  localparam logic [11:0] A_CORE_STATUS  = 12'h008;
+  localparam logic [11:0] A_PIN_REPAIR   = 12'h00C;
+  localparam logic [11:0] A_PURGE_CANCEL = 12'h010;
+  localparam logic [11:0] A_COUNT        = 12'h100;
+  localparam logic [11:0] A_TABLE        = 12'h400;
+
+  localparam int COUNTERS         = 11;
+  localparam int C_ACCEPTED       = 0;
+  localparam int C_SENT           = 1;
+  localparam int C_FRAMING        = 2;
+  localparam int C_GEN_START      = 3;
+  localparam int C_NO_KEY         = 4;
+  localparam int C_GEN_END        = 5;
+  localparam int C_RESYNC         = 6;
+  localparam int C_PURGED         = 7;
+  localparam int C_KEYS           = 8;
+  localparam int C_KEYS_DISCARDED = 9;
+  localparam int C_CANCELLED      = 10;
+
+  localparam int S_PIN_SATURATED  = 0;
+  localparam int S_UNPIN_ZERO     = 1;
+  localparam int S_FRAMING        = 2;
+  localparam int S_KEY_ORDER      = 3;
+  localparam int S_KEY_FORMAT     = 4;
+  localparam int S_PURGE_WAITING  = 8;
+
+  localparam logic [2:0] SIZE_WORD = 3'd2;
+
+  typedef enum int {
+    O_PENDING,
+    O_SENT,
+    O_FRAMING,
+    O_GEN_START,
+    O_NO_KEY,
+    O_GEN_END,
+    O_SWALLOWED,
+    O_LOST
+  } outcome_t;
+
+  typedef struct {
+    int           record;
+    logic [127:0] header;
+    int           last_beat;
+    bit           drop_end;
+    outcome_t     outcome;
+    longint       accept_edge;
+    longint       output_edge;
+    longint       tlast_edge;
+    int           mismatches;
+  } unit_t;
+
+  // ====================================================================
+  // Ports and design
+  // ====================================================================
+
+  logic         clk_core;
+  logic         clk_fabric;
+  logic         rst_core_n;
+  logic         rst_fabric_n;
+
+  logic         rd_axis_tvalid;
+  wire          rd_axis_tready;
+  logic [127:0] rd_axis_tdata;
+  logic         rd_axis_tlast;
+
+  wire          pg_axis_tvalid;
+  logic         pg_axis_tready;
+  wire  [127:0] pg_axis_tdata;
+  wire          pg_axis_tlast;
+
+  logic         key_valid;
+  wire          key_ready;
+  logic [63:0]  key_data;
+  logic [5:0]   key_slot;
+  logic         key_kind;
+  logic         key_last;
+
+  logic         purge_valid;
+  wire          purge_ready;
+  logic [7:0]   purge_tag;
+  wire          purge_done_valid;
+  logic         purge_done_ready;
+  wire  [7:0]   purge_done_tag;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  rkm_mover dut (
+    .clk_core         (clk_core),
+    .clk_fabric       (clk_fabric),
+    .rst_core_n       (rst_core_n),
+    .rst_fabric_n     (rst_fabric_n),
+    .rd_axis_tvalid   (rd_axis_tvalid),
+    .rd_axis_tready   (rd_axis_tready),
+    .rd_axis_tdata    (rd_axis_tdata),
+    .rd_axis_tlast    (rd_axis_tlast),
+    .pg_axis_tvalid   (pg_axis_tvalid),
+    .pg_axis_tready   (pg_axis_tready),
+    .pg_axis_tdata    (pg_axis_tdata),
+    .pg_axis_tlast    (pg_axis_tlast),
+    .key_valid        (key_valid),
+    .key_ready        (key_ready),
+    .key_data         (key_data),
+    .key_slot         (key_slot),
+    .key_kind         (key_kind),
+    .key_last         (key_last),
+    .purge_valid      (purge_valid),
+    .purge_ready      (purge_ready),
+    .purge_tag        (purge_tag),
+    .purge_done_valid (purge_done_valid),
+    .purge_done_ready (purge_done_ready),
+    .purge_done_tag   (purge_done_tag),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hresp        (ahb_hresp),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  real    core_period_ns   = 0.909;
+  real    fabric_period_ns = 2.5;
+  longint core_edge        = 0;
+  longint fabric_edge      = 0;
+  int     seed             = 1;
+  string  test_name        = "workload";
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    period_ps = int'(core_period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    clk_core = 1'b0;
+    forever begin
+      #((period_ps - high_ps) / 1000.0) clk_core = 1'b1;
+      #(high_ps / 1000.0) clk_core = 1'b0;
+    end
+  end
+
+  // The fabric clock starts at a seed-dependent phase, and the two
+  // periods are not commensurate, so the phase walks through the run.
+  initial begin : fabric_clock
+    int seed_value;
+    int phase_ps;
+    int period_ps;
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    if (!$value$plusargs("fabric_phase_ps=%d", phase_ps))
+      phase_ps = 130 + (seed_value * 773) % 2200;
+    period_ps = int'(fabric_period_ns * 1000.0);
+    clk_fabric = 1'b0;
+    #(phase_ps / 1000.0);
+    forever begin
+      #((period_ps / 2) / 1000.0) clk_fabric = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0) clk_fabric = 1'b0;
+    end
+  end
+
+  // Read at a rising edge, each counter gives the index of that edge
+  always @(posedge clk_core)   core_edge   <= core_edge + 1;
+  always @(posedge clk_fabric) fabric_edge <= fabric_edge + 1;
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) @(posedge clk_fabric);
+  endtask
+
+  // ====================================================================
+  // Reporting and random numbers
+  // ====================================================================
+
+  int errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH ERROR [%s] core cycle %0d, %0t: %s", test_name, core_edge, $realtime, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%s] core cycle %0d: %s", test_name, core_edge, text);
+  endfunction
+
+  // Own generator, so that a run repeats under any simulator seed
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic logic [127:0] random_block();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // ====================================================================
+  // Unit vectors
+  // ====================================================================
+
+  logic [127:0] vectors [0:RECORDS*RECORD_WORDS-1];
+
+  function automatic logic [127:0] vector_word(input int record, input int offset);
+    return vectors[record * RECORD_WORDS + offset];
+  endfunction
+
+  function automatic logic [127:0] record_header(input int record);
+    return vector_word(record, 0);
+  endfunction
+
+  function automatic logic [127:0] record_descriptor(input int record);
+    return vectors[record * RECORD_WORDS + 1];
+  endfunction
+
+  function automatic logic [23:0] record_entry(input int record);
+    logic [127:0] word;
+    word = record_descriptor(record);
+    return word[23:0];
+  endfunction
+
+  function automatic int record_tag(input int record);
+    logic [127:0] word;
+    word = record_descriptor(record);
+    return int'(word[39:32]);
+  endfunction
+
+  function automatic int record_source(input int record);
+    logic [127:0] word;
+    word = record_descriptor(record);
+    return int'(word[45:40]);
+  endfunction
+
+  function automatic int record_destination(input int record);
+    logic [127:0] word;
+    word = record_descriptor(record);
+    return int'(word[51:46]);
+  endfunction
+
+  function automatic int record_generation(input int record);
+    logic [127:0] word;
+    word = record_descriptor(record);
+    return int'(word[63:52]);
+  endfunction
+
+  function automatic int record_index(input int record);
+    logic [127:0] word;
+    word = record_descriptor(record);
+    return int'(word[79:72]);
+  endfunction
+
+  function automatic logic [23:0] entry_of(input int generation, input int destination,
+                                           input int source);
+    return {generation[11:0], destination[5:0], source[5:0]};
+  endfunction
+
+  function automatic bit is_record_tag(input int tag);
+    for (int record = 0; record < RECORDS; record++)
+      if (record_tag(record) == tag)
+        return 1;
+    return 0;
+  endfunction
+
+  // The n-th tag that no record uses, counted up from `from`
+  function automatic int free_tag(input int from, input int n);
+    int found;
+    found = 0;
+    for (int tag = from; tag < from + 256; tag++) begin
+      if (!is_record_tag(tag % 256)) begin
+        if (found == n)
+          return tag % 256;
+        found++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // which: 0 source data, 1 source tweak, 2 destination data, 3 destination tweak
+  function automatic logic [255:0] record_key(input int record, input int which);
+    return {vector_word(record, 3 + 2 * which), vector_word(record, 2 + 2 * which)};
+  endfunction
+
+  function automatic logic [127:0] record_input(input int record, input int block);
+    return vector_word(record, 16 + block);
+  endfunction
+
+  function automatic logic [127:0] record_output(input int record, input int block);
+    return vector_word(record, 272 + block);
+  endfunction
+
+  function automatic int header_tag(input logic [127:0] header);
+    return int'(header[83:76]);
+  endfunction
+
+  function automatic int header_generation(input logic [127:0] header);
+    return int'(header[75:64]);
+  endfunction
+
+  function automatic logic [127:0] header_with(input logic [127:0] header, input int tag,
+                                               input int generation, input int pin, input int unpin);
+    logic [127:0] result;
+    result = header;
+    if (tag >= 0)        result[83:76] = tag[7:0];
+    if (generation >= 0) result[75:64] = generation[11:0];
+    if (pin >= 0)        result[84]    = pin[0];
+    if (unpin >= 0)      result[85]    = unpin[0];
+    return result;
+  endfunction
+
+  task automatic load_vectors();
+    for (int index = 0; index < RECORDS * RECORD_WORDS; index++)
+      vectors[index] = '0;
+    $readmemh("tests/cases/rkm_units.hex", vectors);
+    for (int record = 0; record < RECORDS; record++) begin
+      if (record_index(record) != record
+          || record_tag(record) != header_tag(record_header(record))
+          || record_generation(record) != header_generation(record_header(record))
+          || record_entry(record)[5:0] != record_source(record)
+          || record_key(record, 0) == '0)
+        fail($sformatf("unit vectors: record %0d is malformed or missing", record));
+    end
+  endtask
+
+  // ====================================================================
+  // Bench models of the core state
+  // ====================================================================
+
+  bit           key_data_flag   [0:63];
+  bit           key_tweak_flag  [0:63];
+  logic [255:0] key_data_value  [0:63];
+  logic [255:0] key_tweak_value [0:63];
+
+  logic [23:0]  table_low   [0:255];
+  int           table_count [0:255];
+
+  int unsigned  counter_model [0:COUNTERS-1];
+  logic [4:0]   status_model;
+  bit           enable_model;
+  bit           reset_seen_model;
+
+  function automatic void clear_core_model();
+    for (int slot = 0; slot < 64; slot++) begin
+      key_data_flag[slot]  = 1'b0;
+      key_tweak_flag[slot] = 1'b0;
+    end
+    for (int tag = 0; tag < 256; tag++) begin
+      table_low[tag]   = '0;
+      table_count[tag] = 0;
+    end
+    for (int index = 0; index < COUNTERS; index++)
+      counter_model[index] = 0;
+    status_model = '0;
+  endfunction
+
+  function automatic void pin_tag(input int tag);
+    if (table_count[tag] >= 255)
+      status_model[S_PIN_SATURATED] = 1'b1;
+    else
+      table_count[tag]++;
+  endfunction
+
+  // Unpin and undo alike: a saturated count stays, zero stays and is flagged
+  function automatic void unpin_tag(input int tag);
+    if (table_count[tag] >= 255)
+      return;
+    if (table_count[tag] == 0)
+      status_model[S_UNPIN_ZERO] = 1'b1;
+    else
+      table_count[tag]--;
+  endfunction
+
+  function automatic bit slot_holds_key(input int slot);
+    return key_data_flag[slot] && key_tweak_flag[slot];
+  endfunction
+
+  // ====================================================================
+  // Resets
+  // ====================================================================
+
+  // Edge indices: the first edge of each clock after the reset pin fell
+  // or rose. A rise older than the fall means the pin is still low.
+  longint core_fall          = 0;
+  longint core_rise          = -1;
+  longint fabric_fall        = 0;
+  longint fabric_rise        = -1;
+  int     core_resets        = 0;
+  int     fabric_resets      = 0;
+  bit     core_checks        = 0;
+  bit     fabric_checks      = 0;
+  bit     core_ready_known   = 0;
+  longint core_ready_edge    = -1;
+  realtime core_ready_time   = 0;
+  bit     core_ready_missing = 0;
+
+  function automatic bit core_reset_zone(input longint cycle);
+    return cycle >= core_fall && (core_rise < core_fall || cycle <= core_rise + 4);
+  endfunction
+
+  function automatic bit core_reset_held(input longint cycle);
+    return cycle >= core_fall + 3 && (core_rise < core_fall || cycle <= core_rise + 4);
+  endfunction
+
+  function automatic bit core_sweeping(input longint cycle);
+    return cycle >= core_fall + 3
+           && (core_rise < core_fall || cycle <= core_rise + 4 + SWEEP_CYCLES - 1);
+  endfunction
+
+  function automatic bit fabric_reset_zone(input longint cycle);
+    return cycle >= fabric_fall && (fabric_rise < fabric_fall || cycle <= fabric_rise + 4);
+  endfunction
+
+  function automatic bit fabric_reset_held(input longint cycle);
+    return cycle >= fabric_fall + 3 && (fabric_rise < fabric_fall || cycle <= fabric_rise + 4);
+  endfunction
+
+  // ====================================================================
+  // Unit bookkeeping
+  // ====================================================================
+
+  unit_t  units [0:MAX_UNITS-1];
+  int     unit_count      = 0;
+  int     output_cursor   = 0;
+  int     lookup_unit [$];
+  longint lookup_due  [$];
+  longint header_edges [$];
+  int     units_out       = 0;
+  longint tlast_edges [$];
+
+  // Headers must not be taken from this edge on while enable is clear
+  bit     headers_blocked      = 1;
+  longint headers_blocked_from = 0;
+
+  function automatic void block_headers(input longint from_edge);
+    if (!headers_blocked || from_edge < headers_blocked_from) begin
+      headers_blocked      = 1;
+      headers_blocked_from = from_edge;
+    end
+  endfunction
+
+  function automatic void evaluate_unit(input int index);
+    int           tag;
+    int           source;
+    int           destination;
+    logic [127:0] header;
+    header      = units[index].header;
+    tag         = header_tag(header);
+    source      = int'(table_low[tag][5:0]);
+    destination = int'(table_low[tag][11:6]);
+    counter_model[C_ACCEPTED]++;
+    if (units[index].last_beat != UNIT_BEATS) begin
+      units[index].outcome = O_FRAMING;
+      counter_model[C_FRAMING]++;
+      status_model[S_FRAMING] = 1'b1;
+      if (units[index].last_beat == 0 || units[index].last_beat > UNIT_BEATS)
+        counter_model[C_RESYNC]++;
+      if (header[84]) begin
+        pin_tag(tag);
+        unpin_tag(tag);
+      end
+      return;
+    end
+    if (header[84])
+      pin_tag(tag);
+    if (header_generation(header) != int'(table_low[tag][23:12])) begin
+      units[index].outcome = O_GEN_START;
+      counter_model[C_GEN_START]++;
+    end else if (!slot_holds_key(source) || !slot_holds_key(destination)) begin
+      units[index].outcome = O_NO_KEY;
+      counter_model[C_NO_KEY]++;
+    end else if (units[index].drop_end) begin
+      units[index].outcome = O_GEN_END;
+      counter_model[C_GEN_END]++;
+    end else begin
+      units[index].outcome = O_SENT;
+      if (key_data_value[source] !== record_key(units[index].record, 0)
+          || key_tweak_value[source] !== record_key(units[index].record, 1)
+          || key_data_value[destination] !== record_key(units[index].record, 2)
+          || key_tweak_value[destination] !== record_key(units[index].record, 3))
+        fail($sformatf("bench setup: unit %0d (record %0d) would run with keys other than its record's",
+                       index, units[index].record));
+    end
+    if (header[85])
+      unpin_tag(tag);
+  endfunction
+
+  function automatic int register_unit(input int record, input logic [127:0] header,
+                                       input int last_beat, input bit drop_end,
+                                       input bit swallowed, input longint cycle);
+    int index;
+    index = unit_count;
+    if (index >= MAX_UNITS) begin
+      fail("bench: too many units");
+      return 0;
+    end
+    unit_count++;
+    units[index].record      = record;
+    units[index].header      = header;
+    units[index].last_beat   = last_beat;
+    units[index].drop_end    = drop_end;
+    units[index].outcome     = swallowed ? O_SWALLOWED : O_PENDING;
+    units[index].accept_edge = cycle;
+    units[index].output_edge = -1;
+    units[index].tlast_edge  = -1;
+    units[index].mismatches  = 0;
+    if (!swallowed) begin
+      if (headers_blocked && cycle >= headers_blocked_from)
+        fail($sformatf("header of unit %0d accepted while CTRL.enable is clear", index));
+      lookup_unit.push_back(index);
+      lookup_due.push_back(cycle + 1);
+      header_edges.push_back(cycle);
+      if (header_edges.size() > 8)
+        void'(header_edges.pop_front());
+    end
+    return index;
+  endfunction
+
+  function automatic int next_output_unit();
+    for (int index = output_cursor; index < unit_count; index++) begin
+      if (units[index].outcome == O_SENT || units[index].outcome == O_PENDING)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit outputs_complete();
+    for (int index = 0; index < unit_count; index++) begin
+      if (units[index].outcome == O_PENDING)
+        return 0;
+      if (units[index].outcome == O_SENT && units[index].tlast_edge < 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // ====================================================================
+  // Core-domain monitor
+  // ====================================================================
+
+  int           key_beat          = 0;
+  logic [255:0] key_assembly;
+  bit           key_pending       = 0;
+  longint       key_pending_edge;
+  int           key_pending_slot;
+  bit           key_pending_kind;
+  logic [255:0] key_pending_value;
+  longint       key_fourth_edges [$];
+
+  int           pg_beat           = 0;
+  int           pg_unit           = -1;
+  bit           pg_stalled        = 0;
+  logic [127:0] pg_stalled_data;
+  bit           pg_stalled_last;
+  longint       pg_last_tlast     = -1;
+
+  bit           purge_outstanding = 0;
+  int           purge_waiting_tag = 0;
+  bit           purge_must_wait   = 0;
+  bit           purge_cancelling  = 0;
+  bit           purge_done_stalled = 0;
+  logic [7:0]   purge_done_stalled_tag;
+  longint       purge_idle_from   = 0;
+  longint       purge_accept_edge = -1;
+  longint       purge_rise_edge   = -1;
+  longint       purge_done_edge   = -1;
+  int           purges_done       = 0;
+
+  function automatic void check_reset_rules(input longint cycle);
+    if (core_reset_held(cycle)) begin
+      if (pg_axis_tvalid)   fail("pg_axis_tvalid high during core reset");
+      if (purge_done_valid) fail("purge_done_valid high during core reset");
+    end
+    if (core_sweeping(cycle)) begin
+      if (rd_axis_tready) fail("rd_axis_tready high while the core is not ready");
+      if (key_ready)      fail("key_ready high while the core is not ready");
+      if (purge_ready)    fail("purge_ready high while the core is not ready");
+    end
+    if (!core_ready_known && core_rise > core_fall && cycle > core_rise + 4) begin
+      if (purge_ready && !purge_outstanding) begin
+        core_ready_known = 1;
+        core_ready_edge  = cycle;
+        core_ready_time  = $realtime;
+        purge_idle_from  = cycle;
+      end else if (cycle > core_rise + 4 + SWEEP_CYCLES + SWEEP_SLACK && !core_ready_missing) begin
+        core_ready_missing = 1;
+        fail($sformatf("core not ready %0d cycles after the core reset ended",
+                       SWEEP_CYCLES + SWEEP_SLACK));
+      end
+    end
+  endfunction
+
+  function automatic void key_monitor(input longint cycle);
+    if (core_reset_zone(cycle)) begin
+      key_beat    = 0;
+      key_pending = 0;
+      return;
+    end
+    if (key_pending && key_pending_edge == cycle) begin
+      key_pending = 0;
+      if (!key_pending_kind) begin
+        key_data_value[key_pending_slot] = key_pending_value;
+        key_data_flag[key_pending_slot]  = 1'b1;
+        key_tweak_flag[key_pending_slot] = 1'b0;
+        counter_model[C_KEYS]++;
+      end else if (!key_tweak_flag[key_pending_slot]) begin
+        key_tweak_value[key_pending_slot] = key_pending_value;
+        key_tweak_flag[key_pending_slot]  = 1'b1;
+        counter_model[C_KEYS]++;
+      end else begin
+        counter_model[C_KEYS_DISCARDED]++;
+        status_model[S_KEY_ORDER] = 1'b1;
+      end
+    end
+    if (key_valid && key_ready) begin
+      if (key_beat < 4)
+        key_assembly[key_beat * 64 +: 64] = key_data;
+      key_beat++;
+      if (key_last) begin
+        if (key_beat == 4) begin
+          foreach (header_edges[index]) begin
+            if (cycle - header_edges[index] >= 1 && cycle - header_edges[index] <= 3)
+              fail($sformatf("key write accepted with its write on edge %0d of a lookup",
+                             cycle - header_edges[index] + 1));
+          end
+          key_pending       = 1;
+          key_pending_edge  = cycle + 1;
+          key_pending_slot  = int'(key_slot);
+          key_pending_kind  = key_kind;
+          key_pending_value = key_assembly;
+          key_fourth_edges.push_back(cycle);
+          if (key_fourth_edges.size() > 8)
+            void'(key_fourth_edges.pop_front());
+        end else begin
+          counter_model[C_KEYS_DISCARDED]++;
+          status_model[S_KEY_FORMAT] = 1'b1;
+        end
+        key_beat = 0;
+      end
+    end
+  endfunction
+
+  function automatic void lookup_monitor(input longint cycle);
+    while (lookup_due.size() > 0 && lookup_due[0] <= cycle) begin
+      evaluate_unit(lookup_unit[0]);
+      void'(lookup_unit.pop_front());
+      void'(lookup_due.pop_front());
+    end
+  endfunction
+
+  function automatic void program_beat(input longint cycle);
+    logic [127:0] expected;
+    int           index;
+    if (pg_beat == 0) begin
+      index = next_output_unit();
+      if (pg_axis_tlast)
+        fail("TLAST on a header beat of the program stream");
+      if (index < 0) begin
+        fail($sformatf("program stream unit with no unit expected, header %h", pg_axis_tdata));
+      end else if (units[index].outcome == O_PENDING) begin
+        fail($sformatf("program stream unit before the lookup of unit %0d", index));
+      end else if (pg_axis_tdata !== units[index].header) begin
+        fail($sformatf("program stream header %h, expected unit %0d (record %0d) header %h",
+                       pg_axis_tdata, index, units[index].record, units[index].header));
+        index = -1;
+      end
+      if (index >= 0) begin
+        units[index].output_edge = cycle;
+        output_cursor = index + 1;
+      end
+      pg_unit = index;
+      pg_beat = 1;
+      return;
+    end
+    if (pg_unit >= 0) begin
+      expected = record_output(units[pg_unit].record, pg_beat - 1);
+      if (pg_axis_tdata !== expected) begin
+        if (units[pg_unit].mismatches == 0)
+          fail($sformatf("unit %0d (record %0d) block %0d: expected %h, seen %h",
+                         pg_unit, units[pg_unit].record, pg_beat - 1, expected, pg_axis_tdata));
+        units[pg_unit].mismatches++;
+      end
+    end
+    if (pg_axis_tlast !== (pg_beat == 256))
+      fail($sformatf("program stream TLAST %0b on data beat %0d", pg_axis_tlast, pg_beat));
+    if (pg_beat == 256 || pg_axis_tlast) begin
+      tlast_edges.push_back(cycle);
+      units_out++;
+      counter_model[C_SENT]++;
+      pg_last_tlast = cycle;
+      if (pg_unit >= 0) begin
+        units[pg_unit].tlast_edge = cycle;
+        if (units[pg_unit].mismatches > 1)
+          note($sformatf("unit %0d had %0d wrong blocks", pg_unit, units[pg_unit].mismatches));
+      end
+      pg_beat = 0;
+      pg_unit = -1;
+    end else begin
+      pg_beat++;
+    end
+  endfunction
+
+  function automatic void program_monitor(input longint cycle);
+    if (core_reset_zone(cycle)) begin
+      pg_stalled = 0;
+      pg_beat    = 0;
+      pg_unit    = -1;
+      return;
+    end
+    if (pg_stalled) begin
+      if (!pg_axis_tvalid)
+        fail("pg_axis_tvalid fell before pg_axis_tready");
+      else if (pg_axis_tdata !== pg_stalled_data || pg_axis_tlast !== pg_stalled_last)
+        fail("program stream beat changed while stalled");
+    end
+    if (pg_axis_tvalid && pg_axis_tready)
+      program_beat(cycle);
+    pg_stalled      = pg_axis_tvalid && !pg_axis_tready;
+    pg_stalled_data = pg_axis_tdata;
+    pg_stalled_last = pg_axis_tlast;
+  endfunction
+
+  function automatic void purge_monitor(input longint cycle);
+    if (core_reset_zone(cycle)) begin
+      purge_done_stalled = 0;
+      return;
+    end
+    if (purge_done_stalled) begin
+      if (!purge_done_valid)
+        fail("purge_done_valid fell before purge_done_ready");
+      else if (purge_done_tag !== purge_done_stalled_tag)
+        fail("purge_done_tag changed while stalled");
+    end
+    if (purge_done_valid) begin
+      if (!purge_done_stalled)
+        purge_rise_edge = cycle;
+      if (!purge_outstanding)
+        fail("purge_done_valid with no purge outstanding");
+      else if (int'(purge_done_tag) != purge_waiting_tag)
+        fail($sformatf("purge_done_tag %0d, outstanding purge of tag %0d", purge_done_tag,
+                       purge_waiting_tag));
+      if (purge_must_wait && !purge_done_stalled)
+        fail($sformatf("purge of tag %0d acknowledged while it must wait", purge_waiting_tag));
+    end
+    if (core_ready_known && !core_sweeping(cycle)) begin
+      if (purge_outstanding && purge_ready && !purge_cancelling)
+        fail("purge_ready high while a purge is outstanding");
+      if (!purge_outstanding && !purge_ready && cycle > purge_idle_from + 2 && !purge_cancelling)
+        fail("purge_ready low with no purge outstanding");
+    end
+    if (purge_done_valid && purge_done_ready) begin
+      purge_outstanding = 0;
+      purges_done++;
+      counter_model[C_PURGED]++;
+      purge_done_edge = cycle;
+      purge_idle_from = cycle;
+    end
+    purge_done_stalled     = purge_done_valid && !purge_done_ready;
+    purge_done_stalled_tag = purge_done_tag;
+    if (purge_valid && purge_ready) begin
+      purge_outstanding = 1;
+      purge_waiting_tag = int'(purge_tag);
+      purge_accept_edge = cycle;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : core_monitor
+    longint cycle;
+    cycle = core_edge;
+    if (core_checks) begin
+      check_reset_rules(cycle);
+      key_monitor(cycle);
+      lookup_monitor(cycle);
+      program_monitor(cycle);
+      purge_monitor(cycle);
+    end
+  end
+
+  // ====================================================================
+  // Fabric-domain monitor
+  // ====================================================================
+
+  bit ahb_data_phase  = 0;
+  bit ahb_error_first = 0;
+
+  always @(posedge clk_fabric) begin : fabric_monitor
+    longint cycle;
+    cycle = fabric_edge;
+    if (fabric_checks) begin
+      if (fabric_reset_held(cycle)) begin
+        if (!ahb_hreadyout || ahb_hresp)
+          fail("AHB not at HREADYOUT high, OKAY during fabric reset");
+        ahb_data_phase  = 0;
+        ahb_error_first = 0;
+      end else if (fabric_reset_zone(cycle)) begin
+        ahb_data_phase  = 0;
+        ahb_error_first = 0;
+      end else begin
+        if (ahb_error_first) begin
+          if (!(ahb_hreadyout && ahb_hresp))
+            fail("AHB ERROR response not held for its second cycle");
+          ahb_error_first = 0;
+        end else if (ahb_data_phase) begin
+          if (!ahb_hreadyout && ahb_hresp)
+            ahb_error_first = 1;
+          else if (ahb_hreadyout && ahb_hresp)
+            fail("AHB ERROR response without its first cycle");
+        end else if (!ahb_hreadyout || ahb_hresp) begin
+          fail("AHB response outside a data phase");
+        end
+        if (ahb_hreadyout)
+          ahb_data_phase = 0;
+        if (ahb_hsel && ahb_htrans[1] && ahb_hready)
+          ahb_data_phase = 1;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Stream sinks
+  // ====================================================================
+
+  int pg_ready_percent    = 100;
+  bit pg_hold             = 0;
+  int done_ready_percent  = 100;
+  bit done_hold           = 0;
+
+  always @(posedge clk_core) begin
+    pg_axis_tready   <= !pg_hold && (pg_ready_percent >= 100 || random_below(100) < pg_ready_percent);
+    purge_done_ready <= !done_hold && (done_ready_percent >= 100 || random_below(100) < done_ready_percent);
+  end
+
+  // ====================================================================
+  // Read stream driver
+  // ====================================================================
+
+  bit rd_resync      = 0;
+  bit rd_busy        = 0;
+  bit rd_header_due  = 0;
+  int rd_gap_percent = 0;
+
+  int           rd_queue_record [$];
+  logic [127:0] rd_queue_header [$];
+  int           rd_queue_last   [$];
+  bit           rd_queue_drop   [$];
+  int           rd_queue_gap    [$];
+
+  // Drives one beat and waits for its handshake
+  task automatic rd_beat(input logic [127:0] data, input bit last, input bit must_take,
+                         input int resets, output bit aborted, output longint cycle);
+    aborted = 0;
+    cycle    = -1;
+    rd_axis_tvalid <= 1'b1;
+    rd_axis_tdata  <= data;
+    rd_axis_tlast  <= last;
+    forever begin
+      @(posedge clk_core);
+      if (core_resets != resets || !rst_core_n) begin
+        aborted = 1;
+        rd_axis_tvalid <= 1'b0;
+        return;
+      end
+      if (rd_axis_tready) begin
+        cycle = core_edge;
+        rd_axis_tvalid <= 1'b0;
+        return;
+      end
+      if (must_take && core_ready_known)
+        fail("data beat of an accepted unit not taken");
+    end
+  endtask
+
+  task automatic rd_idle(input int cycles);
+    rd_axis_tvalid <= 1'b0;
+    rd_axis_tdata  <= random_block();
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // Header presented and taken; registers the unit
+  task automatic unit_header(input int record, input logic [127:0] header, input int last_beat,
+                             input bit drop_end, input int resets, output int index,
+                             output bit aborted);
+    longint cycle;
+    bit     swallowed;
+    swallowed = rd_resync;
+    index     = -1;
+    rd_beat(header, last_beat == 1, 0, resets, aborted, cycle);
+    if (aborted) begin
+      rd_header_due = 0;
+      return;
+    end
+    index = register_unit(record, header, last_beat, drop_end, swallowed, cycle);
+    rd_header_due = 0;
+    if (swallowed && last_beat == 1)
+      rd_resync = 0;
+  endtask
+
+  // Data beats after the header. The bench follows the receiver: beats
+  // after a missing TLAST on beat 257 are discarded up to the next TLAST.
+  task automatic unit_body(input int index, input int resets, output bit aborted);
+    int           beats;
+    int           last_beat;
+    int           record;
+    bit           swallowed;
+    bit           last;
+    logic [127:0] data;
+    longint       cycle;
+    aborted   = 0;
+    last_beat = units[index].last_beat;
+    record    = units[index].record;
+    swallowed = units[index].outcome == O_SWALLOWED;
+    beats     = last_beat == 0 ? UNIT_BEATS : last_beat;
+    if (last_beat == 1)
+      return;
+    for (int beat = 2; beat <= beats; beat++) begin
+      if (rd_gap_percent > 0 && random_below(100) < rd_gap_percent)
+        rd_idle(1 + random_below(3));
+      data = beat <= UNIT_BEATS ? record_input(record, beat - 2) : random_block();
+      last = beat == last_beat;
+      rd_beat(data, last, !swallowed && !rd_resync && beat <= UNIT_BEATS, resets, aborted, cycle);
+      if (aborted)
+        return;
+      if (last)
+        rd_resync = 0;
+      else if (!swallowed && beat == UNIT_BEATS)
+        rd_resync = 1;
+    end
+  endtask
+
+  task automatic send_unit(input int record, input logic [127:0] header, input int last_beat,
+                           input bit drop_end, output int index);
+    int resets;
+    bit aborted;
+    resets = core_resets;
+    unit_header(record, header, last_beat, drop_end, resets, index, aborted);
+    if (!aborted)
+      unit_body(index, resets, aborted);
+    if (aborted) begin
+      rd_resync = 0;
+      index = -1;
+    end
+  endtask
+
+  // Index that the next queued unit will get once its header is taken
+  function automatic int queue_index();
+    return unit_count + int'(rd_header_due) + rd_queue_record.size();
+  endfunction
+
+  function automatic void queue_unit(input int record, input logic [127:0] header,
+                                     input int last_beat, input bit drop_end, input int gap);
+    rd_queue_record.push_back(record);
+    rd_queue_header.push_back(header);
+    rd_queue_last.push_back(last_beat);
+    rd_queue_drop.push_back(drop_end);
+    rd_queue_gap.push_back(gap);
+  endfunction
+
+  function automatic void queue_record(input int record);
+    queue_unit(record, record_header(record), UNIT_BEATS, 0, 0);
+  endfunction
+
+  initial begin : stream_process
+    int record;
+    int gap;
+    int index;
+    logic [127:0] header;
+    int last_beat;
+    bit drop_end;
+    forever begin
+      @(posedge clk_core);
+      if (rd_queue_record.size() > 0) begin
+        rd_busy       = 1;
+        rd_header_due = 1;
+        record    = rd_queue_record.pop_front();
+        header    = rd_queue_header.pop_front();
+        last_beat = rd_queue_last.pop_front();
+        drop_end  = rd_queue_drop.pop_front();
+        gap       = rd_queue_gap.pop_front();
+        if (gap > 0)
+          rd_idle(gap);
+        send_unit(record, header, last_beat, drop_end, index);
+        rd_busy = rd_queue_record.size() > 0;
+      end
+    end
+  end
+
+  task automatic wait_accepted(input int index);
+    while (unit_count <= index)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_stream_idle();
+    while (rd_busy || rd_queue_record.size() > 0)
+      @(posedge clk_core);
+  endtask
+
+  // ====================================================================
+  // Key port driver
+  // ====================================================================
+
+  bit key_busy = 0;
+
+  task automatic key_present(input logic [63:0] data, input int slot, input bit kind,
+                             input bit last);
+    key_valid <= 1'b1;
+    key_data  <= data;
+    key_slot  <= slot[5:0];
+    key_kind  <= kind;
+    key_last  <= last;
+  endtask
+
+  task automatic key_await(input int resets, output longint cycle);
+    cycle = -1;
+    forever begin
+      @(posedge clk_core);
+      if (core_resets != resets) begin
+        key_valid <= 1'b0;
+        return;
+      end
+      if (key_ready) begin
+        cycle = core_edge;
+        key_valid <= 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // last_at: the beat that carries key_last (4 for a well-formed write).
+  // Slot and kind are random on every beat but the fourth.
+  task automatic key_send(input int slot, input bit kind, input logic [255:0] value,
+                          input int last_at, input int first_beat, input int end_beat);
+    int     resets;
+    longint cycle;
+    resets = core_resets;
+    for (int beat = first_beat; beat < end_beat; beat++) begin
+      key_present(beat < 4 ? value[beat * 64 +: 64] : {random_word(), random_word()},
+                  beat == 3 ? slot : random_below(64), beat == 3 ? kind : random_word() % 2,
+                  beat == last_at - 1);
+      key_await(resets, cycle);
+      if (cycle < 0)
+        return;
+    end
+  endtask
+
+  task automatic key_write(input int slot, input bit kind, input logic [255:0] value);
+    while (key_busy)
+      @(posedge clk_core);
+    key_busy = 1;
+    key_send(slot, kind, value, 4, 0, 4);
+    key_busy = 0;
+  endtask
+
+  task automatic key_write_malformed(input int slot, input bit kind, input logic [255:0] value,
+                                     input int last_at);
+    while (key_busy)
+      @(posedge clk_core);
+    key_busy = 1;
+    key_send(slot, kind, value, last_at, 0, last_at);
+    key_busy = 0;
+  endtask
+
+  task automatic program_record_keys(input int record);
+    key_write(record_source(record), 0, record_key(record, 0));
+    key_write(record_source(record), 1, record_key(record, 1));
+    key_write(record_destination(record), 0, record_key(record, 2));
+    key_write(record_destination(record), 1, record_key(record, 3));
+  endtask
+
+  // ====================================================================
+  // Purge driver
+  // ====================================================================
+
+  task automatic purge_request(input int tag);
+    longint cycle;
+    int     resets;
+    resets = core_resets;
+    purge_valid <= 1'b1;
+    purge_tag   <= tag[7:0];
+    forever begin
+      @(posedge clk_core);
+      if (core_resets != resets)
+        break;
+      if (purge_ready)
+        break;
+    end
+    purge_valid <= 1'b0;
+  endtask
+
+  task automatic wait_purge_done(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (purge_outstanding && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (purge_outstanding)
+      fail($sformatf("%s: purge of tag %0d not acknowledged within %0d cycles", what,
+                     purge_waiting_tag, limit));
+  endtask
+
+  // ====================================================================
+  // AHB master
+  // ====================================================================
+
+  bit      ahb_busy = 0;
+  longint  ahb_address_edge;
+  realtime ahb_address_time;
+
+  // Called at a fabric rising edge: address phase in the cycle that
+  // follows, data phase until HREADYOUT. A fabric reset aborts it.
+  task automatic ahb_now(input bit write, input logic [11:0] address, input logic [31:0] data,
+                         input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                         output bit aborted);
+    int resets;
+    int waited;
+    resets    = fabric_resets;
+    aborted   = 0;
+    error     = 0;
+    read_data = '0;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+    waited = 0;
+    do begin
+      @(posedge clk_fabric);
+      waited++;
+    end while (!ahb_hready && fabric_resets == resets && waited < 3000);
+    ahb_address_edge = fabric_edge;
+    ahb_address_time = $realtime;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= write ? data : random_word();
+    waited = 0;
+    forever begin
+      @(posedge clk_fabric);
+      if (fabric_resets != resets) begin
+        aborted = 1;
+        break;
+      end
+      if (ahb_hreadyout) begin
+        read_data = ahb_hrdata;
+        error     = ahb_hresp;
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("AHB access to %h never completed", address));
+        aborted = 1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic ahb_acquire();
+    while (ahb_busy)
+      @(posedge clk_fabric);
+    ahb_busy = 1;
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [2:0] size, output logic [31:0] read_data,
+                            output bit error, output bit aborted);
+    ahb_acquire();
+    @(posedge clk_fabric);
+    ahb_now(write, address, data, size, read_data, error, aborted);
+    ahb_busy = 0;
+  endtask
+
+  // Model effect of a write that ended OKAY
+  function automatic void ahb_write_effect(input logic [11:0] address, input logic [31:0] data);
+    if (address == A_CTRL) begin
+      enable_model = data[0];
+      if (!data[0])
+        block_headers(core_edge + 6);
+    end else if (address == A_STATUS) begin
+      if (data[0])
+        reset_seen_model = 0;
+    end else if (address == A_CORE_STATUS) begin
+      status_model = status_model & ~data[4:0];
+    end else if (address == A_PIN_REPAIR) begin
+      table_count[data[7:0]] = int'(data[15:8]);
+    end else if (address >= A_TABLE) begin
+      table_low[(address - A_TABLE) >> 2] = data[23:0];
+    end
+  endfunction
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    bit          aborted;
+    if (address == A_CTRL && data[0])
+      headers_blocked = 0;
+    ahb_access(1, address, data, SIZE_WORD, read_data, error, aborted);
+    if (aborted || error)
+      fail($sformatf("AHB write of %h to %h ended with %s", data, address,
+                     aborted ? "a reset" : "ERROR"));
+    else
+      ahb_write_effect(address, data);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_access(0, address, 32'h0, SIZE_WORD, data, error, aborted);
+    if (aborted || error)
+      fail($sformatf("AHB read of %h ended with %s", address, aborted ? "a reset" : "ERROR"));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %h at %h, expected %h (mask %h)", what, data, address, expected,
+                     mask));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [11:0] address,
+                                  input logic [2:0] size, input string what);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    ahb_access(write, address, 32'h0000_0000, size, data, error, aborted);
+    if (!error)
+      fail($sformatf("%s: %s of %h size %0d ended OKAY, expected ERROR", what,
+                     write ? "write" : "read", address, size));
+  endtask
+
+  function automatic logic [31:0] table_model_word(input int tag);
+    return {table_count[tag][7:0], table_low[tag]};
+  endfunction
+
+  task automatic program_table_entry(input int tag, input logic [23:0] low);
+    ahb_write(A_TABLE + 12'(tag * 4), {8'h00, low});
+  endtask
+
+  task automatic pin_repair(input int tag, input int count);
+    ahb_write(A_PIN_REPAIR, {16'h0, count[7:0], tag[7:0]});
+  endtask
+
+  task automatic set_enable(input bit enable);
+    ahb_write(A_CTRL, {31'h0, enable});
+  endtask
+
+  // ====================================================================
+  // Register and counter checks
+  // ====================================================================
+
+  task automatic check_counters(input string what, input int attempts);
+    logic [31:0] value;
+    bit          match;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      match = 1;
+      for (int index = 0; index < COUNTERS; index++) begin
+        ahb_read(A_COUNT + 12'(index * 4), value);
+        if (value != counter_model[index])
+          match = 0;
+      end
+      if (match)
+        return;
+      core_cycles(300);
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      ahb_read(A_COUNT + 12'(index * 4), value);
+      if (value != counter_model[index])
+        fail($sformatf("%s: COUNT[%0d] reads %0d, bench counted %0d", what, index, value,
+                       counter_model[index]));
+    end
+  endtask
+
+  task automatic check_core_status(input string what);
+    logic [31:0] expected;
+    expected = {23'h0, purge_outstanding, 3'h0, status_model};
+    ahb_expect(A_CORE_STATUS, expected, 32'h0000_011F, what);
+  endtask
+
+  task automatic check_table(input int tag, input string what);
+    ahb_expect(A_TABLE + 12'(tag * 4), table_model_word(tag), 32'hFFFF_FFFF,
+               $sformatf("%s, tag %0d", what, tag));
+  endtask
+
+  task automatic check_record_tables(input string what);
+    for (int record = 0; record < RECORDS; record++)
+      check_table(record_tag(record), what);
+  endtask
+
+  // Waits for every expected unit on the program stream, then for the
+  // counters to agree with the bench
+  task automatic wait_outputs(input string what, input int limit);
+    int waited;
+    wait_stream_idle();
+    waited = 0;
+    while (!outputs_complete() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!outputs_complete()) begin
+      for (int index = 0; index < unit_count; index++) begin
+        if (units[index].outcome == O_SENT && units[index].tlast_edge < 0) begin
+          fail($sformatf("%s: unit %0d (record %0d) never left on the program stream", what,
+                         index, units[index].record));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic settle(input string what, input int limit);
+    wait_outputs(what, limit);
+    core_cycles(40);
+    check_counters(what, 20);
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    int waited;
+    waited = 0;
+    while (!core_ready_known && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!core_ready_known)
+      fail($sformatf("%s: core never became ready", what));
+  endtask
+
+  // ====================================================================
+  // Reset drivers
+  // ====================================================================
+
+  // Units, key writes and purges in flight are lost; the fabric clears
+  // enable and records the reset
+  function automatic void core_reset_effects();
+    clear_core_model();
+    for (int index = 0; index < unit_count; index++) begin
+      if (units[index].outcome == O_PENDING
+          || (units[index].outcome == O_SENT && units[index].tlast_edge < 0))
+        units[index].outcome = O_LOST;
+    end
+    output_cursor = unit_count;
+    lookup_unit.delete();
+    lookup_due.delete();
+    header_edges.delete();
+    rd_resync         = 0;
+    key_beat          = 0;
+    key_pending       = 0;
+    purge_outstanding = 0;
+    purge_must_wait   = 0;
+    enable_model      = 0;
+    reset_seen_model  = 1;
+    core_ready_known  = 0;
+    block_headers(core_edge);
+  endfunction
+
+  task automatic core_reset_assert();
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    rst_core_n = 1'b0;
+    core_fall  = core_edge;
+    core_resets++;
+    core_reset_effects();
+  endtask
+
+  task automatic core_reset_release();
+    #(core_period_ns * 0.3);
+    rst_core_n = 1'b1;
+    core_rise  = core_edge;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_assert();
+    repeat (cycles) @(posedge clk_core);
+    core_reset_release();
+  endtask
+
+  task automatic fabric_reset_assert();
+    @(posedge clk_fabric);
+    #(fabric_period_ns * 0.3);
+    rst_fabric_n = 1'b0;
+    fabric_fall  = fabric_edge;
+    fabric_resets++;
+    enable_model     = 0;
+    reset_seen_model = 0;
+    block_headers(core_edge + 16);
+  endtask
+
+  task automatic fabric_reset_release();
+    #(fabric_period_ns * 0.3);
+    rst_fabric_n = 1'b1;
+    fabric_rise  = fabric_edge;
+  endtask
+
+  task automatic fabric_reset_pulse(input int cycles);
+    fabric_reset_assert();
+    repeat (cycles) @(posedge clk_fabric);
+    fabric_reset_release();
+  endtask
+
+  // ====================================================================
+  // Bring-up
+  // ====================================================================
+
+  task automatic program_all_keys();
+    for (int record = 0; record < RECORDS; record++)
+      program_record_keys(record);
+  endtask
+
+  task automatic program_all_tables();
+    for (int record = 0; record < RECORDS; record++)
+      program_table_entry(record_tag(record), record_entry(record));
+  endtask
+
+  task automatic bring_up();
+    wait_core_ready("bring-up");
+    fork
+      program_all_keys();
+      program_all_tables();
+    join
+    set_enable(1);
+    ahb_expect(A_STATUS, 32'h2, 32'h2, "STATUS.core_ready after bring-up");
+  endtask
+
+  task automatic finish_checks(input string what);
+    settle(what, 30000);
+    check_core_status(what);
+    check_record_tables(what);
+  endtask
+
+  // ====================================================================
+  // Test: sustained workload
+  // ====================================================================
+
+  bit background_stop = 0;
+  bit background_done = 1;
+
+  task automatic test_workload(input bit stall, input int units_wanted);
+    int  first_record;
+    int  steady;
+    longint interval;
+    first_record = stall ? seed % RECORDS : 0;
+    bring_up();
+    if (stall) begin
+      pg_ready_percent   = 60 + random_below(30);
+      rd_gap_percent     = 5;
+      done_ready_percent = 50;
+    end
+    for (int count = 0; count < units_wanted; count++)
+      queue_record((first_record + count) % RECORDS);
+    if (stall) begin
+      fork
+        background_traffic();
+      join_none
+    end
+    wait_outputs("workload", units_wanted * UNIT_CYCLES + 8000);
+    background_stop = 1;
+    while (!background_done)
+      @(posedge clk_core);
+    if (!stall) begin
+      steady = 0;
+      for (int index = 1; index < tlast_edges.size(); index++) begin
+        interval = tlast_edges[index] - tlast_edges[index - 1];
+        note($sformatf("TLAST interval %0d: %0d cycles", index, interval));
+        if (index >= 2 && interval != UNIT_CYCLES)
+          fail($sformatf("steady-state unit interval %0d cycles between units %0d and %0d, model %0d",
+                         interval, index - 1, index, UNIT_CYCLES));
+        steady = int'(interval);
+      end
+      if (tlast_edges.size() < 3)
+        fail("workload: too few units for a steady-state interval");
+      $display("FIGURE unit_cycles %0d", steady);
+    end
+    finish_checks("workload");
+  endtask
+
+  // Reads and key writes to slots no unit names, and purges of idle tags
+  task automatic background_traffic();
+    logic [31:0] value;
+    int          choice;
+    int          tag;
+    background_done = 0;
+    while (!background_stop) begin
+      choice = random_below(4);
+      if (choice == 0) begin
+        ahb_read(A_COUNT + 12'(random_below(COUNTERS) * 4), value);
+      end else if (choice == 1) begin
+        key_write(SPARE_SLOT + random_below(8), random_word() % 2, {8{random_word()}});
+      end else if (choice == 2 && !purge_outstanding) begin
+        tag = free_tag(200, random_below(40));
+        purge_request(tag);
+      end else begin
+        ahb_read(A_TABLE + 12'(record_tag(random_below(RECORDS)) * 4), value);
+      end
+      core_cycles(20 + random_below(200));
+    end
+    wait_purge_done(5000, "background purge");
+    background_done = 1;
+  endtask
+
+  // ====================================================================
+  // Test: back to back from idle
+  // ====================================================================
+
+  task automatic test_back_to_back();
+    longint stall_until;
+    int     first;
+    bring_up();
+
+    // Two units, then idle
+    queue_record(5);
+    queue_record(6);
+    settle("two units back to back", 3 * UNIT_CYCLES);
+
+    // Three units with the program stream stalled until both output
+    // slots hold a finished unit and the third waits for a slot
+    pg_hold = 1;
+    first = queue_index();
+    queue_record(7);
+    queue_record(8);
+    queue_record(9);
+    wait_accepted(first);
+    stall_until = units[first].accept_edge + 2 * UNIT_CYCLES + 1200;
+    while (core_edge < stall_until)
+      @(posedge clk_core);
+    if (units_out != 2)
+      fail("program stream moved while stalled");
+    pg_hold = 0;
+    settle("three units back to back, stalled", 3 * UNIT_CYCLES);
+    finish_checks("back_to_back");
+  endtask
+
+  // ====================================================================
+  // Test: register file
+  // ====================================================================
+
+  // Core reset alone, then table accesses back to back from the first
+  // fabric cycle after the reset pin rises until the table answers again
+  task automatic table_sweep_storm(input int offset, input string what);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    bit          write;
+    int          tag;
+    int          okay_count;
+    int          written_tag [$];
+    logic [23:0] written_value [$];
+    realtime     ready_margin;
+    ready_margin = 5 * fabric_period_ns + 2 * core_period_ns;
+    wait_stream_idle();
+    core_reset_pulse(CORE_RESET_MIN);
+    ahb_acquire();
+    @(posedge clk_fabric);
+    repeat (offset) @(posedge clk_fabric);
+    okay_count = 0;
+    for (int access = 0; access < 400 && okay_count < 6; access++) begin
+      write = access % 2 == 0;
+      tag   = (37 * access + 11 * offset + 5) % 256;
+      data  = {8'hA5, 4'h1, 12'(access), 2'b0, 6'(tag)};
+      ahb_now(write, A_TABLE + 12'(tag * 4), data, SIZE_WORD, data, error, aborted);
+      if (!core_ready_known || ahb_address_time < core_ready_time) begin
+        if (!error)
+          fail($sformatf("%s: table %s of tag %0d during the sweep ended OKAY", what,
+                         write ? "write" : "read", tag));
+      end else if (ahb_address_time > core_ready_time + ready_margin && error) begin
+        fail($sformatf("%s: table access of tag %0d after the sweep ended ERROR", what, tag));
+      end
+      if (!error) begin
+        okay_count++;
+        if (write) begin
+          table_low[tag] = data[23:0];
+          written_tag.push_back(tag);
+        end else if (data !== table_model_word(tag)) begin
+          fail($sformatf("%s: table read of tag %0d just after the sweep gave %h, expected %h",
+                         what, tag, data, table_model_word(tag)));
+        end
+      end
+    end
+    ahb_busy = 0;
+    // Writes refused during the sweep left no trace
+    for (int access = 0; access < 40; access++)
+      check_table((37 * access + 11 * offset + 5) % 256, what);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    int          tag;
+
+    // Initialization sweep with table accesses in every fabric cycle
+    wait_core_ready("ahb");
+    for (int offset = 0; offset < 3; offset++)
+      table_sweep_storm(offset, $sformatf("sweep storm %0d", offset));
+    bring_up();
+
+    // Register map after reset and bring-up
+    ahb_expect(A_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after enable");
+    ahb_expect(A_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS after core reset");
+    ahb_write(A_STATUS, 32'h1);
+    ahb_expect(A_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS after clearing core_reset_seen");
+    ahb_expect(A_CORE_STATUS, 32'h0, 32'hFFFF_FFFF, "CORE_STATUS after reset");
+    ahb_expect(A_PIN_REPAIR, 32'h0, 32'hFFFF_FFFF, "PIN_REPAIR reads zero");
+    ahb_expect(A_PURGE_CANCEL, 32'h0, 32'hFFFF_FFFF, "PURGE_CANCEL reads zero");
+    check_counters("counters after bring-up", 1);
+    ahb_write(A_CTRL, 32'hFFFF_FFFE);
+    ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL keeps only bit 0");
+    set_enable(1);
+
+    // Table write leaves the pin count; every entry holds its own word
+    tag = free_tag(77, 0);
+    pin_repair(tag, 9);
+    ahb_write(A_TABLE + 12'(tag * 4), 32'hEE12_3456);
+    check_table(tag, "table write keeps the pin count");
+    ahb_write(A_TABLE + 12'(tag * 4), 32'h0000_0000);
+    check_table(tag, "table write of zero");
+    for (int index = 0; index < 8; index++)
+      program_table_entry(free_tag(128 + 16 * index, 0), 24'(32'h0ABCDE * (index + 1)));
+    for (int index = 0; index < 8; index++)
+      check_table(free_tag(128 + 16 * index, 0), "table word per tag");
+    if (!is_record_tag(255)) begin
+      program_table_entry(255, 24'hFFFFFF);
+      check_table(255, "last tag written");
+    end
+    check_table(0, "first tag");
+
+    // Unmapped addresses and sizes other than a word
+    ahb_expect_error(0, 12'h014, SIZE_WORD, "unmapped");
+    ahb_expect_error(1, 12'h018, SIZE_WORD, "unmapped");
+    ahb_expect_error(0, 12'h0FC, SIZE_WORD, "unmapped");
+    ahb_expect_error(0, A_COUNT + 12'(COUNTERS * 4), SIZE_WORD, "unmapped after the counters");
+    ahb_expect_error(1, 12'h3FC, SIZE_WORD, "unmapped below the table");
+    ahb_expect_error(0, 12'h800, SIZE_WORD, "unmapped above the table");
+    ahb_expect_error(1, 12'hFFC, SIZE_WORD, "unmapped top");
+    ahb_expect_error(1, A_CTRL, 3'd0, "byte write");
+    ahb_expect_error(0, A_STATUS, 3'd1, "halfword read");
+    ahb_expect_error(1, A_TABLE + 12'(free_tag(77, 0) * 4), 3'd0, "byte table write");
+    ahb_expect_error(0, A_COUNT, 3'd1, "halfword counter read");
+    ahb_expect_error(1, A_PIN_REPAIR, 3'd3, "doubleword repair");
+    ahb_expect(A_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a refused byte write");
+    check_table(free_tag(77, 0), "table after a refused byte write");
+
+    // Counters follow the units, drops and key writes
+    queue_record(0);
+    queue_unit(1, header_with(record_header(1), -1, record_generation(1) ^ 12'h5A5, -1, -1),
+               UNIT_BEATS, 0, 0);
+    settle("counters", 3 * UNIT_CYCLES);
+    key_write_malformed(SPARE_SLOT, 0, '1, 2);
+    key_write(SPARE_SLOT, 1, '1);
+    key_write(SPARE_SLOT, 1, '1);
+    core_cycles(20);
+    check_counters("counters after key writes", 3);
+    check_core_status("sticky bits after key errors");
+    ahb_write(A_CORE_STATUS, 32'h0000_0008);
+    check_core_status("key order bit cleared alone");
+    ahb_write(A_CORE_STATUS, 32'hFFFF_FFFF);
+    check_core_status("all sticky bits cleared");
+    finish_checks("ahb");
+  endtask
+
+  // ====================================================================
+  // Test: drops
+  // ====================================================================
+
+  task automatic test_drops();
+    int     index;
+    int     tag;
+    int     previous;
+    int     passing;
+    longint done_at;
+    bring_up();
+
+    // Generation at start, slot with no key, generation at end, in order
+    // among units that are sent
+    tag = record_tag(3);
+    program_table_entry(tag, entry_of(record_generation(3), SPARE_SLOT + 1, record_source(3)));
+    queue_record(0);
+    queue_unit(1, header_with(record_header(1), -1, record_generation(1) ^ 12'h800, -1, -1),
+               UNIT_BEATS, 0, 0);
+    queue_record(2);
+    queue_record(3);
+    previous = queue_index();
+    queue_unit(4, record_header(4), UNIT_BEATS, 1, 0);
+    queue_record(5);
+    wait_accepted(previous);
+    core_cycles(600);
+    program_table_entry(record_tag(4), entry_of(record_generation(4) ^ 1, record_destination(4),
+                                                record_source(4)));
+    settle("drops at start and end", 6 * UNIT_CYCLES);
+    program_table_entry(record_tag(3), record_entry(3));
+    program_table_entry(record_tag(4), record_entry(4));
+
+    // Slot never written, as source
+    program_table_entry(record_tag(6), entry_of(record_generation(6), record_destination(6),
+                                                SPARE_SLOT + 2));
+    queue_record(6);
+    settle("source slot with no key", 2000);
+    program_table_entry(record_tag(6), record_entry(6));
+
+    // Unit dropped at its start behind a unit in the engines: its unpin
+    // is written only after the closing check of the earlier unit
+    tag = record_tag(8);
+    pin_repair(tag, 1);
+    passing = queue_index();
+    queue_record(7);
+    queue_unit(8, header_with(record_header(8), -1, record_generation(8) ^ 12'h0F0, 0, 1),
+               UNIT_BEATS, 0, 0);
+    wait_accepted(passing + 1);
+    core_cycles(30);
+
+    // The engines cannot finish the earlier unit this early
+    purge_must_wait = 1;
+    purge_request(tag);
+    while (core_edge < units[passing].accept_edge + UNIT_CYCLES - 200)
+      @(posedge clk_core);
+    purge_must_wait = 0;
+    wait_purge_done(2 * UNIT_CYCLES, "in-order unpin");
+    done_at = purge_rise_edge;
+    while (units[passing].output_edge < 0 && core_edge < done_at + 400)
+      @(posedge clk_core);
+    if (units[passing].output_edge < 0)
+      fail("in-order unpin: the unit in the engines never left");
+    else if (done_at + 50 < units[passing].output_edge || done_at > units[passing].output_edge + 200)
+      fail($sformatf("in-order unpin: purge acknowledged at %0d, the earlier unit left at %0d",
+                     done_at, units[passing].output_edge));
+    settle("in-order unpin", 2 * UNIT_CYCLES);
+    finish_checks("drops");
+  endtask
+
+  // ====================================================================
+  // Test: framing
+  // ====================================================================
+
+  task automatic test_framing();
+    int          tag;
+    int          record;
+    logic [127:0] header;
+    bring_up();
+
+    // Counts to see the pin undone and the unpin ignored
+    for (record = 0; record < 6; record++)
+      pin_repair(record_tag(record), 2);
+
+    // Early TLAST, on a data beat and on the header itself
+    record = 0;
+    header = header_with(record_header(record), -1, -1, 1, 1);
+    queue_unit(record, header, 100, 0, 0);
+    queue_record(1);
+    queue_unit(2, header_with(record_header(2), -1, -1, 1, 1), 1, 0, 0);
+    queue_record(3);
+    settle("early TLAST", 3 * UNIT_CYCLES);
+
+    // Late TLAST: beat 257 without it, the unit ends three beats later
+    queue_unit(4, header_with(record_header(4), -1, -1, 1, 1), UNIT_BEATS + 3, 0, 0);
+    queue_record(5);
+    settle("late TLAST", 2 * UNIT_CYCLES);
+
+    // Missing TLAST: the next unit is discarded with it
+    queue_unit(0, header_with(record_header(0), -1, -1, 1, 1), 0, 0, 0);
+    queue_unit(1, header_with(record_header(1), -1, -1, 1, 1), UNIT_BEATS, 0, 0);
+    queue_unit(2, header_with(record_header(2), -1, -1, 1, 0), 50, 0, 3);
+    queue_record(3);
+    settle("missing TLAST", 3 * UNIT_CYCLES);
+
+    // Framing error and generation mismatch together count as framing
+    queue_unit(5, header_with(record_header(5), -1, record_generation(5) ^ 1, 1, 1), 200, 0, 0);
+    queue_record(4);
+    settle("framing before generation", 2 * UNIT_CYCLES);
+    check_record_tables("pins undone and unpins ignored");
+
+    // After a framing error a purge waits for the status bit to clear
+    tag = free_tag(222, 0);
+    purge_must_wait = 1;
+    purge_request(tag);
+    core_cycles(300);
+    check_core_status("purge waiting on the framing error");
+    purge_must_wait = 0;
+    ahb_write(A_CORE_STATUS, 32'h1 << S_FRAMING);
+    wait_purge_done(400, "purge after clearing the framing error");
+    finish_checks("framing");
+  endtask
+
+  // ====================================================================
+  // Test: pin counts and purges
+  // ====================================================================
+
+  // Units of one tag that are dropped at their start: each unit's
+  // lookup pin falls near the unpin of the unit before, and table
+  // writes to the tag land around both
+  task automatic table_collision_sweep(input int record, input int tag, input int steps);
+    logic [127:0] header;
+    logic [23:0]  low;
+    int           index;
+    header = header_with(record_header(record), tag, record_generation(record) ^ 12'h3C3, 1, 1);
+    low    = {12'(record_generation(record)), 6'(record_destination(record)),
+              6'(record_source(record))};
+    for (int step = 0; step < steps; step++) begin
+      index = queue_index();
+      queue_unit(record, header, UNIT_BEATS, 0, step % 12);
+      wait_accepted(index);
+      core_cycles(200 + 7 * (step % 9));
+      low[5:0] = step % 2 == 0 ? 6'(SPARE_SLOT + 3) : 6'(record_source(record));
+      fork
+        program_table_entry(tag, low);
+      join_none
+    end
+    settle("table collision sweep", 4000);
+    check_table(tag, "count and entry after the collision sweep");
+  endtask
+
+  task automatic test_pins();
+    int           tag;
+    int           index;
+    logic [127:0] header;
+    logic [31:0]  data;
+    bring_up();
+
+    // Pin on 255 stays and flags, unpin on 255 stays
+    tag = record_tag(2);
+    pin_repair(tag, 255);
+    queue_unit(2, header_with(record_header(2), -1, record_generation(2) ^ 1, 1, 0),
+               UNIT_BEATS, 0, 0);
+    settle("pin at 255", 2000);
+    check_table(tag, "pin at 255");
+    check_core_status("pin saturated");
+    queue_unit(2, header_with(record_header(2), -1, record_generation(2) ^ 1, 0, 1),
+               UNIT_BEATS, 0, 0);
+    settle("unpin at 255", 2000);
+    check_table(tag, "unpin at 255");
+
+    // A purge waiting on 255 leaves table accesses free, and the repair
+    // command lets it finish
+    purge_must_wait = 1;
+    purge_request(tag);
+    core_cycles(50);
+    ahb_read(A_TABLE + 12'(tag * 4), data);
+    program_table_entry(tag, record_entry(2));
+    check_table(tag, "table access while a purge waits");
+    check_table(record_tag(3), "other tag while a purge waits");
+    check_core_status("purge outstanding bit");
+    core_cycles(100);
+    purge_must_wait = 0;
+    pin_repair(tag, 0);
+    wait_purge_done(300, "purge after pin repair");
+
+    // Unpin at zero stays zero and flags
+    tag = record_tag(4);
+    pin_repair(tag, 0);
+    queue_unit(4, header_with(record_header(4), -1, -1, 0, 1), UNIT_BEATS, 0, 0);
+    settle("unpin at zero", 2 * UNIT_CYCLES);
+    check_table(tag, "unpin at zero");
+    check_core_status("unpin at zero");
+    ahb_write(A_CORE_STATUS, 32'h3);
+
+    // Purge cancel: on a waiting purge, with none, and with the done
+    // already raised
+    tag = record_tag(5);
+    pin_repair(tag, 1);
+    purge_must_wait = 1;
+    purge_request(tag);
+    core_cycles(40);
+    purge_cancelling = 1;
+    ahb_write(A_PURGE_CANCEL, 32'h1);
+    purge_outstanding = 0;
+    counter_model[C_CANCELLED]++;
+    core_cycles(4);
+    purge_cancelling = 0;
+    purge_idle_from  = core_edge;
+    purge_must_wait  = 0;
+    ahb_write(A_PURGE_CANCEL, 32'h0);
+    pin_repair(tag, 0);
+    done_hold = 1;
+    purge_request(tag);
+    while (!purge_done_valid && core_edge < purge_accept_edge + 200)
+      @(posedge clk_core);
+    if (!purge_done_valid)
+      fail("purge of a tag at zero not acknowledged");
+    ahb_write(A_PURGE_CANCEL, 32'h1);
+    core_cycles(10);
+    done_hold = 0;
+    wait_purge_done(50, "acknowledgement after a late cancel");
+    check_counters("purge cancel", 2);
+
+    // Lookup pins next to unpins of dropped units, with table writes
+    tag = record_tag(6);
+    program_record_keys_alias(6);
+    pin_repair(tag, 5);
+    table_collision_sweep(6, tag, 14);
+
+    // Lookup pin next to the closing check of a unit sent alone
+    closing_check_collisions(7);
+    finish_checks("pins");
+  endtask
+
+  // Spare slot with the source keys of a record, so that a table write
+  // can move the source slot without changing the output
+  task automatic program_record_keys_alias(input int record);
+    key_write(SPARE_SLOT + 3, 0, record_key(record, 0));
+    key_write(SPARE_SLOT + 3, 1, record_key(record, 1));
+  endtask
+
+  // Each unit is sent alone; a dropped unit of the same tag with a pin
+  // follows so that its lookup lands just before or after the closing
+  // check. The distance is set from the measured output latency.
+  task automatic closing_check_collisions(input int record);
+    int           tag;
+    int           first;
+    int           second;
+    longint       latency;
+    logic [127:0] header;
+    logic [127:0] follower;
+    tag      = record_tag(record);
+    header   = header_with(record_header(record), -1, -1, 0, 1);
+    follower = header_with(record_header(record), -1, record_generation(record) ^ 12'h111, 1, 0);
+    pin_repair(tag, 3);
+    latency = -1;
+    for (int step = 0; step < 4; step++) begin
+      wait_stream_idle();
+      first = queue_index();
+      queue_unit(record, header, UNIT_BEATS, 0, 0);
+      wait_accepted(first);
+      if (latency < 0) begin
+        settle("closing check latency", 2 * UNIT_CYCLES);
+        latency = units[first].output_edge - units[first].accept_edge;
+        note($sformatf("header to program stream latency %0d cycles", latency));
+        continue;
+      end
+      wait_stream_idle();
+      while (core_edge < units[first].accept_edge + latency - 2 * step)
+        @(posedge clk_core);
+      queue_unit(record, follower, UNIT_BEATS, 0, 0);
+      settle("closing check collision", 2 * UNIT_CYCLES);
+    end
+    check_table(tag, "count after closing check collisions");
+  endtask
+
+  // ====================================================================
+  // Test: key store
+  // ====================================================================
+
+  int visibility_seen [0:1][-2:6];
+
+  // A well-formed key write whose fourth beat is placed so that its
+  // write lands on edge `target` of the lookup of a unit naming the slot
+  task automatic key_visibility_case(input int record, input int slot, input bit kind,
+                                     input logic [255:0] value, input int target,
+                                     input bit slot_valid, output int achieved);
+    int     resets;
+    int     index;
+    bit     aborted;
+    longint key_edge;
+    longint header_edge;
+    resets = core_resets;
+    wait_stream_idle();
+    rd_busy = 1;
+    while (key_busy)
+      @(posedge clk_core);
+    key_busy = 1;
+    key_send(slot, kind, value, 4, 0, 3);
+    if (target <= 1) begin
+      key_present(value[255:192], slot, kind, 1);
+      if (target == 1) begin
+        fork
+          key_await(resets, key_edge);
+          unit_header(record, record_header(record), UNIT_BEATS, 0, resets, index, aborted);
+        join
+      end else begin
+        key_await(resets, key_edge);
+        unit_header(record, record_header(record), UNIT_BEATS, 0, resets, index, aborted);
+      end
+    end else begin
+      unit_header(record, record_header(record), UNIT_BEATS, 0, resets, index, aborted);
+      repeat (target - 2) @(posedge clk_core);
+      key_present(value[255:192], slot, kind, 1);
+      key_await(resets, key_edge);
+    end
+    key_busy = 0;
+    header_edge = units[index].accept_edge;
+    achieved = int'(key_edge + 1 - header_edge);
+    if (achieved < -2)
+      achieved = -2;
+    if (achieved > 6)
+      achieved = 6;
+    visibility_seen[slot_valid][achieved]++;
+    note($sformatf("key write on edge %0d of the lookup (aimed at %0d), slot %s before", achieved,
+                   target, slot_valid ? "valid" : "invalid"));
+    unit_body(index, resets, aborted);
+    rd_busy = 0;
+  endtask
+
+  // Waits until the receiver shows it would take a header at once
+  task automatic wait_header_ready(input int limit);
+    int run;
+    int waited;
+    run = 0;
+    waited = 0;
+    while (run < 3 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+      if (rd_axis_tready && !rd_axis_tvalid)
+        run++;
+      else
+        run = 0;
+    end
+  endtask
+
+  task automatic test_keys();
+    int           record;
+    int           slot;
+    int           achieved;
+    logic [255:0] junk;
+    bring_up();
+    record = 3;
+    slot   = record_source(record);
+    junk   = {8{32'hDEAD_BEEF}};
+
+    // A lookup between a data key and its tweak key drops the unit
+    key_write(slot, 0, record_key(record, 0));
+    queue_record(record);
+    settle("lookup between data and tweak key", 2000);
+    key_write(slot, 1, record_key(record, 1));
+
+    // A tweak key while the tweak flag is set is discarded
+    key_write(slot, 1, junk);
+    key_write(record_destination(record), 1, junk);
+
+    // Malformed writes: key_last early, late and on the first beat
+    key_write_malformed(slot, 0, junk, 1);
+    key_write_malformed(slot, 0, junk, 2);
+    key_write_malformed(slot, 0, junk, 3);
+    key_write_malformed(slot, 0, junk, 5);
+    key_write_malformed(record_destination(record), 0, junk, 7);
+    key_write(SPARE_SLOT, 0, junk);
+    core_cycles(10);
+    check_counters("key writes", 2);
+    check_core_status("key error bits");
+
+    // Slot without a key: tweak key written around the lookup
+    for (int target = 2; target <= 5; target++) begin
+      key_write(slot, 0, record_key(record, 0));
+      core_cycles(4);
+      key_visibility_case(record, slot, 1, record_key(record, 1), target, 0, achieved);
+      settle("key visibility, invalid slot", 3000);
+    end
+
+    // Valid slot: a new data key written around the lookup
+    for (int target = 0; target <= 1; target++) begin
+      key_visibility_case(record, slot, 0, junk, target, 1, achieved);
+      settle("key visibility, valid slot", 3000);
+      key_write(slot, 0, record_key(record, 0));
+      key_write(slot, 1, record_key(record, 1));
+    end
+
+    // Writes seen by the lookup let the unit pass
+    for (int target = 0; target <= 1; target++) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        key_write(slot, 0, record_key(record, 0));
+        core_cycles(4);
+        wait_header_ready(6000);
+        key_visibility_case(record, slot, 1, record_key(record, 1), target, 0, achieved);
+        if (achieved == target)
+          break;
+      end
+    end
+
+    // Writes after the lookup leave the unit its old keys
+    for (int target = 2; target <= 5; target++) begin
+      key_visibility_case(record, slot, 0, junk, target, 1, achieved);
+      key_write(slot, 0, record_key(record, 0));
+      key_write(slot, 1, record_key(record, 1));
+    end
+    settle("key visibility, valid slot passing", 6 * UNIT_CYCLES);
+
+    for (int valid = 0; valid < 2; valid++)
+      for (int target = 0; target <= 5; target++)
+        if (visibility_seen[valid][target] == 0 && !(target >= 2 && target <= 4))
+          fail($sformatf("key visibility: no write landed on edge %0d with the slot %s", target,
+                         valid ? "valid" : "invalid"));
+    finish_checks("keys");
+  endtask
+
+  // ====================================================================
+  // Test: core reset alone
+  // ====================================================================
+
+  task automatic test_reset_core();
+    logic [31:0] previous;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          first;
+    int          resets;
+    int          tag;
+    bring_up();
+
+    // Reset while a unit leaves, one is in the engines and one arrives
+    queue_record(0);
+    queue_record(1);
+    queue_record(2);
+    queue_record(3);
+    while (units_out < 1 || pg_beat < 100)
+      @(posedge clk_core);
+    ahb_acquire();
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+    join_none
+    while (rst_core_n)
+      @(posedge clk_core);
+
+    // Key beat and purge offered on the first edge after the reset ends
+    fork
+      begin
+        while (!rst_core_n)
+          @(posedge clk_core);
+        core_cycles(3);
+        fork
+          key_write(SPARE_SLOT, 0, {8{32'h1234_5678}});
+          purge_request(record_tag(1));
+        join_none
+      end
+    join_none
+
+    // AHB core access in the first fabric cycle after the reset pin
+    // rises ends ERROR, STATUS shows the reset
+    while (!rst_core_n)
+      @(posedge clk_fabric);
+    ahb_now(0, A_TABLE + 12'(record_tag(0) * 4), 0, SIZE_WORD, data, error, aborted);
+    ahb_busy = 0;
+    if (!error)
+      fail("table read in the first cycle after the core reset ended OKAY");
+    ahb_expect(A_STATUS, 32'h1, 32'h3, "STATUS during the sweep");
+    wait_core_ready("after core reset");
+    wait_stream_idle();
+    core_cycles(20);
+    if (key_fourth_edges.size() == 0 || purge_accept_edge < core_ready_edge)
+      fail("key write or purge offered during the sweep not taken");
+    wait_purge_done(200, "purge after the sweep");
+    ahb_expect(A_STATUS, 32'h3, 32'h3, "STATUS after the sweep");
+    ahb_expect(A_CTRL, 32'h0, 32'h1, "CTRL.enable cleared by the core reset");
+    check_counters("counters after core reset", 2);
+    check_record_tables("table swept");
+
+    // No unit moves until the table is written and enable set again
+    program_all_keys();
+    first = unit_count;
+    queue_record(4);
+    core_cycles(300);
+    if (unit_count != first)
+      fail("header taken before CTRL.enable was set again");
+    program_all_tables();
+    core_cycles(300);
+    if (unit_count != first)
+      fail("header taken before CTRL.enable was set again");
+    set_enable(1);
+    ahb_write(A_STATUS, 32'h1);
+    settle("after core reset", 2 * UNIT_CYCLES);
+
+    // Core reset in each cycle of a table read
+    tag = record_tag(5);
+    for (int step = 0; step < 14; step++) begin
+      previous = table_model_word(tag);
+      fork
+        begin
+          ahb_access(0, A_TABLE + 12'(tag * 4), 0, SIZE_WORD, data, error, aborted);
+          if (!error && data !== previous)
+            fail($sformatf("table read cut by a core reset gave %h, expected %h", data, previous));
+        end
+      join_none
+      @(posedge clk_fabric);
+      repeat (step) @(posedge clk_fabric);
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_core_ready("core reset during a table read");
+      while (ahb_busy)
+        @(posedge clk_core);
+      program_table_entry(tag, 24'(step + 1) << 12 | 24'h41);
+      check_table(tag, "table access after a core reset cut one");
+    end
+    finish_checks("reset_core");
+  endtask
+
+  // ====================================================================
+  // Test: fabric reset alone
+  // ====================================================================
+
+  task automatic measure_access(input bit write, input logic [11:0] address, output int cycles);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    longint      start;
+    ahb_acquire();
+    @(posedge clk_fabric);
+    start = fabric_edge;
+    ahb_now(write, address, table_model_word(((address - A_TABLE) >> 2) & 8'hFF), SIZE_WORD,
+            data, error, aborted);
+    cycles = int'(fabric_edge - start);
+    ahb_busy = 0;
+  endtask
+
+  // A core access cut by a fabric reset in each of its cycles. After the
+  // reset, the first access reads another register.
+  task automatic fabric_reset_cuts(input bit write, input int steps, input bit both);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] wanted;
+    bit          error;
+    bit          aborted;
+    int          tag;
+    int          other;
+    tag   = record_tag(9);
+    other = record_tag(10);
+    for (int step = 0; step < steps; step++) begin
+      previous = table_model_word(tag);
+      wanted = {8'h0, 12'(step + 3), 6'(step), 6'(step + 1)};
+      ahb_acquire();
+      @(posedge clk_fabric);
+      fork
+        begin
+          ahb_now(write, write ? A_TABLE + 12'(tag * 4) : A_COUNT + 12'(C_ACCEPTED * 4), wanted,
+                  SIZE_WORD, data, error, aborted);
+        end
+        begin
+          repeat (step) @(posedge clk_fabric);
+          if (both) begin
+            fork
+              core_reset_pulse(CORE_RESET_MIN);
+            join_none
+          end
+          fabric_reset_pulse(FABRIC_RESET_MIN);
+        end
+      join
+
+      // Address phase on the first edge after the reset ends
+      repeat (4) @(posedge clk_fabric);
+      if (both) begin
+        ahb_now(0, A_STATUS, 0, SIZE_WORD, data, error, aborted);
+        if (error || aborted)
+          fail("STATUS read in the first cycle after both resets failed");
+        ahb_busy = 0;
+        wait_core_ready("both resets");
+        check_table(tag, "cut table write after both resets");
+        program_table_entry(other, 24'(step * 4099 + 7));
+        check_table(other, "table after both resets");
+        check_counters("counters after both resets", 2);
+      end else begin
+        ahb_now(0, A_TABLE + 12'(other * 4), 0, SIZE_WORD, data, error, aborted);
+        ahb_busy = 0;
+        if (error || aborted)
+          fail("table read in the first cycle after the fabric reset failed");
+        else if (data !== table_model_word(other))
+          fail($sformatf("first read after a fabric reset cut step %0d gave %h, expected %h",
+                         step, data, table_model_word(other)));
+        ahb_read(A_TABLE + 12'(tag * 4), data);
+        if (write && data !== previous && data !== {previous[31:24], wanted[23:0]})
+          fail($sformatf("table write cut by a fabric reset at step %0d left %h (before %h, written %h)",
+                         step, data, previous, wanted));
+        table_low[tag] = data[23:0];
+        check_table(0, "tag 0 after a cut access");
+        ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after fabric reset");
+        set_enable(1);
+      end
+    end
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          write_cycles;
+    int          read_cycles;
+    bring_up();
+    measure_access(1, A_TABLE + 12'(record_tag(9) * 4), write_cycles);
+    measure_access(0, A_COUNT, read_cycles);
+    note($sformatf("table write %0d fabric cycles, counter read %0d", write_cycles, read_cycles));
+
+    // Streams keep moving through the resets
+    for (int record = 0; record < 4; record++)
+      queue_record(record);
+    fabric_reset_cuts(1, write_cycles + 8, 0);
+    fabric_reset_cuts(0, read_cycles + 8, 0);
+
+    // Writes during the reset are ignored
+    fork
+      fabric_reset_pulse(FABRIC_RESET_MIN);
+    join_none
+    fabric_cycles(4);
+    ahb_access(1, A_CTRL, 32'h1, SIZE_WORD, data, error, aborted);
+    if (error)
+      fail("write during fabric reset ended ERROR");
+    ahb_access(1, A_TABLE + 12'(record_tag(11) * 4), 32'h00FF_FFFF, SIZE_WORD, data, error, aborted);
+    fabric_cycles(20);
+    ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL write during fabric reset");
+    check_table(record_tag(11), "table write during fabric reset");
+    set_enable(1);
+    finish_checks("reset_fabric");
+  endtask
+
+  // ====================================================================
+  // Test: both resets
+  // ====================================================================
+
+  task automatic test_reset_both();
+    int write_cycles;
+    bring_up();
+    measure_access(1, A_TABLE + 12'(record_tag(9) * 4), write_cycles);
+
+    // Both resets together in mid-traffic
+    queue_record(0);
+    queue_record(1);
+    queue_record(2);
+    while (units_out < 1 || pg_beat < 50)
+      @(posedge clk_core);
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      fabric_reset_pulse(FABRIC_RESET_MIN);
+    join
+    wait_core_ready("both resets in mid-traffic");
+    wait_stream_idle();
+    check_counters("counters after both resets", 2);
+    check_record_tables("table after both resets");
+    ahb_expect(A_CTRL, 32'h0, 32'h1, "CTRL after both resets");
+
+    // Both resets in each cycle of a table write
+    fabric_reset_cuts(1, write_cycles + 8, 1);
+    bring_up();
+    queue_record(3);
+    finish_checks("reset_both");
+  endtask
+
+  // ====================================================================
+  // Start, run, verdict
+  // ====================================================================
+
+  task automatic power_on(input bit shortest);
+    int core_low;
+    int fabric_low;
+    core_low   = shortest ? CORE_RESET_MIN : 24;
+    fabric_low = shortest ? FABRIC_RESET_MIN : 24;
+    fork
+      begin
+        repeat (core_low) @(posedge clk_core);
+        core_reset_release();
+      end
+      begin
+        repeat (fabric_low) @(posedge clk_fabric);
+        fabric_reset_release();
+      end
+      begin
+        // Inputs toggle at random while the logic is in reset
+        while (!rst_core_n || !rst_fabric_n) begin
+          @(posedge clk_core);
+          if (shortest) begin
+            if (!rst_core_n) begin
+              rd_axis_tvalid <= random_word() % 2;
+              rd_axis_tdata  <= random_block();
+              key_valid      <= random_word() % 2;
+              purge_valid    <= random_word() % 2;
+            end else begin
+              rd_axis_tvalid <= 1'b0;
+              key_valid      <= 1'b0;
+              purge_valid    <= 1'b0;
+            end
+          end
+        end
+      end
+    join
+  endtask
+
+  initial begin : watchdog
+    longint limit;
+    limit = 60000;
+    void'($value$plusargs("cycles=%d", limit));
+    wait (core_edge > limit);
+    fail($sformatf("watchdog: run exceeded %0d core cycles", limit));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+
+    rst_core_n       = 1'b0;
+    rst_fabric_n     = 1'b0;
+    rd_axis_tvalid   = 1'b0;
+    rd_axis_tdata    = '0;
+    rd_axis_tlast    = 1'b0;
+    pg_axis_tready   = 1'b1;
+    key_valid        = 1'b0;
+    key_data         = '0;
+    key_slot         = '0;
+    key_kind         = 1'b0;
+    key_last         = 1'b0;
+    purge_valid      = 1'b0;
+    purge_tag        = '0;
+    purge_done_ready = 1'b1;
+    ahb_hsel         = 1'b0;
+    ahb_haddr        = '0;
+    ahb_htrans       = 2'b00;
+    ahb_hwrite       = 1'b0;
+    ahb_hsize        = SIZE_WORD;
+    ahb_hwdata       = '0;
+    scan_en          = 1'b0;
+    scan_in          = '0;
+    enable_model     = 0;
+    reset_seen_model = 0;
+    for (int valid = 0; valid < 2; valid++)
+      for (int target = -2; target <= 6; target++)
+        visibility_seen[valid][target] = 0;
+    clear_core_model();
+    load_vectors();
+
+    // Both resets from time zero; checks start once they have acted
+    fork
+      begin
+        repeat (3) @(posedge clk_core);
+        core_checks = 1;
+      end
+      begin
+        repeat (3) @(posedge clk_fabric);
+        fabric_checks = 1;
+      end
+      power_on(test_name == "reset_both");
+    join
+
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns));
+    case (test_name)
+      "workload":       test_workload(0, 5);
+      "workload_stall": test_workload(1, 4);
+      "back_to_back":   test_back_to_back();
+      "drops":          test_drops();
+      "framing":        test_framing();
+      "pins":           test_pins();
+      "keys":           test_keys();
+      "ahb":            test_ahb();
+      "reset_core":     test_reset_core();
+      "reset_fabric":   test_reset_fabric();
+      "reset_both":     test_reset_both();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d units accepted, %0d sent, %0d purges, %0d core cycles", unit_count,
+                   units_out, purges_done, core_edge));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
