@@ -100,8 +100,9 @@ The findings, their severity, fix and covering run are listed below.
        flip-flops. With 9,081 um2 of macros and about 6,400 um2 of cells the
        first placement would have started at 58.7%, not 53%.
      - medium
-     - The first core estimate is 196 x 157 um with a 39 x 39 um keep-out,
-       corrected from the first scan netlist before the floorplan is frozen.
+     - The first core estimate is 195.75 x 156.6 um with a 39.15 x 39.15 um
+       keep-out, corrected from the first scan netlist before the floorplan
+       is frozen.
      - utilization check on the first placed database
    * - R9
      - The north macro row left gaps of 2.6 to 7.3 um at the pin edges. The

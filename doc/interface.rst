@@ -650,7 +650,7 @@ operations are granted in this order of priority: closes (closing checks and
 unpins of units dropped at their start, in unit order), pin undos, the purge
 check, AHB accesses (``TABLE``, ``PIN_REPAIR``, ``PURGE_CANCEL``).
 
-An AHB table access is granted within 21 ``clk_core`` cycles of reaching
+An AHB table access is granted within 27 ``clk_core`` cycles of reaching
 the arbiter while the read stream brings at most one badly framed unit in
 that time. A stream of short badly framed units with pins can delay it for as
 long as it lasts. Firmware that finds ``CORE_STATUS`` bit 2 set clears

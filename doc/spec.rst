@@ -210,14 +210,14 @@ A read returns data in the cycle after the edge that samples the enable.
 Every buffer macro has its own clock gate inside ``rkm_sram_256x64``, so it
 is clocked only on the edges where it is accessed and holds its read data
 until the next access. The key and tag macros are not gated. Their read data
-is valid only in the cycle after the read, because the kit model drives X
-after an edge with the enable low, so the data is captured in that cycle. No
-macro has a write mask, and a write replaces the whole word.
+is valid only in the cycle after the read and is captured then, because the
+kit model drives X after any edge with the enable low. No macro has a write
+mask, and a write replaces the whole word.
 
 The kit ships no simulation model of ``fakeram7_64x256``, so the project
 keeps its own. The kit's SRAM timing is a single typical table (218 ps clock
-to output and 50 ps setup for all three shapes). Every budget below that runs
-through a macro is an estimate until a characterized model replaces it.
+to output and 50 ps setup for all three shapes). Every budget below that
+runs through a macro is an estimate until a characterized model replaces it.
 
 ==========================================
 4 AES engines and unit schedule
@@ -234,8 +234,9 @@ stage. The blocks of one unit are independent in XTS, so the interleave
 costs no throughput.
 
 A pair slot is 32 cycles. The two blocks are loaded in cycles 0 and 1, run
-14 rounds of two cycles in cycles 2 to 29, and are unloaded in cycles 30 and
-31. Slots follow each other without a gap cycle when their inputs are ready.
+14 rounds of two cycles in cycles 2 to 29, and are unloaded in cycles 30
+and 31. Slots follow each other without a gap cycle when their inputs are
+ready.
 The key-schedule step is also registered over two cycles, so one round key
 is ready per two-cycle round and the round loop needs no multicycle
 exception.
@@ -253,12 +254,12 @@ tweak by one multiplication by alpha per block (IEEE 1619, section 5.2).
 
 Each engine spends 129 pair slots on a unit. The inverse engine uses one
 derive slot and 128 pairs. The forward engine uses one tweak slot, for the
-next unit, and 128 pairs. At every slot boundary the forward engine takes the
-tweak job first if one is pending and its tweak registers are free, else a
-pair if the FIFO holds at least two blocks of its current unit, else it waits
-a cycle. In steady state the tweak slot of unit U+1 falls between two pairs
-of unit U, and the FIFO absorbs it. The forward engine's idle slot falls in
-the inverse engine's derive slot.
+next unit, and 128 pairs. At every slot boundary the forward engine takes
+the tweak job first if one is pending and its tweak registers are free, else
+a pair if the FIFO holds at least two blocks of its current unit, else it
+waits a cycle. In steady state the tweak slot of unit U+1 falls between two
+pairs of unit U, and the FIFO absorbs it. The forward engine's idle slot
+falls in the inverse engine's derive slot.
 
 The unit interval follows from these counts.
 
@@ -293,8 +294,8 @@ The unit interval follows from these counts.
 
 The unit interval is the steady-state distance between the TLASTs of two
 output units with no back-pressure. At 909 ps it is 3.75 us, about 1.09 GB/s
-per mover. The read stream is busy for 257 of these cycles, so it is idle for
-3,871 cycles of every unit, which hides the wait for the next-unit key
+per mover. The read stream is busy for 257 of these cycles, so it is idle
+for 3,871 cycles of every unit, which hides the wait for the next-unit key
 registers. The sustained workload of the testbench prints
 ``FIGURE unit_cycles N``, which sign-off reads as ``bench_unit_cycles``.
 
@@ -327,9 +328,9 @@ below.
      - 8
 
 Every cycle count of the engines doubles at 8. The header-to-keys schedule,
-the table and the streams do not change. The locked throughput goal of
-4,200 cycles holds only at 16, so 8 is the fallback for a round stage that
-cannot close timing.
+the table and the streams do not change. The locked throughput goal of 4,200
+cycles holds only at 16, so 8 is the fallback for a round stage that cannot
+close timing.
 
 ==========================================
 5 Header-to-keys schedule
@@ -368,12 +369,13 @@ accepted at an edge where another table update makes its read, because that
 update writes at the edge of the lookup's read. The header then waits one
 cycle and its keys are valid 6 cycles after the edge at which it was first
 offered. It never waits longer, because an update is granted at most every
-other cycle and a header offered in a free cycle wins. The limit is 6 cycles.
+other cycle and a header offered in a free cycle wins. The limit is 6
+cycles.
 
 The lookup holds the key store, key macros and slot-valid flags included,
-from edge 2 to edge 4. A key write that completes at or before edge 1 is seen
-by the lookup and a later one is not. Each unit carries its own copy of its
-keys from edge 5, so a later key write never changes a unit in flight.
+from edge 2 to edge 4. A key write that completes at or before edge 1 is
+seen by the lookup and a later one is not. Each unit carries its own copy of
+its keys from edge 5, so a later key write never changes a unit in flight.
 
 ==========================================
 6 Tag table arbitration
@@ -408,11 +410,11 @@ listed below in order of priority.
        PURGE_CANCEL
 
 A request other than the lookup is granted at edge g, reads at g+1 and
-writes at g+2. The next grant comes at g+2 at the earliest, so every
-granted request holds the arbiter for two cycles. No grant is made in the
-cycle of a header handshake or while a lookup's read is pending. After the
-core reset the sweep writes all 256 entries in the 256 edges after the reset
-ends, and nothing else reaches the table until it has finished.
+writes at g+2. The next grant comes at g+2 at the earliest, so every granted
+request holds the arbiter for two cycles. No grant is made in the cycle of a
+header handshake or while a lookup's read is pending. After the core reset
+the sweep writes all 256 entries in the 256 edges after the reset ends, and
+nothing else reaches the table until it has finished.
 
 6.1 Wait bound of a register access
 -----------------------------------
@@ -439,19 +441,20 @@ bring at most the work below.
    * - Pin undo of one badly framed unit
      - 1
      - 2
-   * - Purge checks, one after each of those writes
-     - 4
-     - 8
-   * - Header lookups (one for each input slot)
+   * - Header lookups with pins (one for each input slot)
      - 2
      - 4
+   * - Purge checks, one for a new purge and one after each of the six
+       writes above
+     - 7
+     - 14
    * - Total wait before the grant
      -
-     - 21
+     - 27
 
-A register access is therefore granted at most 21 clk_core cycles after it
-reaches the arbiter. This figure enters the fabric reset length in
-section 8.3.
+A register access is therefore granted at most 27 clk_core cycles after it
+reaches the arbiter. This figure enters the fabric reset length in section
+8.3.
 
 The bound needs the read stream to bring at most one badly framed unit in
 that window. A stream made only of short badly framed units that carry pins
@@ -521,8 +524,8 @@ synchronized.
 
 The crossing of a register access is a four-phase handshake. The fabric
 raises the request only when it sees the acknowledge low. The core starts
-the access only while it is ready, raises the acknowledge when the access
-is done and lowers it after it sees the request low.
+the access only while it is ready, raises the acknowledge when the access is
+done and lowers it after it sees the request low.
 
 ==========================================
 8 Resets
@@ -540,12 +543,12 @@ flip-flop with an asynchronous reset. The engine clock gates are enabled
 during reset, so the engines are reset as well.
 
 The internal reset is asserted at the second edge after the reset input
-falls and released at the fourth edge after it rises. A transition inside the
-setup window of the first edge can add one edge at either end. An input held
-low for N cycles therefore gives an internal reset of at least N + 1 cycles.
-The macros have no reset. The sweep rewrites the tag table after every core
-reset, and the contents of the buffer and key macros do not matter once the
-slot states and slot-valid flags are clear.
+falls and released at the fourth edge after it rises. A transition inside
+the setup window of the first edge can add one edge at either end. An input
+held low for N cycles therefore gives an internal reset of at least N + 1
+cycles. The macros have no reset. The sweep rewrites the tag table after
+every core reset, and the contents of the buffer and key macros do not
+matter once the slot states and slot-valid flags are clear.
 
 8.2 Reset of one domain
 -----------------------
@@ -553,8 +556,8 @@ slot states and slot-valid flags are clear.
 A core reset alone loses every unit in flight. An output unit that is being
 sent stops without TLAST, and the program path discards it. Slot states,
 slot-valid flags, counters, core status and any outstanding purge clear, and
-the table is swept. No core port accepts a transfer until the sweep ends. The
-fabric sees ``core_ready`` fall, clears the enable bit, sets the sticky
+the table is swept. No core port accepts a transfer until the sweep ends.
+The fabric sees ``core_ready`` fall, clears the enable bit, sets the sticky
 core-reset bit and ends a waiting register access with an ERROR response.
 
 A fabric reset alone clears the enable bit and the fabric status. The core
@@ -572,13 +575,13 @@ clear. Both clocks run during a reset.
 
 The core reset is asserted at most three edges after the input falls and
 reaches every core flip-flop at the next edge. The engines are reached at
-the same edge through their open clock gates. The fabric must also
-register the core reset from the reset itself, without counting on the
-sweep that follows. It does so when its synchronized copy of ``core_ready``
-falls. The project holds every level that a two-stage synchronizer must catch
-for three periods of the receiving clock, one for the sampling phase and one
-for each stage. Three clk_fabric periods are 7.5 ns or 8.25 clk_core cycles.
-The internal reset, and ``core_ready`` with it, is low for at least N + 1
+the same edge through their open clock gates. The fabric must also register
+the core reset from the reset itself, without counting on the sweep that
+follows. It does so when its synchronized copy of ``core_ready`` falls. The
+project holds every level that a two-stage synchronizer must catch for three
+periods of the receiving clock, one for the sampling phase and one for each
+stage. Three clk_fabric periods are 7.5 ns or 8.25 clk_core cycles. The
+internal reset is asserted, and ``core_ready`` is low, for at least N + 1
 cycles, so N + 1 must be at least 9.
 
 ``rst_core_n`` must be held low for at least 8 clk_core cycles.
@@ -611,19 +614,19 @@ the time since the fall.
      - 1 core
      - 13.6
    * - Wait for the table (section 6.1) and grant
-     - 22 core
-     - 33.6
+     - 28 core
+     - 39.1
    * - Read and write
      - 2 core
-     - 35.5
+     - 40.9
    * - Acknowledge raised, then lowered on the low request
      - 2 core
-     - 37.3
+     - 42.7
 
 The fabric reset ends no earlier than N + 3 clk_fabric periods after the
 fall, and the first new access starts then at the earliest. N must be at
-least 12 for the 37.3 ns above. The minimum is set at 16, which ends the
-reset at 47.5 ns and leaves 10.2 ns for the estimate of the table wait.
+least 15 for the 42.7 ns above. The minimum is set at 16, which ends the
+reset at 47.5 ns and leaves 4.8 ns, two clk_fabric cycles, to spare.
 
 ``rst_fabric_n`` must be held low for at least 16 clk_fabric cycles.
 
@@ -636,15 +639,15 @@ each must meet its own minimum.
 ==========================================
 
 The modes are ``func`` and ``shift``. In ``func`` the two clocks run as in
-section 7 and ``scan_en`` is low. In ``shift`` both clock ports carry the same
-100 MHz tester clock, are timed together, and ``scan_en`` is high. The reset
-inputs are held inactive during shift. The constraints are kept in one file
-per mode.
+section 7 and ``scan_en`` is low. In ``shift`` both clock ports carry the
+same 100 MHz tester clock, are timed together, and ``scan_en`` is high. The
+reset inputs are held inactive during shift. The constraints are kept in one
+file per mode.
 
 Scan is inserted after synthesis by the project's own odb script, because
-``scan_replace`` fails on ASAP7. The ports ``scan_in`` and ``scan_out`` exist
-in the RTL, with ``scan_out`` tied low until the chains are stitched. The
-rules for the chains are listed below.
+``scan_replace`` fails on ASAP7. The ports ``scan_in`` and ``scan_out``
+exist in the RTL, with ``scan_out`` tied low until the chains are stitched.
+The rules for the chains are listed below.
 
 * There are eight chains, ``scan_in[n]`` to ``scan_out[n]``, with lengths
   within 5% of each other. About 7,200 flip-flops give about 900 each.
@@ -666,14 +669,15 @@ clock runs during shift.
 Each engine has its own ``rkm_clock_gate`` in ``rkm_mover`` with an
 ``ICGx4_ASAP7_75t_L`` cell. It is enabled by the engine's own combinational
 clock enable, which is high during reset and whenever the engine has work or
-a pending input. It is low to freeze the engine, for example while its output
-cannot be taken. An idle engine draws no clock power.
+a pending input. It is low to freeze the engine, for example while its
+output cannot be taken. An idle engine draws no clock power.
 
 A buffer macro's clock pin is 25 fF. Every one of the eight buffer macros
-therefore has its own gate inside its wrapper, with an ``ICGx8DC_ASAP7_75t_L``
-cell enabled by the access enable. A macro is clocked only on the edges
-where it is accessed. The key and tag macros are not gated, and each has its
-own strong leaf buffer. The block has ten clock gates in all.
+therefore has its own gate inside its wrapper, with an
+``ICGx8DC_ASAP7_75t_L`` cell enabled by the access enable. A macro is
+clocked only on the edges where it is accessed. The key and tag macros are
+not gated, and each has its own strong leaf buffer. The block has ten clock
+gates in all.
 
 ==========================================
 11 Floorplan and clocking
@@ -767,8 +771,8 @@ halos for taps. The placement is listed below in um.
 The inverse engine sits between the input band and the centre (x 48 to 95).
 The forward engine sits between the centre and the output band (x 95 to
 150). The block FIFO and unit control lie on the boundary between them, and
-the next-unit key registers in the data-key channel. Output slot A sits on the
-keep-out. The fabric logic, the tag unit and the purge port take the
+the next-unit key registers in the data-key channel. Output slot A sits on
+the keep-out. The fabric logic, the tag unit and the purge port take the
 north-west corner around the tag table.
 
 The macros obstruct M1 to M4 only, so signals and straps on M5 to M7 pass
@@ -847,19 +851,18 @@ which fills the channel to 24%.
 
 The channel of a key macro is 12 x 46.8 um, 562 um2 of rows. The macro has
 264 inputs (256 write data bits, 6 address bits, the write enable and the
-chip enable). Five hold buffers on each, the worst case of the ungated
-macros, are 1,320 cells and 77 um2, or 14% of the channel. The channel offers
-about 770 vertical tracks on M3, M5 and M7, and about 700 after the straps,
-for the macro's 521 signal pins.
+chip enable). Even five hold buffers on each, 1,320 cells, take 77 um2, or
+14% of the channel. The channel offers about 770 vertical tracks on M3, M5
+and M7, and about 700 after the straps, for the macro's 521 signal pins.
 
 11.5 Power grid
 ---------------
 
 The grid uses M1 and M2 followpins on every row, vertical straps on M5 and
 M7, horizontal straps on M6 and M8, and vertical straps on M9. M8 and M9 are
-the chip's power layers and carry the block's supply pins. Signals and clocks
-stay on M2 to M7. The keep-out has no rows, so no followpins and no vias
-below M4 are drawn there. Straps from M5 upward may cross it.
+the chip's power layers and carry the block's supply pins. Signals and
+clocks stay on M2 to M7. The keep-out has no rows, so no followpins and no
+vias below M4 are drawn there. Straps from M5 upward may cross it.
 
 The supply pins of each macro are horizontal M4 stripes across its whole
 width. The M5 straps that cross a macro connect to every stripe they meet,
@@ -922,7 +925,8 @@ A register-to-register path in the core has 909 ps less 30 ps of setup
 uncertainty and 10 ps of skew between a macro's leaf and its capturing
 registers, which leaves 869 ps. The main paths are estimated below at the
 slow corner with LVT cells, about 40 ps per gate level. The macro figures
-come from the kit's typical table.
+come from the kit's typical table, so all of these are the plan's estimates
+until placed timing is read.
 
 .. list-table::
    :header-rows: 1
@@ -968,13 +972,15 @@ The tag read path reads the entry at edge 1. Its slot fields each select one
 of 64 data flags and 64 tweak flags (six levels, 300 ps), and the four
 selected flags are combined (two levels, 80 ps). The 12-bit generation
 compare takes four levels in parallel. The key macro path ends at the
-next-unit key registers in the channel. Round stage 1 holds the state
-select, the 16-level S-box (640 ps) and the ShiftRows wiring (22 ps). The
-split point between the stages may move once placed timing is read. Round stage 2
-holds MixColumns, or InvMixColumns in the inverse engine, and the key add,
-about 450 ps at most. A key-schedule step in one cycle would need about
-912 ps (the same S-box, the round constant and the four-word XOR chain), so
-it is split after SubWord into stages of about 720 and 280 ps.
+next-unit key registers in the data-key channel, which hold the keys for
+both engines. An engine copies them when it starts a unit, over at most
+about 60 um between registers. Round stage 1 holds the state select, the
+16-level S-box (640 ps) and the ShiftRows wiring (22 ps). The split point
+between the stages may move once placed timing is read. Round stage 2 holds
+MixColumns, or InvMixColumns in the inverse engine, and the key add, about
+450 ps at most. A key-schedule step in one cycle would need about 912 ps
+(the same S-box, the round constant and the four-word XOR chain), so it is
+split after SubWord into stages of about 720 and 280 ps.
 
 12.2 Port budgets
 -----------------
@@ -1018,9 +1024,10 @@ output carries 10 fF. The time left inside the block is listed below.
      - 3.0 ns (30%)
      - 6.97 ns
 
-Every data input goes straight into a port register. Every output comes from
-a flip-flop or from at most two gates after flip-flops (``rd_axis_tready``,
-``key_ready``), so the smallest margin, 424 ps on the program stream, covers
+Data inputs go straight into port registers, and control inputs pass a few
+gates of handshake logic first. The program stream outputs come straight
+from flip-flops, and the ready outputs and the AHB outputs from a few gates
+after flip-flops. The smallest margin, 424 ps on the program stream, covers
 a flip-flop, 25 um of wire and the output buffer. The scan budget is the
 project's own test-interface assumption.
 
@@ -1054,9 +1061,9 @@ limits use them.
 The project's own scripts measure what the sign-off command does not. These
 are utilization against the core less the keep-out, the keep-out itself, pin
 sides, macro orientation, scan chains (with a shift simulation through every
-chain), SLVT share, routing layers, skew and insertion delay, and the absence
-of any 256x128 instance. A four-state simulation checks that no control
-output is unknown after reset.
+chain), SLVT share, routing layers, skew and insertion delay, and the
+absence of any 256x128 instance. A four-state simulation checks that no
+control output is unknown after reset.
 
 ==========================================
 14 Verification plan
@@ -1064,9 +1071,9 @@ output is unknown after reset.
 
 The top-level testbench is self-checking and is written from this
 specification and the interface specification. Expected data comes from the
-reference model, which implements AES-256 (FIPS 197) and XTS-AES-256
-(IEEE 1619) with the block's byte order, and from its generated unit
-vectors. The runs and what each covers are listed below.
+reference model, which implements AES-256 (FIPS 197) and XTS-AES-256 (IEEE
+1619) with the block's byte order, and from its generated unit vectors. The
+runs and what each covers are listed below.
 
 .. list-table::
    :header-rows: 1
