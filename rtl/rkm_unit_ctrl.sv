@@ -185,15 +185,17 @@ module rkm_unit_ctrl (
     end
   end
 
+  // A TLAST on the header beat frames the unit in the same cycle that
+  // unit control sees the header.
   always_ff @(posedge clk) begin
     if (rst) begin
       next_framed       <= 1'b0;
       next_framing_good <= 1'b0;
-    end else if (header_taken) begin
-      next_framed <= 1'b0;
     end else if (framing_done) begin
       next_framed       <= 1'b1;
       next_framing_good <= framing_good;
+    end else if (header_taken) begin
+      next_framed <= 1'b0;
     end
   end
 
@@ -250,9 +252,17 @@ module rkm_unit_ctrl (
   logic [2:0] output_state [2];
   logic       output_free_any;
   logic       output_free_slot;
+  logic [1:0] output_filling;
+  logic       output_done_slot;
 
   assign output_free_any  = (output_state[0] == OUTPUT_FREE) || (output_state[1] == OUTPUT_FREE);
   assign output_free_slot = (output_state[0] == OUTPUT_FREE) ? 1'b0 : 1'b1;
+
+  // The forward engine may take the next unit just before the previous
+  // unit's done pulse, so the pulse belongs to the older filling slot.
+  assign output_filling[0] = (output_state[0] == OUTPUT_FILLING);
+  assign output_filling[1] = (output_state[1] == OUTPUT_FILLING);
+  assign output_done_slot  = (&output_filling) ? !forward_slot : output_filling[1];
 
   assign inverse_unit_valid = next_ready && !next_inverse_taken;
   assign tweak_job_valid    = next_ready && !next_tweak_taken;
@@ -398,7 +408,7 @@ module rkm_unit_ctrl (
             end
           end
           OUTPUT_FILLING: begin
-            if (forward_unit_done && (forward_slot == 1'(o))) begin
+            if (forward_unit_done && (output_done_slot == 1'(o))) begin
               output_state[o] <= OUTPUT_CLOSE;
             end
           end
