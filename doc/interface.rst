@@ -454,13 +454,16 @@ A header beat is accepted when all of the following hold.
 * The core is ready, which is after the reset and the table sweep.
 * ``CTRL.enable`` is set and has crossed to the core.
 * An input slot is free.
-* The next-unit key registers are empty.
+* The next-unit key registers are empty. The previous unit has started in
+  the forward engine or has been dropped at its start, and the pin undo of a
+  badly framed unit has been granted the table.
 * No other table update makes its read at that edge.
 
-The last condition holds a header for one cycle at most. The data beats of
-an accepted unit are accepted in every cycle while the core is ready, so the
-read path never sees back-pressure inside a unit. A header beat is accepted
-no earlier than the third cycle after the previous header beat.
+The last condition holds a header for one cycle at most. A unit is decided
+no earlier than six edges after its header, so headers are at least nine
+cycles apart. The data beats of an accepted unit are accepted in every cycle
+while the core is ready, so the read path never sees back-pressure inside a
+unit.
 
 A unit ends at the first beat with TLAST. Its framing is good when that beat
 is beat 257. A unit with TLAST on beat 1 to 256 ends there and is badly
@@ -500,7 +503,8 @@ starts the previous unit.
 A unit is dropped at its start or at its end. The causes, their effects and
 their counters are listed below. The causes at the start are taken in the
 order of the table, so a unit counts once, under its first cause. The cause
-is fixed when the unit's last beat has arrived.
+is fixed, and the counter incremented, once the unit's last beat has arrived
+and its lookup has finished.
 
 .. list-table::
    :header-rows: 1
@@ -650,11 +654,11 @@ operations are granted in this order of priority: closes (closing checks and
 unpins of units dropped at their start, in unit order), pin undos, the purge
 check, AHB accesses (``TABLE``, ``PIN_REPAIR``, ``PURGE_CANCEL``).
 
-An AHB table access is granted within 27 ``clk_core`` cycles of reaching
-the arbiter while the read stream brings at most one badly framed unit in
-that time. A stream of short badly framed units with pins can delay it for as
-long as it lasts. Firmware that finds ``CORE_STATUS`` bit 2 set clears
-``CTRL.enable`` before it accesses the table.
+An AHB table access is granted within 29 ``clk_core`` cycles of reaching
+the arbiter, whatever the read stream carries. A header is taken only after
+the previous unit has been decided and, for a badly framed unit with a pin,
+after its undo has been granted, so lookups and undos come at most once
+every ten cycles each.
 
 5.4 Initialization sweep
 ------------------------

@@ -419,11 +419,28 @@ nothing else reaches the table until it has finished.
 6.1 Wait bound of a register access
 -----------------------------------
 
-A register access has the lowest priority, so its wait is bounded by the
-work that the other requests can bring in the meantime. A waiting purge adds
-at most one check after each write of its entry and never repeats a failed
-check on its own. Within the window of one access, well-framed traffic can
-bring at most the work below.
+A register access has the lowest priority. It is granted at the first free
+cycle in which no close, undo or purge check waits and no header arrives.
+The other sources are limited as follows, so they cannot fill those cycles
+for long.
+
+* Closes are issued one at a time in unit order, the next no earlier than
+  four cycles after the previous one was granted. At most three are due at
+  once, the closing check of the unit that leaves the forward engine and the
+  unpins of the two units that an input slot can hold.
+* A header is taken only after the previous unit has been decided, which is
+  no earlier than six edges after its handshake, and after that unit's pin
+  undo has been granted. Lookups, and the undos of badly framed units,
+  therefore come at most once every ten cycles each.
+* A waiting purge is checked once after each write of its entry and never
+  repeats a failed check on its own, so purge checks are never granted twice
+  in a row.
+
+Without closes, a lookup or an undo and the purge check that its write arms
+leave a free cycle before the next lookup or undo can arrive. Each close can
+stretch the wait by six cycles, the close itself, one lookup or undo and one
+purge check. The longest wait, with every request aimed at the purged tag,
+is counted below.
 
 .. list-table::
    :header-rows: 1
@@ -432,36 +449,25 @@ bring at most the work below.
    * - Work ahead of the register access
      - Count
      - Cycles
-   * - Request already granted
+   * - Operation already granted
      - 1
      - 1
-   * - Closes (one closing check, two unpins of units dropped at their start)
+   * - Close with one lookup or undo and one purge check
      - 3
-     - 6
-   * - Pin undo of one badly framed unit
+     - 18
+   * - Lookup or undo with the purge check it arms
+     - 2
+     - 8
+   * - Purge check of a newly accepted purge
      - 1
      - 2
-   * - Header lookups with pins (one for each input slot)
-     - 2
-     - 4
-   * - Purge checks, one for a new purge and one after each of the six
-       writes above
-     - 7
-     - 14
    * - Total wait before the grant
      -
-     - 27
+     - 29
 
-A register access is therefore granted at most 27 clk_core cycles after it
-reaches the arbiter. This figure enters the fabric reset length in section
-8.3.
-
-The bound needs the read stream to bring at most one badly framed unit in
-that window. A stream made only of short badly framed units that carry pins
-can fill every free cycle with a lookup and an undo, and a register access
-then waits as long as the stream lasts. Firmware that finds the framing
-error bit set therefore clears the enable bit before it accesses the table.
-With the enable clear no header is accepted and the bound holds again.
+A register access is therefore granted at most 29 clk_core cycles after it
+reaches the arbiter, for any read stream, well framed or not. This figure
+enters the fabric reset length in section 8.3.
 
 ==========================================
 7 Clocks
@@ -614,19 +620,19 @@ the time since the fall.
      - 1 core
      - 13.6
    * - Wait for the table (section 6.1) and grant
-     - 28 core
-     - 39.1
+     - 30 core
+     - 40.9
    * - Read and write
      - 2 core
-     - 40.9
+     - 42.7
    * - Acknowledge raised, then lowered on the low request
      - 2 core
-     - 42.7
+     - 44.5
 
 The fabric reset ends no earlier than N + 3 clk_fabric periods after the
 fall, and the first new access starts then at the earliest. N must be at
-least 15 for the 42.7 ns above. The minimum is set at 16, which ends the
-reset at 47.5 ns and leaves 4.8 ns, two clk_fabric cycles, to spare.
+least 15 for the 44.5 ns above. The minimum is set at 16, which ends the
+reset at 47.5 ns and leaves 3 ns, more than one clk_fabric cycle, to spare.
 
 ``rst_fabric_n`` must be held low for at least 16 clk_fabric cycles.
 
