@@ -22,8 +22,8 @@ rekey mover specification.
 All ports except the AHB-Lite slave are in the core domain (``clk_core``).
 The AHB-Lite slave and two registers are in the fabric domain
 (``clk_fabric``). The streams, the key port and the purge ports use
-valid/ready handshakes, and a transfer takes place at a rising clock edge
-at which both valid and ready are high. The rules of AXI4-Stream (AMBA
+valid/ready handshakes, and a transfer takes place at a rising clock edge at
+which both valid and ready are high. The rules of AXI4-Stream (AMBA
 AXI4-Stream Protocol Specification) and AHB-Lite (AMBA 3 AHB-Lite Protocol
 Specification) apply where this document says nothing else.
 
@@ -413,8 +413,8 @@ and 5.4.
 
 A key write is four beats on the key port. Beat n carries key bytes 8(n-1)
 to 8(n-1)+7, with ``key_data[7:0]`` holding the lowest of them. Beat 1
-carries bytes 0 to 7 and beat 4 bytes 24 to 31. ``key_last`` is set on beat 4,
-and ``key_slot`` and ``key_kind`` are taken from beat 4. Their values on
+carries bytes 0 to 7 and beat 4 bytes 24 to 31. ``key_last`` is set on beat
+4, and ``key_slot`` and ``key_kind`` are taken from beat 4. Their values on
 beats 1 to 3 are ignored.
 
 3.4 Tag table entry
@@ -478,11 +478,11 @@ resynchronization discard. The discarded beats are accepted with
 
 Units leave in the order in which their headers were accepted, without the
 units that were dropped. A unit is sent only after its closing check has
-passed. Each unit is a header beat and 256 blocks with TLAST on beat 257. The
-transmitter follows ``pg_axis_tready`` and keeps ``pg_axis_tvalid`` and the
-data stable until the beat is taken. The one exception is a core reset,
-which lowers ``pg_axis_tvalid`` at once and leaves an output unit without its
-TLAST (section 10.1). The program path must discard such a unit.
+passed. Each unit is a header beat and 256 blocks with TLAST on beat 257.
+The transmitter follows ``pg_axis_tready`` and keeps ``pg_axis_tvalid`` and
+the data stable until the beat is taken. The one exception is a core reset,
+which lowers ``pg_axis_tvalid`` at once and leaves an output unit without
+its TLAST (section 10.1). The program path must discard such a unit.
 
 With the program stream stalled the block stops taking new headers once both
 output slots, the engines, the FIFO and both input slots are full. It never
@@ -546,12 +546,12 @@ dropped at its start never reaches the engines.
 4.5 Unit order
 --------------
 
-Every table operation of a unit after its lookup follows the order of the
-headers. The closing check of a unit is made after its last block is
-encrypted. A unit dropped at its start for its generation or a missing key
-writes its unpin only after every earlier unit has made its closing check,
-even when the earlier unit is still in the engines. The pin undo of a badly
-framed unit is not ordered with the other units.
+Closing checks, and the unpins of units dropped at their start, follow the
+order of the headers. The closing check of a unit is made after its last
+block is encrypted. A unit dropped at its start for its generation or a
+missing key writes its unpin only after every earlier unit has made its
+closing check, even when the earlier unit is still in the engines. The pin
+undo of a badly framed unit is not ordered with the other units.
 
 ==========================================
 5 Tag table
@@ -648,15 +648,16 @@ completing early. The rules are listed below.
 The table takes one access per edge. A lookup reads at edge 1 and writes at
 edge 2. Any other operation is granted at an edge g, reads at g+1 and
 writes, if it writes, at g+2. The next grant comes at g+2 at the earliest.
-No other operation is granted in a cycle in which a header is accepted. A header is held for one cycle when another
-operation reads at the edge at which it would have been accepted. The other
-operations are granted in this order of priority: closes (closing checks and
-unpins of units dropped at their start, in unit order), pin undos, the purge
-check, AHB accesses (``TABLE``, ``PIN_REPAIR``, ``PURGE_CANCEL``).
+No other operation is granted in a cycle in which a header is accepted. A
+header is held for one cycle when another operation reads at the edge at
+which it would have been accepted. The other operations are granted in this
+order of priority: closes (closing checks and unpins of units dropped at
+their start, in unit order), pin undos, the purge check, AHB accesses
+(``TABLE``, ``PIN_REPAIR``, ``PURGE_CANCEL``).
 
-An AHB table access is granted within 29 ``clk_core`` cycles of reaching
-the arbiter, whatever the read stream carries. A header is taken only after
-the previous unit has been decided and, for a badly framed unit with a pin,
+An AHB table access is granted within 29 ``clk_core`` cycles of reaching the
+arbiter, whatever the read stream carries. A header is taken only after the
+previous unit has been decided and, for a badly framed unit with a pin,
 after its undo has been granted, so lookups and undos come at most once
 every ten cycles each.
 
@@ -665,10 +666,10 @@ every ten cycles each.
 
 After every core reset the tag unit writes zero to entries 0 to 255, one per
 edge, at the 256 edges after the internal reset ends. The core becomes ready
-at the edge that writes entry 255, which is the 260th ``clk_core`` edge after
-``rst_core_n`` rises (section 10.4). Nothing else reaches the table during
-the sweep. Core ports are not ready and core AHB accesses end with ERROR
-until it is done.
+at the edge that writes entry 255, which is the 260th ``clk_core`` edge
+after ``rst_core_n`` rises (section 10.4). Nothing else reaches the table
+during the sweep. Core ports are not ready and core AHB accesses end with
+ERROR until it is done.
 
 ==========================================
 6 Key port
@@ -685,8 +686,8 @@ the next edge.
 ``key_ready`` is low while the core is not ready. It is also low for the
 beat that would be the fourth of a write in the three cycles after a header
 handshake, so that no key write completes on edges 2 to 4 of a lookup. The
-first three beats of a write are never held. ``key_ready`` does not depend on
-``key_valid``, ``key_last``, ``key_slot`` or ``key_kind``.
+first three beats of a write are never held. ``key_ready`` does not depend
+on ``key_valid``, ``key_last``, ``key_slot`` or ``key_kind``.
 
 6.2 Key pairs
 -------------
@@ -713,9 +714,9 @@ follows, and the slot holds no key until the tweak key is written again.
 A write is malformed when ``key_last`` is set on beat 1, 2 or 3, or when
 beat 4 arrives without ``key_last``. The error is detected at the beat that
 shows it. That beat sets ``CORE_STATUS`` bit 4 and increments ``COUNT[9]``,
-and the write is discarded. An early ``key_last`` ends the write, so the next
-beat is beat 1 of a new write. After a beat 4 without ``key_last`` every
-further beat is discarded, up to and including the next beat with
+and the write is discarded. An early ``key_last`` ends the write, so the
+next beat is beat 1 of a new write. After a beat 4 without ``key_last``
+every further beat is discarded, up to and including the next beat with
 ``key_last``, and these beats are neither checked nor counted. A discarded
 write changes no key and no flag. Every discarded write counts once.
 
@@ -733,10 +734,10 @@ its own copy of its keys from edge 5 and keeps it until it leaves.
 7 Purges
 ==========================================
 
-One purge is outstanding at a time. ``purge_ready`` is high while the core is
-ready and no purge is outstanding. When a purge request is accepted, the purge
-becomes outstanding, ``CORE_STATUS`` bit 8 is set, and a check of the tag's
-entry is queued.
+One purge is outstanding at a time. ``purge_ready`` is high while the core
+is ready and no purge is outstanding. When a purge request is accepted, the
+purge becomes outstanding, ``CORE_STATUS`` bit 8 is set, and a check of the
+tag's entry is queued.
 
 A check passes when the pin count is 0 and ``CORE_STATUS`` bit 2 (framing
 error) is clear. ``purge_done_valid`` then rises with ``purge_done_tag``
@@ -749,8 +750,8 @@ next edge.
 A failed check is repeated only after a write to the purged entry or after
 ``CORE_STATUS`` bit 2 falls. Every write counts, whether or not it changes
 the value: a lookup pin, a closing unpin, an unpin of a unit dropped at its
-start, a pin undo, a ``TABLE`` write and a pin repair. A write at the edge at
-which a check is granted is seen by that check. A waiting purge therefore
+start, a pin undo, a ``TABLE`` write and a pin repair. A write at the edge
+at which a check is granted is seen by that check. A waiting purge therefore
 uses the table once per such event and never holds off an AHB access on its
 own.
 
@@ -763,8 +764,8 @@ acknowledgement when ``purge_done_valid`` is still low. ``COUNT[10]`` then
 increments and ``purge_ready`` rises. If no purge is outstanding, or if
 ``purge_done_valid`` is already high, the write does nothing and is not
 counted, and the acknowledgement completes normally. The cancel passes
-through the table arbiter, so it is ordered with the checks. When a check and
-a cancel are both waiting, the check goes first.
+through the table arbiter, so it is ordered with the checks. When a check
+and a cancel are both waiting, the check goes first.
 
 A core reset ends an outstanding purge without an acknowledgement. The
 requester sends it again once ``purge_ready`` is high.
@@ -804,15 +805,14 @@ since the fabric reset and until the acknowledge of the previous core access
 has returned to zero. If the fabric then sees the core not ready, the access
 ends with ERROR. Otherwise the request crosses to the core, and the access
 ends with OKAY when the acknowledge is seen, with the read data for a read.
-If the fabric sees the core not ready before the acknowledge, the access ends
-with ERROR. A core access that ends with ERROR has no effect, unless the
-core had already made it, which only a core reset can cause.
+If the fabric sees the core not ready before the acknowledge, the access
+ends with ERROR. A core access that ends with ERROR has no effect, unless
+the core had already made it, which only a core reset can cause.
 
 8.2 Register map
 ----------------
 
-The registers are listed below. Offsets are byte addresses on
-``ahb_haddr``.
+The registers are listed below. Offsets are byte addresses on ``ahb_haddr``.
 
 .. list-table::
    :header-rows: 1
@@ -981,13 +981,13 @@ and is seen by a waiting purge check. A read returns 0.
 A write to ``PURGE_CANCEL`` (0x010) cancels the outstanding purge as
 described in section 7, whatever its data. A read returns 0.
 
-``COUNT[n]`` (0x100 + 4n) reads the 32-bit counter n of section 9. A write is
-ignored.
+``COUNT[n]`` (0x100 + 4n) reads the 32-bit counter n of section 9. A write
+is ignored.
 
-``TABLE[t]`` (0x400 + 4t) holds the entry of tag t in the layout of
-section 3.4. A read returns the whole entry. A write takes bits 23:0 from
-``HWDATA`` and keeps the pin count, which only the hardware and
-``PIN_REPAIR`` change. The table reads zero after every core reset.
+``TABLE[t]`` (0x400 + 4t) holds the entry of tag t in the layout of section
+3.4. A read returns the whole entry. A write takes bits 23:0 from ``HWDATA``
+and keeps the pin count, which only the hardware and ``PIN_REPAIR`` change.
+The table reads zero after every core reset.
 
 ==========================================
 9 Counters
@@ -1081,19 +1081,19 @@ The read path and the key manager must start again at a unit and at a key
 write. The first beat accepted after the reset is taken as a header, and the
 first key beat as beat 1 of a key write.
 
-Within four ``clk_fabric`` edges the fabric sees ``core_ready`` fall. It then
-clears ``CTRL.enable`` and sets ``STATUS.core_reset_seen``, and a core access
-that is waiting ends with ERROR. A core access whose acknowledge
-the fabric sees first ends with OKAY and its read data. A table write that
-the core made before the reset is erased by the sweep.
+Within four ``clk_fabric`` edges the fabric sees ``core_ready`` fall. It
+then clears ``CTRL.enable`` and sets ``STATUS.core_reset_seen``, and a core
+access that is waiting ends with ERROR. A core access whose acknowledge the
+fabric sees first ends with OKAY and its read data. A table write that the
+core made before the reset is erased by the sweep.
 
 After the sweep the key and purge ports are ready at the edge at which the
 core becomes ready. The first key beat or purge request offered then is
 accepted. Headers wait for ``CTRL.enable``. Firmware waits for
 ``STATUS.core_ready`` and writes the table. Once the key manager has written
 the keys again, firmware clears ``STATUS.core_reset_seen`` and sets
-``CTRL.enable``. A core AHB access is
-served from the first cycle in which the fabric sees the core ready.
+``CTRL.enable``. A core AHB access is served from the first cycle in which
+the fabric sees the core ready.
 
 10.2 Fabric reset alone
 -----------------------
