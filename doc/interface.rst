@@ -909,8 +909,9 @@ The fields of ``STATUS`` (0x004) are listed below.
        reset
 
 The fields of ``CORE_STATUS`` (0x008) are listed below. Bits 0 to 4 are
-sticky, set by their event and cleared by writing 1. An event in the same
-cycle as the clear leaves the bit set. A core reset clears every bit.
+sticky, set by their event and cleared by writing 1. Writing 0 leaves a bit
+as it is, and the other bits ignore writes. An event in the same cycle as
+the clear leaves the bit set. A core reset clears every bit.
 
 .. list-table::
    :header-rows: 1
@@ -1099,7 +1100,7 @@ the fabric sees the core ready.
 -----------------------
 
 While the fabric is in reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is
-OKAY and transfers are ignored. ``CTRL`` and ``STATUS`` clear. The core
+OKAY, ``ahb_hrdata`` is 0 and transfers are ignored. ``CTRL`` and ``STATUS`` clear. The core
 accepts no header more than six ``clk_core`` edges after ``CTRL.enable`` has
 cleared, and it finishes and sends every unit already accepted. The core
 ports, counters, ``CORE_STATUS`` and the table are not affected.
