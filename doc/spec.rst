@@ -200,8 +200,8 @@ appears.
 An input slot is written once per cycle while its unit arrives and read
 twice per pair slot by the inverse engine. An output slot is written twice
 per pair slot by the forward engine and read once per cycle while its unit
-is sent. A buffer macro is therefore accessed on 512 of the 4,128 edges of a
-unit, about 12%.
+is sent. Each slot holds every other unit, so a buffer macro is accessed on
+512 of every 8,256 edges in steady state, about 6%.
 
 3.2 Wrapper behaviour
 ---------------------
@@ -676,7 +676,7 @@ Each engine has its own ``rkm_clock_gate`` in ``rkm_mover`` with an
 ``ICGx4_ASAP7_75t_L`` cell. It is enabled by the engine's own combinational
 clock enable, which is high during reset and whenever the engine has work or
 a pending input. It is low to freeze the engine, for example while its
-output cannot be taken. An idle engine draws no clock power.
+output cannot be taken. The registers of an idle engine are not clocked.
 
 A buffer macro's clock pin is 25 fF. Every one of the eight buffer macros
 therefore has its own gate inside its wrapper, with an
@@ -874,8 +874,8 @@ The supply pins of each macro are horizontal M4 stripes across its whole
 width. The M5 straps that cross a macro connect to every stripe they meet,
 which feeds the macros from above without a ring.
 
-The static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail. The
-macro powers are listed below.
+The static drop must stay within 3% of the slow corner's 0.63 V supply,
+18.9 mV, on each rail. The macro powers are listed below.
 
 .. list-table::
    :header-rows: 1
