@@ -23,7 +23,9 @@ All ports except the AHB-Lite slave are in the core domain (``clk_core``).
 The AHB-Lite slave and two registers are in the fabric domain
 (``clk_fabric``). The streams, the key port and the purge ports use
 valid/ready handshakes, and a transfer takes place at a rising clock edge at
-which both valid and ready are high. The rules of AXI4-Stream (AMBA
+which both valid and ready are high. The block's own valid outputs stay high,
+with their data stable, until the transfer is taken, except at a core reset.
+The block places no such rule on its inputs. The rules of AXI4-Stream (AMBA
 AXI4-Stream Protocol Specification) and AHB-Lite (AMBA 3 AHB-Lite Protocol
 Specification) apply where this document says nothing else.
 

@@ -83,7 +83,9 @@ beats discarded while the receiver resynchronizes, is counted by cause.
 
 The RTL is hand-written SystemVerilog, one module per file under ``rtl/``.
 SRAMs, clock gates and synchronizers appear only inside their wrappers. The
-units are listed below.
+plan counts about 7,200 flip-flops and about 50,000 placed instances,
+against the sign-off ceiling of 80,000 synthesized cells. The units are
+listed below.
 
 .. list-table::
    :header-rows: 1
