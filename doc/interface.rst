@@ -1102,10 +1102,11 @@ the fabric sees the core ready.
 -----------------------
 
 While the fabric is in reset ``ahb_hreadyout`` is high, ``ahb_hresp`` is
-OKAY, ``ahb_hrdata`` is 0 and transfers are ignored. ``CTRL`` and ``STATUS`` clear. The core
-accepts no header more than six ``clk_core`` edges after ``CTRL.enable`` has
-cleared, and it finishes and sends every unit already accepted. The core
-ports, counters, ``CORE_STATUS`` and the table are not affected.
+OKAY, ``ahb_hrdata`` is 0 and transfers are ignored. ``CTRL`` and
+``STATUS`` clear. The core accepts no header more than six ``clk_core``
+edges after ``CTRL.enable`` has cleared, and it finishes and sends every
+unit already accepted. The core ports, counters, ``CORE_STATUS`` and the
+table are not affected.
 
 A core access in flight either takes effect completely or not at all. A
 table write lands whole or not at all, and the data of a read is lost. The
