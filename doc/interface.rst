@@ -19,9 +19,9 @@ and generations through the tag table and reads status and counters over
 AHB-Lite. The design and its data flow are described in the Arrowwood-RKM
 rekey mover specification.
 
-All ports except the AHB-Lite slave are in the core domain (``clk_core``).
-The AHB-Lite slave and two registers are in the fabric domain
-(``clk_fabric``). The streams, the key port and the purge ports use
+The streams, the key port and the purge ports are in the core domain
+(``clk_core``). The AHB-Lite slave and two registers are in the fabric
+domain (``clk_fabric``). The streams, the key port and the purge ports use
 valid/ready handshakes, and a transfer takes place at a rising clock edge at
 which both valid and ready are high. The block's own valid outputs stay high,
 with their data stable, until the transfer is taken, except at a core reset.
