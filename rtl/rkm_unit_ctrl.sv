@@ -516,4 +516,20 @@ module rkm_unit_ctrl (
     end
   end
 
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  header_into_free_keys : assert property (
+    @(posedge clk) disable iff (rst) header_taken |-> !next_active
+  );
+
+  close_behind_issue : assert property (
+    @(posedge clk) disable iff (rst) close_advance |-> (close_ticket != issue_ticket)
+  );
+
+  start_into_free_slot : assert property (
+    @(posedge clk) disable iff (rst) start_forward |-> output_free_any
+  );
+
 endmodule

@@ -139,6 +139,7 @@ module rkm_top_tb;
   longint       cycle = 0;
   longint       tlast_cycle [$];
   string        test;
+  logic         corrupt = 1'b0;
 
   initial begin
     $readmemh("tests/cases/rkm_units.hex", vectors);
@@ -158,12 +159,13 @@ module rkm_top_tb;
   // ----------------------------------------------------------------------
 
   logic stall_output = 1'b0;
+  logic hold_output  = 1'b0;
 
   // Inputs change and outputs are sampled at the falling edge, so every
   // handshake seen here completes at the next rising edge.
   always @(negedge clk_core) begin
     cycle++;
-    pg_axis_tready = stall_output ? ($urandom_range(0, 3) != 0) : 1'b1;
+    pg_axis_tready = hold_output ? 1'b0 : stall_output ? ($urandom_range(0, 3) != 0) : 1'b1;
     #1;
     if (pg_axis_tvalid && pg_axis_tready) begin
       if (expected.size() == 0) begin
@@ -268,10 +270,11 @@ module rkm_top_tb;
     end
   endtask
 
+  // +corrupt flips one expected bit, to show that the checks can fail
   task automatic expect_unit(input int record);
     expected.push_back(word(record, HEADER_WORD));
     for (int block = 0; block < BLOCKS; block++) begin
-      expected.push_back(word(record, EXPECTED_WORD + block));
+      expected.push_back(word(record, EXPECTED_WORD + block) ^ 128'(corrupt && block == 100));
     end
   endtask
 
@@ -381,6 +384,29 @@ module rkm_top_tb;
   // Eight units back to back. The last two intervals are left out: the
   // last unit has no successor tweak slot and the closing checks of the
   // last units meet no header lookups.
+  // The program stream is held off until both output slots are full, the
+  // forward engine waits for a slot and the FIFO has stopped the inverse
+  // engine. Then every unit must still come out in order.
+  task automatic test_backlog();
+    bring_up(5);
+    hold_output = 1'b1;
+    fork
+      begin
+        for (int record = 0; record < 5; record++) begin
+          send_good(record);
+        end
+      end
+    join_none
+    repeat (14000) @(negedge clk_core);
+    if (units_out != 0) begin
+      fail("program stream moved while held");
+    end
+    hold_output = 1'b0;
+    wait fork;
+    wait_drained(40000);
+    check_count(COUNT_SENT, 5);
+  endtask
+
   task automatic test_workload();
     int units;
     units = 8;
@@ -475,11 +501,15 @@ module rkm_top_tb;
     if ($test$plusargs("stall")) begin
       stall_output = 1'b1;
     end
+    if ($test$plusargs("corrupt")) begin
+      corrupt = 1'b1;
+    end
     case (test)
       "one":      test_units(1);
       "three":    test_units(3);
       "workload": test_workload();
       "drops":    test_drops();
+      "backlog":  test_backlog();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d units out, %0d errors", units_out, errors);

@@ -2,13 +2,13 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the top-level smoke testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/top/run.sh [test ...]   (tests: one three workload drops stall)
+# Usage: tb/unit/top/run.sh [test ...]   (tests: one three workload drops stall backlog corrupt)
 
 set -u
 cd "$(dirname "$0")/../../.."
 
 build=build/ctlb/top
-tests="${*:-one three workload drops stall}"
+tests="${*:-one three workload drops stall backlog corrupt}"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 mkdir -p "$build"
@@ -22,12 +22,21 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
 status=0
 for test in $tests; do
   case "$test" in
-    stall) args="+test=three +stall" ;;
-    *)     args="+test=$test" ;;
+    stall)   args="+test=three +stall" ;;
+    corrupt) args="+test=one +corrupt" ;;
+    *)       args="+test=$test" ;;
   esac
   log="$build/$test.log"
   "$build/obj/rkm_top_tb" $args > "$log" 2>&1
+  passed=0
   if [ "$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E "Assertion failed|%Error" "$log"; then
+    passed=1
+  fi
+  # the corrupt run checks the checker, so it must fail
+  if [ "$test" = corrupt ]; then
+    passed=$((1 - passed))
+  fi
+  if [ "$passed" = 1 ]; then
     echo "PASS $test ($(grep -E 'units out' "$log" | tail -1))"
     grep -E "^FIGURE|TLAST interval" "$log"
   else
