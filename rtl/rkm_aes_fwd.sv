@@ -1,0 +1,337 @@
+// ----------------------------------------------------------------------
+// rkm_aes_fwd.sv    XTS tweak and encrypt engine
+// ----------------------------------------------------------------------
+
+module rkm_aes_fwd #(
+  parameter int SBOX_COLUMNS = 16
+) (
+  input  logic         clk,
+  input  logic         rst,
+  output logic         clock_enable,
+
+  input  logic         tweak_job_valid,
+  input  logic [63:0]  tweak_lba,
+  input  logic [255:0] source_tweak_key,
+  input  logic [255:0] destination_tweak_key,
+  output logic         tweak_job_taken,
+
+  output logic         source_tweak_valid,
+  output logic [127:0] source_tweak,
+  input  logic         source_tweak_taken,
+
+  input  logic         unit_valid,
+  input  logic [255:0] unit_key,
+  output logic         unit_taken,
+
+  input  logic [2:0]   fifo_count,
+  input  logic [127:0] fifo_data,
+  output logic         fifo_pop,
+
+  output logic         write_enable,
+  output logic [7:0]   write_block,
+  output logic [127:0] write_data,
+
+  output logic         unit_done,
+  output logic         busy
+);
+
+  // ----------------------------------------------------------------------
+  // Slot sequencing
+  // ----------------------------------------------------------------------
+
+  localparam logic [4:0] LAST_CYCLE = 5'd31;
+
+  logic        slot_active;
+  logic        slot_tweak;
+  logic [4:0]  slot_cycle;
+  logic        unit_active;
+  logic [6:0]  pair_index;
+  logic        unit_done_q;
+  logic        source_tweak_valid_q;
+  logic        destination_tweak_valid_q;
+
+  logic pair_slot;
+  logic tweak_slot;
+  logic boundary;
+  logic tweak_free;
+  logic start_tweak;
+  logic start_pair;
+  logic slot_start;
+  logic last_pair_end;
+  logic take_unit;
+
+  assign pair_slot  = slot_active & ~slot_tweak;
+  assign tweak_slot = slot_active & slot_tweak;
+  assign boundary   = ~slot_active | slot_cycle == LAST_CYCLE;
+  assign tweak_free = ~source_tweak_valid_q & ~destination_tweak_valid_q & ~tweak_slot;
+
+  // The engine is busy in every slot of a unit in steady state, so the next
+  // unit is taken at the boundary that ends the last pair, and its first
+  // pair can start there.
+  assign last_pair_end = pair_slot & boundary & pair_index == 7'd127;
+  assign take_unit     = unit_valid & destination_tweak_valid_q & (~unit_active | last_pair_end);
+
+  // Tweak job first, then a pair when the FIFO holds two blocks
+  assign start_tweak = boundary & tweak_job_valid & tweak_free;
+  assign start_pair  = boundary & ~start_tweak & fifo_count >= 3'd2 & ((unit_active & ~last_pair_end) | take_unit);
+  assign slot_start  = start_tweak | start_pair;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_active <= 1'b0;
+      slot_tweak  <= 1'b0;
+      slot_cycle  <= '0;
+    end else if (slot_start) begin
+      slot_active <= 1'b1;
+      slot_tweak  <= start_tweak;
+      slot_cycle  <= '0;
+    end else if (boundary) begin
+      slot_active <= 1'b0;
+    end else begin
+      slot_cycle <= slot_cycle + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_active <= 1'b0;
+      pair_index  <= '0;
+      unit_done_q <= 1'b0;
+    end else begin
+      unit_done_q <= last_pair_end;
+      if (take_unit) begin
+        unit_active <= 1'b1;
+        pair_index  <= '0;
+      end else if (last_pair_end) begin
+        unit_active <= 1'b0;
+      end else if (pair_slot & boundary) begin
+        pair_index <= pair_index + 7'd1;
+      end
+    end
+  end
+
+  assign tweak_job_taken = start_tweak;
+  assign unit_taken      = take_unit;
+  assign unit_done       = unit_done_q;
+  assign busy            = unit_active | slot_active;
+  assign clock_enable    = rst | slot_active | slot_start | take_unit | unit_done_q | source_tweak_taken;
+
+  // ----------------------------------------------------------------------
+  // Keys and tweak inputs
+  // ----------------------------------------------------------------------
+
+  logic [255:0] unit_key_q;
+  logic [63:0]  lba_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_key_q <= '0;
+    end else if (take_unit) begin
+      unit_key_q <= unit_key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lba_q <= '0;
+    end else if (start_tweak) begin
+      lba_q <= tweak_lba;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Key schedule, two lanes
+  // ----------------------------------------------------------------------
+
+  // Lane 0 serves block A and lane 1 block B. A tweak slot loads the source
+  // and destination tweak keys, a pair slot loads the data key into both.
+  // Each window holds K(r) and K(r+1) and shifts at the end of every even
+  // cycle from 2 to 28.
+
+  logic [127:0] round_key [2];
+  logic [127:0] next_key [2];
+  logic [127:0] step_key [2];
+  logic [255:0] lane_key [2];
+  logic [3:0]   key_index;
+  logic         key_shift;
+
+  assign key_index = 4'((slot_cycle + 5'd1) >> 1) + 4'd1;
+  assign key_shift = slot_active & ~slot_cycle[0] & slot_cycle >= 5'd2 & slot_cycle <= 5'd28;
+
+  always_comb begin
+    if (start_tweak) begin
+      lane_key[0] = source_tweak_key;
+      lane_key[1] = destination_tweak_key;
+    end else if (take_unit) begin
+      lane_key[0] = unit_key;
+      lane_key[1] = unit_key;
+    end else begin
+      lane_key[0] = unit_key_q;
+      lane_key[1] = unit_key_q;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    rkm_aes_key_step u_key_step (
+      .clk       (clk),
+      .rst       (rst),
+      .inverse   (1'b0),
+      .key_index (key_index),
+      .near_word (next_key[lane][127:96]),
+      .far_key   (round_key[lane]),
+      .next_key  (step_key[lane])
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        round_key[lane] <= '0;
+        next_key[lane]  <= '0;
+      end else if (slot_start) begin
+        round_key[lane] <= lane_key[lane][127:0];
+        next_key[lane]  <= lane_key[lane][255:128];
+      end else if (key_shift) begin
+        round_key[lane] <= next_key[lane];
+        next_key[lane]  <= step_key[lane];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Tweaks
+  // ----------------------------------------------------------------------
+
+  logic [127:0] source_tweak_q;
+  logic [127:0] destination_tweak_q;
+  logic [127:0] tweak_a;
+  logic [127:0] tweak_b;
+  logic [127:0] tweak_first_next;
+  logic [127:0] tweak_b_next;
+  logic [127:0] tweak_b_after;
+
+  rkm_xts_tweak_step u_tweak_first (
+    .tweak_in  (destination_tweak_q),
+    .tweak_out (tweak_first_next)
+  );
+
+  rkm_xts_tweak_step u_tweak_next (
+    .tweak_in  (tweak_b),
+    .tweak_out (tweak_b_next)
+  );
+
+  rkm_xts_tweak_step u_tweak_after (
+    .tweak_in  (tweak_b_next),
+    .tweak_out (tweak_b_after)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tweak_a <= '0;
+      tweak_b <= '0;
+    end else if (take_unit) begin
+      tweak_a <= destination_tweak_q;
+      tweak_b <= tweak_first_next;
+    end else if (pair_slot & boundary) begin
+      tweak_a <= tweak_b_next;
+      tweak_b <= tweak_b_after;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Round datapath
+  // ----------------------------------------------------------------------
+
+  // Block A enters the stage 1 register at cycle 0 (input whitening only),
+  // takes K0 at cycle 1, round r stage 1 at 2r, stage 2 at 2r+1, out at 30.
+  // Block B follows one cycle later.
+
+  logic [127:0] state_q;
+  logic [127:0] sub_q;
+  logic [127:0] sbox_out;
+  logic [127:0] load_data;
+  logic [127:0] tweak_select;
+  logic [127:0] key_select;
+  logic [127:0] mixed;
+  logic [127:0] bypass;
+  logic         load_cycle;
+  logic         whiten_cycle;
+  logic         final_cycle;
+
+  assign load_cycle   = slot_cycle == 5'd0 | slot_cycle == 5'd1;
+  assign whiten_cycle = slot_cycle == 5'd1 | slot_cycle == 5'd2;
+  assign final_cycle  = slot_cycle == 5'd29 | slot_cycle == 5'd30;
+
+  // Stage 1, SubBytes and ShiftRows
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      rkm_aes_sbox u_sbox (
+        .data_in  (state_q[8*(4*((column + row) % 4) + row) +: 8]),
+        .data_out (sbox_out[8*(4*column + row) +: 8])
+      );
+    end
+  end
+
+  assign tweak_select = (slot_cycle == 5'd0 | slot_cycle == 5'd29) ? tweak_a : tweak_b;
+  assign load_data    = (tweak_slot ? {64'd0, lba_q} : fifo_data) ^ (tweak_select & {128{pair_slot}});
+
+  // Stage 2, MixColumns and AddRoundKey
+  assign key_select = slot_cycle[0] ? round_key[0] : round_key[1];
+  assign bypass     = sub_q ^ key_select ^ (tweak_select & {128{pair_slot & final_cycle}});
+
+  rkm_aes_mix_columns #(
+    .COLUMNS (4)
+  ) u_mix (
+    .data_in  (sub_q),
+    .data_out (mixed)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sub_q   <= '0;
+      state_q <= '0;
+    end else begin
+      sub_q   <= load_cycle ? load_data : sbox_out;
+      state_q <= (whiten_cycle | final_cycle) ? bypass : mixed ^ key_select;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Tweak results
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_tweak_q       <= '0;
+      source_tweak_valid_q <= 1'b0;
+    end else if (tweak_slot & slot_cycle == 5'd30) begin
+      source_tweak_q       <= state_q;
+      source_tweak_valid_q <= 1'b1;
+    end else if (source_tweak_taken) begin
+      source_tweak_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      destination_tweak_q       <= '0;
+      destination_tweak_valid_q <= 1'b0;
+    end else if (tweak_slot & slot_cycle == 5'd31) begin
+      destination_tweak_q       <= state_q;
+      destination_tweak_valid_q <= 1'b1;
+    end else if (take_unit) begin
+      destination_tweak_valid_q <= 1'b0;
+    end
+  end
+
+  assign source_tweak_valid = source_tweak_valid_q;
+  assign source_tweak       = source_tweak_q;
+
+  // ----------------------------------------------------------------------
+  // FIFO and output buffer ports
+  // ----------------------------------------------------------------------
+
+  assign fifo_pop     = pair_slot & load_cycle;
+  assign write_enable = pair_slot & (slot_cycle == 5'd30 | slot_cycle == 5'd31);
+  assign write_block  = {pair_index, slot_cycle[0]};
+  assign write_data   = state_q;
+
+endmodule

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# run.sh    Build and run the engine testbench
+# ----------------------------------------------------------------------
+# Usage: tb/unit/engines/run.sh [SBOX_COLUMNS]   (16 by default, or 8)
+
+set -euo pipefail
+
+columns=${1:-16}
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/engines/sim_$columns
+checks=11
+
+mkdir -p "$build"
+verilator --binary --timing --build-jobs 2 --unroll-count 1 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module rkm_engines_tb -GSBOX_COLUMNS="$columns" -Mdir "$build" \
+  "$root/tb/unit/engines/icg_cell_model.sv" \
+  "$root"/rtl/rkm_aes_sbox.sv "$root"/rtl/rkm_aes_inv_sbox.sv \
+  "$root"/rtl/rkm_aes_mix_columns.sv "$root"/rtl/rkm_aes_inv_mix_columns.sv \
+  "$root"/rtl/rkm_aes_key_step.sv "$root"/rtl/rkm_xts_tweak_step.sv \
+  "$root"/rtl/rkm_aes_inv.sv "$root"/rtl/rkm_aes_fwd.sv \
+  "$root/tb/unit/engines/rkm_engines_tb.sv" > "$build/build.log" 2>&1 \
+  || { tail -40 "$build/build.log"; exit 1; }
+
+# Clean run
+status=0
+"$build/Vrkm_engines_tb" > "$build/run.log" 2>&1 || status=$?
+cat "$build/run.log"
+if [ "$status" -ne 0 ] || ! grep -q "^${checks} passed, 0 failed$" "$build/run.log"; then
+  echo "engines: clean run failed"
+  exit 1
+fi
+
+# Each check must fail once on a corrupted expected value, and no other
+mapfile -t names < <(grep "^PASS " "$build/run.log" | awk '{print $2}')
+missed=0
+for check in $(seq 1 $checks); do
+  log=$build/corrupt_$check.log
+  name=${names[$((check - 1))]}
+  status=0
+  "$build/Vrkm_engines_tb" +corrupt="$check" > "$log" 2>&1 || status=$?
+  failed=$(grep "^FAIL " "$log" | awk '{print $2}' | tr '\n' ' ')
+  if [ "$status" -ne 0 ] && [ "$failed" = "$name " ]; then
+    echo "corrupt $check: $name fails as expected"
+  else
+    echo "corrupt $check: MISSED, the check passed on a bad expected value"
+    missed=$((missed + 1))
+  fi
+done
+
+if [ "$missed" -ne 0 ]; then
+  echo "engines: $missed corrupted checks were not caught"
+  exit 1
+fi
+echo "engines: SBOX_COLUMNS=$columns passed, $checks checks seen failing on bad values"
