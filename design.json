@@ -62,7 +62,17 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload_stall",
+      "+test=back_to_back",
+      "+test=drops",
+      "+test=framing",
+      "+test=pins",
+      "+test=keys",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

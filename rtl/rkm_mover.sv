@@ -271,6 +271,7 @@ module rkm_mover #(
     .rd_axis_tdata     (rd_axis_tdata),
     .rd_axis_tlast     (rd_axis_tlast),
     .core_ready        (core_ready),
+    .core_enable       (core_enable),
     .header_open       (header_open),
     .fill_slot         (fill_slot),
     .lookup_allowed    (lookup_allowed),

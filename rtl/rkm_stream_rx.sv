@@ -14,6 +14,7 @@ module rkm_stream_rx (
 
   // header admission
   input  logic         core_ready,
+  input  logic         core_enable,
   input  logic         header_open,
   input  logic         fill_slot,
   input  logic         lookup_allowed,
@@ -59,8 +60,9 @@ module rkm_stream_rx (
   // ----------------------------------------------------------------------
 
   // A header beat also needs the tag table free at the next edge, which
-  // the tag unit only knows in the current cycle.
-  assign rd_axis_tready = ready && ((phase != PHASE_HEADER) || lookup_allowed);
+  // the tag unit only knows in the current cycle. The enable is looked at
+  // again so that no header slips in the cycle after it falls.
+  assign rd_axis_tready = ready && ((phase != PHASE_HEADER) || (lookup_allowed && core_enable));
   assign handshake      = rd_axis_tvalid && rd_axis_tready;
   assign header_beat    = handshake && (phase == PHASE_HEADER);
   assign data_beat      = handshake && (phase == PHASE_DATA);

@@ -140,6 +140,7 @@ module rkm_top_tb;
   longint       tlast_cycle [$];
   string        test;
   logic         corrupt = 1'b0;
+  logic         sender_done;
 
   initial begin
     $readmemh("tests/cases/rkm_units.hex", vectors);
@@ -390,11 +391,13 @@ module rkm_top_tb;
   task automatic test_backlog();
     bring_up(5);
     hold_output = 1'b1;
+    sender_done = 1'b0;
     fork
       begin
         for (int record = 0; record < 5; record++) begin
           send_good(record);
         end
+        sender_done = 1'b1;
       end
     join_none
     repeat (14000) @(negedge clk_core);
@@ -402,9 +405,30 @@ module rkm_top_tb;
       fail("program stream moved while held");
     end
     hold_output = 1'b0;
-    wait fork;
+    wait (sender_done);
     wait_drained(40000);
     check_count(COUNT_SENT, 5);
+  endtask
+
+  // No header is taken while CTRL.enable is clear
+  task automatic test_enable();
+    bring_up(1);
+    ahb_write(CTRL_ADDRESS, 32'd0);
+    repeat (10) @(negedge clk_core);
+    sender_done = 1'b0;
+    fork
+      begin
+        send_good(0);
+        sender_done = 1'b1;
+      end
+    join_none
+    repeat (2000) @(negedge clk_core);
+    check_count(COUNT_ACCEPTED, 0);
+    ahb_write(CTRL_ADDRESS, 32'd1);
+    wait (sender_done);
+    wait_drained(6000);
+    check_count(COUNT_ACCEPTED, 1);
+    check_count(COUNT_SENT, 1);
   endtask
 
   task automatic test_workload();
@@ -510,6 +534,7 @@ module rkm_top_tb;
       "workload": test_workload();
       "drops":    test_drops();
       "backlog":  test_backlog();
+      "enable":   test_enable();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d units out, %0d errors", units_out, errors);

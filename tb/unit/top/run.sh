@@ -2,13 +2,13 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the top-level smoke testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/top/run.sh [test ...]   (tests: one three workload drops stall backlog corrupt)
+# Usage: tb/unit/top/run.sh [test ...]   (tests: one three workload drops stall backlog enable corrupt)
 
 set -u
 cd "$(dirname "$0")/../../.."
 
 build=build/ctlb/top
-tests="${*:-one three workload drops stall backlog corrupt}"
+tests="${*:-one three workload drops stall backlog enable corrupt}"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 mkdir -p "$build"
