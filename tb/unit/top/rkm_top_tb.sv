@@ -346,6 +346,11 @@ module rkm_top_tb;
     repeat (20) @(negedge clk_fabric);
     rst_core_n   = 1'b1;
     rst_fabric_n = 1'b1;
+    configure(records);
+  endtask
+
+  task automatic configure(input int records);
+    logic [31:0] data;
 
     // no transfer while the table sweep runs
     repeat (100) begin
@@ -427,6 +432,38 @@ module rkm_top_tb;
     ahb_write(CTRL_ADDRESS, 32'd1);
     wait (sender_done);
     wait_drained(6000);
+    check_count(COUNT_ACCEPTED, 1);
+    check_count(COUNT_SENT, 1);
+  endtask
+
+  // A core reset alone while a unit streams out and the next is in the
+  // engines. The program stream must stop at once and, after the table and
+  // keys are written again, a new unit must come out intact.
+  task automatic test_reset();
+    logic [31:0] data;
+    bring_up(3);
+    send_good(0);
+    send_good(1);
+    wait (beats_out == 100);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (3) @(negedge clk_core);
+    expected.delete();
+    beats_out = 0;
+    repeat (10) begin
+      @(negedge clk_core);
+      if (pg_axis_tvalid || rd_axis_tready) begin
+        fail("port active in the core reset");
+      end
+    end
+    rst_core_n = 1'b1;
+    configure(3);
+    ahb_read(12'h004, data);
+    if (!data[0]) begin
+      fail("STATUS.core_reset_seen clear after the core reset");
+    end
+    send_good(2);
+    wait_drained(8000);
     check_count(COUNT_ACCEPTED, 1);
     check_count(COUNT_SENT, 1);
   endtask
@@ -535,6 +572,7 @@ module rkm_top_tb;
       "drops":    test_drops();
       "backlog":  test_backlog();
       "enable":   test_enable();
+      "reset":    test_reset();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d units out, %0d errors", units_out, errors);

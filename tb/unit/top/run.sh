@@ -2,13 +2,13 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the top-level smoke testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/top/run.sh [test ...]   (tests: one three workload drops stall backlog enable corrupt)
+# Usage: tb/unit/top/run.sh [test ...]   (tests: one three workload drops stall backlog enable reset corrupt)
 
 set -u
 cd "$(dirname "$0")/../../.."
 
 build=build/ctlb/top
-tests="${*:-one three workload drops stall backlog enable corrupt}"
+tests="${*:-one three workload drops stall backlog enable reset corrupt}"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 mkdir -p "$build"
