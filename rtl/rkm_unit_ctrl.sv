@@ -77,6 +77,10 @@ module rkm_unit_ctrl (
   // Settle age after which a lookup has finished with the key store
   localparam logic [2:0] SETTLED_AGE = 3'd6;
 
+  // Cycles from the forward engine's done pulse to the earliest send, six
+  // more than an uncontested closing check takes
+  localparam logic [3:0] SEND_DELAY = 4'd11;
+
   typedef enum logic [2:0] {
     OUTPUT_FREE    = 3'd0,
     OUTPUT_FILLING = 3'd1,
@@ -435,7 +439,22 @@ module rkm_unit_ctrl (
   assign output_header_0 = output_header[0];
   assign output_header_1 = output_header[1];
 
-  assign send_valid = send_pending;
+  // A closing check can wait a few cycles behind a lookup or another table
+  // operation. The send is held to a fixed time after the last block, so
+  // the program stream keeps the engines' exact unit interval anyway.
+  logic [3:0] send_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_wait <= 4'd0;
+    end else if (forward_unit_done) begin
+      send_wait <= SEND_DELAY;
+    end else if (send_wait != 4'd0) begin
+      send_wait <= send_wait - 4'd1;
+    end
+  end
+
+  assign send_valid = send_pending && (send_wait == 4'd0);
   assign send_slot  = (output_state[1] == OUTPUT_SEND);
 
   // ----------------------------------------------------------------------

@@ -387,9 +387,9 @@ module rkm_top_tb;
     end
   endtask
 
-  // Eight units back to back. The last two intervals are left out: the
-  // last unit has no successor tweak slot and the closing checks of the
-  // last units meet no header lookups.
+  // Eight units back to back. The last interval is one pair slot short,
+  // because the last unit has no successor whose tweaks the forward engine
+  // must fit in, so it is left out.
   // The program stream is held off until both output slots are full, the
   // forward engine waits for a slot and the FIFO has stopped the inverse
   // engine. Then every unit must still come out in order.
@@ -481,7 +481,7 @@ module rkm_top_tb;
     end
     if (tlast_cycle.size() == units) begin
       $display("FIGURE unit_cycles %0d", tlast_cycle[units - 3] - tlast_cycle[units - 4]);
-      for (int index = 2; index < units - 2; index++) begin
+      for (int index = 1; index < units - 1; index++) begin
         if (tlast_cycle[index] - tlast_cycle[index - 1] != UNIT_CYCLES) begin
           fail($sformatf("TLAST interval %0d is %0d cycles, expected %0d", index,
                          tlast_cycle[index] - tlast_cycle[index - 1], UNIT_CYCLES));
