@@ -185,7 +185,15 @@ module rkm_stream_tx (
     end
   end
 
-  assign sent           = tlast_taken;
+  // Registered so that the stream's tready reaches no further than here
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= tlast_taken;
+    end
+  end
+
   assign pg_axis_tvalid = output_valid;
   assign pg_axis_tdata  = output_data;
   assign pg_axis_tlast  = output_last;
