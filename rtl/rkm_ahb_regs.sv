@@ -60,6 +60,7 @@ module rkm_ahb_regs (
   logic        core_reset_seen;
   logic        core_reset_event;
   logic [31:0] response;
+  logic [31:0] core_response;
 
   // crossings into the fabric domain
   rkm_sync #(
@@ -257,7 +258,6 @@ module rkm_ahb_regs (
   logic        request_seen;
   logic        busy;
   logic        done;
-  logic [31:0] core_response;
 
   rkm_sync u_core_sync (
     .clk      (clk_core),

@@ -394,10 +394,11 @@ module rkm_tag_unit (
   end
 
   // assertions
-  a_lookup_allowed : assert property (@(posedge clk) disable iff (rst)
-    lookup_start |-> lookup_allowed);
-
-  a_single_access : assert property (@(posedge clk) disable iff (rst)
-    $onehot0({sweep_active, lookup_read || lookup_write, op_read, op_write}));
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_lookup_allowed : assert (!lookup_start || lookup_allowed);
+      a_single_access  : assert ($countones({sweep_active, lookup_read || lookup_write, op_read, op_write}) <= 1);
+    end
+  end
 
 endmodule

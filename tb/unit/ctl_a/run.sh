@@ -2,31 +2,92 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the ctl_a unit testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/ctl_a/run.sh [--flip] [test ...]
-# --flip reruns every test once per check with that check's expectation
-# inverted, and fails unless each of those runs fails.
+# Usage: tb/unit/ctl_a/run.sh [--flip | --assertions] [test ...]
+#   --flip        reruns each test once per check with that check's
+#                 expectation inverted; every such run must fail
+#   --assertions  builds a copy with one fault per assertion and
+#                 requires that assertion to fire
 
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=${BUILD:-build/ctl_a}
-tests_all="basic pins purge keys key_timing collide regs fabric_reset"
+root=build/ctl_a
+tests_all="basic pins purge keys key_timing collide regs fabric_reset wrappers"
+sources=(
+  rtl/rkm_sync.sv rtl/rkm_reset_sync.sv rtl/rkm_clock_gate.sv
+  rtl/rkm_sram_256x32.sv rtl/rkm_sram_64x256.sv rtl/rkm_sram_256x64.sv
+  rtl/rkm_tag_unit.sv rtl/rkm_key_store.sv rtl/rkm_counters.sv rtl/rkm_ahb_regs.sv
+  tb/models/fakeram7_64x256.sv tb/unit/ctl_a/fakeram7_256x32.sv
+  tb/unit/ctl_a/fakeram_256x64.sv tb/unit/ctl_a/asap7_icg_cells.sv
+  tb/unit/ctl_a/tb_ctl_a.sv
+)
 
-flip=0
-if [ "${1:-}" = "--flip" ]; then
-  flip=1
+# build DIR FILE...
+build() {
+  local dir=$1
   shift
-fi
-tests="${*:-$tests_all}"
+  mkdir -p "$dir"
+  verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_ctl_a -Mdir "$dir/obj" -o tb_ctl_a "$@" > "$dir/build.log" 2>&1 \
+    || { grep -E "%Error|error:" "$dir/build.log" | head -20; return 1; }
+}
 
-mkdir -p "$build"
-verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_ctl_a -Mdir "$build/obj" -o tb_ctl_a \
-  rtl/rkm_sync.sv rtl/rkm_reset_sync.sv rtl/rkm_clock_gate.sv \
-  ${SRAM32:-rtl/rkm_sram_256x32.sv} rtl/rkm_sram_64x256.sv \
-  rtl/rkm_tag_unit.sv rtl/rkm_key_store.sv rtl/rkm_counters.sv rtl/rkm_ahb_regs.sv \
-  tb/models/fakeram7_64x256.sv tb/unit/ctl_a/fakeram7_256x32.sv \
-  ${TB:-tb/unit/ctl_a/tb_ctl_a.sv} > "$build/build.log" 2>&1 || { grep -E "%Error|error:" "$build/build.log" | head -20; exit 1; }
+mode=plain
+case "${1:-}" in
+  --flip)       mode=flip; shift ;;
+  --assertions) mode=assertions; shift ;;
+esac
+
+# ----------------------------------------------------------------------
+# Assertion faults
+# ----------------------------------------------------------------------
+
+if [ "$mode" = assertions ]; then
+  # name # file # sed expression # test
+  faults=(
+    "a_keys_in_six#rtl/rkm_key_store.sv#s/end else if (load_destination \&\& !lookup_cancelled) begin/end else if (load_source \&\& 1'b0) begin/#basic"
+    "a_no_write_in_lookup#rtl/rkm_key_store.sv#s/assign hold_window = lookup_stage\[0\] || lookup_stage\[1\] || lookup_stage\[2\];/assign hold_window = lookup_stage[0] || lookup_stage[1];/#key_timing"
+    "a_lookup_allowed#tb/unit/ctl_a/tb_ctl_a.sv#s/while (!lookup_allowed) begin/while (1'b0) begin/#collide"
+    "a_single_access#rtl/rkm_tag_unit.sv#s/assign slot_free      = core_ready \&\& !lookup_start \&\& !lookup_read \&\& !op_read;/assign slot_free      = core_ready \&\& !lookup_start \&\& !lookup_read;/#collide"
+  )
+  status=0
+  for fault in "${faults[@]}"; do
+    IFS='#' read -r name file expression test <<< "$fault"
+    dir=$root/fault_$name
+    mkdir -p "$dir"
+    sed "$expression" "$file" > "$dir/$(basename "$file")"
+    if cmp -s "$file" "$dir/$(basename "$file")"; then
+      echo "FAIL $name: the fault did not apply to $file"
+      status=1
+      continue
+    fi
+    files=()
+    for source in "${sources[@]}"; do
+      if [ "$source" = "$file" ]; then
+        files+=("$dir/$(basename "$file")")
+      else
+        files+=("$source")
+      fi
+    done
+    build "$dir" "${files[@]}" || { status=1; continue; }
+    "$dir/obj/tb_ctl_a" +test="$test" > "$dir/$test.log" 2>&1
+    if grep -q "$name" "$dir/$test.log" && grep -q -i "assert" "$dir/$test.log"; then
+      echo "PASS $name fires on its fault"
+    else
+      echo "FAIL $name did not fire (log $dir/$test.log)"
+      status=1
+    fi
+  done
+  exit $status
+fi
+
+# ----------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------
+
+build=$root/main
+tests="${*:-$tests_all}"
+build "$build" "${sources[@]}" || exit 1
 
 status=0
 for test in $tests; do
@@ -43,8 +104,13 @@ for test in $tests; do
     continue
   fi
 
-  if [ "$flip" = 1 ]; then
+  if [ "$mode" = flip ]; then
     count=$(echo "$summary" | sed -E 's/.*: ([0-9]+) checks.*/\1/')
+    if ! [[ "$count" =~ ^[0-9]+$ ]] || [ "$count" = 0 ]; then
+      echo "  no check count in $log"
+      status=1
+      continue
+    fi
     missed=0
     for n in $(seq 1 "$count"); do
       "$build/obj/tb_ctl_a" +test="$test" +flip="$n" > "$build/flip.log" 2>&1

@@ -255,6 +255,23 @@ module tb_ctl_a;
     .status_read_data        (status_read_data)
   );
 
+  // buffer macro wrapper with its own clock gate
+  logic        buffer_enable = 1'b0;
+  logic        buffer_write = 1'b0;
+  logic [7:0]  buffer_address = '0;
+  logic [63:0] buffer_write_data = '0;
+  logic [63:0] buffer_read_data;
+
+  rkm_sram_256x64 u_buffer (
+    .clk          (clk_core),
+    .test_enable  (1'b0),
+    .enable       (buffer_enable),
+    .write_enable (buffer_write),
+    .address      (buffer_address),
+    .write_data   (buffer_write_data),
+    .read_data    (buffer_read_data)
+  );
+
   // ======================================================================
   // Checking
   // ======================================================================
@@ -896,39 +913,50 @@ module tb_ctl_a;
   endtask
 
   // Pin lookup and unpin close of one tag one edge apart, in both orders,
-  // with an AHB table write to that tag at the same time
+  // with an AHB table write to that tag started at a range of earlier
+  // cycles, so that its table request meets both
   task automatic test_collide();
     logic ok;
     logic [31:0] data;
     logic error;
+    int   tag;
 
     for (int order = 0; order < 2; order++) begin
       for (int offset = 0; offset < 3; offset++) begin
-        int tag = 60 + order * 4 + offset;
-        expect_write("table collide tag", TABLE_BASE + 12'(tag * 4), entry(1, 1, 12'h060, 0));
-        expect_write("collide count 1", PIN_REPAIR, {16'd0, 8'd1, 8'(tag)});
-        fork
-          begin
-            if (order == 1) begin
-              repeat (offset) @(negedge clk_core);
+        for (int lead = 0; lead < 14; lead++) begin
+          tag = 60 + order * 4 + offset;
+          expect_write("table collide tag", TABLE_BASE + 12'(tag * 4), entry(1, 1, 12'h060, 0));
+          expect_write("collide count 1", PIN_REPAIR, {16'd0, 8'd1, 8'(tag)});
+          fork
+            begin
+              ahb_write(TABLE_BASE + 12'(tag * 4), entry(2, 2 + lead, 12'h060, 0), error);
             end
-            header(tag, 12'h060, 1'b1);
-          end
-          begin
-            if (order == 0) begin
-              repeat (offset) @(negedge clk_core);
+            begin
+              core_cycles(lead);
+              fork
+                begin
+                  if (order == 1) begin
+                    core_cycles(offset);
+                  end
+                  header(tag, 12'h060, 1'b1);
+                end
+                begin
+                  if (order == 0) begin
+                    core_cycles(offset);
+                  end
+                  close_unit(1'b1, tag, 12'h060, 1'b1, ok);
+                end
+              join
             end
-            close_unit(1'b1, tag, 12'h060, 1'b1, ok);
-          end
-          begin
-            ahb_write(TABLE_BASE + 12'(tag * 4), entry(2, 2, 12'h060, 0), error);
-          end
-        join
-        core_cycles(8);
-        release_keys();
-        ahb_read(TABLE_BASE + 12'(tag * 4), data, error);
-        check($sformatf("order %0d offset %0d count is 1 + 1 - 1", order, offset), data[31:24], 8'd1);
-        check($sformatf("order %0d offset %0d AHB write landed", order, offset), data[23:0], entry(2, 2, 12'h060, 0) & 32'hFF_FFFF);
+          join
+          core_cycles(8);
+          release_keys();
+          ahb_read(TABLE_BASE + 12'(tag * 4), data, error);
+          check($sformatf("order %0d offset %0d lead %0d count is 1 + 1 - 1", order, offset, lead),
+                data[31:24], 8'd1);
+          check($sformatf("order %0d offset %0d lead %0d AHB write landed", order, offset, lead),
+                data[23:0], 24'(entry(2, 2 + lead, 12'h060, 0)));
+        end
       end
     end
   endtask
@@ -1046,6 +1074,60 @@ module tb_ctl_a;
     end
   endtask
 
+  // Reset synchronizer edges and the gated buffer macro
+  task automatic test_wrappers();
+    int rise;
+    int fall;
+
+    // core reset asserts at the 2nd edge after the fall, ends at the 4th after the rise
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rise = 0;
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      @(negedge clk_core);
+      if (rst_core && rise == 0) begin
+        rise = edge_index;
+      end
+    end
+    check("reset asserts at the 2nd edge", rise, 2);
+    core_cycles(6);
+    rst_core_n = 1'b1;
+    fall = 0;
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      @(negedge clk_core);
+      if (!rst_core && fall == 0) begin
+        fall = edge_index;
+      end
+    end
+    check("reset ends at the 4th edge", fall, 4);
+    wait_core_ready();
+
+    // buffer writes replace the word, reads land one edge later and are held
+    for (int i = 0; i < 8; i++) begin
+      buffer_enable     = 1'b1;
+      buffer_write      = 1'b1;
+      buffer_address    = 8'(i * 37);
+      buffer_write_data = {32'(i), 32'hA5A5_0000 + 32'(i)};
+      @(negedge clk_core);
+    end
+    buffer_address    = 8'(37);
+    buffer_write_data = 64'h0123_4567_89AB_CDEF;
+    @(negedge clk_core);
+    for (int i = 0; i < 8; i++) begin
+      buffer_write   = 1'b0;
+      buffer_address = 8'(i * 37);
+      @(negedge clk_core);
+      buffer_enable = 1'b0;
+      check($sformatf("buffer word %0d", i), buffer_read_data,
+            i == 1 ? 64'h0123_4567_89AB_CDEF : {32'(i), 32'hA5A5_0000 + 32'(i)});
+      core_cycles(3);
+      check($sformatf("buffer word %0d held while gated", i), buffer_read_data,
+            i == 1 ? 64'h0123_4567_89AB_CDEF : {32'(i), 32'hA5A5_0000 + 32'(i)});
+      buffer_enable = 1'b1;
+    end
+    buffer_enable = 1'b0;
+  endtask
+
   // ======================================================================
   // Main
   // ======================================================================
@@ -1065,6 +1147,7 @@ module tb_ctl_a;
       "collide":      test_collide();
       "regs":         test_regs();
       "fabric_reset": test_fabric_reset_sweep();
+      "wrappers":     test_wrappers();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
