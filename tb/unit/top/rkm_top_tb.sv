@@ -4,12 +4,14 @@
 
 `timescale 1ps/1ps
 
-module rkm_top_tb;
+module rkm_top_tb #(
+  parameter int SBOX_COLUMNS = 16
+);
 
   localparam int RECORD_WORDS = 784;
   localparam int RECORDS      = 12;
   localparam int BLOCKS       = 256;
-  localparam int UNIT_CYCLES  = 4128;
+  localparam int UNIT_CYCLES  = 4128 * 16 / SBOX_COLUMNS;
 
   // Record offsets
   localparam int HEADER_WORD     = 0;
@@ -87,7 +89,9 @@ module rkm_top_tb;
   logic         ahb_hresp;
   logic [7:0]   scan_out;
 
-  rkm_mover dut (
+  rkm_mover #(
+    .SBOX_COLUMNS (SBOX_COLUMNS)
+  ) dut (
     .clk_core         (clk_core),
     .clk_fabric       (clk_fabric),
     .rst_core_n       (rst_core_n),
@@ -313,7 +317,7 @@ module rkm_top_tb;
   task automatic wait_drained(input int timeout_cycles);
     int waited;
     waited = 0;
-    while (expected.size() != 0 && waited < timeout_cycles) begin
+    while (expected.size() != 0 && waited < timeout_cycles * 16 / SBOX_COLUMNS) begin
       @(negedge clk_core);
       waited++;
     end
@@ -529,7 +533,7 @@ module rkm_top_tb;
     repeat (1500) @(negedge clk_core);
     descriptor = word(0, DESCRIPTOR_WORD);
     ahb_write(TABLE_ADDRESS + 12'(4 * descriptor[39:32]), {8'd0, ~descriptor[63:52], descriptor[51:40]});
-    repeat (6000) @(negedge clk_core);
+    repeat (6000 * 16 / SBOX_COLUMNS) @(negedge clk_core);
     ahb_write(TABLE_ADDRESS + 12'(4 * descriptor[39:32]), descriptor[31:0]);
 
     send_good(0);

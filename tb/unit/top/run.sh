@@ -2,18 +2,20 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the top-level smoke testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/top/run.sh [test ...]   (tests: one three workload drops stall backlog enable reset corrupt)
+# Usage: [COLUMNS=8] tb/unit/top/run.sh [test ...]
+# Tests: one three workload drops stall backlog enable reset corrupt
 
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/ctlb/top
+columns=${COLUMNS:-16}
+build=build/ctlb/top$columns
 tests="${*:-one three workload drops stall backlog enable reset corrupt}"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 mkdir -p "$build"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module rkm_top_tb -Mdir "$build/obj" -o rkm_top_tb \
+  -GSBOX_COLUMNS="$columns" --top-module rkm_top_tb -Mdir "$build/obj" -o rkm_top_tb \
   $files \
   tb/models/fakeram7_64x256.sv tb/unit/ctl_a/fakeram7_256x32.sv tb/unit/ctl_a/fakeram_256x64.sv \
   tb/unit/ctl_a/asap7_icg_cells.sv tb/unit/top/rkm_top_tb.sv > "$build/build.log" 2>&1 \
