@@ -34,7 +34,15 @@ module rkm_aes_inv #(
   // Slot sequencing
   // ----------------------------------------------------------------------
 
-  localparam logic [4:0] LAST_CYCLE = 5'd31;
+  // At SBOX_COLUMNS = 8 a round takes four cycles and a slot 64.
+  localparam int PASSES       = 16 / SBOX_COLUMNS;
+  localparam int ROUND_CYCLES = 2 * PASSES;
+  localparam int CYCLE_BITS   = 4 + PASSES;
+
+  localparam logic [CYCLE_BITS-1:0] LAST_CYCLE    = CYCLE_BITS'(32 * PASSES - 1);
+  localparam logic [CYCLE_BITS-1:0] FIRST_SHIFT   = CYCLE_BITS'(ROUND_CYCLES);
+  localparam logic [CYCLE_BITS-1:0] LAST_SHIFT    = CYCLE_BITS'(14 * ROUND_CYCLES);
+  localparam logic [CYCLE_BITS-1:0] CAPTURE_CYCLE = CYCLE_BITS'(13 * ROUND_CYCLES + 1);
 
   typedef enum logic [1:0] {
     UNIT_IDLE,
@@ -43,26 +51,30 @@ module rkm_aes_inv #(
     UNIT_PAIRS
   } unit_state_t;
 
-  unit_state_t unit_state;
-  logic        slot_active;
-  logic        slot_derive;
-  logic [4:0]  slot_cycle;
-  logic [6:0]  pair_index;
-  logic        reads_done_q;
-  logic        unit_done_q;
+  unit_state_t               unit_state;
+  logic                      slot_active;
+  logic                      slot_derive;
+  logic [CYCLE_BITS-1:0]     slot_cycle;
+  logic [6:0]                pair_index;
+  logic                      reads_done_q;
+  logic                      unit_done_q;
 
-  logic pair_slot;
-  logic unload_cycle;
-  logic stall;
-  logic boundary;
-  logic last_pair;
-  logic start_derive;
-  logic start_first_pair;
-  logic start_next_pair;
-  logic slot_start;
+  logic                      pair_slot;
+  logic                      unload_cycle;
+  logic                      stall;
+  logic                      boundary;
+  logic                      last_pair;
+  logic                      start_derive;
+  logic                      start_first_pair;
+  logic                      start_next_pair;
+  logic                      slot_start;
+  logic                      next_active;
+  logic                      next_derive;
+  logic                      next_pair;
+  logic [CYCLE_BITS-1:0]     next_cycle;
 
   assign pair_slot    = slot_active & ~slot_derive;
-  assign unload_cycle = pair_slot & (slot_cycle == 5'd30 | slot_cycle == 5'd31);
+  assign unload_cycle = pair_slot & slot_cycle >= LAST_CYCLE - 1'b1;
   assign last_pair    = pair_index == 7'd127;
 
   // The engine stops through its clock gate while the FIFO is full, so a
@@ -74,6 +86,12 @@ module rkm_aes_inv #(
   assign start_first_pair = boundary & tweak_valid & (unit_state == UNIT_DERIVE | unit_state == UNIT_WAIT_TWEAK);
   assign start_next_pair  = boundary & unit_state == UNIT_PAIRS & ~last_pair;
   assign slot_start       = start_derive | start_first_pair | start_next_pair;
+
+  // Next-cycle view, for the registered datapath controls
+  assign next_active = slot_start | (slot_active & ~boundary);
+  assign next_derive = slot_start ? start_derive : slot_derive;
+  assign next_pair   = next_active & ~next_derive;
+  assign next_cycle  = slot_start ? '0 : slot_cycle + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,14 +125,10 @@ module rkm_aes_inv #(
       slot_active <= 1'b0;
       slot_derive <= 1'b0;
       slot_cycle  <= '0;
-    end else if (slot_start) begin
-      slot_active <= 1'b1;
-      slot_derive <= start_derive;
-      slot_cycle  <= '0;
-    end else if (boundary) begin
-      slot_active <= 1'b0;
-    end else if (slot_active) begin
-      slot_cycle <= slot_cycle + 5'd1;
+    end else begin
+      slot_active <= next_active;
+      slot_derive <= next_derive;
+      slot_cycle  <= next_cycle;
     end
   end
 
@@ -134,7 +148,7 @@ module rkm_aes_inv #(
       reads_done_q <= 1'b0;
       unit_done_q  <= 1'b0;
     end else begin
-      reads_done_q <= pair_slot & last_pair & slot_cycle == 5'd3;
+      reads_done_q <= pair_slot & last_pair & slot_cycle == CYCLE_BITS'(3);
       unit_done_q  <= pair_slot & last_pair & boundary;
     end
   end
@@ -151,55 +165,75 @@ module rkm_aes_inv #(
   // ----------------------------------------------------------------------
 
   // The derive slot runs the forward schedule from K0, K1 and keeps K13, K14.
-  // Pair slots run the inverse schedule from K14, K13 down to K0. In both the
-  // window shifts at the end of every even cycle from 2 to 28.
+  // Pair slots run the inverse schedule from K14, K13 down to K0. The window
+  // loads at cycle 0 and shifts at the end of each round from the first to
+  // the fourteenth. Its controls are registered to keep them off the key path.
 
   logic [127:0] round_key;
   logic [127:0] next_key;
   logic [127:0] last_key_low;
   logic [127:0] last_key_high;
   logic [127:0] step_key;
-  logic [3:0]   step_number;
-  logic [3:0]   key_index;
-  logic         key_shift;
+  logic [3:0]   next_step;
+  logic [3:0]   key_index_q;
+  logic         key_inverse_q;
+  logic         key_shift_q;
+  logic         window_load_q;
+  logic         capture_q;
 
-  assign step_number = 4'((slot_cycle + 5'd1) >> 1);
-  assign key_index   = slot_derive ? step_number + 4'd1 : 4'd15 - step_number;
-  assign key_shift   = slot_active & ~slot_cycle[0] & slot_cycle >= 5'd2 & slot_cycle <= 5'd28;
+  assign next_step = 4'((next_cycle + 1'b1) >> PASSES);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_index_q   <= '0;
+      key_inverse_q <= 1'b0;
+      key_shift_q   <= 1'b0;
+      window_load_q <= 1'b0;
+      capture_q     <= 1'b0;
+    end else begin
+      key_index_q   <= next_derive ? next_step + 4'd1 : 4'd15 - next_step;
+      key_inverse_q <= ~next_derive;
+      key_shift_q   <= next_active & next_cycle[PASSES-1:0] == '0 & next_cycle >= FIRST_SHIFT & next_cycle <= LAST_SHIFT;
+      window_load_q <= slot_start;
+      capture_q     <= next_active & next_derive & next_cycle == CAPTURE_CYCLE;
+    end
+  end
 
   rkm_aes_key_step u_key_step (
     .clk       (clk),
     .rst       (rst),
-    .inverse   (~slot_derive),
-    .key_index (key_index),
+    .inverse   (key_inverse_q),
+    .key_index (key_index_q),
     .near_word (next_key[127:96]),
     .far_key   (round_key),
     .next_key  (step_key)
   );
 
+  // The unit key is kept in the last-key registers until the derive slot
+  // has read it, since they are free between units.
   always_ff @(posedge clk) begin
     if (rst) begin
-      round_key <= '0;
-      next_key  <= '0;
+      last_key_low  <= '0;
+      last_key_high <= '0;
     end else if (start_derive) begin
-      round_key <= unit_key[127:0];
-      next_key  <= unit_key[255:128];
-    end else if (slot_start) begin
-      round_key <= last_key_high;
-      next_key  <= last_key_low;
-    end else if (key_shift) begin
-      round_key <= next_key;
-      next_key  <= step_key;
+      last_key_low  <= unit_key[127:0];
+      last_key_high <= unit_key[255:128];
+    end else if (capture_q) begin
+      last_key_low  <= round_key;
+      last_key_high <= next_key;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_key_low  <= '0;
-      last_key_high <= '0;
-    end else if (slot_active & slot_derive & slot_cycle == 5'd27) begin
-      last_key_low  <= round_key;
-      last_key_high <= next_key;
+      round_key <= '0;
+      next_key  <= '0;
+    end else if (window_load_q) begin
+      round_key <= slot_derive ? last_key_low : last_key_high;
+      next_key  <= slot_derive ? last_key_high : last_key_low;
+    end else if (key_shift_q) begin
+      round_key <= next_key;
+      next_key  <= step_key;
     end
   end
 
@@ -245,67 +279,199 @@ module rkm_aes_inv #(
   // Round datapath
   // ----------------------------------------------------------------------
 
-  // Block A: data at cycle 2, round r stage 1 at 2r, stage 2 at 2r+1, out at 30.
-  // Block B follows one cycle later. The state register holds T ^ K14 in
-  // cycles 2 and 3, so the input whitening costs one XOR before the S-boxes.
+  if (PASSES == 1) begin : g_full
 
-  logic [127:0] state_q;
-  logic [127:0] sub_q;
-  logic [127:0] sbox_in;
-  logic [127:0] sbox_out;
-  logic [127:0] tweak_select;
-  logic [127:0] added;
-  logic [127:0] mixed;
-  logic [127:0] bypass;
-  logic         data_cycle;
-  logic         whiten_cycle;
-  logic         final_cycle;
+    // Block A: data at cycle 2, round r stage 1 at 2r, stage 2 at 2r+1, out
+    // at 30. Block B follows one cycle later. The state register holds
+    // T ^ K14 in cycles 2 and 3, so the input whitening is one XOR before
+    // the S-boxes.
 
-  assign data_cycle   = pair_slot & (slot_cycle == 5'd2 | slot_cycle == 5'd3);
-  assign whiten_cycle = slot_cycle == 5'd1 | slot_cycle == 5'd2;
-  assign final_cycle  = slot_cycle == 5'd29 | slot_cycle == 5'd30;
+    logic [127:0] state_q;
+    logic [127:0] sub_q;
+    logic [127:0] sbox_in;
+    logic [127:0] sbox_out;
+    logic [127:0] tweak_select;
+    logic [127:0] added;
+    logic [127:0] mixed;
+    logic [127:0] bypass;
+    logic         data_q;
+    logic         bypass_q;
+    logic         keep_sub_q;
+    logic         tweak_a_q;
 
-  // Stage 1, InvShiftRows and InvSubBytes
-  assign sbox_in = state_q ^ (read_data & {128{data_cycle}});
-
-  for (genvar column = 0; column < 4; column++) begin : g_column
-    for (genvar row = 0; row < 4; row++) begin : g_row
-      rkm_aes_inv_sbox u_sbox (
-        .data_in  (sbox_in[8*(4*((column - row + 4) % 4) + row) +: 8]),
-        .data_out (sbox_out[8*(4*column + row) +: 8])
-      );
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        data_q     <= 1'b0;
+        bypass_q   <= 1'b0;
+        keep_sub_q <= 1'b0;
+        tweak_a_q  <= 1'b0;
+      end else begin
+        data_q     <= next_pair & (next_cycle == 5'd2 | next_cycle == 5'd3);
+        bypass_q   <= next_cycle == 5'd1 | next_cycle == 5'd2 | next_cycle == 5'd29 | next_cycle == 5'd30;
+        keep_sub_q <= ~(next_cycle == 5'd1 | next_cycle == 5'd2);
+        tweak_a_q  <= next_cycle[0];
+      end
     end
-  end
 
-  // Stage 2, AddRoundKey and InvMixColumns
-  assign tweak_select = slot_cycle[0] ? tweak_a : tweak_b;
-  assign added        = sub_q ^ round_key;
-  assign bypass       = (sub_q & {128{~whiten_cycle}}) ^ round_key ^ tweak_select;
+    // Stage 1, InvShiftRows and InvSubBytes
+    assign sbox_in = state_q ^ (read_data & {128{data_q}});
 
-  rkm_aes_inv_mix_columns #(
-    .COLUMNS (4)
-  ) u_mix (
-    .data_in  (added),
-    .data_out (mixed)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sub_q   <= '0;
-      state_q <= '0;
-    end else begin
-      sub_q   <= sbox_out;
-      state_q <= (whiten_cycle | final_cycle) ? bypass : mixed;
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        rkm_aes_inv_sbox u_sbox (
+          .data_in  (sbox_in[8*(4*((column - row + 4) % 4) + row) +: 8]),
+          .data_out (sbox_out[8*(4*column + row) +: 8])
+        );
+      end
     end
+
+    // Stage 2, AddRoundKey and InvMixColumns
+    assign tweak_select = tweak_a_q ? tweak_a : tweak_b;
+    assign added        = sub_q ^ round_key;
+    assign bypass       = (sub_q & {128{keep_sub_q}}) ^ round_key ^ tweak_select;
+
+    rkm_aes_inv_mix_columns #(
+      .COLUMNS (4)
+    ) u_mix (
+      .data_in  (added),
+      .data_out (mixed)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sub_q   <= '0;
+        state_q <= '0;
+      end else begin
+        sub_q   <= sbox_out;
+        state_q <= bypass_q ? bypass : mixed;
+      end
+    end
+
+    assign out_data = state_q;
+
+  end else begin : g_half
+
+    // Each block keeps its own state. Within a four-cycle round, stage 1
+    // takes A low, A high, B low, B high (the halves are the S-box inputs of
+    // columns 0-1 and 2-3 after InvShiftRows) and stage 2 follows one cycle
+    // later. Block A: data at cycle 2, round r stage 1 at 4r and 4r+1,
+    // stage 2 at 4r+1 and 4r+2, out at 62. Block B is two cycles behind.
+
+    logic [127:0] block_state [2];
+    logic [63:0]  half_q;
+    logic [127:0] stage1_state;
+    logic [63:0]  sbox_in;
+    logic [63:0]  sbox_out;
+    logic [63:0]  key_half;
+    logic [63:0]  tweak_half;
+    logic [63:0]  added;
+    logic [63:0]  mixed;
+    logic [63:0]  stage2_value;
+    logic         stage1_block_q;
+    logic         stage1_high_q;
+    logic         stage2_block_q;
+    logic         stage2_high_q;
+    logic         whiten_q;
+    logic         data_a_q;
+    logic         data_b_q;
+    logic         write_q;
+    logic         final_q;
+    logic         out_b_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage1_block_q <= 1'b0;
+        stage1_high_q  <= 1'b0;
+        stage2_block_q <= 1'b0;
+        stage2_high_q  <= 1'b0;
+        whiten_q       <= 1'b0;
+        data_a_q       <= 1'b0;
+        data_b_q       <= 1'b0;
+        write_q        <= 1'b0;
+        final_q        <= 1'b0;
+        out_b_q        <= 1'b0;
+      end else begin
+        stage1_block_q <= next_cycle[1];
+        stage1_high_q  <= next_cycle[0];
+        stage2_block_q <= stage1_block_q;
+        stage2_high_q  <= stage1_high_q;
+        whiten_q       <= next_pair & next_cycle == 6'd1;
+        data_a_q       <= next_pair & next_cycle == 6'd2;
+        data_b_q       <= next_pair & next_cycle == 6'd3;
+        write_q        <= next_pair & next_cycle >= 6'd5 & next_cycle <= 6'd60;
+        final_q        <= next_cycle >= 6'd57;
+        out_b_q        <= next_cycle[0];
+      end
+    end
+
+    // Stage 1, InvShiftRows and InvSubBytes on one half
+    assign stage1_state = stage1_block_q ? block_state[1] : block_state[0];
+
+    for (genvar half_column = 0; half_column < 2; half_column++) begin : g_column
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        localparam int LOW_BYTE  = 4 * ((half_column - row + 4) % 4) + row;
+        localparam int HIGH_BYTE = 4 * ((half_column + 2 - row + 4) % 4) + row;
+
+        assign sbox_in[8*(4*half_column + row) +: 8] = stage1_high_q ? stage1_state[8*HIGH_BYTE +: 8] : stage1_state[8*LOW_BYTE +: 8];
+
+        rkm_aes_inv_sbox u_sbox (
+          .data_in  (sbox_in[8*(4*half_column + row) +: 8]),
+          .data_out (sbox_out[8*(4*half_column + row) +: 8])
+        );
+      end
+    end
+
+    // Stage 2, AddRoundKey and InvMixColumns on two columns
+    assign key_half     = stage2_high_q ? round_key[127:64] : round_key[63:0];
+    assign tweak_half   = stage2_block_q ? (stage2_high_q ? tweak_b[127:64] : tweak_b[63:0]) : (stage2_high_q ? tweak_a[127:64] : tweak_a[63:0]);
+    assign added        = half_q ^ key_half;
+    assign stage2_value = final_q ? added ^ tweak_half : mixed;
+
+    rkm_aes_inv_mix_columns #(
+      .COLUMNS (2)
+    ) u_mix (
+      .data_in  (added),
+      .data_out (mixed)
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        half_q <= '0;
+      end else begin
+        half_q <= sbox_out;
+      end
+    end
+
+    for (genvar block = 0; block < 2; block++) begin : g_block
+      logic data_here;
+
+      assign data_here = (block == 0) ? data_a_q : data_b_q;
+
+      for (genvar high = 0; high < 2; high++) begin : g_high
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            block_state[block][64*high +: 64] <= '0;
+          end else if (whiten_q) begin
+            block_state[block][64*high +: 64] <= ((block == 0) ? tweak_a[64*high +: 64] : tweak_b[64*high +: 64]) ^ round_key[64*high +: 64];
+          end else if (data_here) begin
+            block_state[block][64*high +: 64] <= block_state[block][64*high +: 64] ^ read_data[64*high +: 64];
+          end else if (write_q & stage2_block_q == 1'(block) & stage2_high_q == 1'(high)) begin
+            block_state[block][64*high +: 64] <= stage2_value;
+          end
+        end
+      end
+    end
+
+    assign out_data = out_b_q ? block_state[1] : block_state[0];
+
   end
 
   // ----------------------------------------------------------------------
   // Buffer and FIFO ports
   // ----------------------------------------------------------------------
 
-  assign read_enable = pair_slot & (slot_cycle == 5'd0 | slot_cycle == 5'd1);
+  assign read_enable = pair_slot & slot_cycle <= CYCLE_BITS'(1);
   assign read_block  = {pair_index, slot_cycle[0]};
   assign out_valid   = unload_cycle;
-  assign out_data    = state_q;
 
 endmodule

@@ -11,7 +11,7 @@ module rkm_engines_tb;
   localparam int SLOT_CYCLES    = 32 * 16 / SBOX_COLUMNS;
   localparam int UNIT_CYCLES    = 129 * SLOT_CYCLES;
   localparam int UNITS          = 11;
-  localparam int FIRST_STEADY   = 5;
+  localparam int FIRST_STEADY   = 2;
   localparam int LAST_STEADY    = 8;
   localparam int FIRST_STALLED  = 9;
   localparam int KEY_DELAY      = 6;
