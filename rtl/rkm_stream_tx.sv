@@ -199,8 +199,10 @@ module rkm_stream_tx (
   assign pg_axis_tlast  = output_last;
 
   // The issue credit keeps the skid buffer from overrunning
-  skid_no_overrun : assert property (
-    @(posedge clk) disable iff (rst) stage_valid[1] |-> ((skid_write - skid_read) != 3'(SKID_DEPTH))
-  );
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      skid_no_overrun : assert (!stage_valid[1] || ((skid_write - skid_read) != 3'(SKID_DEPTH)));
+    end
+  end
 
 endmodule

@@ -116,9 +116,10 @@ module rkm_unit_buffer #(
   assign read_data = channel_data;
 
   // Unit control never reads and writes one slot in the same cycle
-  slot_port_conflict : assert property (
-    @(posedge clk) disable iff (rst)
-      !(store_enable && read_enable && (store_slot == read_slot))
-  );
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      slot_port_conflict : assert (!(store_enable && read_enable && (store_slot == read_slot)));
+    end
+  end
 
 endmodule

@@ -539,16 +539,12 @@ module rkm_unit_ctrl (
   // Assertions
   // ----------------------------------------------------------------------
 
-  header_into_free_keys : assert property (
-    @(posedge clk) disable iff (rst) header_taken |-> !next_active
-  );
-
-  close_behind_issue : assert property (
-    @(posedge clk) disable iff (rst) close_advance |-> (close_ticket != issue_ticket)
-  );
-
-  start_into_free_slot : assert property (
-    @(posedge clk) disable iff (rst) start_forward |-> output_free_any
-  );
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      header_into_free_keys : assert (!header_taken || !next_active);
+      close_behind_issue    : assert (!close_advance || (close_ticket != issue_ticket));
+      start_into_free_slot  : assert (!start_forward || output_free_any);
+    end
+  end
 
 endmodule
