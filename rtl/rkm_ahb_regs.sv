@@ -148,8 +148,10 @@ module rkm_ahb_regs (
     end else begin
       case (state)
         CORE_START: begin
-          if (settle[1] && !acknowledge_seen) begin
-            state <= core_ready_seen ? CORE_WAIT : ERROR_FIRST;
+          if (settle[1] && !acknowledge_seen && core_ready_seen) begin
+            state <= CORE_WAIT;
+          end else if (settle[1] && !acknowledge_seen) begin
+            state <= ERROR_FIRST;
           end
         end
         CORE_WAIT: begin

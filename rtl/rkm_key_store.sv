@@ -259,18 +259,17 @@ module rkm_key_store (
   end
 
   // assertions
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      a_keys_in_six : assert (!($past(lookup_start, 6)
-                                && $past(lookup_generation_ok && lookup_slots_valid, 3)
-                                && !$past(next_keys_release, 5)
-                                && !$past(next_keys_release, 4)
-                                && !$past(next_keys_release, 3)
-                                && !$past(next_keys_release, 2)
-                                && !$past(next_keys_release, 1))
-                              || next_keys_valid);
-      a_no_write_in_lookup : assert (!(write_pending && (lookup_stage[1] || lookup_stage[2] || lookup_stage[3])));
-    end
-  end
+  a_keys_in_six : assert property (@(posedge clk) disable iff (rst)
+    !($past(lookup_start, 6)
+      && $past(lookup_generation_ok && lookup_slots_valid, 3)
+      && !$past(next_keys_release, 5)
+      && !$past(next_keys_release, 4)
+      && !$past(next_keys_release, 3)
+      && !$past(next_keys_release, 2)
+      && !$past(next_keys_release, 1))
+    || next_keys_valid);
+
+  a_no_write_in_lookup : assert property (@(posedge clk) disable iff (rst)
+    !(write_pending && (lookup_stage[1] || lookup_stage[2] || lookup_stage[3])));
 
 endmodule

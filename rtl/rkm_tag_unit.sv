@@ -397,7 +397,9 @@ module rkm_tag_unit (
   always_ff @(posedge clk) begin
     if (!rst) begin
       a_lookup_allowed : assert (!lookup_start || lookup_allowed);
-      a_single_access  : assert ($countones({sweep_active, lookup_read || lookup_write, op_read, op_write}) <= 1);
+      a_single_access  : assert (!(sweep_active && (lookup_read || lookup_write || op_read || op_write))
+                                 && !((lookup_read || lookup_write) && (op_read || op_write))
+                                 && !(op_read && op_write));
     end
   end
 

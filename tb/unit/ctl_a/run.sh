@@ -2,11 +2,13 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the ctl_a unit testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/ctl_a/run.sh [--flip | --assertions] [test ...]
+# Usage: tb/unit/ctl_a/run.sh [--flip | --assertions | --icarus] [test ...]
 #   --flip        reruns each test once per check with that check's
 #                 expectation inverted; every such run must fail
 #   --assertions  builds a copy with one fault per assertion and
 #                 requires that assertion to fire
+#   --icarus      runs the tests four-state on Icarus (concurrent
+#                 assertions are skipped there)
 
 set -u
 cd "$(dirname "$0")/../../.."
@@ -36,6 +38,7 @@ mode=plain
 case "${1:-}" in
   --flip)       mode=flip; shift ;;
   --assertions) mode=assertions; shift ;;
+  --icarus)     mode=icarus; shift ;;
 esac
 
 # ----------------------------------------------------------------------
@@ -87,7 +90,17 @@ fi
 
 build=$root/main
 tests="${*:-$tests_all}"
-build "$build" "${sources[@]}" || exit 1
+if [ "$mode" = icarus ]; then
+  build=$root/icarus
+  mkdir -p "$build"
+  iverilog -g2012 -gsupported-assertions -s tb_ctl_a -o "$build/tb_ctl_a.vvp" "${sources[@]}" \
+    > "$build/build.log" 2>&1 || { grep -v "sorry: constant selects" "$build/build.log" | head -20; exit 1; }
+  mkdir -p "$build/obj"
+  printf '#!/bin/sh\nexec vvp -n %s "$@"\n' "$build/tb_ctl_a.vvp" > "$build/obj/tb_ctl_a"
+  chmod +x "$build/obj/tb_ctl_a"
+else
+  build "$build" "${sources[@]}" || exit 1
+fi
 
 status=0
 for test in $tests; do
@@ -95,7 +108,7 @@ for test in $tests; do
   "$build/obj/tb_ctl_a" +test="$test" > "$log" 2>&1
   last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
   summary=$(grep -E "checks," "$log" | tail -1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -E "Assertion failed|%Error" "$log"; then
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -E "Assertion failed|%Error|ERROR:" "$log"; then
     echo "PASS $test ($summary)"
   else
     echo "FAIL $test ($summary)"

@@ -2,6 +2,8 @@
 // tb_ctl_a.sv    Unit testbench of the table, key and register side
 // ----------------------------------------------------------------------
 
+`timescale 1ps / 1ps
+
 module tb_ctl_a;
 
   // ======================================================================
@@ -280,6 +282,7 @@ module tb_ctl_a;
   int    errors = 0;
   int    flip   = 0;
   string test_name;
+  logic [8*16-1:0] test_argument;
 
   // +flip=N inverts the expectation of the Nth check, so every check can
   // be shown to fail once.
@@ -336,19 +339,19 @@ module tb_ctl_a;
 
   // One key beat; waits for key_ready
   task automatic key_beat(input logic [63:0] data, input int slot, input int kind, input logic last);
-    key_valid <= 1'b1;
-    key_data  <= data;
-    key_slot  <= 6'(slot);
-    key_kind  <= kind[0];
-    key_last  <= last;
+    key_valid  = 1'b1;
+    key_data   = data;
+    key_slot   = 6'(slot);
+    key_kind   = kind[0];
+    key_last   = last;
     #400;
     while (!key_ready) begin
       @(negedge clk_core);
       #400;
     end
     @(negedge clk_core);
-    key_valid <= 1'b0;
-    key_last  <= 1'b0;
+    key_valid  = 1'b0;
+    key_last   = 1'b0;
   endtask
 
   task automatic key_write(input int slot, input int kind, input logic [255:0] key);
@@ -359,17 +362,17 @@ module tb_ctl_a;
 
   // Header handshake; returns with the bench at the falling edge after edge 0
   task automatic header(input int tag, input int generation, input logic pin);
-    lookup_tag        <= 8'(tag);
-    lookup_generation <= 12'(generation);
-    lookup_pin        <= pin;
+    lookup_tag         = 8'(tag);
+    lookup_generation  = 12'(generation);
+    lookup_pin         = pin;
     #1;
     while (!lookup_allowed) begin
       @(negedge clk_core);
       #1;
     end
-    lookup_start <= 1'b1;
+    lookup_start  = 1'b1;
     @(negedge clk_core);
-    lookup_start <= 1'b0;
+    lookup_start  = 1'b0;
   endtask
 
   // Full lookup: header, result at edge 2, keys at edge 5
@@ -389,26 +392,26 @@ module tb_ctl_a;
   endtask
 
   task automatic release_keys();
-    next_keys_release <= 1'b1;
+    next_keys_release  = 1'b1;
     @(negedge clk_core);
-    next_keys_release <= 1'b0;
+    next_keys_release  = 1'b0;
   endtask
 
   task automatic close_unit(input logic check_generation, input int tag, input int generation,
                             input logic unpin, output logic generation_ok);
     int guard = 0;
-    close_valid      <= 1'b1;
-    close_check      <= check_generation;
-    close_tag        <= 8'(tag);
-    close_generation <= 12'(generation);
-    close_unpin      <= unpin;
+    close_valid       = 1'b1;
+    close_check       = check_generation;
+    close_tag         = 8'(tag);
+    close_generation  = 12'(generation);
+    close_unpin       = unpin;
     #400;
     while (!close_ready) begin
       @(negedge clk_core);
       #400;
     end
     @(negedge clk_core);
-    close_valid <= 1'b0;
+    close_valid  = 1'b0;
     while (!close_done) begin
       @(negedge clk_core);
       guard++;
@@ -421,34 +424,34 @@ module tb_ctl_a;
   endtask
 
   task automatic undo_pin(input int tag);
-    undo_valid <= 1'b1;
-    undo_tag   <= 8'(tag);
+    undo_valid  = 1'b1;
+    undo_tag    = 8'(tag);
     #400;
     while (!undo_ready) begin
       @(negedge clk_core);
       #400;
     end
     @(negedge clk_core);
-    undo_valid <= 1'b0;
+    undo_valid  = 1'b0;
     core_cycles(3);
   endtask
 
   task automatic unit_event(input int index);
-    unit_events[index] <= 1'b1;
+    unit_events[index]  = 1'b1;
     @(negedge clk_core);
-    unit_events[index] <= 1'b0;
+    unit_events[index]  = 1'b0;
   endtask
 
   task automatic purge_request(input int tag);
-    purge_valid <= 1'b1;
-    purge_tag   <= 8'(tag);
+    purge_valid  = 1'b1;
+    purge_tag    = 8'(tag);
     #400;
     while (!purge_ready) begin
       @(negedge clk_core);
       #400;
     end
     @(negedge clk_core);
-    purge_valid <= 1'b0;
+    purge_valid  = 1'b0;
   endtask
 
   // waits for purge_done_valid up to a limit, takes it, returns whether seen
@@ -459,9 +462,9 @@ module tb_ctl_a;
       if (purge_done_valid) begin
         seen = 1'b1;
         tag  = purge_done_tag;
-        purge_done_ready <= 1'b1;
+        purge_done_ready  = 1'b1;
         @(negedge clk_core);
-        purge_done_ready <= 1'b0;
+        purge_done_ready  = 1'b0;
         break;
       end
       @(negedge clk_core);
@@ -485,15 +488,15 @@ module tb_ctl_a;
                               input logic [2:0] size, output logic [31:0] read_data, output logic error);
     int guard = 0;
     @(negedge clk_fabric);
-    ahb_hsel   <= 1'b1;
-    ahb_haddr  <= address;
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= write;
-    ahb_hsize  <= size;
+    ahb_hsel    = 1'b1;
+    ahb_haddr   = address;
+    ahb_htrans  = 2'b10;
+    ahb_hwrite  = write;
+    ahb_hsize   = size;
     @(negedge clk_fabric);
-    ahb_hsel   <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= write ? data : 32'hDEAD_BEEF;
+    ahb_hsel    = 1'b0;
+    ahb_htrans  = 2'b00;
+    ahb_hwdata  = write ? data : 32'hDEAD_BEEF;
     #1;
     while (!ahb_hreadyout) begin
       @(negedge clk_fabric);
@@ -1061,8 +1064,8 @@ module tb_ctl_a;
         @(negedge clk_fabric);
       end
       disable fork;
-      ahb_hsel   <= 1'b0;
-      ahb_htrans <= 2'b00;
+      ahb_hsel    = 1'b0;
+      ahb_htrans  = 2'b00;
       fabric_cycles(3);
       ahb_read(TABLE_BASE + 12'(tag * 4), data, error);
       check($sformatf("read after reset in cycle %0d OKAY", delay), error, 1'b0);
@@ -1133,26 +1136,34 @@ module tb_ctl_a;
   // ======================================================================
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "basic";
+    if (!$value$plusargs("test=%s", test_argument)) begin
+      test_argument = "basic";
     end
+    test_name = string'(test_argument);
     void'($value$plusargs("flip=%d", flip));
     power_up();
-    case (test_name)
-      "basic":        test_basic();
-      "pins":         test_pins();
-      "purge":        test_purge();
-      "keys":         test_keys();
-      "key_timing":   test_key_timing();
-      "collide":      test_collide();
-      "regs":         test_regs();
-      "fabric_reset": test_fabric_reset_sweep();
-      "wrappers":     test_wrappers();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
-      end
-    endcase
+    if (test_argument == "basic") begin
+      test_basic();
+    end else if (test_argument == "pins") begin
+      test_pins();
+    end else if (test_argument == "purge") begin
+      test_purge();
+    end else if (test_argument == "keys") begin
+      test_keys();
+    end else if (test_argument == "key_timing") begin
+      test_key_timing();
+    end else if (test_argument == "collide") begin
+      test_collide();
+    end else if (test_argument == "regs") begin
+      test_regs();
+    end else if (test_argument == "fabric_reset") begin
+      test_fabric_reset_sweep();
+    end else if (test_argument == "wrappers") begin
+      test_wrappers();
+    end else begin
+      $display("BENCH FAIL unknown test %s", test_name);
+      $finish;
+    end
     core_cycles(10);
     $display("%s: %0d checks, %0d mismatches", test_name, checks, errors);
     if (errors == 0 && checks > 0) begin
