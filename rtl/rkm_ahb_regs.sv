@@ -179,14 +179,18 @@ module rkm_ahb_regs (
     end
   end
 
-  // Request registers carry no reset, so a fabric reset in mid-request
-  // never presents a half-cleared command to the core.
+  // Request registers carry no reset and are not loaded during the
+  // fabric reset, so the core never sees a half-cleared command.
+  logic capture;
+
+  assign capture = !rst_fabric && transfer && ahb_hreadyout && size_ok && mapped && needs_core;
+
   always_ff @(posedge clk_fabric) begin
-    if (transfer && ahb_hreadyout && size_ok && mapped && needs_core) begin
+    if (capture) begin
       core_request_address <= word;
       core_request_write   <= ahb_hwrite;
     end
-    if (state == CORE_START) begin
+    if (!rst_fabric && state == CORE_START) begin
       core_request_write_data <= ahb_hwdata;
     end
   end
@@ -194,7 +198,7 @@ module rkm_ahb_regs (
   logic request_table;
 
   always_ff @(posedge clk_fabric) begin
-    if (transfer && ahb_hreadyout && size_ok && mapped && needs_core) begin
+    if (capture) begin
       request_table <= to_table;
     end
   end

@@ -1049,6 +1049,20 @@ module tb_ctl_a;
     for (int delay = 0; delay < 14; delay++) begin
       int tag = 100 + delay;
       expect_write("fabric sweep clear", TABLE_BASE + 12'(tag * 4), 32'd0);
+      // Back-to-back unpin-only closes without unpin hold the table for
+      // 30 cycles, so the register request waits in the core while the
+      // fabric reset is applied.
+      fork
+        begin
+          core_cycles(4);
+          close_check = 1'b0;
+          close_unpin = 1'b0;
+          close_tag   = 8'd200;
+          close_valid = 1'b1;
+          core_cycles(30);
+          close_valid = 1'b0;
+        end
+      join_none
       fork
         begin
           ahb_write(TABLE_BASE + 12'(tag * 4), entry(7, 7, 12'h0A0 + 12'(delay), 0), error);
@@ -1056,7 +1070,16 @@ module tb_ctl_a;
         begin
           fabric_cycles(delay + 1);
           rst_fabric_n = 1'b0;
-          fabric_cycles(16);
+          fabric_cycles(3);
+          // a master that drives a write while the reset is applied is ignored
+          ahb_hsel   = 1'b1;
+          ahb_haddr  = TABLE_BASE + 12'((tag + 40) * 4);
+          ahb_htrans = 2'b10;
+          ahb_hwrite = 1'b1;
+          ahb_hwdata = 32'h00FF_FFFF;
+          fabric_cycles(13);
+          ahb_hsel   = 1'b0;
+          ahb_htrans = 2'b00;
           rst_fabric_n = 1'b1;
         end
       join_any
@@ -1064,6 +1087,7 @@ module tb_ctl_a;
         @(negedge clk_fabric);
       end
       disable fork;
+      close_valid = 1'b0;
       ahb_hsel    = 1'b0;
       ahb_htrans  = 2'b00;
       fabric_cycles(3);
@@ -1071,6 +1095,8 @@ module tb_ctl_a;
       check($sformatf("read after reset in cycle %0d OKAY", delay), error, 1'b0);
       check($sformatf("write cut in cycle %0d is whole or absent", delay),
             data == 32'd0 || data == entry(7, 7, 12'h0A0 + 12'(delay), 0), 1'b1);
+      ahb_read(TABLE_BASE + 12'((tag + 40) * 4), data, error);
+      check($sformatf("transfer during reset in cycle %0d ignored", delay), data, 32'd0);
       // the next access must not complete on a stale acknowledge
       expect_write("fresh write", TABLE_BASE + 12'(tag * 4), entry(1, 2, 12'h0B0, 0));
       expect_read("fresh write landed", TABLE_BASE + 12'(tag * 4), entry(1, 2, 12'h0B0, 0));
