@@ -602,6 +602,8 @@ module rkm_top_tb #(
       if (dut.close_done)                $display("%0d close done", cycle);
       if (dut.send_taken)                $display("%0d send", cycle);
       if (dut.sent)                      $display("%0d sent", cycle);
+      if (pg_axis_tvalid && pg_axis_tready && beats_out % (BLOCKS + 1) == 0) $display("%0d header out", cycle);
+      if (rd_axis_tvalid && rd_axis_tready && rd_axis_tlast) $display("%0d last beat in", cycle);
     end
   end
 
