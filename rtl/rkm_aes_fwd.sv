@@ -168,11 +168,24 @@ module rkm_aes_fwd #(
   logic [127:0] next_key [2];
   logic [127:0] step_key [2];
   logic [255:0] lane_key [2];
-  logic [3:0]   key_index;
-  logic         key_shift;
+  logic [CYCLE_BITS-1:0] next_cycle;
+  logic                  next_active;
+  logic [3:0]            key_index_q;
+  logic                  key_shift_q;
 
-  assign key_index = 4'((slot_cycle + 1'b1) >> PASSES) + 4'd1;
-  assign key_shift = slot_active & slot_cycle[PASSES-1:0] == '0 & slot_cycle >= FIRST_SHIFT & slot_cycle <= LAST_SHIFT;
+  // Key controls are registered from the cycle that follows
+  assign next_active = slot_start | (slot_active & ~boundary);
+  assign next_cycle  = slot_start ? '0 : slot_cycle + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_index_q <= '0;
+      key_shift_q <= 1'b0;
+    end else begin
+      key_index_q <= 4'((next_cycle + 1'b1) >> PASSES) + 4'd1;
+      key_shift_q <= next_active & next_cycle[PASSES-1:0] == '0 & next_cycle >= FIRST_SHIFT & next_cycle <= LAST_SHIFT;
+    end
+  end
 
   always_comb begin
     if (start_tweak) begin
@@ -192,7 +205,7 @@ module rkm_aes_fwd #(
       .clk       (clk),
       .rst       (rst),
       .inverse   (1'b0),
-      .key_index (key_index),
+      .key_index (key_index_q),
       .near_word (next_key[lane][127:96]),
       .far_key   (round_key[lane]),
       .next_key  (step_key[lane])
@@ -205,7 +218,7 @@ module rkm_aes_fwd #(
       end else if (slot_start) begin
         round_key[lane] <= lane_key[lane][127:0];
         next_key[lane]  <= lane_key[lane][255:128];
-      end else if (key_shift) begin
+      end else if (key_shift_q) begin
         round_key[lane] <= next_key[lane];
         next_key[lane]  <= step_key[lane];
       end
@@ -343,25 +356,19 @@ module rkm_aes_fwd #(
     logic [63:0]  tweak_half;
     logic [63:0]  mixed;
     logic [63:0]  stage2_value;
-    logic         stage1_block_q;
-    logic         stage1_high_q;
+    logic         stage1_a_q;
+    logic         stage1_low_q;
     logic         stage2_block_q;
     logic         stage2_high_q;
     logic         load_a_q;
     logic         load_b_q;
     logic         write_q;
     logic         final_q;
-    logic         next_load;
-    logic [5:0]   next_cycle;
-
-    // Registered controls, from the cycle that follows
-    assign next_load  = slot_start;
-    assign next_cycle = slot_start ? 6'd0 : slot_cycle + 6'd1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        stage1_block_q <= 1'b0;
-        stage1_high_q  <= 1'b0;
+        stage1_a_q     <= 1'b0;
+        stage1_low_q   <= 1'b0;
         stage2_block_q <= 1'b0;
         stage2_high_q  <= 1'b0;
         load_a_q       <= 1'b0;
@@ -369,14 +376,14 @@ module rkm_aes_fwd #(
         write_q        <= 1'b0;
         final_q        <= 1'b0;
       end else begin
-        stage1_block_q <= next_cycle[1];
-        stage1_high_q  <= next_cycle[0];
-        stage2_block_q <= stage1_block_q;
-        stage2_high_q  <= stage1_high_q;
-        load_a_q       <= next_load;
+        stage1_a_q     <= ~next_cycle[1];
+        stage1_low_q   <= ~next_cycle[0];
+        stage2_block_q <= ~stage1_a_q;
+        stage2_high_q  <= ~stage1_low_q;
+        load_a_q       <= slot_start;
         load_b_q       <= load_a_q;
-        write_q        <= slot_active & ~boundary & next_cycle >= 6'd5 & next_cycle <= 6'd60;
-        final_q        <= slot_active & ~boundary & next_cycle >= 6'd57;
+        write_q        <= next_active & next_cycle >= 6'd5 & next_cycle <= 6'd60;
+        final_q        <= next_active & next_cycle >= 6'd57;
       end
     end
 
@@ -386,14 +393,14 @@ module rkm_aes_fwd #(
     assign load_value = (tweak_slot ? {64'd0, lba_q} : fifo_data ^ load_tweak) ^ load_key;
 
     // Stage 1, SubBytes and ShiftRows on one half
-    assign stage1_state = stage1_block_q ? block_state[1] : block_state[0];
+    assign stage1_state = stage1_a_q ? block_state[0] : block_state[1];
 
     for (genvar half_column = 0; half_column < 2; half_column++) begin : g_column
       for (genvar row = 0; row < 4; row++) begin : g_row
         localparam int LOW_BYTE  = 4 * ((half_column + row) % 4) + row;
         localparam int HIGH_BYTE = 4 * ((half_column + 2 + row) % 4) + row;
 
-        assign sbox_in[8*(4*half_column + row) +: 8] = stage1_high_q ? stage1_state[8*HIGH_BYTE +: 8] : stage1_state[8*LOW_BYTE +: 8];
+        assign sbox_in[8*(4*half_column + row) +: 8] = stage1_low_q ? stage1_state[8*LOW_BYTE +: 8] : stage1_state[8*HIGH_BYTE +: 8];
 
         rkm_aes_sbox u_sbox (
           .data_in  (sbox_in[8*(4*half_column + row) +: 8]),

@@ -210,12 +210,18 @@ module rkm_aes_inv #(
   );
 
   // The unit key is kept in the last-key registers until the derive slot
-  // has read it, since they are free between units.
+  // has read it. They are free between units and after the last pair has
+  // loaded its window, so they follow unit_key there and hold the value of
+  // the edge that takes the unit, with no wide enable from the take itself.
+  logic key_follow;
+
+  assign key_follow = unit_state == UNIT_IDLE | (unit_state == UNIT_PAIRS & last_pair & ~window_load_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_key_low  <= '0;
       last_key_high <= '0;
-    end else if (start_derive) begin
+    end else if (key_follow) begin
       last_key_low  <= unit_key[127:0];
       last_key_high <= unit_key[255:128];
     end else if (capture_q) begin
@@ -262,14 +268,29 @@ module rkm_aes_inv #(
     .tweak_out (tweak_b_after)
   );
 
+  // Likewise the tweak registers follow tweak_data until the first pair
+  // starts, and step at the end of every pair slot.
+  logic tweak_follow;
+  logic slot_end_q;
+
+  assign tweak_follow = unit_state == UNIT_DERIVE | unit_state == UNIT_WAIT_TWEAK;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_end_q <= 1'b0;
+    end else begin
+      slot_end_q <= next_pair & next_cycle == LAST_CYCLE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tweak_a <= '0;
       tweak_b <= '0;
-    end else if (start_first_pair) begin
+    end else if (tweak_follow) begin
       tweak_a <= tweak_data;
       tweak_b <= tweak_first_next;
-    end else if (pair_slot & boundary) begin
+    end else if (slot_end_q) begin
       tweak_a <= tweak_b_next;
       tweak_b <= tweak_b_after;
     end
@@ -297,19 +318,19 @@ module rkm_aes_inv #(
     logic         data_q;
     logic         bypass_q;
     logic         keep_sub_q;
-    logic         tweak_a_q;
+    logic         tweak_b_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         data_q     <= 1'b0;
         bypass_q   <= 1'b0;
         keep_sub_q <= 1'b0;
-        tweak_a_q  <= 1'b0;
+        tweak_b_q  <= 1'b0;
       end else begin
         data_q     <= next_pair & (next_cycle == 5'd2 | next_cycle == 5'd3);
         bypass_q   <= next_cycle == 5'd1 | next_cycle == 5'd2 | next_cycle == 5'd29 | next_cycle == 5'd30;
         keep_sub_q <= ~(next_cycle == 5'd1 | next_cycle == 5'd2);
-        tweak_a_q  <= next_cycle[0];
+        tweak_b_q  <= ~next_cycle[0];
       end
     end
 
@@ -326,7 +347,7 @@ module rkm_aes_inv #(
     end
 
     // Stage 2, AddRoundKey and InvMixColumns
-    assign tweak_select = tweak_a_q ? tweak_a : tweak_b;
+    assign tweak_select = tweak_b_q ? tweak_b : tweak_a;
     assign added        = sub_q ^ round_key;
     assign bypass       = (sub_q & {128{keep_sub_q}}) ^ round_key ^ tweak_select;
 
@@ -367,8 +388,8 @@ module rkm_aes_inv #(
     logic [63:0]  added;
     logic [63:0]  mixed;
     logic [63:0]  stage2_value;
-    logic         stage1_block_q;
-    logic         stage1_high_q;
+    logic         stage1_a_q;
+    logic         stage1_low_q;
     logic         stage2_block_q;
     logic         stage2_high_q;
     logic         whiten_q;
@@ -376,12 +397,12 @@ module rkm_aes_inv #(
     logic         data_b_q;
     logic         write_q;
     logic         final_q;
-    logic         out_b_q;
+    logic         out_a_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        stage1_block_q <= 1'b0;
-        stage1_high_q  <= 1'b0;
+        stage1_a_q     <= 1'b0;
+        stage1_low_q   <= 1'b0;
         stage2_block_q <= 1'b0;
         stage2_high_q  <= 1'b0;
         whiten_q       <= 1'b0;
@@ -389,30 +410,30 @@ module rkm_aes_inv #(
         data_b_q       <= 1'b0;
         write_q        <= 1'b0;
         final_q        <= 1'b0;
-        out_b_q        <= 1'b0;
+        out_a_q        <= 1'b0;
       end else begin
-        stage1_block_q <= next_cycle[1];
-        stage1_high_q  <= next_cycle[0];
-        stage2_block_q <= stage1_block_q;
-        stage2_high_q  <= stage1_high_q;
+        stage1_a_q     <= ~next_cycle[1];
+        stage1_low_q   <= ~next_cycle[0];
+        stage2_block_q <= ~stage1_a_q;
+        stage2_high_q  <= ~stage1_low_q;
         whiten_q       <= next_pair & next_cycle == 6'd1;
         data_a_q       <= next_pair & next_cycle == 6'd2;
         data_b_q       <= next_pair & next_cycle == 6'd3;
         write_q        <= next_pair & next_cycle >= 6'd5 & next_cycle <= 6'd60;
         final_q        <= next_cycle >= 6'd57;
-        out_b_q        <= next_cycle[0];
+        out_a_q        <= ~next_cycle[0];
       end
     end
 
     // Stage 1, InvShiftRows and InvSubBytes on one half
-    assign stage1_state = stage1_block_q ? block_state[1] : block_state[0];
+    assign stage1_state = stage1_a_q ? block_state[0] : block_state[1];
 
     for (genvar half_column = 0; half_column < 2; half_column++) begin : g_column
       for (genvar row = 0; row < 4; row++) begin : g_row
         localparam int LOW_BYTE  = 4 * ((half_column - row + 4) % 4) + row;
         localparam int HIGH_BYTE = 4 * ((half_column + 2 - row + 4) % 4) + row;
 
-        assign sbox_in[8*(4*half_column + row) +: 8] = stage1_high_q ? stage1_state[8*HIGH_BYTE +: 8] : stage1_state[8*LOW_BYTE +: 8];
+        assign sbox_in[8*(4*half_column + row) +: 8] = stage1_low_q ? stage1_state[8*LOW_BYTE +: 8] : stage1_state[8*HIGH_BYTE +: 8];
 
         rkm_aes_inv_sbox u_sbox (
           .data_in  (sbox_in[8*(4*half_column + row) +: 8]),
@@ -462,7 +483,7 @@ module rkm_aes_inv #(
       end
     end
 
-    assign out_data = out_b_q ? block_state[1] : block_state[0];
+    assign out_data = out_a_q ? block_state[0] : block_state[1];
 
   end
 
