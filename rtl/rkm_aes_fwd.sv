@@ -51,12 +51,12 @@ module rkm_aes_fwd #(
   logic                  slot_active;
   logic                  slot_tweak;
   logic [CYCLE_BITS-1:0] slot_cycle;
-  logic        unit_active;
-  logic [6:0]  pair_index;
-  logic        unit_started;
-  logic        unit_done_q;
-  logic        source_tweak_valid_q;
-  logic        destination_tweak_valid_q;
+  logic                  unit_active;
+  logic                  unit_started;
+  logic [6:0]            pair_index;
+  logic                  unit_done_q;
+  logic                  source_tweak_valid_q;
+  logic                  destination_tweak_valid_q;
 
   logic pair_slot;
   logic tweak_slot;
@@ -71,6 +71,7 @@ module rkm_aes_fwd #(
   assign pair_slot  = slot_active & ~slot_tweak;
   assign tweak_slot = slot_active & slot_tweak;
   assign boundary   = ~slot_active | slot_cycle == LAST_CYCLE;
+
   // A tweak job waits for the current unit's first pair. Taken earlier it
   // would hold back that pair every unit until the FIFO filled, costing a
   // few cycles per unit for many units after an idle start.
@@ -86,6 +87,13 @@ module rkm_aes_fwd #(
   assign start_tweak = boundary & tweak_job_valid & tweak_free;
   assign start_pair  = boundary & ~start_tweak & fifo_count >= 3'd2 & ((unit_active & ~last_pair_end) | take_unit);
   assign slot_start  = start_tweak | start_pair;
+
+  // Next-cycle view, for the registered key and datapath controls
+  logic                  next_active;
+  logic [CYCLE_BITS-1:0] next_cycle;
+
+  assign next_active = slot_start | (slot_active & ~boundary);
+  assign next_cycle  = slot_start ? '0 : slot_cycle + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,14 +176,8 @@ module rkm_aes_fwd #(
   logic [127:0] next_key [2];
   logic [127:0] step_key [2];
   logic [255:0] lane_key [2];
-  logic [CYCLE_BITS-1:0] next_cycle;
-  logic                  next_active;
-  logic [3:0]            key_index_q;
-  logic                  key_shift_q;
-
-  // Key controls are registered from the cycle that follows
-  assign next_active = slot_start | (slot_active & ~boundary);
-  assign next_cycle  = slot_start ? '0 : slot_cycle + 1'b1;
+  logic [3:0]   key_index_q;
+  logic         key_shift_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
