@@ -299,10 +299,15 @@ module rkm_ahb_regs (
     end
   end
 
+  // The response register has no reset. A core reset right after the
+  // acknowledge must not change the data that the fabric is about to take,
+  // and the four-phase handshake already holds it stable until then.
+  logic response_load;
+
+  assign response_load = busy && done;
+
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      core_response <= 32'd0;
-    end else if (busy && done) begin
+    if (response_load) begin
       core_response <= request_table ? table_read_data : status_read_data;
     end
   end

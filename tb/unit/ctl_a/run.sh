@@ -2,11 +2,13 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the ctl_a unit testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/ctl_a/run.sh [--flip | --assertions | --icarus] [test ...]
+# Usage: tb/unit/ctl_a/run.sh [--flip | --assertions | --reverts | --icarus] [test ...]
 #   --flip        reruns each test once per check with that check's
 #                 expectation inverted; every such run must fail
 #   --assertions  builds a copy with one fault per assertion and
 #                 requires that assertion to fire
+#   --reverts     builds a copy with one design fix taken back and
+#                 requires the test that covers the fix to fail
 #   --icarus      runs the tests four-state on Icarus (concurrent
 #                 assertions are skipped there)
 
@@ -14,7 +16,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 
 root=build/ctl_a
-tests_all="basic pins purge keys key_timing collide regs fabric_reset wrappers"
+tests_all="basic pins purge keys key_timing collide regs fabric_reset read_reset wrappers"
 sources=(
   rtl/rkm_sync.sv rtl/rkm_reset_sync.sv rtl/rkm_clock_gate.sv
   rtl/rkm_sram_256x32.sv rtl/rkm_sram_64x256.sv rtl/rkm_sram_256x64.sv
@@ -38,6 +40,7 @@ mode=plain
 case "${1:-}" in
   --flip)       mode=flip; shift ;;
   --assertions) mode=assertions; shift ;;
+  --reverts)    mode=reverts; shift ;;
   --icarus)     mode=icarus; shift ;;
 esac
 
@@ -78,6 +81,47 @@ if [ "$mode" = assertions ]; then
       echo "PASS $name fires on its fault"
     else
       echo "FAIL $name did not fire (log $dir/$test.log)"
+      status=1
+    fi
+  done
+  exit $status
+fi
+
+# ----------------------------------------------------------------------
+# Reverted fixes
+# ----------------------------------------------------------------------
+
+if [ "$mode" = reverts ]; then
+  # name # file # sed expression # test
+  reverts=(
+    "response_reset#rtl/rkm_ahb_regs.sv#s/assign response_load = busy \&\& done;/assign response_load = busy \&\& done || rst_core;/;s/core_response <= request_table ? table_read_data : status_read_data;/core_response <= rst_core ? 32'd0 : request_table ? table_read_data : status_read_data;/#read_reset"
+  )
+  status=0
+  for revert in "${reverts[@]}"; do
+    IFS='#' read -r name file expression test <<< "$revert"
+    dir=$root/revert_$name
+    mkdir -p "$dir"
+    sed "$expression" "$file" > "$dir/$(basename "$file")"
+    if cmp -s "$file" "$dir/$(basename "$file")"; then
+      echo "FAIL $name: the revert did not apply to $file"
+      status=1
+      continue
+    fi
+    files=()
+    for source in "${sources[@]}"; do
+      if [ "$source" = "$file" ]; then
+        files+=("$dir/$(basename "$file")")
+      else
+        files+=("$source")
+      fi
+    done
+    build "$dir" "${files[@]}" || { status=1; continue; }
+    "$dir/obj/tb_ctl_a" +test="$test" > "$dir/$test.log" 2>&1
+    if grep -q "^BENCH FAIL" "$dir/$test.log"; then
+      echo "PASS $name: $test fails without the fix"
+      grep -m 3 "MISMATCH" "$dir/$test.log" | sed 's/^/  /'
+    else
+      echo "FAIL $name: $test passes without the fix (log $dir/$test.log)"
       status=1
     fi
   done

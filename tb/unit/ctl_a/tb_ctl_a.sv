@@ -1103,6 +1103,53 @@ module tb_ctl_a;
     end
   endtask
 
+  // Core reset in each cycle of a table read: every read ends with the
+  // entry or with ERROR, never OKAY with other data.
+  logic acknowledge_at_reset;
+  logic rst_core_before = 1'b0;
+  int   resets_after_acknowledge = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core && !rst_core_before && u_regs.acknowledge) begin
+      resets_after_acknowledge++;
+    end
+    rst_core_before <= rst_core;
+  end
+
+  task automatic test_read_reset();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic        error;
+    int          okay_count = 0;
+    int          error_count = 0;
+
+    for (int delay = 0; delay < 48; delay++) begin
+      expected = entry(delay % 64, 63 - delay % 64, 12'h500 + 12'(delay), 0);
+      expect_write("entry ahead of the read", TABLE_BASE + 12'(60 * 4), expected);
+      fork
+        begin
+          ahb_read(TABLE_BASE + 12'(60 * 4), data, error);
+        end
+        begin
+          core_cycles(delay);
+          core_reset(8);
+        end
+      join
+      check($sformatf("read cut by core reset after %0d cycles ends with the entry or ERROR", delay),
+            error || data == expected, 1'b1);
+      if (error) begin
+        error_count++;
+      end else begin
+        okay_count++;
+      end
+      wait_core_ready();
+      fabric_cycles(4);
+    end
+    check("some reads cut by a core reset end with OKAY", okay_count > 0, 1'b1);
+    check("some reads cut by a core reset end with ERROR", error_count > 0, 1'b1);
+    check("core reset lands while the acknowledge is high", resets_after_acknowledge > 0, 1'b1);
+  endtask
+
   // Reset synchronizer edges and the gated buffer macro
   task automatic test_wrappers();
     int rise;
@@ -1184,6 +1231,8 @@ module tb_ctl_a;
       test_regs();
     end else if (test_argument == "fabric_reset") begin
       test_fabric_reset_sweep();
+    end else if (test_argument == "read_reset") begin
+      test_read_reset();
     end else if (test_argument == "wrappers") begin
       test_wrappers();
     end else begin
