@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------
+# write_netlist.tcl    Netlist of a stitched placed database
+# ----------------------------------------------------------------------
+
+read_db $::env(SCAN_DB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(SCAN_NETLIST)
