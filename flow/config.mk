@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# config.mk    Flow settings of rkm_mover on ASAP7
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = rkm_mover
+export DESIGN_NICKNAME = rkm_mover
+export PLATFORM        = asap7
+export PLATFORM_DIR    = build/kit/asap7
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+
+# LVT first, so that flip-flops, clock gates and clock buffers are LVT
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACROS = fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The macros have one Liberty view, which serves both corners
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE           = flow/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# The macros are black boxes with their kit LEF and Liberty
+export SYNTH_BLACKBOXES = $(MACROS)
+
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Without the kit's full-adder map and with ABC kept out of the generic
+# pass, the adder and S-box logic maps for delay at this size.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = flow/core_size.tcl
+export FOOTPRINT_TCL       = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export TAPCELL_TCL         = flow/tapcell.tcl
+export PDN_TCL             = flow/pdn.tcl
+
+# Share of the core less the keep-out that cells, taps and macros fill at
+# the first placement
+export TARGET_UTILIZATION = 53
+
+# Rows keep this distance from every macro edge, so taps and endcaps fit
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/place_start.tcl
+export POST_DETAIL_PLACE_TCL         = flow/supply_connect.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+export TNS_END_PERCENT    = 100
+
+# ----------------------------------------------------------------------
+# Stage inputs that the stock rules do not list
+# ----------------------------------------------------------------------
+
+FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+
+$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: build/kit/asap7.stamp
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) flow/pins.tcl flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
