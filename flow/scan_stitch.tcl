@@ -1,19 +1,6 @@
 # ----------------------------------------------------------------------
 # scan_stitch.tcl    Scan chains stitched by placement
 # ----------------------------------------------------------------------
-# Every SDFH goes into one of eight chains, scan_in[n] to scan_out[n].
-# SDFH has only QN, so every flop inverts the shifted bit. A chain of odd
-# length delivers the inverse of what was shifted in.
-#
-# The fabric flops form the tail of chain 7, behind one DLLx1 clocked by
-# clk_core. The latch is transparent while clk_core is low, so the bit
-# that the last core flop launches on a rising edge reaches the first
-# fabric flop only after the falling edge. In shift both ports carry the
-# tester clock, and the fabric tree may then arrive up to half a period
-# after the core tree without a hold failure. A latch on clk_fabric would
-# sit in the fabric domain with a core flop on its D pin, an unsynchronized
-# crossing in the functional mode, while on clk_core the only path that
-# leaves the core domain is the SI pin that scan_en blocks.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -294,6 +281,9 @@ foreach chain $strip_chains {
 # Stitching
 # ----------------------------------------------------------------------
 
+# SDFH has only QN, so every flop inverts and a chain of odd length
+# delivers the inverse of what was shifted in. The latch does not invert.
+
 proc scan_output_net {block inst pin} {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
@@ -332,6 +322,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend elements $inst
     }
 
+    # Lockup latch ahead of the fabric flops. It is clocked by clk_core and
+    # transparent while clk_core is low, so a bit that the last core flop
+    # launches on a rising edge reaches the first fabric flop only after the
+    # falling edge. In shift both ports carry the tester clock, and the
+    # fabric tree may then arrive up to half a period after the core tree
+    # without a hold failure. On clk_fabric the latch would take a core flop
+    # on its D pin as a functional crossing, whereas on clk_core the only
+    # path out of the core domain is the SI pin that scan_en blocks.
     if {[llength $fabric_order]} {
         set latch [odb::dbInst_create $block $latch_master scan_lockup_fabric]
         lassign [scan_centre [lindex $fabric_order 0]] x y
