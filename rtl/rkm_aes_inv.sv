@@ -104,7 +104,11 @@ module rkm_aes_inv #(
           end
         end
         UNIT_DERIVE: begin
-          unit_state <= start_first_pair ? UNIT_PAIRS : UNIT_WAIT_TWEAK;
+          if (start_first_pair) begin
+            unit_state <= UNIT_PAIRS;
+          end else begin
+            unit_state <= UNIT_WAIT_TWEAK;
+          end
         end
         UNIT_WAIT_TWEAK: begin
           if (start_first_pair) begin
@@ -112,8 +116,10 @@ module rkm_aes_inv #(
           end
         end
         default: begin
-          if (last_pair) begin
-            unit_state <= start_derive ? UNIT_DERIVE : UNIT_IDLE;
+          if (start_derive) begin
+            unit_state <= UNIT_DERIVE;
+          end else if (last_pair) begin
+            unit_state <= UNIT_IDLE;
           end
         end
       endcase

@@ -706,13 +706,16 @@ module rkm_engines_tb;
     end
   endtask
 
+  int random_seed;
+
   initial begin
     int interval;
     sequence_errors = 0;
     if (!$value$plusargs("corrupt=%d", corrupt_check)) begin
       corrupt_check = 0;
     end
-    void'($urandom(1619));
+    random_seed = 1619;
+    void'($urandom(random_seed));
     rst               = 1'b1;
     refuse_random     = 1'b0;
     first_unit        = 0;

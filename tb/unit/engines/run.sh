@@ -2,7 +2,9 @@
 # ----------------------------------------------------------------------
 # run.sh    Build and run the engine testbench
 # ----------------------------------------------------------------------
-# Usage: tb/unit/engines/run.sh [SBOX_COLUMNS]   (16 by default, or 8)
+# Usage: tb/unit/engines/run.sh [SBOX_COLUMNS] [icarus]
+# SBOX_COLUMNS is 16 (default) or 8. With "icarus" the clean run is repeated
+# as a four-state simulation.
 
 set -euo pipefail
 
@@ -10,16 +12,19 @@ columns=${1:-16}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/engines/sim_$columns
 checks=11
+sources=(
+  "$root/tb/unit/engines/icg_cell_model.sv"
+  "$root/rtl/rkm_aes_sbox.sv" "$root/rtl/rkm_aes_inv_sbox.sv"
+  "$root/rtl/rkm_aes_mix_columns.sv" "$root/rtl/rkm_aes_inv_mix_columns.sv"
+  "$root/rtl/rkm_aes_key_step.sv" "$root/rtl/rkm_xts_tweak_step.sv"
+  "$root/rtl/rkm_aes_inv.sv" "$root/rtl/rkm_aes_fwd.sv"
+  "$root/tb/unit/engines/rkm_engines_tb.sv"
+)
 
 mkdir -p "$build"
 verilator --binary --timing --build-jobs 2 --unroll-count 1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module rkm_engines_tb -GSBOX_COLUMNS="$columns" -Mdir "$build" \
-  "$root/tb/unit/engines/icg_cell_model.sv" \
-  "$root"/rtl/rkm_aes_sbox.sv "$root"/rtl/rkm_aes_inv_sbox.sv \
-  "$root"/rtl/rkm_aes_mix_columns.sv "$root"/rtl/rkm_aes_inv_mix_columns.sv \
-  "$root"/rtl/rkm_aes_key_step.sv "$root"/rtl/rkm_xts_tweak_step.sv \
-  "$root"/rtl/rkm_aes_inv.sv "$root"/rtl/rkm_aes_fwd.sv \
-  "$root/tb/unit/engines/rkm_engines_tb.sv" > "$build/build.log" 2>&1 \
+  "${sources[@]}" > "$build/build.log" 2>&1 \
   || { tail -40 "$build/build.log"; exit 1; }
 
 # Clean run
@@ -52,4 +57,19 @@ if [ "$missed" -ne 0 ]; then
   echo "engines: $missed corrupted checks were not caught"
   exit 1
 fi
+# Four-state repeat of the clean run
+if [ "${2:-}" = icarus ]; then
+  iverilog -g2012 -P rkm_engines_tb.SBOX_COLUMNS="$columns" -s rkm_engines_tb \
+    -o "$build/rkm_engines_tb.vvp" "${sources[@]}" > "$build/icarus_build.log" 2>&1 \
+    || { tail -20 "$build/icarus_build.log"; exit 1; }
+  status=0
+  vvp -n "$build/rkm_engines_tb.vvp" > "$build/icarus_run.log" 2>&1 || status=$?
+  if [ "$status" -ne 0 ] || ! grep -q "^${checks} passed, 0 failed$" "$build/icarus_run.log"; then
+    tail -20 "$build/icarus_run.log"
+    echo "engines: four-state run failed"
+    exit 1
+  fi
+  echo "engines: four-state run passed"
+fi
+
 echo "engines: SBOX_COLUMNS=$columns passed, $checks checks seen failing on bad values"
