@@ -54,7 +54,9 @@ module rkm_ahb_regs (
   logic        acknowledge;
   logic        acknowledge_seen;
   logic        core_ready_seen;
-  logic        core_ready_before;
+  logic        core_reset_report;
+  logic        core_reset_synced;
+  logic        core_reset_before;
   logic [1:0]  settle;
   logic        enable;
   logic        core_reset_seen;
@@ -62,14 +64,17 @@ module rkm_ahb_regs (
   logic [31:0] response;
   logic [31:0] core_response;
 
-  // crossings into the fabric domain
+  // Crossings into the fabric domain. The core reset report resets to 1,
+  // so a core reset that overlaps the fabric reset is never taken for a
+  // new one once the synchronizer releases.
   rkm_sync #(
-    .WIDTH (2)
+    .WIDTH       (3),
+    .RESET_VALUE (3'b100)
   ) u_fabric_sync (
     .clk      (clk_fabric),
     .rst      (rst_fabric),
-    .data_in  ({acknowledge, core_ready}),
-    .data_out ({acknowledge_seen, core_ready_seen})
+    .data_in  ({core_reset_report, acknowledge, core_ready}),
+    .data_out ({core_reset_synced, acknowledge_seen, core_ready_seen})
   );
 
   // The synchronizer outputs mean nothing for two edges after the
@@ -82,15 +87,16 @@ module rkm_ahb_regs (
     end
   end
 
+  // core reset seen, once per assertion
   always_ff @(posedge clk_fabric) begin
     if (rst_fabric) begin
-      core_ready_before <= 1'b0;
+      core_reset_before <= 1'b1;
     end else begin
-      core_ready_before <= core_ready_seen;
+      core_reset_before <= core_reset_synced;
     end
   end
 
-  assign core_reset_event = core_ready_before && !core_ready_seen;
+  assign core_reset_event = core_reset_synced && !core_reset_before;
 
   // address phase decode
   logic       transfer;
@@ -278,6 +284,24 @@ module rkm_ahb_regs (
     .data_in  (enable),
     .data_out (core_enable)
   );
+
+  // Core reset report, stretched three cycles past the internal reset so
+  // that a minimum-length core reset is held for more than three
+  // clk_fabric periods. It rises for every reset, including one that
+  // starts during the sweep of an earlier one.
+  logic [1:0] reset_stretch;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      reset_stretch     <= 2'd3;
+      core_reset_report <= 1'b1;
+    end else begin
+      if (reset_stretch != 2'd0) begin
+        reset_stretch <= reset_stretch - 2'd1;
+      end
+      core_reset_report <= reset_stretch != 2'd0;
+    end
+  end
 
   assign table_request_valid  = busy && request_table;
   assign status_request_valid = busy && !request_table;

@@ -16,7 +16,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 
 root=build/ctl_a
-tests_all="basic pins purge keys key_timing collide regs fabric_reset read_reset wrappers"
+tests_all="basic pins purge keys key_timing collide regs fabric_reset read_reset reset_seen wrappers"
 sources=(
   rtl/rkm_sync.sv rtl/rkm_reset_sync.sv rtl/rkm_clock_gate.sv
   rtl/rkm_sram_256x32.sv rtl/rkm_sram_64x256.sv rtl/rkm_sram_256x64.sv
@@ -95,6 +95,7 @@ if [ "$mode" = reverts ]; then
   # name # file # sed expression # test
   reverts=(
     "response_reset#rtl/rkm_ahb_regs.sv#s/assign response_load = busy \&\& done;/assign response_load = busy \&\& done || rst_core;/;s/core_response <= request_table ? table_read_data : status_read_data;/core_response <= rst_core ? 32'd0 : request_table ? table_read_data : status_read_data;/#read_reset"
+    "reset_report#rtl/rkm_ahb_regs.sv#s/core_reset_report <= reset_stretch != 2'd0;/core_reset_report <= !core_ready;/#reset_seen"
   )
   status=0
   for revert in "${reverts[@]}"; do

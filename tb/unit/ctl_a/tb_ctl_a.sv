@@ -1150,6 +1150,81 @@ module tb_ctl_a;
     check("core reset lands while the acknowledge is high", resets_after_acknowledge > 0, 1'b1);
   endtask
 
+  // STATUS.core_reset_seen for every core reset, a combined reset excepted
+  task automatic sweep_started();
+    while (!rst_core) begin
+      @(negedge clk_core);
+    end
+    while (rst_core) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic test_reset_seen();
+    // minimum-length core reset in the sweep of an earlier one
+    for (int phase = 0; phase < 12; phase++) begin
+      core_reset(8);
+      sweep_started();
+      fabric_cycles(6);
+      expect_write("clear core_reset_seen in the sweep", STATUS, 32'h1);
+      expect_write("set enable in the sweep", CTRL, 32'h1);
+      expect_read("core_reset_seen clear in the sweep", STATUS, 32'h0);
+      core_cycles(phase);
+      check($sformatf("reset %0d starts in the sweep", phase), core_ready, 1'b0);
+      core_reset(8);
+      sweep_started();
+      fabric_cycles(6);
+      expect_read($sformatf("reset %0d in the sweep is seen", phase), STATUS, 32'h1);
+      expect_read($sformatf("reset %0d in the sweep clears enable", phase), CTRL, 32'h0);
+      wait_core_ready();
+      fabric_cycles(4);
+      expect_read($sformatf("reset %0d core ready again", phase), STATUS, 32'h3);
+      expect_write("clear core_reset_seen", STATUS, 32'h1);
+    end
+
+    // both resets together at their minimum lengths
+    expect_write("enable ahead of the combined reset", CTRL, 32'h1);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    rst_core_n   = 1'b0;
+    core_cycles(8);
+    rst_core_n = 1'b1;
+    fabric_cycles(13);
+    rst_fabric_n = 1'b1;
+    wait_core_ready();
+    fabric_cycles(4);
+    expect_read("combined reset leaves core_reset_seen clear", STATUS, 32'h2);
+    expect_read("combined reset clears enable", CTRL, 32'h0);
+
+    // core reset outlasting the fabric reset
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    rst_core_n   = 1'b0;
+    fabric_cycles(16);
+    rst_fabric_n = 1'b1;
+    fabric_cycles(30);
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    fabric_cycles(4);
+    expect_read("longer core reset in a combined reset leaves it clear", STATUS, 32'h2);
+
+    // fabric reset in a sweep, then a core reset in the same sweep
+    core_reset(8);
+    sweep_started();
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    fabric_cycles(16);
+    rst_fabric_n = 1'b1;
+    fabric_cycles(4);
+    expect_read("fabric reset in the sweep clears core_reset_seen", STATUS, 32'h0);
+    check("core reset after the fabric reset starts in the sweep", core_ready, 1'b0);
+    core_reset(8);
+    sweep_started();
+    fabric_cycles(6);
+    expect_read("core reset after the fabric reset is seen", STATUS, 32'h1);
+    wait_core_ready();
+  endtask
+
   // Reset synchronizer edges and the gated buffer macro
   task automatic test_wrappers();
     int rise;
@@ -1231,6 +1306,8 @@ module tb_ctl_a;
       test_regs();
     end else if (test_argument == "fabric_reset") begin
       test_fabric_reset_sweep();
+    end else if (test_argument == "reset_seen") begin
+      test_reset_seen();
     end else if (test_argument == "read_reset") begin
       test_read_reset();
     end else if (test_argument == "wrappers") begin
