@@ -305,19 +305,26 @@ KEY_KIND_TWEAK = 1
 
 
 def pin_step(count):
-    """Returns (new count, saturated) for a pin."""
-    if count >= PIN_LIMIT:
-        return PIN_LIMIT, True
-    return count + 1, False
+    """Returns (new count, sticky status bits set) for a pin.
+
+    A pin whose result is 255 sets the saturated bit, so 254 to 255 counts as well as 255 held.
+    """
+    if count >= PIN_LIMIT - 1:
+        return PIN_LIMIT, STATUS_PIN_SATURATED
+    return count + 1, 0
 
 
 def unpin_step(count):
-    """Returns (new count, underflow) for an unpin or an undo."""
+    """Returns (new count, sticky status bits set) for an unpin or an undo.
+
+    A count of 255 is held and sets the saturated bit, a count of 0 is held and sets the
+    unpin-at-zero bit.
+    """
     if count >= PIN_LIMIT:
-        return PIN_LIMIT, False
+        return PIN_LIMIT, STATUS_PIN_SATURATED
     if count == 0:
-        return 0, True
-    return count - 1, False
+        return 0, STATUS_UNPIN_AT_ZERO
+    return count - 1, 0
 
 
 def drop_cause_at_start(framing_ok, generation_ok, slots_valid):
@@ -486,15 +493,13 @@ class MoverModel:
         self._write_count(tag, count & 0xFF)
 
     def pin(self, tag):
-        count, saturated = pin_step(self.pin_count(tag))
-        if saturated:
-            self.status |= STATUS_PIN_SATURATED
+        count, status = pin_step(self.pin_count(tag))
+        self.status |= status
         self._write_count(tag, count)
 
     def unpin(self, tag):
-        count, underflow = unpin_step(self.pin_count(tag))
-        if underflow:
-            self.status |= STATUS_UNPIN_AT_ZERO
+        count, status = unpin_step(self.pin_count(tag))
+        self.status |= status
         self._write_count(tag, count)
 
     def lookup(self, header):

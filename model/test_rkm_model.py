@@ -154,13 +154,16 @@ def program(mover, tag, source, destination, generation=0x10):
 class PinCountTest(unittest.TestCase):
 
     def test_pin_saturates(self):
-        self.assertEqual(model.pin_step(254), (255, False))
-        self.assertEqual(model.pin_step(255), (255, True))
+        self.assertEqual(model.pin_step(0), (1, 0))
+        self.assertEqual(model.pin_step(253), (254, 0))
+        self.assertEqual(model.pin_step(254), (255, model.STATUS_PIN_SATURATED))
+        self.assertEqual(model.pin_step(255), (255, model.STATUS_PIN_SATURATED))
 
     def test_unpin_floor_and_hold(self):
-        self.assertEqual(model.unpin_step(1), (0, False))
-        self.assertEqual(model.unpin_step(0), (0, True))
-        self.assertEqual(model.unpin_step(255), (255, False))
+        self.assertEqual(model.unpin_step(1), (0, 0))
+        self.assertEqual(model.unpin_step(254), (253, 0))
+        self.assertEqual(model.unpin_step(0), (0, model.STATUS_UNPIN_AT_ZERO))
+        self.assertEqual(model.unpin_step(255), (255, model.STATUS_PIN_SATURATED))
 
     def test_sticky_bits(self):
         mover = model.MoverModel()
@@ -172,6 +175,32 @@ class PinCountTest(unittest.TestCase):
         self.assertEqual(mover.core_status(), model.STATUS_PIN_SATURATED | model.STATUS_UNPIN_AT_ZERO)
         mover.clear_status(model.STATUS_PIN_SATURATED)
         self.assertEqual(mover.core_status(), model.STATUS_UNPIN_AT_ZERO)
+
+    def test_pin_to_255_sets_saturated(self):
+        mover = model.MoverModel()
+        mover.pin_repair(3, 254)
+        mover.pin(3)
+        self.assertEqual(mover.pin_count(3), 255)
+        self.assertEqual(mover.core_status(), model.STATUS_PIN_SATURATED)
+
+    def test_unpin_and_undo_of_255_set_saturated(self):
+        mover = model.MoverModel()
+        mover.pin_repair(3, 255)
+        mover.unpin(3)
+        self.assertEqual(mover.core_status(), model.STATUS_PIN_SATURATED)
+        mover.clear_status(model.STATUS_PIN_SATURATED)
+        mover.undo(3)
+        self.assertEqual(mover.pin_count(3), 255)
+        self.assertEqual(mover.core_status(), model.STATUS_PIN_SATURATED)
+
+    def test_counts_below_limit_set_nothing(self):
+        mover = model.MoverModel()
+        mover.pin_repair(3, 253)
+        mover.pin(3)
+        mover.unpin(3)
+        mover.pin_repair(4, 254)
+        mover.unpin(4)
+        self.assertEqual(mover.core_status(), 0)
 
     def test_ahb_write_keeps_count(self):
         mover = model.MoverModel()
