@@ -690,18 +690,27 @@ class _Engine:
         self.unit_tweak = None
 
 
-def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH):
+def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH, decide_latency=0):
     """Cycle-level schedule of the two engines for back-to-back units and no back-pressure.
 
     Returns the TLAST cycles of the output units. Loads fall on the first two cycles of a pair
     slot and unloads on the last two, at both values of SBOX_COLUMNS.
+
+    A unit reaches the engines only once its keys are valid and its framing is known good,
+    which is after the edge of its last beat. How many cycles unit control then takes to
+    hand the unit over is not fixed by the design, so decide_latency adds them beyond the
+    earliest cycle. Only the steady-state interval is a property of the design; the first
+    TLAST moves with decide_latency and is a lower bound at 0.
     """
+    if decide_latency < 0:
+        raise ValueError("decide_latency is a count of cycles")
     slot = slot_cycles(sbox_columns)
     pairs = BLOCKS_PER_UNIT // 2
 
     present = {0: 0}
     accepted = {}
     keys_valid = {}
+    decided = {}
     next_keys = None
     input_slots = 0
     output_slots = 0
@@ -735,12 +744,14 @@ def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH):
             accepted[candidate] = cycle
             table_busy.update((cycle + 1, cycle + 2))
             keys_valid[candidate] = cycle + LOOKUP_KEYS_EDGE
+            decided[candidate] = cycle + BEATS_PER_UNIT + decide_latency
             next_keys = candidate
             input_slots += 1
             for block in range(BLOCKS_PER_UNIT):
                 block_ready[(candidate, block)] = cycle + 1 + block
             present[candidate + 1] = cycle + BEATS_PER_UNIT
-        keys_ready = next_keys is not None and keys_valid[next_keys] <= cycle
+        unit_ready = (next_keys is not None and keys_valid[next_keys] <= cycle
+                      and decided[next_keys] <= cycle)
 
         # inverse engine
         if inverse.job is None:
@@ -753,7 +764,7 @@ def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH):
                 last_block = 2 * inverse.pair + 1
                 if block_ready[(unit, last_block)] <= cycle - 2:
                     inverse.job, inverse.cycle = "pair", 0
-            elif (unit is None or inverse.pair == pairs) and keys_ready and next_keys == inverse_next:
+            elif (unit is None or inverse.pair == pairs) and unit_ready and next_keys == inverse_next:
                 inverse.job, inverse.cycle = "derive", 0
                 inverse.unit, inverse.pair = inverse_next, 0
                 inverse_next += 1
@@ -774,7 +785,7 @@ def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH):
 
         # forward engine
         if forward.job is None:
-            tweak_pending = keys_ready and next_keys not in tweak_done
+            tweak_pending = unit_ready and next_keys not in tweak_done
             if tweak_pending and source_tweak is None and destination_tweak is None:
                 forward.job, forward.cycle = "tweak", 0
                 forward.unit_tweak = next_keys
@@ -815,9 +826,9 @@ def schedule(units=8, sbox_columns=16, fifo_depth=FIFO_DEPTH):
     return tlast
 
 
-def unit_cycles(sbox_columns=16, units=8, fifo_depth=FIFO_DEPTH):
+def unit_cycles(sbox_columns=16, units=8, fifo_depth=FIFO_DEPTH, decide_latency=0):
     """Steady-state interval between output TLASTs with no back-pressure."""
-    tlast = schedule(units, sbox_columns, fifo_depth)
+    tlast = schedule(units, sbox_columns, fifo_depth, decide_latency)
     intervals = [b - a for a, b in zip(tlast, tlast[1:])]
 
     # The last unit has no successor whose tweaks the forward engine must fit in, so its

@@ -362,6 +362,23 @@ class ScheduleTest(unittest.TestCase):
         # a 2-block FIFO cannot absorb the forward engine's tweak slot
         self.assertEqual(model.unit_cycles(16, fifo_depth=2), 4131)
 
+    def test_engines_wait_for_last_beat(self):
+        # the last beat, both engines' slots of the unit, the forward engine's last pair and
+        # the 256 blocks sent bound the first TLAST from below
+        slot = model.slot_cycles(16)
+        pairs = model.BLOCKS_PER_UNIT // 2
+        bound = model.BEATS_PER_UNIT + (pairs + 1) * slot + slot + model.BLOCKS_PER_UNIT
+        self.assertGreaterEqual(model.schedule(2)[0], bound)
+
+    def test_decide_latency_moves_only_the_first_unit(self):
+        first = model.schedule(6)
+        for latency in (1, 7, 64):
+            self.assertEqual(model.unit_cycles(16, decide_latency=latency), 4128)
+            shifted = model.schedule(6, decide_latency=latency)
+            self.assertEqual(shifted[0] - first[0], latency)
+        with self.assertRaises(ValueError):
+            model.schedule(2, decide_latency=-1)
+
     def test_header_to_keys(self):
         self.assertEqual(model.header_to_keys_cycles(False), 5)
         self.assertEqual(model.header_to_keys_cycles(True), 6)
