@@ -12,16 +12,21 @@ module rkm_mover_tb;
   // Reference model count at SBOX_COLUMNS = 16: 129 pair slots of 32 cycles
   localparam int UNIT_CYCLES      = 4128;
 
+  // Last unit of a burst: the forward engine has no next tweaks to fit in
+  localparam int LAST_UNIT_CYCLES = 4096;
+
   localparam int RECORDS          = 12;
   localparam int RECORD_WORDS     = 784;
   localparam int UNIT_BEATS       = 257;
   localparam int CORE_RESET_MIN   = 8;
   localparam int FABRIC_RESET_MIN = 16;
   localparam int SWEEP_CYCLES     = 256;
-  localparam int SWEEP_SLACK      = 8;
+
+  // First edge, counted from the first edge after rst_core_n rises, at
+  // which the key and purge ports take a transfer
+  localparam int READY_EDGE       = 260;
   localparam int MAX_UNITS        = 256;
   localparam int MAX_ERRORS       = 10;
-  localparam int SPARE_SLOT       = 40;
 
   localparam logic [11:0] A_CTRL         = 12'h000;
   localparam logic [11:0] A_STATUS       = 12'h004;
@@ -127,37 +132,81 @@ module rkm_mover_tb;
   // Single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+  // The bench drives its inputs from processes that wake on a clock edge,
+  // and the simulator can let such an assignment reach flip-flops clocked
+  // by that same edge. Every input therefore reaches the design a little
+  // later, and the monitors sample these delayed copies, as the design does.
+  localparam realtime INPUT_DELAY = 0.1;
+
+  wire           rd_axis_tvalid_pin;
+  wire  [127:0]  rd_axis_tdata_pin;
+  wire           rd_axis_tlast_pin;
+  wire           pg_axis_tready_pin;
+  wire           key_valid_pin;
+  wire  [63:0]   key_data_pin;
+  wire  [5:0]    key_slot_pin;
+  wire           key_kind_pin;
+  wire           key_last_pin;
+  wire           purge_valid_pin;
+  wire  [7:0]    purge_tag_pin;
+  wire           purge_done_ready_pin;
+  wire           ahb_hsel_pin;
+  wire  [11:0]   ahb_haddr_pin;
+  wire  [1:0]    ahb_htrans_pin;
+  wire           ahb_hwrite_pin;
+  wire  [2:0]    ahb_hsize_pin;
+  wire  [31:0]   ahb_hwdata_pin;
+
+  assign #INPUT_DELAY rd_axis_tvalid_pin     = rd_axis_tvalid;
+  assign #INPUT_DELAY rd_axis_tdata_pin      = rd_axis_tdata;
+  assign #INPUT_DELAY rd_axis_tlast_pin      = rd_axis_tlast;
+  assign #INPUT_DELAY pg_axis_tready_pin     = pg_axis_tready;
+  assign #INPUT_DELAY key_valid_pin          = key_valid;
+  assign #INPUT_DELAY key_data_pin           = key_data;
+  assign #INPUT_DELAY key_slot_pin           = key_slot;
+  assign #INPUT_DELAY key_kind_pin           = key_kind;
+  assign #INPUT_DELAY key_last_pin           = key_last;
+  assign #INPUT_DELAY purge_valid_pin        = purge_valid;
+  assign #INPUT_DELAY purge_tag_pin          = purge_tag;
+  assign #INPUT_DELAY purge_done_ready_pin   = purge_done_ready;
+  assign #INPUT_DELAY ahb_hsel_pin           = ahb_hsel;
+  assign #INPUT_DELAY ahb_haddr_pin          = ahb_haddr;
+  assign #INPUT_DELAY ahb_htrans_pin         = ahb_htrans;
+  assign #INPUT_DELAY ahb_hwrite_pin         = ahb_hwrite;
+  assign #INPUT_DELAY ahb_hsize_pin          = ahb_hsize;
+  assign #INPUT_DELAY ahb_hwdata_pin         = ahb_hwdata;
+
   rkm_mover dut (
     .clk_core         (clk_core),
     .clk_fabric       (clk_fabric),
     .rst_core_n       (rst_core_n),
     .rst_fabric_n     (rst_fabric_n),
-    .rd_axis_tvalid   (rd_axis_tvalid),
+    .rd_axis_tvalid   (rd_axis_tvalid_pin),
     .rd_axis_tready   (rd_axis_tready),
-    .rd_axis_tdata    (rd_axis_tdata),
-    .rd_axis_tlast    (rd_axis_tlast),
+    .rd_axis_tdata    (rd_axis_tdata_pin),
+    .rd_axis_tlast    (rd_axis_tlast_pin),
     .pg_axis_tvalid   (pg_axis_tvalid),
-    .pg_axis_tready   (pg_axis_tready),
+    .pg_axis_tready   (pg_axis_tready_pin),
     .pg_axis_tdata    (pg_axis_tdata),
     .pg_axis_tlast    (pg_axis_tlast),
-    .key_valid        (key_valid),
+    .key_valid        (key_valid_pin),
     .key_ready        (key_ready),
-    .key_data         (key_data),
-    .key_slot         (key_slot),
-    .key_kind         (key_kind),
-    .key_last         (key_last),
-    .purge_valid      (purge_valid),
+    .key_data         (key_data_pin),
+    .key_slot         (key_slot_pin),
+    .key_kind         (key_kind_pin),
+    .key_last         (key_last_pin),
+    .purge_valid      (purge_valid_pin),
     .purge_ready      (purge_ready),
-    .purge_tag        (purge_tag),
+    .purge_tag        (purge_tag_pin),
     .purge_done_valid (purge_done_valid),
-    .purge_done_ready (purge_done_ready),
+    .purge_done_ready (purge_done_ready_pin),
     .purge_done_tag   (purge_done_tag),
-    .ahb_hsel         (ahb_hsel),
-    .ahb_haddr        (ahb_haddr),
-    .ahb_htrans       (ahb_htrans),
-    .ahb_hwrite       (ahb_hwrite),
-    .ahb_hsize        (ahb_hsize),
-    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hsel         (ahb_hsel_pin),
+    .ahb_haddr        (ahb_haddr_pin),
+    .ahb_htrans       (ahb_htrans_pin),
+    .ahb_hwrite       (ahb_hwrite_pin),
+    .ahb_hsize        (ahb_hsize_pin),
+    .ahb_hwdata       (ahb_hwdata_pin),
     .ahb_hready       (ahb_hready),
     .ahb_hreadyout    (ahb_hreadyout),
     .ahb_hrdata       (ahb_hrdata),
@@ -226,12 +275,13 @@ module rkm_mover_tb;
   // Reporting and random numbers
   // ====================================================================
 
-  int errors = 0;
+  int errors     = 0;
+  int max_errors = MAX_ERRORS;
 
   function automatic void fail(input string text);
     errors++;
     $display("BENCH ERROR [%s] core cycle %0d, %0t: %s", test_name, core_edge, $realtime, text);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL");
       $finish;
     end
@@ -316,6 +366,27 @@ module rkm_mover_tb;
   function automatic logic [23:0] entry_of(input int generation, input int destination,
                                            input int source);
     return {generation[11:0], destination[5:0], source[5:0]};
+  endfunction
+
+  function automatic bit is_record_slot(input int slot);
+    for (int record = 0; record < RECORDS; record++)
+      if (record_source(record) == slot || record_destination(record) == slot)
+        return 1;
+    return 0;
+  endfunction
+
+  // Slots that no record uses, for keys that no unit names
+  function automatic int spare_slot(input int n);
+    int found;
+    found = 0;
+    for (int slot = 0; slot < 64; slot++) begin
+      if (!is_record_slot(slot)) begin
+        if (found == n)
+          return slot;
+        found++;
+      end
+    end
+    return 63;
   endfunction
 
   function automatic bit is_record_tag(input int tag);
@@ -417,18 +488,20 @@ module rkm_mover_tb;
   endfunction
 
   function automatic void pin_tag(input int tag);
-    if (table_count[tag] >= 255)
+    if (table_count[tag] >= 254) begin
+      table_count[tag] = 255;
       status_model[S_PIN_SATURATED] = 1'b1;
-    else
+    end else begin
       table_count[tag]++;
+    end
   endfunction
 
-  // Unpin and undo alike: a saturated count stays, zero stays and is flagged
+  // Unpin and undo alike
   function automatic void unpin_tag(input int tag);
-    if (table_count[tag] >= 255)
-      return;
     if (table_count[tag] == 0)
       status_model[S_UNPIN_ZERO] = 1'b1;
+    else if (table_count[tag] == 255)
+      status_model[S_PIN_SATURATED] = 1'b1;
     else
       table_count[tag]--;
   endfunction
@@ -465,12 +538,16 @@ module rkm_mover_tb;
   endfunction
 
   function automatic bit core_sweeping(input longint cycle);
-    return cycle >= core_fall + 3
-           && (core_rise < core_fall || cycle <= core_rise + 4 + SWEEP_CYCLES - 1);
+    return cycle >= core_fall + 3 && (core_rise < core_fall || cycle < core_rise + READY_EDGE);
   endfunction
 
   function automatic bit fabric_reset_zone(input longint cycle);
     return cycle >= fabric_fall && (fabric_rise < fabric_fall || cycle <= fabric_rise + 4);
+  endfunction
+
+  // Edges at which the fabric logic takes an address phase
+  function automatic bit fabric_takes(input longint cycle);
+    return !fabric_reset_zone(cycle) || (fabric_rise > fabric_fall && cycle == fabric_rise + 4);
   endfunction
 
   function automatic bit fabric_reset_held(input longint cycle);
@@ -499,6 +576,12 @@ module rkm_mover_tb;
       headers_blocked      = 1;
       headers_blocked_from = from_edge;
     end
+  endfunction
+
+  function automatic void trace_unit(input int index);
+    if ($test$plusargs("trace_units"))
+      note($sformatf("unit %0d record %0d accepted at %0d: outcome %s", index, units[index].record,
+                     units[index].accept_edge, units[index].outcome.name()));
   endfunction
 
   function automatic void evaluate_unit(input int index);
@@ -569,6 +652,9 @@ module rkm_mover_tb;
     if (!swallowed) begin
       if (headers_blocked && cycle >= headers_blocked_from)
         fail($sformatf("header of unit %0d accepted while CTRL.enable is clear", index));
+      if (header_edges.size() > 0 && cycle - header_edges[header_edges.size() - 1] < 3)
+        fail($sformatf("header of unit %0d accepted %0d cycles after the previous header", index,
+                       cycle - header_edges[header_edges.size() - 1]));
       lookup_unit.push_back(index);
       lookup_due.push_back(cycle + 1);
       header_edges.push_back(cycle);
@@ -601,6 +687,8 @@ module rkm_mover_tb;
   // ====================================================================
 
   int           key_beat          = 0;
+  bit           key_discarding    = 0;
+  longint       key_first_edge    = -1;
   logic [255:0] key_assembly;
   bit           key_pending       = 0;
   longint       key_pending_edge;
@@ -638,28 +726,50 @@ module rkm_mover_tb;
       if (key_ready)      fail("key_ready high while the core is not ready");
       if (purge_ready)    fail("purge_ready high while the core is not ready");
     end
-    if (!core_ready_known && core_rise > core_fall && cycle > core_rise + 4) begin
+    if (!core_ready_known && core_rise > core_fall && cycle >= core_rise + READY_EDGE) begin
       if (purge_ready && !purge_outstanding) begin
+        if (cycle != core_rise + READY_EDGE)
+          fail($sformatf("core ready on edge %0d after the core reset, expected %0d",
+                         cycle - core_rise + 1, READY_EDGE + 1));
         core_ready_known = 1;
         core_ready_edge  = cycle;
         core_ready_time  = $realtime;
-        purge_idle_from  = cycle;
-      end else if (cycle > core_rise + 4 + SWEEP_CYCLES + SWEEP_SLACK && !core_ready_missing) begin
+        purge_idle_from  = cycle - 1;
+      end else if (cycle > core_rise + READY_EDGE + 100 && !core_ready_missing) begin
         core_ready_missing = 1;
-        fail($sformatf("core not ready %0d cycles after the core reset ended",
-                       SWEEP_CYCLES + SWEEP_SLACK));
+        fail("core not ready 100 cycles after the end of the sweep");
       end
     end
   endfunction
 
+  function automatic bit in_lookup_window(input longint cycle);
+    foreach (header_edges[index])
+      if (cycle - header_edges[index] >= 1 && cycle - header_edges[index] <= 3)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void key_monitor(input longint cycle);
+    bit expected;
     if (core_reset_zone(cycle)) begin
-      key_beat    = 0;
-      key_pending = 0;
+      key_beat       = 0;
+      key_pending    = 0;
+      key_discarding = 0;
       return;
     end
+
+    // First three beats never wait, the fourth waits out a lookup
+    if (core_ready_known && !core_sweeping(cycle) && !key_discarding) begin
+      expected = key_beat != 3 || !in_lookup_window(cycle);
+      if (key_ready !== expected)
+        fail($sformatf("key_ready %0b before beat %0d of a key write, expected %0b", key_ready,
+                       key_beat + 1, expected));
+    end
+
     if (key_pending && key_pending_edge == cycle) begin
       key_pending = 0;
+      if ($test$plusargs("trace_units"))
+        note($sformatf("key write completes: slot %0d kind %0d", key_pending_slot, key_pending_kind));
       if (!key_pending_kind) begin
         key_data_value[key_pending_slot] = key_pending_value;
         key_data_flag[key_pending_slot]  = 1'b1;
@@ -674,21 +784,31 @@ module rkm_mover_tb;
         status_model[S_KEY_ORDER] = 1'b1;
       end
     end
-    if (key_valid && key_ready) begin
+    if (key_valid_pin && key_ready && $test$plusargs("trace_keys"))
+      note($sformatf("key beat %0d last %0b slot %0d kind %0b discarding %0b", key_beat + 1,
+                     key_last_pin, key_slot_pin, key_kind_pin, key_discarding));
+    if (key_valid_pin && key_ready && key_first_edge < 0)
+      key_first_edge = cycle;
+    if (key_valid_pin && key_ready && key_discarding) begin
+      if (key_last_pin)
+        key_discarding = 0;
+    end else if (key_valid_pin && key_ready) begin
       if (key_beat < 4)
-        key_assembly[key_beat * 64 +: 64] = key_data;
+        key_assembly[key_beat * 64 +: 64] = key_data_pin;
       key_beat++;
-      if (key_last) begin
+      if (!key_last_pin && key_beat == 4) begin
+        counter_model[C_KEYS_DISCARDED]++;
+        status_model[S_KEY_FORMAT] = 1'b1;
+        key_discarding = 1;
+        key_beat       = 0;
+      end else if (key_last_pin) begin
         if (key_beat == 4) begin
-          foreach (header_edges[index]) begin
-            if (cycle - header_edges[index] >= 1 && cycle - header_edges[index] <= 3)
-              fail($sformatf("key write accepted with its write on edge %0d of a lookup",
-                             cycle - header_edges[index] + 1));
-          end
+          if (in_lookup_window(cycle))
+            fail("key write accepted with its write on edges 2 to 4 of a lookup");
           key_pending       = 1;
           key_pending_edge  = cycle + 1;
-          key_pending_slot  = int'(key_slot);
-          key_pending_kind  = key_kind;
+          key_pending_slot  = int'(key_slot_pin);
+          key_pending_kind  = key_kind_pin;
           key_pending_value = key_assembly;
           key_fourth_edges.push_back(cycle);
           if (key_fourth_edges.size() > 8)
@@ -705,6 +825,7 @@ module rkm_mover_tb;
   function automatic void lookup_monitor(input longint cycle);
     while (lookup_due.size() > 0 && lookup_due[0] <= cycle) begin
       evaluate_unit(lookup_unit[0]);
+      trace_unit(lookup_unit[0]);
       void'(lookup_unit.pop_front());
       void'(lookup_due.pop_front());
     end
@@ -775,9 +896,9 @@ module rkm_mover_tb;
       else if (pg_axis_tdata !== pg_stalled_data || pg_axis_tlast !== pg_stalled_last)
         fail("program stream beat changed while stalled");
     end
-    if (pg_axis_tvalid && pg_axis_tready)
+    if (pg_axis_tvalid && pg_axis_tready_pin)
       program_beat(cycle);
-    pg_stalled      = pg_axis_tvalid && !pg_axis_tready;
+    pg_stalled      = pg_axis_tvalid && !pg_axis_tready_pin;
     pg_stalled_data = pg_axis_tdata;
     pg_stalled_last = pg_axis_tlast;
   endfunction
@@ -807,21 +928,21 @@ module rkm_mover_tb;
     if (core_ready_known && !core_sweeping(cycle)) begin
       if (purge_outstanding && purge_ready && !purge_cancelling)
         fail("purge_ready high while a purge is outstanding");
-      if (!purge_outstanding && !purge_ready && cycle > purge_idle_from + 2 && !purge_cancelling)
+      if (!purge_outstanding && !purge_ready && cycle > purge_idle_from && !purge_cancelling)
         fail("purge_ready low with no purge outstanding");
     end
-    if (purge_done_valid && purge_done_ready) begin
+    if (purge_done_valid && purge_done_ready_pin) begin
       purge_outstanding = 0;
       purges_done++;
       counter_model[C_PURGED]++;
       purge_done_edge = cycle;
       purge_idle_from = cycle;
     end
-    purge_done_stalled     = purge_done_valid && !purge_done_ready;
+    purge_done_stalled     = purge_done_valid && !purge_done_ready_pin;
     purge_done_stalled_tag = purge_done_tag;
-    if (purge_valid && purge_ready) begin
+    if (purge_valid_pin && purge_ready) begin
       purge_outstanding = 1;
-      purge_waiting_tag = int'(purge_tag);
+      purge_waiting_tag = int'(purge_tag_pin);
       purge_accept_edge = cycle;
     end
   endfunction
@@ -848,17 +969,21 @@ module rkm_mover_tb;
   always @(posedge clk_fabric) begin : fabric_monitor
     longint cycle;
     cycle = fabric_edge;
+    if ($test$plusargs("trace_ahb"))
+      $display("F%0d C%0d sel %0b trans %0d addr %h hready %0b hro %0b resp %0b rdata %h dp %0b", cycle, core_edge, ahb_hsel_pin, ahb_htrans_pin, ahb_haddr_pin, ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_data_phase);
     if (fabric_checks) begin
-      if (fabric_reset_held(cycle)) begin
-        if (!ahb_hreadyout || ahb_hresp)
-          fail("AHB not at HREADYOUT high, OKAY during fabric reset");
-        ahb_data_phase  = 0;
-        ahb_error_first = 0;
-      end else if (fabric_reset_zone(cycle)) begin
+      if (fabric_reset_held(cycle) && (!ahb_hreadyout || ahb_hresp))
+        fail("AHB not at HREADYOUT high, OKAY during fabric reset");
+
+      // The edge that ends the zone already takes an address phase
+      if (!fabric_takes(cycle)) begin
         ahb_data_phase  = 0;
         ahb_error_first = 0;
       end else begin
-        if (ahb_error_first) begin
+        if (fabric_reset_zone(cycle)) begin
+          ahb_data_phase  = 0;
+          ahb_error_first = 0;
+        end else if (ahb_error_first) begin
           if (!(ahb_hreadyout && ahb_hresp))
             fail("AHB ERROR response not held for its second cycle");
           ahb_error_first = 0;
@@ -872,7 +997,7 @@ module rkm_mover_tb;
         end
         if (ahb_hreadyout)
           ahb_data_phase = 0;
-        if (ahb_hsel && ahb_htrans[1] && ahb_hready)
+        if (ahb_hsel_pin && ahb_htrans_pin[1] && ahb_hready)
           ahb_data_phase = 1;
       end
     end
@@ -922,13 +1047,13 @@ module rkm_mover_tb;
         rd_axis_tvalid <= 1'b0;
         return;
       end
-      if (rd_axis_tready) begin
+      if (rd_axis_tready && rd_axis_tvalid_pin) begin
         cycle = core_edge;
         rd_axis_tvalid <= 1'b0;
         return;
       end
-      if (must_take && core_ready_known)
-        fail("data beat of an accepted unit not taken");
+      if (must_take && core_ready_known && rd_axis_tvalid_pin)
+        fail("data beat of a unit, or a beat to discard, not taken");
     end
   endtask
 
@@ -946,7 +1071,7 @@ module rkm_mover_tb;
     bit     swallowed;
     swallowed = rd_resync;
     index     = -1;
-    rd_beat(header, last_beat == 1, 0, resets, aborted, cycle);
+    rd_beat(header, last_beat == 1, swallowed, resets, aborted, cycle);
     if (aborted) begin
       rd_header_due = 0;
       return;
@@ -979,7 +1104,7 @@ module rkm_mover_tb;
         rd_idle(1 + random_below(3));
       data = beat <= UNIT_BEATS ? record_input(record, beat - 2) : random_block();
       last = beat == last_beat;
-      rd_beat(data, last, !swallowed && !rd_resync && beat <= UNIT_BEATS, resets, aborted, cycle);
+      rd_beat(data, last, 1, resets, aborted, cycle);
       if (aborted)
         return;
       if (last)
@@ -1079,7 +1204,7 @@ module rkm_mover_tb;
         key_valid <= 1'b0;
         return;
       end
-      if (key_ready) begin
+      if (key_ready && key_valid_pin) begin
         cycle = core_edge;
         key_valid <= 1'b0;
         return;
@@ -1142,7 +1267,7 @@ module rkm_mover_tb;
       @(posedge clk_core);
       if (core_resets != resets)
         break;
-      if (purge_ready)
+      if (purge_ready && purge_valid_pin)
         break;
     end
     purge_valid <= 1'b0;
@@ -1165,6 +1290,7 @@ module rkm_mover_tb;
   // ====================================================================
 
   bit      ahb_busy = 0;
+  int      ahb_data_cycles;
   longint  ahb_address_edge;
   realtime ahb_address_time;
 
@@ -1188,7 +1314,8 @@ module rkm_mover_tb;
     do begin
       @(posedge clk_fabric);
       waited++;
-    end while (!ahb_hready && fabric_resets == resets && waited < 3000);
+    end while (!(ahb_hready && ahb_hsel_pin && ahb_htrans_pin[1]) && fabric_resets == resets
+               && waited < 3000);
     ahb_address_edge = fabric_edge;
     ahb_address_time = $realtime;
     ahb_hsel   <= 1'b0;
@@ -1202,18 +1329,19 @@ module rkm_mover_tb;
         aborted = 1;
         break;
       end
+      waited++;
       if (ahb_hreadyout) begin
         read_data = ahb_hrdata;
         error     = ahb_hresp;
         break;
       end
-      waited++;
       if (waited > 3000) begin
         fail($sformatf("AHB access to %h never completed", address));
         aborted = 1;
         break;
       end
     end
+    ahb_data_cycles = waited;
   endtask
 
   task automatic ahb_acquire();
@@ -1222,6 +1350,17 @@ module rkm_mover_tb;
     ahb_busy = 1;
   endtask
 
+  // Fabric registers answer with no wait state, core accesses always wait
+  function automatic bit core_access(input bit write, input logic [11:0] address);
+    if (address == A_CORE_STATUS || address >= A_TABLE)
+      return 1;
+    if (address == A_PIN_REPAIR || address == A_PURGE_CANCEL)
+      return write;
+    if (address >= A_COUNT && address < A_COUNT + 12'(COUNTERS * 4))
+      return !write;
+    return 0;
+  endfunction
+
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic [31:0] read_data,
                             output bit error, output bit aborted);
@@ -1229,6 +1368,12 @@ module rkm_mover_tb;
     @(posedge clk_fabric);
     ahb_now(write, address, data, size, read_data, error, aborted);
     ahb_busy = 0;
+    if (!aborted && !error && fabric_checks && fabric_takes(ahb_address_edge)) begin
+      if (core_access(write, address) && ahb_data_cycles < 2)
+        fail($sformatf("core access to %h answered without a wait state", address));
+      else if (!core_access(write, address) && ahb_data_cycles != 1)
+        fail($sformatf("fabric access to %h took %0d data cycles", address, ahb_data_cycles));
+    end
   endtask
 
   // Model effect of a write that ended OKAY
@@ -1407,6 +1552,8 @@ module rkm_mover_tb;
     rd_resync         = 0;
     key_beat          = 0;
     key_pending       = 0;
+    key_discarding    = 0;
+    key_first_edge    = -1;
     purge_outstanding = 0;
     purge_must_wait   = 0;
     enable_model      = 0;
@@ -1497,9 +1644,10 @@ module rkm_mover_tb;
   bit background_done = 1;
 
   task automatic test_workload(input bit stall, input int units_wanted);
-    int  first_record;
-    int  steady;
+    int     first_record;
+    int     steady;
     longint interval;
+    longint latency;
     first_record = stall ? seed % RECORDS : 0;
     bring_up();
     if (stall) begin
@@ -1520,13 +1668,19 @@ module rkm_mover_tb;
       @(posedge clk_core);
     if (!stall) begin
       steady = 0;
+      latency = tlast_edges.size() > 0 ? tlast_edges[0] - units[0].accept_edge : -1;
+      note($sformatf("first unit: header to TLAST %0d cycles", latency));
       for (int index = 1; index < tlast_edges.size(); index++) begin
         interval = tlast_edges[index] - tlast_edges[index - 1];
         note($sformatf("TLAST interval %0d: %0d cycles", index, interval));
-        if (index >= 2 && interval != UNIT_CYCLES)
-          fail($sformatf("steady-state unit interval %0d cycles between units %0d and %0d, model %0d",
-                         interval, index - 1, index, UNIT_CYCLES));
-        steady = int'(interval);
+        if (index < tlast_edges.size() - 1) begin
+          if (interval != UNIT_CYCLES)
+            fail($sformatf("unit interval %0d cycles between units %0d and %0d, model %0d",
+                           interval, index - 1, index, UNIT_CYCLES));
+          steady = int'(interval);
+        end else if (interval != LAST_UNIT_CYCLES) begin
+          fail($sformatf("last unit interval %0d cycles, model %0d", interval, LAST_UNIT_CYCLES));
+        end
       end
       if (tlast_edges.size() < 3)
         fail("workload: too few units for a steady-state interval");
@@ -1546,7 +1700,7 @@ module rkm_mover_tb;
       if (choice == 0) begin
         ahb_read(A_COUNT + 12'(random_below(COUNTERS) * 4), value);
       end else if (choice == 1) begin
-        key_write(SPARE_SLOT + random_below(8), random_word() % 2, {8{random_word()}});
+        key_write(spare_slot(random_below(8)), random_word() % 2, {8{random_word()}});
       end else if (choice == 2 && !purge_outstanding) begin
         tag = free_tag(200, random_below(40));
         purge_request(tag);
@@ -1599,6 +1753,7 @@ module rkm_mover_tb;
   // fabric cycle after the reset pin rises until the table answers again
   task automatic table_sweep_storm(input int offset, input string what);
     logic [31:0] data;
+    logic [31:0] read_data;
     bit          error;
     bit          aborted;
     bit          write;
@@ -1618,7 +1773,7 @@ module rkm_mover_tb;
       write = access % 2 == 0;
       tag   = (37 * access + 11 * offset + 5) % 256;
       data  = {8'hA5, 4'h1, 12'(access), 2'b0, 6'(tag)};
-      ahb_now(write, A_TABLE + 12'(tag * 4), data, SIZE_WORD, data, error, aborted);
+      ahb_now(write, A_TABLE + 12'(tag * 4), data, SIZE_WORD, read_data, error, aborted);
       if (!core_ready_known || ahb_address_time < core_ready_time) begin
         if (!error)
           fail($sformatf("%s: table %s of tag %0d during the sweep ended OKAY", what,
@@ -1631,9 +1786,9 @@ module rkm_mover_tb;
         if (write) begin
           table_low[tag] = data[23:0];
           written_tag.push_back(tag);
-        end else if (data !== table_model_word(tag)) begin
+        end else if (read_data !== table_model_word(tag)) begin
           fail($sformatf("%s: table read of tag %0d just after the sweep gave %h, expected %h",
-                         what, tag, data, table_model_word(tag)));
+                         what, tag, read_data, table_model_word(tag)));
         end
       end
     end
@@ -1696,6 +1851,14 @@ module rkm_mover_tb;
     ahb_expect_error(1, A_TABLE + 12'(free_tag(77, 0) * 4), 3'd0, "byte table write");
     ahb_expect_error(0, A_COUNT, 3'd1, "halfword counter read");
     ahb_expect_error(1, A_PIN_REPAIR, 3'd3, "doubleword repair");
+    ahb_expect_error(1, A_CTRL + 12'h1, SIZE_WORD, "unaligned write");
+    ahb_expect_error(0, A_TABLE + 12'h2, SIZE_WORD, "unaligned table read");
+    ahb_expect_error(0, A_COUNT + 12'h3, SIZE_WORD, "unaligned counter read");
+
+    // Counter writes are ignored with no wait state, status reserved bits
+    ahb_write(A_COUNT + 12'(C_ACCEPTED * 4), 32'h1234_5678);
+    ahb_write(A_STATUS, 32'hFFFF_FFFE);
+    ahb_expect(A_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS ignores writes to other bits");
     ahb_expect(A_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a refused byte write");
     check_table(free_tag(77, 0), "table after a refused byte write");
 
@@ -1704,9 +1867,9 @@ module rkm_mover_tb;
     queue_unit(1, header_with(record_header(1), -1, record_generation(1) ^ 12'h5A5, -1, -1),
                UNIT_BEATS, 0, 0);
     settle("counters", 3 * UNIT_CYCLES);
-    key_write_malformed(SPARE_SLOT, 0, '1, 2);
-    key_write(SPARE_SLOT, 1, '1);
-    key_write(SPARE_SLOT, 1, '1);
+    key_write_malformed(spare_slot(0), 0, '1, 2);
+    key_write(spare_slot(0), 1, '1);
+    key_write(spare_slot(0), 1, '1);
     core_cycles(20);
     check_counters("counters after key writes", 3);
     check_core_status("sticky bits after key errors");
@@ -1732,7 +1895,7 @@ module rkm_mover_tb;
     // Generation at start, slot with no key, generation at end, in order
     // among units that are sent
     tag = record_tag(3);
-    program_table_entry(tag, entry_of(record_generation(3), SPARE_SLOT + 1, record_source(3)));
+    program_table_entry(tag, entry_of(record_generation(3), spare_slot(1), record_source(3)));
     queue_record(0);
     queue_unit(1, header_with(record_header(1), -1, record_generation(1) ^ 12'h800, -1, -1),
                UNIT_BEATS, 0, 0);
@@ -1751,7 +1914,7 @@ module rkm_mover_tb;
 
     // Slot never written, as source
     program_table_entry(record_tag(6), entry_of(record_generation(6), record_destination(6),
-                                                SPARE_SLOT + 2));
+                                                spare_slot(2)));
     queue_record(6);
     settle("source slot with no key", 2000);
     program_table_entry(record_tag(6), record_entry(6));
@@ -1858,7 +2021,7 @@ module rkm_mover_tb;
       queue_unit(record, header, UNIT_BEATS, 0, step % 12);
       wait_accepted(index);
       core_cycles(200 + 7 * (step % 9));
-      low[5:0] = step % 2 == 0 ? 6'(SPARE_SLOT + 3) : 6'(record_source(record));
+      low[5:0] = step % 2 == 0 ? 6'(spare_slot(3)) : 6'(record_source(record));
       fork
         program_table_entry(tag, low);
       join_none
@@ -1954,8 +2117,8 @@ module rkm_mover_tb;
   // Spare slot with the source keys of a record, so that a table write
   // can move the source slot without changing the output
   task automatic program_record_keys_alias(input int record);
-    key_write(SPARE_SLOT + 3, 0, record_key(record, 0));
-    key_write(SPARE_SLOT + 3, 1, record_key(record, 1));
+    key_write(spare_slot(3), 0, record_key(record, 0));
+    key_write(spare_slot(3), 1, record_key(record, 1));
   endtask
 
   // Each unit is sent alone; a dropped unit of the same tag with a pin
@@ -2089,7 +2252,7 @@ module rkm_mover_tb;
     key_write_malformed(slot, 0, junk, 3);
     key_write_malformed(slot, 0, junk, 5);
     key_write_malformed(record_destination(record), 0, junk, 7);
-    key_write(SPARE_SLOT, 0, junk);
+    key_write(spare_slot(0), 0, junk);
     core_cycles(10);
     check_counters("key writes", 2);
     check_core_status("key error bits");
@@ -2173,7 +2336,7 @@ module rkm_mover_tb;
           @(posedge clk_core);
         core_cycles(3);
         fork
-          key_write(SPARE_SLOT, 0, {8{32'h1234_5678}});
+          key_write(spare_slot(0), 0, {8{32'h1234_5678}});
           purge_request(record_tag(1));
         join_none
       end
@@ -2191,8 +2354,9 @@ module rkm_mover_tb;
     wait_core_ready("after core reset");
     wait_stream_idle();
     core_cycles(20);
-    if (key_fourth_edges.size() == 0 || purge_accept_edge < core_ready_edge)
-      fail("key write or purge offered during the sweep not taken");
+    if (key_first_edge != core_ready_edge || purge_accept_edge != core_ready_edge)
+      fail($sformatf("key beat at %0d and purge at %0d offered during the sweep, core ready at %0d",
+                     key_first_edge, purge_accept_edge, core_ready_edge));
     wait_purge_done(200, "purge after the sweep");
     ahb_expect(A_STATUS, 32'h3, 32'h3, "STATUS after the sweep");
     ahb_expect(A_CTRL, 32'h0, 32'h1, "CTRL.enable cleared by the core reset");
@@ -2291,9 +2455,10 @@ module rkm_mover_tb;
       // Address phase on the first edge after the reset ends
       repeat (4) @(posedge clk_fabric);
       if (both) begin
+        reset_seen_model = 0;
         ahb_now(0, A_STATUS, 0, SIZE_WORD, data, error, aborted);
-        if (error || aborted)
-          fail("STATUS read in the first cycle after both resets failed");
+        if (error || aborted || data[0])
+          fail($sformatf("STATUS read in the first cycle after both resets gave %h", data));
         ahb_busy = 0;
         wait_core_ready("both resets");
         check_table(tag, "cut table write after both resets");
@@ -2372,8 +2537,10 @@ module rkm_mover_tb;
       core_reset_pulse(CORE_RESET_MIN);
       fabric_reset_pulse(FABRIC_RESET_MIN);
     join
+    reset_seen_model = 0;
     wait_core_ready("both resets in mid-traffic");
     wait_stream_idle();
+    ahb_expect(A_STATUS, 32'h2, 32'h3, "STATUS after both resets");
     check_counters("counters after both resets", 2);
     check_record_tables("table after both resets");
     ahb_expect(A_CTRL, 32'h0, 32'h1, "CTRL after both resets");
@@ -2436,13 +2603,14 @@ module rkm_mover_tb;
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
 
-    rst_core_n       = 1'b0;
-    rst_fabric_n     = 1'b0;
+    rst_core_n       = 1'b1;
+    rst_fabric_n     = 1'b1;
     rd_axis_tvalid   = 1'b0;
     rd_axis_tdata    = '0;
     rd_axis_tlast    = 1'b0;
@@ -2471,7 +2639,11 @@ module rkm_mover_tb;
     clear_core_model();
     load_vectors();
 
-    // Both resets from time zero; checks start once they have acted
+    // Both resets fall before the first edges; checks start once they
+    // have acted
+    #0.1;
+    rst_core_n   = 1'b0;
+    rst_fabric_n = 1'b0;
     fork
       begin
         repeat (3) @(posedge clk_core);
