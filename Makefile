@@ -62,6 +62,57 @@ floorplan: $(KIT_STAMP)
 place: $(KIT_STAMP)
 	$(ORFS) place
 
+PLACED_DB := $(FLOW_RESULTS)/3_place.odb
+OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------
+# Checks and reports of the placed design
+# ----------------------------------------------------------------------
+
+# Constraints that match nothing, unconstrained endpoints, illegal macros
+# and loose supplies
+.PHONY: place-check
+place-check: place
+	CHECK_DB=$(PLACED_DB) CHECK_SDC=flow/constraints/func.sdc \
+	  $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(FLOW_REPORTS)/place_check.log
+
+# Outline, keep-out, utilization, macros, pins, layers, withdrawn RAM
+.PHONY: floorplan-check
+floorplan-check: place
+	CHECK_DB=$(PLACED_DB) CHECK_UTIL=53 \
+	  CHECK_NETLISTS="$$(ls $(FLOW_RESULTS)/*.v)" \
+	  CHECK_DATABASES="$$(ls $(FLOW_RESULTS)/*.odb | grep -v -x $(PLACED_DB))" \
+	  $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_REPORTS)/floorplan_check.log
+
+.PHONY: place-report
+place-report: place
+	REPORT_DB=$(PLACED_DB) REPORT_SDC=flow/constraints/func.sdc \
+	  REPORT_OUT=$(FLOW_REPORTS)/place_timing.rpt $(OPENROAD) flow/report_place.tcl
+
+.PHONY: picture
+picture: $(FLOW_WORK)/placed.png
+$(FLOW_WORK)/placed.png: $(PLACED_DB) flow/picture.tcl
+	PICTURE_DB=$(PLACED_DB) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+
+# ----------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/rkm_mover.toml
+
+.PHONY: signoff-ci
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+
+.PHONY: early
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out build/signoff_early
+
+# The landing's test: sign-off's quick groups, the flow through placement
+# with its own checks, the early sign-off and the floorplan targets
+.PHONY: ci
+ci: signoff-ci place place-check early floorplan-check
+
 # ORFS's own targets, for example make orfs-gui_floorplan
 orfs-%: $(KIT_STAMP)
 	$(ORFS) $*

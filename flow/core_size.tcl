@@ -31,9 +31,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Placement removes the synthesis buffers and repair adds its own. The
-# net change was measured on the first placed database (flow log, run 2).
-set placement_growth 1.00
+# Placement removes the synthesis buffers and adds port, repair and scan
+# output buffers; the first placed databases came out 2.5% smaller.
+set placement_growth 0.975
 set placed_cell_area [expr {$cell_area * $placement_growth}]
 
 # ----------------------------------------------------------------------

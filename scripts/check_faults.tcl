@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------
+# check_faults.tcl    Own checks seen failing on bad inputs
+# ----------------------------------------------------------------------
+# Usage: tclsh scripts/check_faults.tcl PLACED_DB WORK_DIR
+#
+# Each case under tests/cases/floorplan_check and tests/cases/place_check
+# names the rule it must break ("expect: RULE"). Database cases are Tcl
+# edits applied to a copy of the placed database; netlist and SDC cases
+# are given to the check as they are. The unedited database must pass.
+
+lassign $argv good work
+if {$good eq "" || $work eq "" || ![file exists $good]} {
+    puts stderr "usage: tclsh check_faults.tcl PLACED_DB WORK_DIR"
+    exit 2
+}
+file mkdir $work
+
+set threads 4
+set func_sdc flow/constraints/func.sdc
+
+proc expected_rule {case} {
+    set channel [open $case]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {expect: (\S+)} $text -> rule]} {
+        error "check_faults: $case names no expected rule"
+    }
+    return $rule
+}
+
+# Runs a check with the given environment; returns its exit status and output
+proc run_check {script environment} {
+    global threads
+    array set ::env $environment
+    set status [catch {exec openroad -exit -no_init -threads $threads $script 2>@1} output options]
+    foreach {name value} $environment {
+        unset ::env($name)
+    }
+    if {$status && [lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS"} {
+        error "check_faults: $script did not run: $output"
+    }
+    return [list $status $output]
+}
+
+proc edited_copy {case} {
+    global good work
+    set copy $work/[file rootname [file tail $case]].odb
+    set edit $work/edit.tcl
+    set channel [open $edit w]
+    puts $channel "read_db $good"
+    puts $channel "source $case"
+    puts $channel "write_db $copy"
+    close $channel
+    exec openroad -exit -no_init $edit 2>@1
+    return $copy
+}
+
+set passed 0
+set failed 0
+proc judge {name status output rule} {
+    global passed failed
+    set broke [regexp -line "^FAIL  $rule " $output]
+    if {$rule eq "none"} {
+        set ok [expr {$status == 0}]
+    } else {
+        set ok [expr {$status != 0 && $broke}]
+    }
+    if {$ok} {
+        incr passed
+        puts "pass  $name ($rule)"
+    } else {
+        incr failed
+        puts "FAIL  $name (expected $rule)"
+        puts $output
+    }
+}
+
+# ----------------------------------------------------------------------
+# Unedited database
+# ----------------------------------------------------------------------
+
+lassign [run_check scripts/floorplan_check.tcl [list CHECK_DB $good CHECK_UTIL 53]] status output
+judge floorplan_check/unedited $status $output none
+lassign [run_check flow/check_place.tcl [list CHECK_DB $good CHECK_SDC $func_sdc]] status output
+judge place_check/unedited $status $output none
+
+# ----------------------------------------------------------------------
+# Floorplan check cases
+# ----------------------------------------------------------------------
+
+foreach case [lsort [glob tests/cases/floorplan_check/*]] {
+    set rule [expected_rule $case]
+    if {[file extension $case] eq ".v"} {
+        set environment [list CHECK_DB $good CHECK_UTIL 53 CHECK_NETLISTS $case]
+    } else {
+        set environment [list CHECK_DB [edited_copy $case] CHECK_UTIL 53]
+    }
+    lassign [run_check scripts/floorplan_check.tcl $environment] status output
+    judge floorplan_check/[file tail $case] $status $output $rule
+}
+
+# ----------------------------------------------------------------------
+# Placement check cases
+# ----------------------------------------------------------------------
+
+foreach case [lsort [glob tests/cases/place_check/*]] {
+    set rule [expected_rule $case]
+    if {[file extension $case] eq ".sdc"} {
+        set environment [list CHECK_DB $good CHECK_SDC $case]
+    } else {
+        set environment [list CHECK_DB [edited_copy $case] CHECK_SDC $func_sdc]
+    }
+    lassign [run_check flow/check_place.tcl $environment] status output
+    judge place_check/[file tail $case] $status $output $rule
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
