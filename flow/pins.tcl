@@ -59,4 +59,6 @@ set_io_pin_constraint -pin_names [ports key_*]                  -region [span to
 
 set_io_pin_constraint -pin_names [ports scan_*] -region [span bottom 2.0 [expr {$keepout_x1 - 2.0}]]
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2.0
+# Four tracks between pins, so that a 128-bit stream leaves room to escape
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2.0 \
+    -min_distance 4 -min_distance_in_tracks

@@ -96,7 +96,7 @@ set_max_delay $tester_period -ignore_clock_latency -from [get_ports rst_core_n]
 # The release is synchronized, so removal is not checked at the port
 set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_fabric_n likewise
+# rst_fabric_n is bounded the same way, to one tester period
 set_max_delay $tester_period -ignore_clock_latency -from [get_ports rst_fabric_n]
 
 # The release is synchronized, so removal is not checked at the port

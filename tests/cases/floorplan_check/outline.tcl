@@ -5,4 +5,4 @@
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
-$block setDieArea [odb::Rect_init 0 0 [expr {int(1.3 * [$die dy])}] [$die dy]]
+$block setDieArea [odb::new_Rect 0 0 [expr {int(1.3 * [$die dy])}] [$die dy]]
