@@ -292,13 +292,33 @@ module rkm_aes_fwd #(
     logic [127:0] key_select;
     logic [127:0] mixed;
     logic [127:0] bypass;
-    logic         load_cycle;
-    logic         whiten_cycle;
-    logic         final_cycle;
+    logic         next_pair;
+    logic         load_q;
+    logic         bypass_q;
+    logic         tweak_a_q;
+    logic         key_lane1_q;
+    logic         load_tweak_q;
+    logic         final_tweak_q;
 
-    assign load_cycle   = slot_cycle == 5'd0 | slot_cycle == 5'd1;
-    assign whiten_cycle = slot_cycle == 5'd1 | slot_cycle == 5'd2;
-    assign final_cycle  = slot_cycle == 5'd29 | slot_cycle == 5'd30;
+    assign next_pair = next_active & ~(slot_start ? start_tweak : slot_tweak);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        load_q        <= 1'b0;
+        bypass_q      <= 1'b0;
+        tweak_a_q     <= 1'b0;
+        key_lane1_q   <= 1'b0;
+        load_tweak_q  <= 1'b0;
+        final_tweak_q <= 1'b0;
+      end else begin
+        load_q        <= next_cycle <= 5'd1;
+        bypass_q      <= next_cycle == 5'd1 | next_cycle == 5'd2 | next_cycle == 5'd29 | next_cycle == 5'd30;
+        tweak_a_q     <= next_cycle == 5'd0 | next_cycle == 5'd29;
+        key_lane1_q   <= ~next_cycle[0];
+        load_tweak_q  <= next_pair & next_cycle <= 5'd1;
+        final_tweak_q <= next_pair & (next_cycle == 5'd29 | next_cycle == 5'd30);
+      end
+    end
 
     // Stage 1, SubBytes and ShiftRows
     for (genvar column = 0; column < 4; column++) begin : g_column
@@ -310,12 +330,12 @@ module rkm_aes_fwd #(
       end
     end
 
-    assign tweak_select = (slot_cycle == 5'd0 | slot_cycle == 5'd29) ? tweak_a : tweak_b;
-    assign load_data    = (tweak_slot ? {64'd0, lba_q} : fifo_data) ^ (tweak_select & {128{pair_slot}});
+    assign tweak_select = tweak_a_q ? tweak_a : tweak_b;
+    assign load_data    = (tweak_slot ? {64'd0, lba_q} : fifo_data) ^ (tweak_select & {128{load_tweak_q}});
 
     // Stage 2, MixColumns and AddRoundKey
-    assign key_select = slot_cycle[0] ? round_key[0] : round_key[1];
-    assign bypass     = sub_q ^ key_select ^ (tweak_select & {128{pair_slot & final_cycle}});
+    assign key_select = key_lane1_q ? round_key[1] : round_key[0];
+    assign bypass     = sub_q ^ key_select ^ (tweak_select & {128{final_tweak_q}});
 
     rkm_aes_mix_columns #(
       .COLUMNS (4)
@@ -329,8 +349,8 @@ module rkm_aes_fwd #(
         sub_q   <= '0;
         state_q <= '0;
       end else begin
-        sub_q   <= load_cycle ? load_data : sbox_out;
-        state_q <= (whiten_cycle | final_cycle) ? bypass : mixed ^ key_select;
+        sub_q   <= load_q ? load_data : sbox_out;
+        state_q <= bypass_q ? bypass : mixed ^ key_select;
       end
     end
 
