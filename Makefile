@@ -84,6 +84,12 @@ floorplan-check: place
 	  CHECK_DATABASES="$$(ls $(FLOW_RESULTS)/*.odb | grep -v -x $(PLACED_DB))" \
 	  $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_REPORTS)/floorplan_check.log
 
+# The two checks above, each seen failing on the bad inputs under
+# tests/cases and passing on the placed database
+.PHONY: check-faults
+check-faults: place
+	tclsh scripts/check_faults.tcl $(PLACED_DB) build/checks
+
 .PHONY: place-report
 place-report: place
 	REPORT_DB=$(PLACED_DB) REPORT_SDC=flow/constraints/func.sdc \
@@ -92,7 +98,7 @@ place-report: place
 .PHONY: picture
 picture: $(FLOW_WORK)/placed.png
 $(FLOW_WORK)/placed.png: $(PLACED_DB) flow/picture.tcl
-	PICTURE_DB=$(PLACED_DB) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PLACED_DB) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
 # Sign-off runs

@@ -92,8 +92,11 @@ foreach case [lsort [glob tests/cases/floorplan_check/*]] {
     set rule [expected_rule $case]
     if {[file extension $case] eq ".v"} {
         set environment [list CHECK_DB $good CHECK_UTIL 53 CHECK_NETLISTS $case]
+    } elseif {[catch {edited_copy $case} copy]} {
+        judge floorplan_check/[file tail $case] 1 "edit failed: $copy" $rule/edit
+        continue
     } else {
-        set environment [list CHECK_DB [edited_copy $case] CHECK_UTIL 53]
+        set environment [list CHECK_DB $copy CHECK_UTIL 53]
     }
     lassign [run_check scripts/floorplan_check.tcl $environment] status output
     judge floorplan_check/[file tail $case] $status $output $rule
@@ -107,8 +110,11 @@ foreach case [lsort [glob tests/cases/place_check/*]] {
     set rule [expected_rule $case]
     if {[file extension $case] eq ".sdc"} {
         set environment [list CHECK_DB $good CHECK_SDC $case]
+    } elseif {[catch {edited_copy $case} copy]} {
+        judge place_check/[file tail $case] 1 "edit failed: $copy" $rule/edit
+        continue
     } else {
-        set environment [list CHECK_DB [edited_copy $case] CHECK_SDC $func_sdc]
+        set environment [list CHECK_DB $copy CHECK_SDC $func_sdc]
     }
     lassign [run_check flow/check_place.tcl $environment] status output
     judge place_check/[file tail $case] $status $output $rule
