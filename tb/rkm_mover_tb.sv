@@ -129,8 +129,11 @@ module rkm_mover_tb;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
-  // Single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // The bench is the only other slave, and can hold HREADY low
+  logic other_slave_waits = 1'b0;
+  wire  other_slave_waits_pin;
+
+  assign ahb_hready = ahb_hreadyout && !other_slave_waits_pin;
 
   // The bench drives its inputs from processes that wake on a clock edge,
   // and the simulator can let such an assignment reach flip-flops clocked
@@ -175,6 +178,7 @@ module rkm_mover_tb;
   assign #INPUT_DELAY ahb_hwrite_pin         = ahb_hwrite;
   assign #INPUT_DELAY ahb_hsize_pin          = ahb_hsize;
   assign #INPUT_DELAY ahb_hwdata_pin         = ahb_hwdata;
+  assign #INPUT_DELAY other_slave_waits_pin  = other_slave_waits;
 
   rkm_mover dut (
     .clk_core         (clk_core),
@@ -698,6 +702,7 @@ module rkm_mover_tb;
   longint       key_fourth_edges [$];
 
   int           pg_beat           = 0;
+  int           beats_in_reset    = 0;
   int           pg_unit           = -1;
   bit           pg_stalled        = 0;
   logic [127:0] pg_stalled_data;
@@ -896,8 +901,11 @@ module rkm_mover_tb;
       else if (pg_axis_tdata !== pg_stalled_data || pg_axis_tlast !== pg_stalled_last)
         fail("program stream beat changed while stalled");
     end
-    if (pg_axis_tvalid && pg_axis_tready_pin)
+    if (pg_axis_tvalid && pg_axis_tready_pin) begin
       program_beat(cycle);
+      if (!rst_fabric_n)
+        beats_in_reset++;
+    end
     pg_stalled      = pg_axis_tvalid && !pg_axis_tready_pin;
     pg_stalled_data = pg_axis_tdata;
     pg_stalled_last = pg_axis_tlast;
@@ -915,8 +923,12 @@ module rkm_mover_tb;
         fail("purge_done_tag changed while stalled");
     end
     if (purge_done_valid) begin
-      if (!purge_done_stalled)
+      if (!purge_done_stalled) begin
         purge_rise_edge = cycle;
+        if (purge_outstanding && cycle < purge_accept_edge + 3)
+          fail($sformatf("purge_done_valid %0d cycles after the purge request", cycle -
+                         purge_accept_edge));
+      end
       if (!purge_outstanding)
         fail("purge_done_valid with no purge outstanding");
       else if (int'(purge_done_tag) != purge_waiting_tag)
@@ -1425,6 +1437,27 @@ module rkm_mover_tb;
                      mask));
   endtask
 
+  // A write of zero to CTRL that the slave must not take: IDLE or BUSY
+  // with HSEL high, or NONSEQ while another slave holds HREADY low
+  task automatic ahb_not_taken(input logic [1:0] transfer, input bit ready);
+    ahb_acquire();
+    @(posedge clk_fabric);
+    other_slave_waits <= !ready;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= transfer;
+    ahb_haddr  <= A_CTRL;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize  <= SIZE_WORD;
+    @(posedge clk_fabric);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0;
+    @(posedge clk_fabric);
+    other_slave_waits <= 1'b0;
+    @(posedge clk_fabric);
+    ahb_busy = 0;
+  endtask
+
   task automatic ahb_expect_error(input bit write, input logic [11:0] address,
                                   input logic [2:0] size, input string what);
     logic [31:0] data;
@@ -1481,7 +1514,7 @@ module rkm_mover_tb;
   task automatic check_core_status(input string what);
     logic [31:0] expected;
     expected = {23'h0, purge_outstanding, 3'h0, status_model};
-    ahb_expect(A_CORE_STATUS, expected, 32'h0000_011F, what);
+    ahb_expect(A_CORE_STATUS, expected, 32'hFFFF_FFFF, what);
   endtask
 
   task automatic check_table(input int tag, input string what);
@@ -1734,14 +1767,23 @@ module rkm_mover_tb;
     queue_record(7);
     queue_record(8);
     queue_record(9);
+    queue_record(10);
     wait_accepted(first);
     stall_until = units[first].accept_edge + 2 * UNIT_CYCLES + 1200;
     while (core_edge < stall_until)
       @(posedge clk_core);
     if (units_out != 2)
       fail("program stream moved while stalled");
+
+    // The third unit cannot start without an output slot, so it keeps
+    // the next-unit key registers and the fourth header waits
+    if (unit_count > first + 3)
+      fail("fourth header taken while both output slots were full");
     pg_hold = 0;
-    settle("three units back to back, stalled", 3 * UNIT_CYCLES);
+    wait_accepted(first + 3);
+    if (units[first + 3].accept_edge <= stall_until)
+      fail("fourth header taken before the program stream moved");
+    settle("units back to back, stalled", 4 * UNIT_CYCLES);
     finish_checks("back_to_back");
   endtask
 
@@ -1854,6 +1896,29 @@ module rkm_mover_tb;
     ahb_expect_error(1, A_CTRL + 12'h1, SIZE_WORD, "unaligned write");
     ahb_expect_error(0, A_TABLE + 12'h2, SIZE_WORD, "unaligned table read");
     ahb_expect_error(0, A_COUNT + 12'h3, SIZE_WORD, "unaligned counter read");
+
+    // IDLE and BUSY with the slave selected, NONSEQ while another slave
+    // holds HREADY low, and a SEQ transfer that is taken
+    ahb_not_taken(2'b00, 1);
+    ahb_not_taken(2'b01, 1);
+    ahb_not_taken(2'b10, 0);
+    ahb_expect(A_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after transfers that are not taken");
+    ahb_acquire();
+    @(posedge clk_fabric);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b11;
+    ahb_haddr  <= A_CTRL;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize  <= SIZE_WORD;
+    @(posedge clk_fabric);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0;
+    @(posedge clk_fabric);
+    ahb_busy = 0;
+    ahb_write_effect(A_CTRL, 32'h0);
+    ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a SEQ write");
+    set_enable(1);
 
     // Counter writes are ignored with no wait state, status reserved bits
     ahb_write(A_COUNT + 12'(C_ACCEPTED * 4), 32'h1234_5678);
@@ -1972,6 +2037,14 @@ module rkm_mover_tb;
     queue_record(3);
     settle("early TLAST", 3 * UNIT_CYCLES);
 
+    // Headers with TLAST back to back: each is a unit of its own, taken
+    // no sooner than three cycles after the one before
+    for (int step = 0; step < 6; step++)
+      queue_unit(step % 4, header_with(record_header(step % 4), -1, -1, step % 2, 1), 1 + (step / 4),
+                 0, 0);
+    queue_record(5);
+    settle("headers with TLAST", 2 * UNIT_CYCLES);
+
     // Late TLAST: beat 257 without it, the unit ends three beats later
     queue_unit(4, header_with(record_header(4), -1, -1, 1, 1), UNIT_BEATS + 3, 0, 0);
     queue_record(5);
@@ -2037,18 +2110,18 @@ module rkm_mover_tb;
     logic [31:0]  data;
     bring_up();
 
-    // Pin on 255 stays and flags, unpin on 255 stays
+    // A pin that reaches 255 flags, as does a pin or an unpin at 255; the
+    // units are dropped at their start, which still pins and unpins
     tag = record_tag(2);
-    pin_repair(tag, 255);
-    queue_unit(2, header_with(record_header(2), -1, record_generation(2) ^ 1, 1, 0),
-               UNIT_BEATS, 0, 0);
-    settle("pin at 255", 2000);
-    check_table(tag, "pin at 255");
-    check_core_status("pin saturated");
-    queue_unit(2, header_with(record_header(2), -1, record_generation(2) ^ 1, 0, 1),
-               UNIT_BEATS, 0, 0);
-    settle("unpin at 255", 2000);
-    check_table(tag, "unpin at 255");
+    pin_repair(tag, 253);
+    for (int step = 0; step < 4; step++) begin
+      queue_unit(2, header_with(record_header(2), -1, record_generation(2) ^ 1, step < 3, step == 3),
+                 UNIT_BEATS, 0, 0);
+      settle("pin counts at the top", 2000);
+      check_table(tag, "pin counts at the top");
+      check_core_status("pin saturated");
+      ahb_write(A_CORE_STATUS, 32'h1 << S_PIN_SATURATED);
+    end
 
     // A purge waiting on 255 leaves table accesses free, and the repair
     // command lets it finish
@@ -2068,8 +2141,9 @@ module rkm_mover_tb;
     // Unpin at zero stays zero and flags
     tag = record_tag(4);
     pin_repair(tag, 0);
-    queue_unit(4, header_with(record_header(4), -1, -1, 0, 1), UNIT_BEATS, 0, 0);
-    settle("unpin at zero", 2 * UNIT_CYCLES);
+    queue_unit(4, header_with(record_header(4), -1, record_generation(4) ^ 2, 0, 1), UNIT_BEATS,
+               0, 0);
+    settle("unpin at zero", 2000);
     check_table(tag, "unpin at zero");
     check_core_status("unpin at zero");
     ahb_write(A_CORE_STATUS, 32'h3);
@@ -2105,55 +2179,74 @@ module rkm_mover_tb;
 
     // Lookup pins next to unpins of dropped units, with table writes
     tag = record_tag(6);
-    program_record_keys_alias(6);
+    key_write(spare_slot(3), 0, record_key(6, 0));
+    key_write(spare_slot(3), 1, record_key(6, 1));
     pin_repair(tag, 5);
     table_collision_sweep(6, tag, 14);
 
     // Lookup pin next to the closing check of a unit sent alone
-    closing_check_collisions(7);
+    closing_check_collisions(7, spare_slot(4));
     finish_checks("pins");
   endtask
 
-  // Spare slot with the source keys of a record, so that a table write
-  // can move the source slot without changing the output
-  task automatic program_record_keys_alias(input int record);
-    key_write(spare_slot(3), 0, record_key(record, 0));
-    key_write(spare_slot(3), 1, record_key(record, 1));
-  endtask
 
-  // Each unit is sent alone; a dropped unit of the same tag with a pin
-  // follows so that its lookup lands just before or after the closing
-  // check. The distance is set from the measured output latency.
-  task automatic closing_check_collisions(input int record);
+  // A unit sent alone carries an unpin, and the unit after it is dropped
+  // at its start with an unpin that waits for the first unit's closing
+  // check. A third unit of the same tag, dropped with a pin, is offered so
+  // that its lookup lands next to those two closes, at a distance that
+  // steps through the unknown gap between the closing check and the
+  // program stream header. A table write to the tag lands nearby.
+  task automatic closing_check_collisions(input int record, input int alias_slot);
     int           tag;
     int           first;
-    int           second;
+    int           index;
+    int           resets;
+    bit           aborted;
     longint       latency;
-    logic [127:0] header;
+    longint       target;
+    logic [127:0] closing;
+    logic [127:0] dropped;
     logic [127:0] follower;
+    logic [23:0]  low;
     tag      = record_tag(record);
-    header   = header_with(record_header(record), -1, -1, 0, 1);
+    closing  = header_with(record_header(record), -1, -1, 0, 1);
+    dropped  = header_with(record_header(record), -1, record_generation(record) ^ 12'h222, 0, 1);
     follower = header_with(record_header(record), -1, record_generation(record) ^ 12'h111, 1, 0);
-    pin_repair(tag, 3);
-    latency = -1;
-    for (int step = 0; step < 4; step++) begin
+    low      = record_entry(record);
+    key_write(alias_slot, 0, record_key(record, 0));
+    key_write(alias_slot, 1, record_key(record, 1));
+    pin_repair(tag, 10);
+
+    first = queue_index();
+    queue_unit(record, closing, UNIT_BEATS, 0, 0);
+    settle("closing check latency", 2 * UNIT_CYCLES);
+    latency = units[first].output_edge - units[first].accept_edge;
+    note($sformatf("header to program stream header %0d cycles", latency));
+
+    for (int offset = 2; offset <= 5; offset++) begin
       wait_stream_idle();
       first = queue_index();
-      queue_unit(record, header, UNIT_BEATS, 0, 0);
-      wait_accepted(first);
-      if (latency < 0) begin
-        settle("closing check latency", 2 * UNIT_CYCLES);
-        latency = units[first].output_edge - units[first].accept_edge;
-        note($sformatf("header to program stream latency %0d cycles", latency));
-        continue;
-      end
+      queue_unit(record, closing, UNIT_BEATS, 0, 0);
+      queue_unit(record, dropped, UNIT_BEATS, 0, 0);
+      wait_accepted(first + 1);
       wait_stream_idle();
-      while (core_edge < units[first].accept_edge + latency - 2 * step)
+      low[5:0] = offset % 2 == 0 ? 6'(alias_slot) : 6'(record_source(record));
+      target   = units[first].accept_edge + latency - offset;
+      while (core_edge < target - 14 - 3 * offset)
         @(posedge clk_core);
-      queue_unit(record, follower, UNIT_BEATS, 0, 0);
+      fork
+        program_table_entry(tag, low);
+      join_none
+      while (core_edge < target - 1)
+        @(posedge clk_core);
+      rd_busy = 1;
+      send_unit(record, follower, UNIT_BEATS, 0, index);
+      rd_busy = 0;
+      note($sformatf("lookup %0d cycles before the program stream header",
+                     units[first].output_edge - units[index].accept_edge));
       settle("closing check collision", 2 * UNIT_CYCLES);
     end
-    check_table(tag, "count after closing check collisions");
+    check_table(tag, "count and entry after closing check collisions");
   endtask
 
   // ====================================================================
@@ -2320,8 +2413,14 @@ module rkm_mover_tb;
     queue_record(1);
     queue_record(2);
     queue_record(3);
+    pin_repair(record_tag(9), 1);
+    purge_must_wait = 1;
+    purge_request(record_tag(9));
     while (units_out < 1 || pg_beat < 100)
       @(posedge clk_core);
+    key_busy = 1;
+    key_send(spare_slot(0), 0, {8{32'hBAD0_0000}}, 4, 0, 2);
+    key_busy = 0;
     ahb_acquire();
     fork
       core_reset_pulse(CORE_RESET_MIN);
@@ -2486,6 +2585,7 @@ module rkm_mover_tb;
   endtask
 
   task automatic test_reset_fabric();
+    int          previous;
     logic [31:0] data;
     bit          error;
     bit          aborted;
@@ -2501,6 +2601,18 @@ module rkm_mover_tb;
       queue_record(record);
     fabric_reset_cuts(1, write_cycles + 8, 0);
     fabric_reset_cuts(0, read_cycles + 8, 0);
+
+    // A fabric reset while a unit leaves and one arrives
+    while (pg_beat < 20)
+      @(posedge clk_core);
+    previous = units_out;
+    beats_in_reset = 0;
+    fabric_reset_pulse(FABRIC_RESET_MIN);
+    if (beats_in_reset < 20)
+      fail($sformatf("only %0d stream beats moved during the fabric reset", beats_in_reset));
+    fabric_cycles(4);
+    ahb_expect(A_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS after a fabric reset alone");
+    set_enable(1);
 
     // Writes during the reset are ignored
     fork
