@@ -107,8 +107,25 @@ foreach inst $key_macros {
 # Placement
 # ----------------------------------------------------------------------
 
+# place_macro puts the M4 pins on their tracks, which can move a macro by
+# up to half a pitch. Where that pushes it past the core edge, it is placed
+# again one track pitch further in.
 proc place {inst x y orientation} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set core  [[ord::get_db_block] getCoreArea]
+    set pitch 0.048
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        $inst setPlacementStatus UNPLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        set box [$inst getBBox]
+        set moved 0
+        if {[$box yMax] > [$core yMax]} { set y [expr {$y - $pitch}]; set moved 1 }
+        if {[$box yMin] < [$core yMin]} { set y [expr {$y + $pitch}]; set moved 1 }
+        if {[$box xMax] > [$core xMax]} { set x [expr {$x - $pitch}]; set moved 1 }
+        if {[$box xMin] < [$core xMin]} { set x [expr {$x + $pitch}]; set moved 1 }
+        if {!$moved} {
+            break
+        }
+    }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "macro_place: %-45s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orientation \
