@@ -153,11 +153,15 @@ module rkm_tag_unit (
     end
   end
 
-  // A header may not be taken at an edge where another update reads,
-  // or while the previous lookup still reads.
+  // A granted update reads at the first edge where no lookup reads or
+  // writes, so grants never look at the late read stream and a header
+  // taken at the grant edge still reaches the entry first. A header may
+  // not be taken at an edge where an update or the previous lookup reads.
+  logic op_waiting;
   logic op_read;
   logic op_write;
 
+  assign op_read        = op_waiting && !lookup_read && !lookup_write;
   assign lookup_allowed = core_ready && !op_read && !lookup_read;
 
   // request arbitration
@@ -169,7 +173,7 @@ module rkm_tag_unit (
   logic grant_purge;
   logic grant_register;
 
-  assign slot_free      = core_ready && !lookup_start && !lookup_read && !op_read;
+  assign slot_free      = core_ready && !op_waiting;
   assign grant_close    = slot_free && close_valid;
   assign grant_undo     = slot_free && !close_valid && undo_valid;
   assign grant_purge    = slot_free && !close_valid && !undo_valid && purge_check_pending;
@@ -209,11 +213,15 @@ module rkm_tag_unit (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      op_read  <= 1'b0;
-      op_write <= 1'b0;
+      op_waiting <= 1'b0;
+      op_write   <= 1'b0;
     end else begin
-      op_read  <= grant;
       op_write <= op_read;
+      if (grant) begin
+        op_waiting <= 1'b1;
+      end else if (op_read) begin
+        op_waiting <= 1'b0;
+      end
     end
   end
 
@@ -345,7 +353,9 @@ module rkm_tag_unit (
 
   // Any write to the purged entry, or the framing error bit clearing,
   // arms the check again. A failed check never retries on its own, so
-  // a waiting purge leaves the table to the other requests.
+  // a waiting purge leaves the table to the other requests. The check is
+  // disarmed at its read, because a lookup can write the entry between
+  // the grant and the read and the check sees that write.
   assign purge_recheck = purge_outstanding && !purge_done_valid
                          && ((table_enable && table_write && table_address == purge_done_tag)
                              || (framing_error_before && !framing_error_status));
@@ -379,7 +389,7 @@ module rkm_tag_unit (
 
       if (purge_accept) begin
         purge_check_pending <= 1'b1;
-      end else if (grant_purge || purge_cancel) begin
+      end else if ((op_read && op_purge) || purge_cancel) begin
         purge_check_pending <= 1'b0;
       end else if (purge_recheck) begin
         purge_check_pending <= 1'b1;

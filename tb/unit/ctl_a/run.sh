@@ -54,7 +54,7 @@ if [ "$mode" = assertions ]; then
     "a_keys_in_six#rtl/rkm_key_store.sv#s/end else if (load_destination \&\& !lookup_cancelled) begin/end else if (load_source \&\& 1'b0) begin/#basic"
     "a_no_write_in_lookup#rtl/rkm_key_store.sv#s/assign hold_window = lookup_stage\[0\] || lookup_stage\[1\] || lookup_stage\[2\];/assign hold_window = lookup_stage[0] || lookup_stage[1];/#key_timing"
     "a_lookup_allowed#tb/unit/ctl_a/tb_ctl_a.sv#s/while (!lookup_allowed) begin/while (1'b0) begin/#collide"
-    "a_single_access#rtl/rkm_tag_unit.sv#s/assign slot_free      = core_ready \&\& !lookup_start \&\& !lookup_read \&\& !op_read;/assign slot_free      = core_ready \&\& !lookup_start \&\& !lookup_read;/#collide"
+    "a_single_access#rtl/rkm_tag_unit.sv#s/assign op_read        = op_waiting \&\& !lookup_read \&\& !lookup_write;/assign op_read        = op_waiting \&\& !lookup_read;/#collide"
   )
   status=0
   for fault in "${faults[@]}"; do

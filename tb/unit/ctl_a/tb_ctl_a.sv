@@ -360,14 +360,19 @@ module tb_ctl_a;
     end
   endtask
 
+  // cycles the last header was held off
+  int header_wait = 0;
+
   // Header handshake; returns with the bench at the falling edge after edge 0
   task automatic header(input int tag, input int generation, input logic pin);
     lookup_tag         = 8'(tag);
     lookup_generation  = 12'(generation);
     lookup_pin         = pin;
+    header_wait        = 0;
     #1;
     while (!lookup_allowed) begin
       @(negedge clk_core);
+      header_wait++;
       #1;
     end
     lookup_start  = 1'b1;
@@ -952,6 +957,8 @@ module tb_ctl_a;
               join
             end
           join
+          check($sformatf("order %0d offset %0d lead %0d header held one cycle at most", order, offset, lead),
+                header_wait <= 1, 1'b1);
           core_cycles(8);
           release_keys();
           ahb_read(TABLE_BASE + 12'(tag * 4), data, error);
