@@ -648,14 +648,15 @@ completing early. The rules are listed below.
 ---------------
 
 The table takes one access per edge. A lookup reads at edge 1 and writes at
-edge 2. Any other operation is granted at an edge g, reads at g+1 and
-writes, if it writes, at g+2. The next grant comes at g+2 at the earliest.
-No other operation is granted in a cycle in which a header is accepted. A
-header is held for one cycle when another operation reads at the edge at
-which it would have been accepted. The other operations are granted in this
-order of priority: closes (closing checks and unpins of units dropped at
-their start, in unit order), pin undos, the purge check, AHB accesses
-(``TABLE``, ``PIN_REPAIR``, ``PURGE_CANCEL``).
+edge 2. Any other operation is granted at an edge g and reads at the first
+edge after g at which no lookup reads or writes. That is g+1, or g+2 or g+3
+when a header was accepted at edge g-1 or g. It writes, if it writes, at the
+edge after its read, and the next grant comes with that edge at the
+earliest. A header is held for one cycle when another operation reads at the
+edge at which it would have been accepted. The other operations are granted
+in this order of priority: closes (closing checks and unpins of units
+dropped at their start, in unit order), pin undos, the purge check, AHB
+accesses (``TABLE``, ``PIN_REPAIR``, ``PURGE_CANCEL``).
 
 An AHB table access is granted within 29 ``clk_core`` cycles of reaching the
 arbiter, whatever the read stream carries. A header is taken only after the
@@ -752,8 +753,8 @@ next edge.
 A failed check is repeated only after a write to the purged entry or after
 ``CORE_STATUS`` bit 2 falls. Every write counts, whether or not it changes
 the value: a lookup pin, a closing unpin, an unpin of a unit dropped at its
-start, a pin undo, a ``TABLE`` write and a pin repair. A write at the edge
-at which a check is granted is seen by that check. A waiting purge therefore
+start, a pin undo, a ``TABLE`` write and a pin repair. A write before
+the edge of a check's read is seen by that check. A waiting purge therefore
 uses the table once per such event and never holds off an AHB access on its
 own.
 
@@ -1175,8 +1176,9 @@ one address or resource is listed below.
      - Outcome
    * - Table entry
      - lookup against any other operation
-     - never split. A header accepted in a free cycle goes first. An
-       operation already granted goes first and the header waits one cycle.
+     - never split. A header accepted at an operation's grant edge goes
+       first. An operation that reads at the header's edge goes first and the
+       header waits one cycle.
    * - Table entry
      - closing checks and unpins of units dropped at their start
      - in unit order, each unpin after every earlier closing check
@@ -1189,8 +1191,8 @@ one address or resource is listed below.
        or wholly after the other.
    * - Table entry
      - purge check against a write of its entry
-     - a write at the check's grant edge or earlier is seen. A later write
-       repeats the check.
+     - a write before the check's read is seen. A later write repeats the
+       check.
    * - Table entry
      - pin repair against an unpin or undo
      - never split, in grant order

@@ -370,8 +370,8 @@ each. This gives 5 cycles from the handshake to valid keys. A header is not
 accepted at an edge where another table update makes its read, because that
 update writes at the edge of the lookup's read. The header then waits one
 cycle and its keys are valid 6 cycles after the edge at which it was first
-offered. It never waits longer, because an update is granted at most every
-other cycle and a header offered in a free cycle wins. The limit is 6
+offered. It never waits longer, because an update reads at most every other
+edge and a grant never holds off a header (section 6). The limit is 6
 cycles.
 
 The lookup holds the key store, key macros and slot-valid flags included,
@@ -411,20 +411,27 @@ listed below in order of priority.
      - read, write for a TABLE write or PIN_REPAIR, no access for
        PURGE_CANCEL
 
-A request other than the lookup is granted at edge g, reads at g+1 and
-writes at g+2. The next grant comes at g+2 at the earliest, so every granted
-request holds the arbiter for two cycles. No grant is made in the cycle of a
-header handshake or while a lookup's read is pending. After the core reset
-the sweep writes all 256 entries in the 256 edges after the reset ends, and
-nothing else reaches the table until it has finished.
+A request other than the lookup is granted at edge g and reads at the
+first edge after g at which no lookup reads or writes. Without a lookup
+that is g+1. It writes at the edge after its read. The next grant comes with
+that write at the earliest, so every granted request holds the arbiter for
+two cycles.
+
+The grant is decided from flip-flops alone and never looks at the read
+stream, because ``rd_axis_tvalid`` arrives late in the cycle. A header
+accepted at the grant edge therefore reads the entry first, and the granted
+request reads at g+3, after the lookup's write. A header is held off only in
+a cycle whose closing edge is the read of another request or of the previous
+lookup. After the core reset the sweep writes all 256 entries in the 256
+edges after the reset ends, and nothing else reaches the table until it has
+finished.
 
 6.1 Wait bound of a register access
 -----------------------------------
 
 A register access has the lowest priority. It is granted at the first free
-cycle in which no close, undo or purge check waits and no header arrives.
-The other sources are limited as follows, so they cannot fill those cycles
-for long.
+cycle in which no close, undo or purge check waits. The other sources are
+limited as follows, so they cannot fill those cycles for long.
 
 * Closes are issued one at a time in unit order, the next no earlier than
   four cycles after the previous one was granted. At most three are due at
@@ -436,7 +443,8 @@ for long.
   therefore come at most once every ten cycles each.
 * A waiting purge is checked once after each write of its entry and never
   repeats a failed check on its own, so purge checks are never granted twice
-  in a row.
+  in a row. A write between the grant and the read of a check is seen by
+  that check and arms no further one.
 
 Without closes, a lookup or an undo and the purge check that its write arms
 leave a free cycle before the next lookup or undo can arrive. Each close can
@@ -468,8 +476,12 @@ is counted below.
      - 29
 
 A register access is therefore granted at most 29 clk_core cycles after it
-reaches the arbiter, for any read stream, well framed or not. This figure
-enters the fabric reset length in section 8.3.
+reaches the arbiter, for any read stream, well framed or not. It reads at
+the next edge, or up to two edges later when a header was accepted at the
+grant edge or the edge before. That lookup is then one of those counted
+above and has not delayed the grant, so the read still comes at most 30
+cycles after the access reaches the arbiter. This figure enters the fabric
+reset length in section 8.3.
 
 ==========================================
 7 Clocks
