@@ -21,19 +21,19 @@ all: place
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 KIT_DIR    := build/kit/asap7
 KIT_STAMP  := build/kit/asap7.stamp
-KIT_DIGEST := build/kit/asap7.sha256
 
-# The digest covers every file of the source platform and the set-up
-# script, and is rewritten only when one of them changes.
-$(KIT_DIGEST): FORCE
+# The stamp holds a digest of every file of the source platform and of the
+# set-up script. It is rewritten, and the kit set up again, only when that
+# digest changes or the kit is missing, so later stages rebuild on content.
+$(KIT_STAMP): FORCE
 	@mkdir -p $(dir $@)
 	@{ ( cd $(KIT_SOURCE) && find . -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum ); \
 	   sha256sum flow/kit_setup.tcl; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(KIT_STAMP): $(KIT_DIGEST)
-	tclsh flow/kit_setup.tcl $(KIT_SOURCE) $(KIT_DIR)
-	cp $(KIT_DIGEST) $@
+	@if [ -f $(KIT_DIR)/config.mk ] && cmp -s $@.new $@; then \
+	    rm $@.new; \
+	else \
+	    tclsh flow/kit_setup.tcl $(KIT_SOURCE) $(KIT_DIR) && mv $@.new $@; \
+	fi
 
 .PHONY: kit
 kit: $(KIT_STAMP)
