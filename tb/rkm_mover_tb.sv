@@ -656,7 +656,7 @@ module rkm_mover_tb;
     if (!swallowed) begin
       if (headers_blocked && cycle >= headers_blocked_from)
         fail($sformatf("header of unit %0d accepted while CTRL.enable is clear", index));
-      if (header_edges.size() > 0 && cycle - header_edges[header_edges.size() - 1] < 3)
+      if (header_edges.size() > 0 && cycle - header_edges[header_edges.size() - 1] < 9)
         fail($sformatf("header of unit %0d accepted %0d cycles after the previous header", index,
                        cycle - header_edges[header_edges.size() - 1]));
       lookup_unit.push_back(index);
@@ -984,8 +984,8 @@ module rkm_mover_tb;
     if ($test$plusargs("trace_ahb"))
       $display("F%0d C%0d sel %0b trans %0d addr %h hready %0b hro %0b resp %0b rdata %h dp %0b", cycle, core_edge, ahb_hsel_pin, ahb_htrans_pin, ahb_haddr_pin, ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_data_phase);
     if (fabric_checks) begin
-      if (fabric_reset_held(cycle) && (!ahb_hreadyout || ahb_hresp))
-        fail("AHB not at HREADYOUT high, OKAY during fabric reset");
+      if (fabric_reset_held(cycle) && (!ahb_hreadyout || ahb_hresp || ahb_hrdata != 0))
+        fail("AHB not at HREADYOUT high, OKAY and HRDATA zero during fabric reset");
 
       // The edge that ends the zone already takes an address phase
       if (!fabric_takes(cycle)) begin
@@ -1793,7 +1793,7 @@ module rkm_mover_tb;
 
   // Core reset alone, then table accesses back to back from the first
   // fabric cycle after the reset pin rises until the table answers again
-  task automatic table_sweep_storm(input int offset, input string what);
+  task automatic table_sweep_storm(input int offset, input string what, output int period);
     logic [31:0] data;
     logic [31:0] read_data;
     bit          error;
@@ -1801,8 +1801,7 @@ module rkm_mover_tb;
     bit          write;
     int          tag;
     int          okay_count;
-    int          written_tag [$];
-    logic [23:0] written_value [$];
+    longint      previous_edge;
     realtime     ready_margin;
     ready_margin = 5 * fabric_period_ns + 2 * core_period_ns;
     wait_stream_idle();
@@ -1810,12 +1809,17 @@ module rkm_mover_tb;
     ahb_acquire();
     @(posedge clk_fabric);
     repeat (offset) @(posedge clk_fabric);
-    okay_count = 0;
+    okay_count    = 0;
+    period        = 0;
+    previous_edge = -1;
     for (int access = 0; access < 400 && okay_count < 6; access++) begin
       write = access % 2 == 0;
       tag   = (37 * access + 11 * offset + 5) % 256;
       data  = {8'hA5, 4'h1, 12'(access), 2'b0, 6'(tag)};
       ahb_now(write, A_TABLE + 12'(tag * 4), data, SIZE_WORD, read_data, error, aborted);
+      if (error && previous_edge >= 0 && int'(ahb_address_edge - previous_edge) > period)
+        period = int'(ahb_address_edge - previous_edge);
+      previous_edge = ahb_address_edge;
       if (!core_ready_known || ahb_address_time < core_ready_time) begin
         if (!error)
           fail($sformatf("%s: table %s of tag %0d during the sweep ended OKAY", what,
@@ -1825,10 +1829,9 @@ module rkm_mover_tb;
       end
       if (!error) begin
         okay_count++;
-        if (write) begin
+        if (write)
           table_low[tag] = data[23:0];
-          written_tag.push_back(tag);
-        end else if (read_data !== table_model_word(tag)) begin
+        else if (read_data !== table_model_word(tag)) begin
           fail($sformatf("%s: table read of tag %0d just after the sweep gave %h, expected %h",
                          what, tag, read_data, table_model_word(tag)));
         end
@@ -1843,11 +1846,19 @@ module rkm_mover_tb;
   task automatic test_ahb();
     logic [31:0] data;
     int          tag;
+    int          period;
+    int          unused;
 
     // Initialization sweep with table accesses in every fabric cycle
+    // The first sweep gives the spacing of refused accesses, and the
+    // others start one fabric cycle later each until every cycle is hit
     wait_core_ready("ahb");
-    for (int offset = 0; offset < 3; offset++)
-      table_sweep_storm(offset, $sformatf("sweep storm %0d", offset));
+    table_sweep_storm(0, "sweep storm 0", period);
+    note($sformatf("refused table accesses every %0d fabric cycles", period));
+    if (period < 2 || period > 8)
+      fail($sformatf("refused table accesses every %0d fabric cycles", period));
+    for (int offset = 1; offset < period; offset++)
+      table_sweep_storm(offset, $sformatf("sweep storm %0d", offset), unused);
     bring_up();
 
     // Register map after reset and bring-up
@@ -2038,7 +2049,7 @@ module rkm_mover_tb;
     settle("early TLAST", 3 * UNIT_CYCLES);
 
     // Headers with TLAST back to back: each is a unit of its own, taken
-    // no sooner than three cycles after the one before
+    // no sooner than nine cycles after the one before
     for (int step = 0; step < 6; step++)
       queue_unit(step % 4, header_with(record_header(step % 4), -1, -1, step % 2, 1), 1 + (step / 4),
                  0, 0);
@@ -2636,6 +2647,7 @@ module rkm_mover_tb;
 
   task automatic test_reset_both();
     int write_cycles;
+    int read_cycles;
     bring_up();
     measure_access(1, A_TABLE + 12'(record_tag(9) * 4), write_cycles);
 
@@ -2657,8 +2669,10 @@ module rkm_mover_tb;
     check_record_tables("table after both resets");
     ahb_expect(A_CTRL, 32'h0, 32'h1, "CTRL after both resets");
 
-    // Both resets in each cycle of a table write
+    // Both resets in each cycle of a table write and of a counter read
+    measure_access(0, A_COUNT, read_cycles);
     fabric_reset_cuts(1, write_cycles + 8, 1);
+    fabric_reset_cuts(0, read_cycles + 8, 1);
     bring_up();
     queue_record(3);
     finish_checks("reset_both");
