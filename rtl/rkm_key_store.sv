@@ -85,6 +85,7 @@ module rkm_key_store (
   logic [1:0]   beat_index;
   logic         discarding;
   logic [255:0] staging;
+  logic         write_complete;
   logic         write_pending;
   logic         write_kind;
   logic [5:0]   write_slot;
@@ -102,8 +103,12 @@ module rkm_key_store (
   assign key_accept  = key_valid && key_ready;
 
   assign format_error = key_accept && !discarding && (key_last != fourth_beat);
-  assign order_error  = key_accept && fourth_beat && key_last && key_kind == KIND_TWEAK
-                        && tweak_valid[key_slot];
+
+  // The pair-order check reads the flag of the written slot one edge
+  // after the fourth beat, so the port's slot does not drive a 64-way
+  // multiplexer in the cycle of its 410 ps input budget.
+  assign order_error  = write_complete && write_kind == KIND_TWEAK && tweak_valid[write_slot];
+  assign write_pending = write_complete && !order_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,17 +130,17 @@ module rkm_key_store (
     if (rst) begin
       staging <= 256'd0;
     end else if (key_accept && !discarding) begin
-      staging[beat_index*64 +: 64] <= key_data;
+      staging <= {key_data, staging[255:64]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pending <= 1'b0;
-      write_kind    <= 1'b0;
-      write_slot    <= 6'd0;
+      write_complete <= 1'b0;
+      write_kind     <= 1'b0;
+      write_slot     <= 6'd0;
     end else begin
-      write_pending <= key_accept && fourth_beat && key_last && !order_error;
+      write_complete <= key_accept && fourth_beat && key_last;
       if (key_accept && fourth_beat) begin
         write_kind <= key_kind;
         write_slot <= key_slot;
@@ -157,6 +162,18 @@ module rkm_key_store (
     end
   end
 
+  // A format error is reported one edge late, in step with the order
+  // check, so that the two never meet in one discard event.
+  logic format_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      format_late <= 1'b0;
+    end else begin
+      format_late <= format_error;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       event_key_write         <= 1'b0;
@@ -165,9 +182,9 @@ module rkm_key_store (
       status_key_format_error <= 1'b0;
     end else begin
       event_key_write         <= write_pending;
-      event_key_discard       <= format_error || order_error;
+      event_key_discard       <= format_late || order_error;
       status_key_order_error  <= order_error;
-      status_key_format_error <= format_error;
+      status_key_format_error <= format_late;
     end
   end
 
