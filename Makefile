@@ -95,10 +95,11 @@ place-report: place
 	REPORT_DB=$(PLACED_DB) REPORT_SDC=flow/constraints/func.sdc \
 	  REPORT_OUT=$(FLOW_REPORTS)/place_timing.rpt $(OPENROAD) flow/report_place.tcl
 
+# Small picture of the placed design, drawn without a display
 .PHONY: picture
-picture: $(FLOW_WORK)/placed.png
-$(FLOW_WORK)/placed.png: $(PLACED_DB) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PLACED_DB) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PLACED_DB) PICTURE_PNG=$(FLOW_WORK)/placed.png \
+	  $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
 # Sign-off runs
