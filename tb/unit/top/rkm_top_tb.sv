@@ -588,6 +588,8 @@ module rkm_top_tb #(
     $finish;
   end
 
+  // Event trace, RTL only because a flattened netlist has no hierarchy
+`ifndef NETLIST
   always @(negedge clk_core) begin
     if ($test$plusargs("events")) begin
       if (dut.header_taken)              $display("%0d header", cycle);
@@ -606,6 +608,7 @@ module rkm_top_tb #(
       if (rd_axis_tvalid && rd_axis_tready && rd_axis_tlast) $display("%0d last beat in", cycle);
     end
   end
+`endif
 
   // Watchdog
   initial begin
