@@ -668,10 +668,11 @@ every ten cycles each.
 ------------------------
 
 After every core reset the tag unit writes zero to entries 0 to 255, one per
-edge, at the 256 edges after the internal reset ends. The core becomes ready
-at the edge that writes entry 255, which is the 260th ``clk_core`` edge
-after ``rst_core_n`` rises (section 10.4). Nothing else reaches the table
-during the sweep. Core ports are not ready and core AHB accesses end with
+edge, at the 256 edges after the internal reset ends. Counted as in section
+10.4, from the first ``clk_core`` edge that samples ``rst_core_n`` high,
+these are edges 5 to 260. The core becomes ready at edge 260, which writes
+entry 255, and takes its first transfer at edge 261. Nothing else reaches
+the table during the sweep. Core ports are not ready and core AHB accesses end with
 ERROR until it is done.
 
 ==========================================
@@ -681,7 +682,8 @@ ERROR until it is done.
 6.1 Key writes
 --------------
 
-A key write is four beats with ``key_last`` on the fourth (section 3.3). It
+A key write is four beats with ``key_last`` on the fourth (section 3.3). The
+beats are shifted into a staging register as they are accepted. The write
 completes at the edge after the fourth beat is accepted. At that edge both
 the macro word and the slot's flags change, and ``COUNT[8]`` increments at
 the next edge.
@@ -704,7 +706,10 @@ set. The flags clear only at a core reset. The pair rules are as follows.
   stores the key and sets the flag.
 * A tweak-key write to a slot whose tweak flag is set is discarded. It
   writes nothing, sets ``CORE_STATUS`` bit 3 and increments ``COUNT[9]``.
-  The flag is checked at the edge at which the fourth beat is accepted.
+  The flag is checked at the edge after the fourth beat, which is the edge
+  at which the write would complete. A discarded write changes neither the
+  macro nor the flags at that edge. The status bit is set and the counter
+  increments at the next edge, as for a completed write.
 
 A key pair is therefore written data key first and tweak key second. Between
 the two writes the slot holds no key, and a unit that names it is dropped at
@@ -716,8 +721,10 @@ follows, and the slot holds no key until the tweak key is written again.
 
 A write is malformed when ``key_last`` is set on beat 1, 2 or 3, or when
 beat 4 arrives without ``key_last``. The error is detected at the beat that
-shows it. That beat sets ``CORE_STATUS`` bit 4 and increments ``COUNT[9]``,
-and the write is discarded. An early ``key_last`` ends the write, so the
+shows it, and the write is discarded. It is reported one edge later, in
+step with the pair-order check, so ``CORE_STATUS`` bit 4 is set and
+``COUNT[9]`` increments at the second edge after that beat. An order error
+and a format error are therefore never counted at the same edge. An early ``key_last`` ends the write, so the
 next beat is beat 1 of a new write. After a beat 4 without ``key_last``
 every further beat is discarded, up to and including the next beat with
 ``key_last``, and these beats are neither checked nor counted. A discarded
@@ -809,7 +816,7 @@ has returned to zero. If the fabric then sees the core not ready, the access
 ends with ERROR. Otherwise the request crosses to the core, and the access
 ends with OKAY when the acknowledge is seen, with the read data for a read.
 If the fabric sees the core not ready before the acknowledge, the access
-ends with ERROR. A core access that ends with ERROR has no effect, unless
+ends with ERROR. When both are seen in the same cycle, the acknowledge wins. A core access that ends with ERROR has no effect, unless
 the core had already made it, which only a core reset can cause.
 
 8.2 Register map
@@ -883,8 +890,8 @@ The fields of ``CTRL`` (0x000) are listed below.
      - RW
      - 0
      - headers are accepted while set. Cleared by the fabric reset and when
-       the fabric sees a core reset. A core reset seen in the same cycle as
-       a write wins.
+       the fabric sees a core reset, as for ``STATUS.core_reset_seen``. A
+       core reset seen in the same cycle as a write wins.
 
 The fields of ``STATUS`` (0x004) are listed below.
 
@@ -901,8 +908,8 @@ The fields of ``STATUS`` (0x004) are listed below.
      - core_reset_seen
      - W1C
      - 0
-     - set when the fabric sees ``core_ready`` fall. A set wins over a clear
-       in the same cycle.
+     - set when the fabric's synchronized copy of the core-reset report
+       rises (section 10.1). A set wins over a clear in the same cycle.
    * - 1
      - core_ready
      - RO
@@ -1085,18 +1092,33 @@ The read path and the key manager must start again at a unit and at a key
 write. The first beat accepted after the reset is taken as a header, and the
 first key beat as beat 1 of a key write.
 
-Within four ``clk_fabric`` edges the fabric sees ``core_ready`` fall. It
-then clears ``CTRL.enable`` and sets ``STATUS.core_reset_seen``, and a core
-access that is waiting ends with ERROR. A core access whose acknowledge the
-fabric sees first ends with OKAY and its read data. A table write that the
+The core reports its reset to the fabric on a level that is high while
+the internal reset is asserted and for three cycles after it ends. A
+minimum-length reset is therefore reported for at least 12 ``clk_core``
+cycles. The report crosses through a two-stage synchronizer. Within four
+``clk_fabric`` edges of the core ports changing, the fabric sees the report
+rise, clears ``CTRL.enable`` and sets ``STATUS.core_reset_seen``. This holds
+for every core reset that begins after the fabric has seen the core out of
+reset since its own reset, including a reset during the sweep of an earlier
+one, when ``core_ready`` is already low. A core reset that is still
+reported when the fabric's synchronizer settles, two ``clk_fabric`` edges
+after the fabric reset ends, leaves ``STATUS.core_reset_seen`` at 0
+(section 10.3).
+
+A core access that a core reset cuts ends either with OKAY or with a
+two-cycle ERROR. It ends with OKAY when the fabric sees the acknowledge
+before it sees ``core_ready`` low, or in the same cycle. A read that ends
+with OKAY returns the data that the core read before the reset. Otherwise
+the access ends with ERROR, as does an access that starts while the core is
+not ready. A read never ends with OKAY and other data. A table write that the
 core made before the reset is erased by the sweep.
 
-After the sweep the key and purge ports are ready at the edge at which the
-core becomes ready. The first key beat or purge request offered then is
-accepted. Headers wait for ``CTRL.enable``. Firmware waits for
-``STATUS.core_ready`` and writes the table. Once the key manager has written
-the keys again, firmware clears ``STATUS.core_reset_seen`` and sets
-``CTRL.enable``. A core AHB access is served from the first cycle in which
+After the sweep ``key_ready`` and ``purge_ready`` rise at edge 260, which
+writes entry 255 of the table (section 5.4). The first key beat or purge
+request is accepted at edge 261. Headers wait for ``CTRL.enable``. Firmware
+waits for ``STATUS.core_ready`` and writes the table. Once the key manager
+has written the keys again, firmware clears ``STATUS.core_reset_seen`` and
+sets ``CTRL.enable``. A core AHB access is served from the first cycle in which
 the fabric sees the core ready.
 
 10.2 Fabric reset alone
@@ -1121,10 +1143,13 @@ stays 0 for a core that was running.
 ----------------
 
 When both resets are asserted, the core behaves as in section 10.1 and the
-fabric as in section 10.2. ``STATUS.core_reset_seen`` reads 0 afterwards,
-because the fabric sets it only for a fall of ``core_ready`` that it has
-seen after its own reset. It is set if the core reset begins after the
-fabric has seen ``core_ready`` high. ``CTRL.enable`` is 0.
+fabric as in section 10.2. ``STATUS.core_reset_seen`` reads 0 afterwards
+when the core-reset report is still high at the edge at which the fabric's
+synchronizer settles, two ``clk_fabric`` edges after the fabric reset ends.
+The fabric takes such a report as a reset that began before its own, and
+sets the bit only for a report that rises after it. The bit is set if the
+core reset begins after the fabric has seen the core out of reset since the
+fabric reset. ``CTRL.enable`` is 0.
 
 10.4 Timing and minimum lengths
 -------------------------------
@@ -1150,8 +1175,8 @@ edge. Both clocks run during a reset.
    * - Internal reset released after the input rises
      - edge 4
      - edge 4
-   * - Ready for transfers
-     - edge 260, after the sweep
+   * - First transfer accepted
+     - edge 261, after the sweep
      - edge 5
    * - Minimum low time of the input
      - 8 ``clk_core`` cycles
@@ -1209,8 +1234,8 @@ one address or resource is listed below.
        edges 2 to 4. One at edge 5 or later is not seen by that unit.
    * - Slot flags
      - data-key write against a later tweak-key write
-     - the tweak write is taken only if the tweak flag is clear at its
-       fourth beat
+     - the tweak write is taken only if the tweak flag is clear at the edge
+       after its fourth beat
    * - Next-unit key registers
      - a header against the unit that holds them
      - the header waits until the forward engine starts that unit or the
@@ -1235,7 +1260,10 @@ one address or resource is listed below.
      - the core reset wins
    * - Core access
      - AHB against the core reset or the sweep
-     - ERROR, unless the acknowledge was seen first
+     - OKAY if the fabric sees the acknowledge before ``core_ready`` low or
+       in the same cycle, a read then returning the data read before the
+       reset. Otherwise a two-cycle ERROR. A read never ends with OKAY and
+       other data.
    * - Core access
      - AHB against the fabric reset
      - the access takes effect completely or not at all

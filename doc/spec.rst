@@ -16,7 +16,7 @@ channel read path, decrypts each unit with the keys of its source slot,
 encrypts it again with the keys of its destination slot and passes it to the
 program path. The controller has four movers, one for every four NAND
 channels. The block is the flat top module ``rkm_mover`` on ASAP7 at
-1.1 GHz, with eleven SRAM macros and about 50,000 placed instances.
+1.1 GHz, with eleven SRAM macros and about 63,000 placed instances.
 
 A data unit is one header beat and 256 data beats of 128 bits, with TLAST on
 the last data beat. The header carries the LBA, which is the XTS data unit
@@ -83,9 +83,11 @@ beats discarded while the receiver resynchronizes, is counted by cause.
 
 The RTL is hand-written SystemVerilog, one module per file under ``rtl/``.
 SRAMs, clock gates and synchronizers appear only inside their wrappers. The
-plan counts about 7,200 flip-flops and about 50,000 placed instances,
-against the sign-off ceiling of 80,000 synthesized cells. The units are
-listed below.
+plan counted about 7,200 flip-flops and about 50,000 placed instances. The
+built block synthesizes to 61,983 cells with 6,916 flip-flops and is placed
+as 62,967 cells and taps (flow run 5), against the sign-off ceiling of
+80,000 synthesized cells. Section 11.1 explains the difference. The units
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -537,10 +539,21 @@ synchronized.
      - ``rkm_sync``, two stages
    * - core_ready
      - core to fabric
-     - ``rkm_sync``, two stages, falling edge detected in the fabric
+     - ``rkm_sync``, two stages
+   * - core-reset report
+     - core to fabric
+     - ``rkm_sync``, two stages, reset to 1, rising edge detected in the
+       fabric
    * - response data
      - core to fabric
      - qualified by the acknowledge
+
+The core-reset report is high while the core's internal reset is asserted
+and for three cycles after it ends. The fabric sets the sticky core-reset
+bit and clears the enable bit at a rising edge of its synchronized copy.
+The synchronizer and the register that detects the edge reset to 1, so a
+report that is still high when the synchronizer settles after a fabric reset
+is not taken for a new core reset.
 
 The crossing of a register access is a four-phase handshake. The fabric
 raises the request only when it sees the acknowledge low. The core starts
@@ -577,8 +590,11 @@ A core reset alone loses every unit in flight. An output unit that is being
 sent stops without TLAST, and the program path discards it. Slot states,
 slot-valid flags, counters, core status and any outstanding purge clear, and
 the table is swept. No core port accepts a transfer until the sweep ends.
-The fabric sees ``core_ready`` fall, clears the enable bit, sets the sticky
-core-reset bit and ends a waiting register access with an ERROR response.
+The fabric sees the core-reset report rise, clears the enable bit and sets
+the sticky core-reset bit. This also holds for a core reset that begins
+during the sweep of an earlier one. A register access that the reset cuts
+ends with OKAY if the fabric sees its acknowledge no later than
+``core_ready`` low, and otherwise with an ERROR response.
 
 A fabric reset alone clears the enable bit and the fabric status. The core
 stops accepting headers once the cleared enable has crossed and finishes the
@@ -597,12 +613,15 @@ The core reset is asserted at most three edges after the input falls and
 reaches every core flip-flop at the next edge. The engines are reached at
 the same edge through their open clock gates. The fabric must also register
 the core reset from the reset itself, without counting on the sweep that
-follows. It does so when its synchronized copy of ``core_ready`` falls. The
+follows, because a reset during the sweep finds ``core_ready`` already low.
+It does so when its synchronized copy of the core-reset report rises. The
 project holds every level that a two-stage synchronizer must catch for three
 periods of the receiving clock, one for the sampling phase and one for each
 stage. Three clk_fabric periods are 7.5 ns or 8.25 clk_core cycles. The
-internal reset is asserted, and ``core_ready`` is low, for at least N + 1
-cycles, so N + 1 must be at least 9.
+internal reset is asserted for at least N + 1 cycles, and the report is
+stretched three cycles past it, so it is high for at least N + 4 cycles.
+N + 4 must be at least 9. The minimum of 8 cycles gives a report of at least
+12 cycles, 10.9 ns, which leaves more than one clk_fabric period to spare.
 
 ``rst_core_n`` must be held low for at least 8 clk_core cycles.
 
@@ -670,14 +689,18 @@ exist in the RTL, with ``scan_out`` tied low until the chains are stitched.
 The rules for the chains are listed below.
 
 * There are eight chains, ``scan_in[n]`` to ``scan_out[n]``, with lengths
-  within 5% of each other. About 7,200 flip-flops give about 900 each.
-* The fabric flip-flops sit at the tail of one chain, behind one lockup latch
-  (``DLLx1_ASAP7_75t_L``) that is transparent while ``clk_core`` is low, so
-  that a skew between the two trees in shift cannot cause a hold failure.
-* No chain ends on the first stage of a synchronizer, so the value that such
-  a stage captures from the other domain is never the first bit shifted out.
+  within 5% of each other. The plan's 7,200 flip-flops gave about 900 each.
+  In flow run 5 each chain holds 863 or 864 flip-flops.
+* The 91 fabric flip-flops sit at the tail of chain 7, behind one lockup
+  latch (``DLLx1_ASAP7_75t_L``) on ``clk_core`` that is transparent while
+  ``clk_core`` is low, so that a skew between the two trees in shift cannot
+  cause a hold failure.
+* In all, 139 flip-flops capture from the other domain. No chain ends on
+  one of them, so the value that such a flip-flop captures is never the first bit
+  shifted out.
 * The flip-flops of ``rkm_reset_sync`` are not scanned, so that shifting can
-  never assert or release an internal reset.
+  never assert or release an internal reset. Each domain has two
+  asynchronously asserted and two plain stages, eight flip-flops in all.
 
 ``scan_en`` is also the test enable of every clock gate, so every gated
 clock runs during shift.
@@ -706,14 +729,15 @@ gates in all.
 11.1 Outline
 ------------
 
-The die is a rectangle of 1.25:1, and the core fills it. The core is sized
+The die is a rectangle of 1.25:1, and the core fills it but for a margin of
+1.35 um at the sides and 1.08 um at the top and bottom. The core is sized
 so that cells and macros fill 53% of the core less the keep-out at the first
 placement. The keep-out takes the south-east 20% of the width and 25% of the
 height, which is 5% of the core. It holds the die's thermal and process
 monitor and receives no cells, no macros and no M1 to M3 shapes, power rails
 included. A placement blockage and a routing blockage on M1 to M3 cover it.
 
-The size is derived as follows.
+The plan derived the size as follows.
 
 .. list-table::
    :header-rows: 1
@@ -742,11 +766,95 @@ The size is derived as follows.
      - 53.2%
 
 A row count that is a multiple of 4 puts the width, the keep-out's width and
-its height exactly on the site and row grid. All sizes and coordinates in
-this section are the plan's estimate. The die is corrected from the first
-scan netlist with its tap cells, using the same steps, before the floorplan
-is frozen. The macro coordinates then move with the edges they are flush
-with.
+its height exactly on the site and row grid. The floorplan hook repeats these
+steps on the scan netlist with its tap cells. The measured figures are
+listed below beside the plan's, each with the flow run and stage it comes
+from. Flow runs 4 and 5 use ``SBOX_COLUMNS`` = 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 28 20
+
+   * - Quantity
+     - Plan
+     - Measured
+     - Source
+   * - Synthesized cells
+     -
+     - 61,983
+     - flow run 5, synthesis
+   * - Flip-flops
+     - about 7,200
+     - 6,912 and the 4 asynchronous reset stages
+     - flow run 5, synthesis
+   * - Cell area
+     - about 6,400 um2
+     - 7,868 um2
+     - flow run 5, scan netlist
+   * - Cell area
+     -
+     - 7,671 um2
+     - flow run 5, placement
+   * - Core
+     - 195.75 x 156.60 um
+     - 205.20 x 164.16 um (3,800 sites by 608 rows)
+     - flow run 5, floorplan
+   * - Die
+     -
+     - 207.90 x 166.32 um (1.25:1)
+     - flow run 5, floorplan
+   * - Keep-out
+     - 39.15 x 39.15 um
+     - 41.04 x 41.04 um, (165.51, 1.08) to (206.55, 42.12) um on the die
+     - flow run 5, floorplan
+   * - Cells and taps
+     -
+     - 7,784 um2
+     - flow run 5, placement
+   * - Utilization of the core less keep-out
+     - 53.2%
+     - 52.7%, with 9,081 um2 of macros
+     - flow run 5, placement
+   * - Placed instances
+     - about 50,000
+     - 62,967 cells and taps, 11 macros
+     - flow run 5, placement
+   * - SLVT share
+     - at most 28%
+     - 6.9% of instances
+     - flow run 5, placement
+
+The first synthesis of the full RTL gave 62,171 cells and 6,881 flip-flops.
+The block has about 63,000 placed instances against the plan's 50,000. The
+difference lies in the 44 table S-boxes of the two engines at ``SBOX_COLUMNS`` = 16,
+16 round S-boxes in each engine and 12 in the key-schedule lanes. The
+engines alone synthesize to about 40,000 cells. Engine-level synthesis
+gives the counts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Engine
+     - SBOX_COLUMNS = 16
+     - SBOX_COLUMNS = 8
+   * - Inverse engine
+     - 18.0k cells
+     - 15.2k cells
+   * - Forward engine
+     - 22.1k cells
+     - 19.9k cells
+
+``SBOX_COLUMNS`` = 8 would save about 5,000 cells, but it doubles the unit
+interval to 8,256 cycles, which misses the 4,200-cycle target, so the block
+is built at 16. The 62,967 instances stay well under the sign-off ceiling of
+80,000 cells, and the utilization stays at the planned 53% because the core
+is sized from the measured cell area.
+
+The macro area comes from the kit LEF and is exact. The SRAM Liberty views
+are the kit's fakeram models, with a single typical table each, so every
+macro timing and macro power figure in this document is an estimate that
+rests on them.
 
 11.2 Macro placement
 --------------------
@@ -757,7 +865,10 @@ each kit macro is its west side. Each 128-bit slot is a low and a high
 both pin edges face one channel of 12 um. The channel holds the slot's write
 and read registers. Only R0 and MY are used, so that the M4 pins stay on
 track. Macros lie flush with the core edge or at least 14 um from it, with
-halos for taps. The placement is listed below in um.
+halos for taps. The placement is listed below in um, in core coordinates of
+the plan's outline. On the measured core of flow run 5 the macros keep the
+edges they are flush with, so the north row and the east band move with
+the larger outline.
 
 .. list-table::
    :header-rows: 1
@@ -875,6 +986,9 @@ chip enable). Even five hold buffers on each, 1,320 cells, take 77 um2, or
 14% of the channel. The channel offers about 770 vertical tracks on M3, M5
 and M7, and about 700 after the straps, for the macro's 521 signal pins.
 
+A global-route probe on the placement of flow run 5 found no overflow on
+any layer and none at the macro pin edges.
+
 11.5 Power grid
 ---------------
 
@@ -889,7 +1003,8 @@ width. The M5 straps that cross a macro connect to every stripe they meet,
 which feeds the macros from above without a ring.
 
 The static drop must stay within 3% of the slow corner's 0.63 V supply,
-18.9 mV, on each rail. The macro powers are listed below.
+18.9 mV, on each rail. The macro powers are listed below. They are estimates
+from the kit's typical-only fakeram models.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +1047,8 @@ macro is clocked early. The fabric clock enters at the north-west with the
 AHB pins and drives only the fabric logic.
 
 LVT is the primary threshold. SLVT is used only where slack requires it, at
-most 28% of the instances.
+most 28% of the instances. The placement of flow run 5 has 6.9% SLVT
+instances.
 
 ==========================================
 12 Budgets
@@ -945,8 +1061,7 @@ A register-to-register path in the core has 909 ps less 30 ps of setup
 uncertainty and 10 ps of skew between a macro's leaf and its capturing
 registers, which leaves 869 ps. The main paths are estimated below at the
 slow corner with LVT cells, about 40 ps per gate level. The macro figures
-come from the kit's typical table, so all of these are the plan's estimates
-until placed timing is read.
+come from the kit's typical table, so all of these are the plan's estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1001,6 +1116,24 @@ MixColumns, or InvMixColumns in the inverse engine, and the key add, about
 450 ps at most. A key-schedule step in one cycle would need about 912 ps
 (the same S-box, the round constant and the four-word XOR chain), so it is
 split after SubWord into stages of about 720 and 280 ps.
+
+Placed timing of flow run 5, at the slow corner with ideal clocks, 5%
+derates and the uncertainties of section 7, is listed below. Paths through
+a macro rest on the typical-only fakeram tables and remain estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Clock
+     - WNS
+     - Source
+   * - ``clk_core``
+     - +33.2 ps
+     - flow run 5, placement
+   * - ``clk_fabric``
+     - met
+     - flow run 5, placement
 
 12.2 Port budgets
 -----------------
@@ -1155,11 +1288,14 @@ The flow runs below close the physical findings of the design review.
 * The first clock-tree run records the slew and arrival at every macro clock
   pin against its channel registers, and the number of hold buffers.
 * The first global route records the congestion and overflow around each
-  macro pin edge.
+  macro pin edge. The probe on the placement of flow run 5 found no overflow
+  (section 11.4).
 * The utilization check on the first placed database must read 53% against
-  the core less the keep-out.
+  the core less the keep-out. It reads 52.7% on flow run 5 (section 11.1).
 
 The clock-domain crossing check of sign-off covers the synchronizers and
 qualified crossings of section 7. The testbench's runs, coverage and mutants
-are judged by the sign-off command. No run has been made against this
-specification yet, so every figure in it is the plan's estimate.
+are judged by the sign-off command. Figures that name a flow run are
+measured. Every other figure in this specification is the plan's estimate,
+and every macro timing and power figure rests on the kit's typical-only
+fakeram models.
