@@ -20,10 +20,9 @@ module rkm_mover_tb;
   localparam int UNIT_BEATS       = 257;
   localparam int CORE_RESET_MIN   = 8;
   localparam int FABRIC_RESET_MIN = 16;
-  localparam int SWEEP_CYCLES     = 256;
 
-  // First edge, counted from the first edge after rst_core_n rises, at
-  // which the key and purge ports take a transfer
+  // The key and purge ports take their first transfer this many edges
+  // after the first edge that samples rst_core_n high (edge 261)
   localparam int READY_EDGE       = 260;
   localparam int MAX_UNITS        = 256;
   localparam int MAX_ERRORS       = 10;
@@ -54,7 +53,6 @@ module rkm_mover_tb;
   localparam int S_FRAMING        = 2;
   localparam int S_KEY_ORDER      = 3;
   localparam int S_KEY_FORMAT     = 4;
-  localparam int S_PURGE_WAITING  = 8;
 
   localparam logic [2:0] SIZE_WORD = 3'd2;
 
@@ -707,7 +705,6 @@ module rkm_mover_tb;
   bit           pg_stalled        = 0;
   logic [127:0] pg_stalled_data;
   bit           pg_stalled_last;
-  longint       pg_last_tlast     = -1;
 
   bit           purge_outstanding = 0;
   int           purge_waiting_tag = 0;
@@ -875,7 +872,6 @@ module rkm_mover_tb;
       tlast_edges.push_back(cycle);
       units_out++;
       counter_model[C_SENT]++;
-      pg_last_tlast = cycle;
       if (pg_unit >= 0) begin
         units[pg_unit].tlast_edge = cycle;
         if (units[pg_unit].mismatches > 1)
@@ -982,7 +978,9 @@ module rkm_mover_tb;
     longint cycle;
     cycle = fabric_edge;
     if ($test$plusargs("trace_ahb"))
-      $display("F%0d C%0d sel %0b trans %0d addr %h hready %0b hro %0b resp %0b rdata %h dp %0b", cycle, core_edge, ahb_hsel_pin, ahb_htrans_pin, ahb_haddr_pin, ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_data_phase);
+      note($sformatf("fabric %0d: hsel %0b htrans %0d haddr %h hready %0b hreadyout %0b hresp %0b hrdata %h",
+                     cycle, ahb_hsel_pin, ahb_htrans_pin, ahb_haddr_pin, ahb_hready, ahb_hreadyout,
+                     ahb_hresp, ahb_hrdata));
     if (fabric_checks) begin
       if (fabric_reset_held(cycle) && (!ahb_hreadyout || ahb_hresp || ahb_hrdata != 0))
         fail("AHB not at HREADYOUT high, OKAY and HRDATA zero during fabric reset");
@@ -1330,14 +1328,20 @@ module rkm_mover_tb;
                && waited < 3000);
     ahb_address_edge = fabric_edge;
     ahb_address_time = $realtime;
-    ahb_hsel   <= 1'b0;
+
+    // IDLE in the data phase, with the other fields left to chance
+    ahb_hsel   <= random_word() % 2;
     ahb_htrans <= 2'b00;
-    ahb_hwrite <= 1'b0;
+    ahb_haddr  <= 12'(random_word());
+    ahb_hwrite <= random_word() % 2;
+    ahb_hsize  <= 3'(random_word());
     ahb_hwdata <= write ? data : random_word();
     waited = 0;
     forever begin
       @(posedge clk_fabric);
       if (fabric_resets != resets) begin
+        // The bus master is reset too and drives new data
+        ahb_hwdata <= random_word();
         aborted = 1;
         break;
       end
@@ -1667,6 +1671,9 @@ module rkm_mover_tb;
     settle(what, 30000);
     check_core_status(what);
     check_record_tables(what);
+    ahb_expect(A_CTRL, {31'h0, enable_model}, 32'hFFFF_FFFF, {what, ", CTRL"});
+    ahb_expect(A_STATUS, {30'h0, core_ready_known, reset_seen_model}, 32'hFFFF_FFFF,
+               {what, ", STATUS"});
   endtask
 
   // ====================================================================
