@@ -1,0 +1,32 @@
+.. ----------------------------------------------------------------------
+.. runs.rst    Table of flow and sign-off runs
+.. ----------------------------------------------------------------------
+
+##############
+Runs of the flow
+##############
+
+Every run is at full size, SBOX_COLUMNS = 16, at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty on clk_core.
+Placement timing uses ideal clocks, so hold is not judged before a clock
+tree exists. Area is the standard-cell area with taps at placement.
+
+The runs and their figures are listed below.
+
+===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
+Run  Stage reached                    WNS (ps)     TNS (ps)   Hold       Overflow  DRC markers   Area   Record
+===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
+1    synthesis                        +78.8 (1)    0          not run    not run   not run       7,394  run01_first_synthesis.rst
+2    placement, no chains             +19.9        0          not run    not run   not run       7,902  (2)
+3    placement, scan chains           -14.6        -155.0     not run    not run   not run       7,902  run03_header_path.rst
+4    placement, project flow          -2.3         -32.4      not run    not run   not run       7,784  run04_key_port.rst
+5    placement, project flow          +33.2        0          not run    0 (3)     not run       7,784  run05_placement.rst
+===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
+
+(1) Synthesis timing without wires.
+(2) Run 2 failed the placement check on open scan inputs, loose supply pins
+and rails reaching into the keep-out. The scan stitch, a supply connection
+after placement and a cut of the row above the keep-out followed.
+(3) Global-route probe on the placed database, outside the flow's stages.
+
+The sign-off run that decided something is recorded in mutants_baseline.rst.

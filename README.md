@@ -1,0 +1,68 @@
+# Arrowwood-RKM rekey mover
+
+Arrowwood-RKM (`rkm_mover`) is the garbage-collection rekey mover of a Key Per I/O SSD controller. It takes XTS-AES-256 ciphertext in 4 KiB data units from the channel read path on a 128-bit AXI4-Stream, decrypts each unit with the keys of its source slot, encrypts it again with the keys of its destination slot, and passes it to the program path on a second AXI4-Stream. A 256-entry tag table maps each key tag to its slots and generation and counts the erase blocks in flight, two 64x256 macros hold the data and tweak keys of 64 slots, and ping-pong buffers of 256x64 macro pairs hold two units on each side. The block runs at 1.1 GHz on ASAP7 with eleven SRAM macros, and AHB-Lite on a 400 MHz fabric clock reaches its configuration and counters.
+
+![Placed rkm_mover](runs/placed.png)
+
+The picture shows the placed design of the latest flow run: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out.
+
+## Status
+
+The RTL, the testbench and the flow through placement are complete at full size. The design is **not signed off**: the clock tree, routing, GDS and the full sign-off run have not been done yet, so only the figures below stand. RTL freeze has not been declared.
+
+The targets of the specification are listed below against the measured figures, each with the run that gave it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +33.2 ps, TNS 0 (placement, ideal clocks) | flow run 5 |
+| Fabric clock | 2.5 ns | met, worst +755.6 ps (placement) | flow run 5 |
+| Scan shift clock | 10 ns | constrained in `shift.sdc`, not yet timed on a placed design | none |
+| Port budgets, drivers, loads, derates | specification's | early sign-off passes lock, sdc, constrained, exceptions and taps in both modes | flow run 5, `--early` |
+| Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | `signoff --only bench` |
+| Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | bench |
+| Scan chains | 8, within 5% | 8 chains of 863 or 864 flip-flops | flow run 5 |
+| Outline and utilization | 1.25:1, 53% of the core less the keep-out | core 205.20 x 164.16 um, 52.7% | flow run 5 |
+| South-east keep-out | no cells, macros or M1 to M3 | clean (floorplan check) | flow run 5 |
+| Pin edges, macro orientation | specification's | clean (floorplan check) | flow run 5 |
+| SLVT share | at most 28% of instances | 6.9% | flow run 5 |
+| Static IR drop | at most 3% per rail | not measured (no routed design) | none |
+| Signal layers | M1 to M7 | flow limited to M2 to M7; not routed | none |
+| 256x128 instances | none | none in any netlist or database | flow run 5 |
+| Synthesized cells | at most 80,000 | 61,983 | flow run 5 |
+| Placed instances | about 50,000 (plan) | 62,967 cells and taps, 11 macros | flow run 5 |
+
+The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the two engines alone synthesize to about 40,000 cells. The accepted minimum of 8 columns would save about 5,000 cells but doubles the unit interval to 8,256 cycles, which misses the 4,200-cycle target, so the setting stays at 16 (runs/run01_first_synthesis.rst).
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `rkm_mover` |
+| `tb/` | top-level testbench `rkm_mover_tb.sv`, macro model `tb/models/fakeram7_64x256.sv`, unit benches under `tb/unit/` |
+| `model/` | Python reference model (AES-256, XTS-AES-256, unit rules, engine schedule) and its tests |
+| `tests/cases/` | generated unit vectors and the bad inputs of the project's own checks |
+| `flow/` | kit set-up, constraints by mode, ORFS configuration and hooks (floorplan, macros, pins, power grid, scan) |
+| `scripts/` | floorplan and placement target check, scan shift simulation, four-state simulation |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface specification, design review |
+| `runs/` | table of runs and records of the runs that decided something |
+
+## Tools
+
+The build needs the chip tools installed on the machine: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the ASAP7 kit and platform, Verilator, Icarus Verilog, KLayout, Python 3, Tcl, and the `signoff` command, which is the project's sign-off and is required.
+
+## Building and testing
+
+The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/rkm_mover.toml --only lock,design,bench,mutants`, the flow through placement with its placement check (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan target check.
+
+| Command | Does |
+|---|---|
+| `make kit` | run-time copy of the ASAP7 platform under `build/kit/` without the withdrawn 256x128 views |
+| `make synth`, `make floorplan`, `make place` | the flow stages, databases under `build/flow/` |
+| `make place-report`, `make picture` | placed timing report and layout picture |
+| `make floorplan-check`, `make place-check`, `make check-faults` | the project's own checks, and each of them failing on its bad inputs |
+| `make -f scripts/scan/scan.mk scan-sim` | shift simulation through every chain of the stitched netlist |
+| `make -f scripts/scan/scan.mk four-state-sim` | four-state Icarus simulation, no control output unknown after reset |
+| `python3 -m unittest discover -s model` | reference model tests |
+
+`build/` may be a link to a folder outside the checkout. Every stage is rebuilt from committed files.
