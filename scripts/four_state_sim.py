@@ -75,7 +75,7 @@ def main():
         open(os.path.join(work, name), "w").write(text)
         models.append(os.path.join(work, name))
     models += [os.path.join(REPOSITORY, "tb/models/fakeram7_64x256.sv"),
-               os.path.join(REPOSITORY, "scripts/scan/icg_cells.sv"),
+               os.path.join(REPOSITORY, "tb/models/asap7_icg_cells.sv"),
                os.path.join(REPOSITORY, "scripts/four_state_sim.sv")]
     for path in models:
         if not os.path.isfile(path):

@@ -238,7 +238,7 @@ def main():
     run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--threads", "1",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN",
          "--top-module", "scan_shift_tb", "--Mdir", objects, "-o", "scan_shift_sim",
-         os.path.join(REPOSITORY, "scripts/scan/icg_cells.sv"), cells, *macros,
+         os.path.join(REPOSITORY, "tb/models/asap7_icg_cells.sv"), cells, *macros,
          os.path.abspath(arguments.netlist), bench],
         os.path.join(work, "verilator.log"))
 

@@ -22,7 +22,7 @@ sources=(
   rtl/rkm_sram_256x32.sv rtl/rkm_sram_64x256.sv rtl/rkm_sram_256x64.sv
   rtl/rkm_tag_unit.sv rtl/rkm_key_store.sv rtl/rkm_counters.sv rtl/rkm_ahb_regs.sv
   tb/models/fakeram7_64x256.sv tb/unit/ctl_a/fakeram7_256x32.sv
-  tb/unit/ctl_a/fakeram_256x64.sv tb/unit/ctl_a/asap7_icg_cells.sv
+  tb/unit/ctl_a/fakeram_256x64.sv tb/models/asap7_icg_cells.sv
   tb/unit/ctl_a/tb_ctl_a.sv
 )
 

@@ -13,7 +13,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/engines/sim_$columns
 checks=11
 sources=(
-  "$root/tb/unit/engines/icg_cell_model.sv"
+  "$root/tb/models/asap7_icg_cells.sv"
   "$root/rtl/rkm_aes_sbox.sv" "$root/rtl/rkm_aes_inv_sbox.sv"
   "$root/rtl/rkm_aes_mix_columns.sv" "$root/rtl/rkm_aes_inv_mix_columns.sv"
   "$root/rtl/rkm_aes_key_step.sv" "$root/rtl/rkm_xts_tweak_step.sv"

@@ -15,7 +15,7 @@ build=build/ctlb/top$columns
 tests="${*:-one three workload drops stall backlog enable reset corrupt}"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-models="tb/models/fakeram7_64x256.sv tb/unit/ctl_a/fakeram7_256x32.sv tb/unit/ctl_a/fakeram_256x64.sv tb/unit/ctl_a/asap7_icg_cells.sv"
+models="tb/models/fakeram7_64x256.sv tb/unit/ctl_a/fakeram7_256x32.sv tb/unit/ctl_a/fakeram_256x64.sv tb/models/asap7_icg_cells.sv"
 defines=""
 
 # Word-level netlist with the macros and clock gates left as boxes

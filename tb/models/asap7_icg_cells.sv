@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// icg_cells.sv    Clock gate cell models for netlist simulation
+// asap7_icg_cells.sv    Models of the ASAP7 clock gate cells
 // ----------------------------------------------------------------------
 
 // Liberty describes the ICG cells by a clock-gating state function, which
