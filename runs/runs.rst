@@ -21,6 +21,7 @@ Run  Stage reached                    WNS (ps)     TNS (ps)   Hold       Overflo
 3    placement, scan chains           -14.6        -155.0     not run    not run   not run       7,902  run03_header_path.rst
 4    placement, project flow          -2.3         -32.4      not run    not run   not run       7,784  run04_key_port.rst
 5    placement, project flow          +33.2        0          not run    0 (3)     not run       7,784  run05_placement.rst
+6    placement, landing test          +50.8        0          not run    not run   not run       7,769  run06_landing_test.rst
 ===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
