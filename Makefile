@@ -54,12 +54,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# ABC maps to LVT alone. SLVT comes in later, from timing repair, only
+# where a path misses, which keeps its share well under the 28% cap.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 .PHONY: synth floorplan place
 synth: $(KIT_STAMP)
-	$(ORFS) synth
-floorplan: $(KIT_STAMP)
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+floorplan: synth
 	$(ORFS) floorplan
-place: $(KIT_STAMP)
+place: synth
 	$(ORFS) place
 
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb

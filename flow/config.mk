@@ -11,7 +11,8 @@ export PLATFORM_DIR    = build/kit/asap7
 # Libraries and corners
 # ----------------------------------------------------------------------
 
-# LVT first, so that flip-flops, clock gates and clock buffers are LVT
+# LVT first, so that flip-flops, clock gates and clock buffers are LVT.
+# The Makefile keeps SLVT out of synthesis, so only repair brings it in.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast

@@ -13,10 +13,12 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------
 
 # Every DFFHQN becomes the SDFH of its drive after the floorplan, so the
-# outline is sized for the scan netlist.
-set cell_area  0.0
-set macro_area 0.0
-set flops      0
+# outline is sized for the scan netlist. Timing-driven placement removes
+# the buffers that synthesis put in, so they are counted apart.
+set cell_area   0.0
+set buffer_area 0.0
+set macro_area  0.0
+set flops       0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
@@ -26,14 +28,16 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match BUFx* [$master getName]]} {
+        set buffer_area [expr {$buffer_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 
-# Placement removes the synthesis buffers and adds port, repair and scan
-# output buffers; the first placed databases came out 2.5% smaller.
-set placement_growth 0.975
+# Port, repair and scan-output buffers and the lockup latch then add
+# 3.7 to 3.9% to the other cells (three placed databases).
+set placement_growth 1.04
 set placed_cell_area [expr {$cell_area * $placement_growth}]
 
 # ----------------------------------------------------------------------
@@ -79,7 +83,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 puts "core_size: scan flip-flops              $flops"
-puts [format "core_size: cell area (scan netlist)     %9.1f um2" $cell_area]
+puts [format "core_size: cell area (scan netlist)     %9.1f um2" [expr {$cell_area + $buffer_area}]]
+puts [format "core_size: of which synthesis buffers   %9.1f um2" $buffer_area]
 puts [format "core_size: cell area at placement       %9.1f um2 (x%.2f)" $placed_cell_area $placement_growth]
 puts [format "core_size: tap cells (estimate)         %9.1f um2" [expr {$taps * $tap_area}]]
 puts [format "core_size: macro area                   %9.1f um2" $macro_area]
