@@ -2689,40 +2689,65 @@ module rkm_mover_tb;
   // Start, run, verdict
   // ====================================================================
 
-  task automatic power_on(input bit shortest);
-    int core_low;
-    int fabric_low;
-    core_low   = shortest ? CORE_RESET_MIN : 24;
-    fabric_low = shortest ? FABRIC_RESET_MIN : 24;
-    fork
-      begin
-        repeat (core_low) @(posedge clk_core);
-        core_reset_release();
+  // ====================================================================
+  // Power-on
+  // ====================================================================
+
+  // Both resets fall before the first edges, at their minimum length in
+  // the run of both resets and longer elsewhere, and the checks start once
+  // they have acted. Kept out of the main sequence as separate processes.
+  bit powering = 0;
+  bit powered  = 0;
+
+  function automatic bit shortest_power_on();
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    return name == "reset_both";
+  endfunction
+
+  initial begin : core_power_on
+    wait (powering);
+    repeat (shortest_power_on() ? CORE_RESET_MIN : 24) @(posedge clk_core);
+    core_reset_release();
+  end
+
+  initial begin : fabric_power_on
+    wait (powering);
+    repeat (shortest_power_on() ? FABRIC_RESET_MIN : 24) @(posedge clk_fabric);
+    fabric_reset_release();
+  end
+
+  initial begin : core_checks_on
+    wait (powering);
+    repeat (3) @(posedge clk_core);
+    core_checks = 1;
+  end
+
+  initial begin : fabric_checks_on
+    wait (powering);
+    repeat (3) @(posedge clk_fabric);
+    fabric_checks = 1;
+  end
+
+  // Inputs toggle at random while the logic is in reset
+  initial begin : inputs_in_reset
+    wait (powering);
+    while (!rst_core_n || !rst_fabric_n || !core_checks || !fabric_checks) begin
+      @(posedge clk_core);
+      if (shortest_power_on() && !rst_core_n) begin
+        rd_axis_tvalid <= random_word() % 2;
+        rd_axis_tdata  <= random_block();
+        key_valid      <= random_word() % 2;
+        purge_valid    <= random_word() % 2;
+      end else begin
+        rd_axis_tvalid <= 1'b0;
+        key_valid      <= 1'b0;
+        purge_valid    <= 1'b0;
       end
-      begin
-        repeat (fabric_low) @(posedge clk_fabric);
-        fabric_reset_release();
-      end
-      begin
-        // Inputs toggle at random while the logic is in reset
-        while (!rst_core_n || !rst_fabric_n) begin
-          @(posedge clk_core);
-          if (shortest) begin
-            if (!rst_core_n) begin
-              rd_axis_tvalid <= random_word() % 2;
-              rd_axis_tdata  <= random_block();
-              key_valid      <= random_word() % 2;
-              purge_valid    <= random_word() % 2;
-            end else begin
-              rd_axis_tvalid <= 1'b0;
-              key_valid      <= 1'b0;
-              purge_valid    <= 1'b0;
-            end
-          end
-        end
-      end
-    join
-  endtask
+    end
+    powered = 1;
+  end
 
   initial begin : watchdog
     longint limit;
@@ -2772,22 +2797,11 @@ module rkm_mover_tb;
     clear_core_model();
     load_vectors();
 
-    // Both resets fall before the first edges; checks start once they
-    // have acted
     #0.1;
     rst_core_n   = 1'b0;
     rst_fabric_n = 1'b0;
-    fork
-      begin
-        repeat (3) @(posedge clk_core);
-        core_checks = 1;
-      end
-      begin
-        repeat (3) @(posedge clk_fabric);
-        fabric_checks = 1;
-      end
-      power_on(test_name == "reset_both");
-    join
+    powering     = 1;
+    wait (powered);
 
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns));
     case (test_name)
