@@ -22,6 +22,8 @@ Run  Stage reached                    WNS (ps)     TNS (ps)   Hold       Overflo
 4    placement, project flow          -2.3         -32.4      not run    not run   not run       7,784  run04_key_port.rst
 5    placement, project flow          +33.2        0          not run    0 (3)     not run       7,784  run05_placement.rst
 6    placement, landing test          +50.8        0          not run    not run   not run       7,769  run06_landing_test.rst
+7    placement, LVT mapping           +93.0        0          not run    not run   not run       7,776  run07_lvt_mapping.rst
+8    placement, core from LVT netlist +89.7        0          not run    not run   not run       7,779  run07_lvt_mapping.rst
 ===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.

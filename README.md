@@ -4,7 +4,7 @@ Arrowwood-RKM (`rkm_mover`) is the garbage-collection rekey mover of a Key Per I
 
 ![Placed rkm_mover](runs/placed.png)
 
-The picture shows the placed design of flow run 6: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out.
+The picture shows the placed design of flow run 8: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out.
 
 ## Status
 
@@ -14,22 +14,22 @@ The targets of the specification are listed below against the measured figures, 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +50.8 ps, TNS 0 (placement, ideal clocks) | flow run 6 |
-| Fabric clock | 2.5 ns | met, no failing endpoint (placement) | flow run 6 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +89.7 ps, TNS 0 (placement, ideal clocks) | flow run 8 |
+| Fabric clock | 2.5 ns | met, no failing endpoint (placement) | flow run 8 |
 | Scan shift clock | 10 ns | constrained in `shift.sdc`, not yet timed on a placed design | none |
-| Port budgets, drivers, loads, derates | specification's | early sign-off passes lock, placement, sdc, constrained and exceptions in both modes | flow run 6, `--early` |
+| Port budgets, drivers, loads, derates | specification's | early sign-off passes lock, placement, sdc, constrained and exceptions in both modes | flow run 8, `--early` |
 | Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | `signoff --only bench`, run 6 |
 | Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | bench |
-| Scan chains | 8, within 5% | 8 chains of 863 or 864 flip-flops | flow run 6 |
-| Outline and utilization | 1.25:1, 53% of the core less the keep-out | die 207.90 x 166.32 um, core 205.20 x 164.16 um, 52.7% | flow run 6 |
-| South-east keep-out | no cells, macros or M1 to M3 | clean (floorplan check) | flow run 6 |
-| Pin edges, macro orientation | specification's | clean (floorplan check) | flow run 6 |
-| SLVT share | at most 28% of instances | 25.9% of cells and taps | flow run 6 |
+| Scan chains | 8, within 5% | 8 chains of 863 or 864 flip-flops | flow run 8 |
+| Outline and utilization | 1.25:1, 53% of the core less the keep-out | die 207.90 x 166.32 um, core 205.20 x 164.16 um, 52.7% | flow run 8 |
+| South-east keep-out | no cells, macros or M1 to M3 | clean (floorplan check) | flow run 8 |
+| Pin edges, macro orientation | specification's | clean (floorplan check) | flow run 8 |
+| SLVT share | at most 28% of instances | 0% (LVT mapping; repair found no path to swap) | flow run 8 |
 | Static IR drop | at most 3% per rail | not measured (no routed design) | none |
 | Signal layers | M1 to M7 | flow limited to M2 to M7; not routed | none |
-| 256x128 instances | none | none in any netlist or database | flow run 6 |
-| Synthesized cells | at most 80,000 | 62,066 | flow run 6 |
-| Placed instances | about 50,000 (plan) | 63,080 cells and taps, 11 macros | flow run 6 |
+| 256x128 instances | none | none in any netlist or database | flow run 8 |
+| Synthesized cells | at most 80,000 | 64,727 | flow run 8 |
+| Placed instances | about 50,000 (plan) | 63,201 cells and taps, 11 macros | flow run 8 |
 | Mutants caught | 85% of 30, 70% of 20 in control | check passes | `signoff --only mutants`, run 6 |
 
 The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the two engines alone synthesize to about 40,000 cells. The accepted minimum of 8 columns would save about 5,000 cells but doubles the unit interval to 8,256 cycles, which misses the 4,200-cycle target, so the setting stays at 16 (runs/run01_first_synthesis.rst).
