@@ -2686,16 +2686,14 @@ module rkm_mover_tb;
   endtask
 
   // ====================================================================
-  // Start, run, verdict
-  // ====================================================================
-
-  // ====================================================================
   // Power-on
   // ====================================================================
 
   // Both resets fall before the first edges, at their minimum length in
   // the run of both resets and longer elsewhere, and the checks start once
-  // they have acted. Kept out of the main sequence as separate processes.
+  // they have acted. These are separate processes rather than a fork in
+  // the main sequence, because the coverage build splits that sequence and
+  // loses the join of a fork inside it.
   bit powering = 0;
   bit powered  = 0;
 
@@ -2748,6 +2746,10 @@ module rkm_mover_tb;
     end
     powered = 1;
   end
+
+  // ====================================================================
+  // Start, run, verdict
+  // ====================================================================
 
   initial begin : watchdog
     longint limit;
