@@ -61,19 +61,7 @@
       "tests/cases/rkm_units.hex"
     ],
     "seconds": 30,
-    "plusargs": [
-      "+test=workload",
-      "+test=workload_stall",
-      "+test=back_to_back",
-      "+test=drops",
-      "+test=framing",
-      "+test=pins",
-      "+test=keys",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both"
-    ]
+    "plusargs": ["+test=workload", "+test=back_to_back", "+test=drops", "+test=framing", "+test=pins", "+test=keys", "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_both", "+test=workload_stall +seed=1", "+test=workload_stall +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rkm_model.py",
