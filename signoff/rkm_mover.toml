@@ -46,12 +46,26 @@ sdc  = ["flow/constraints/shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after synthesis and the chains are stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_fabric"]
 reason = "lockup latch between the clk_core and clk_fabric parts of scan chain 7"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, so only bit 1 of HTRANS is decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register takes write data above bit 23 (a TABLE write changes bits 23:0 only, PIN_REPAIR uses bits 15:0)"
 
 # ----------------------------------------------------------------------
 # Crossings
@@ -77,8 +91,15 @@ reason = "four-phase request and the enable bit, fabric to core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.acknowledge", "core_ready"]
-reason = "four-phase acknowledge and core ready, core to fabric"
+from   = ["u_regs.acknowledge", "u_tag.sweep_active"]
+reason = "four-phase acknowledge, and core ready taken from the QN of the tag unit's sweep flag, core to fabric"
+
+# The synchronizer bit resets to 1, so a core reset still reported when the
+# fabric reset ends is not taken for a new one
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_reset_report"]
+reason = "core reset report, a level held from the core reset until three core cycles after it, core to fabric"
 
 [[crossing]]
 scheme = "qualified"
