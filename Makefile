@@ -50,7 +50,12 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/rkm_mover/base
 # barred here on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Inputs of the flow's stages, dated by content before every stage, so a
+# checkout or an undone edit does not start the flow again from synthesis
+FLOW_INPUTS = $(wildcard rtl/*.sv flow/*.tcl flow/*.mk flow/constraints/*.sdc)
+RESTAMP     = scripts/restamp.sh build/stamps/flow_inputs.txt $(FLOW_INPUTS)
+
+ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -67,6 +72,19 @@ place: synth
 	$(ORFS) place
 
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
+FINAL_DB  := $(FLOW_RESULTS)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------
+
+.PHONY: cts route finish
+cts: place
+	$(ORFS) cts
+route: cts
+	$(ORFS) route
+finish: route
+	$(ORFS) finish
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------
@@ -106,6 +124,69 @@ picture: place
 	  $(OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------
+# Checks and reports of the finished design
+# ----------------------------------------------------------------------
+
+FINAL_SPEF    := $(FLOW_RESULTS)/6_final.spef
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+# Outline, keep-out, pins, macros, signal layers and the withdrawn RAM on
+# the routed database; utilization is judged at placement above
+.PHONY: final-floorplan-check
+final-floorplan-check: finish
+	CHECK_DB=$(FINAL_DB) CHECK_UTIL= \
+	  CHECK_NETLISTS="$$(ls $(FLOW_RESULTS)/*.v)" \
+	  CHECK_DATABASES="$$(ls $(FLOW_RESULTS)/*.odb | grep -v -x $(FINAL_DB))" \
+	  $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_REPORTS)/final_floorplan_check.log
+
+# Insertion, skew at the port registers, macro clock pins and hold buffers
+.PHONY: clock-report
+clock-report: finish
+	for corner in SS FF; do \
+	  REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(FINAL_SPEF) REPORT_CORNER=$$corner \
+	    REPORT_OUT=$(FLOW_REPORTS)/clock_$$corner.rpt $(OPENROAD) flow/report_clock.tcl || exit 1; \
+	done
+
+# SLVT share against the specification's 28%
+.PHONY: vt-check
+vt-check: finish
+	CHECK_DB=$(FINAL_DB) CHECK_SLVT_LIMIT=28 $(OPENROAD) scripts/vt_check.tcl 2>&1 | tee $(FLOW_REPORTS)/vt_check.log
+
+# Shift through every chain of the final netlist, and the same with two
+# links swapped, which must fail
+.PHONY: final-scan-sim
+final-scan-sim: finish
+	$(MAKE) --no-print-directory scan-sim scan-sim-swapped SCAN_WORK=build/scan_final \
+	  SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+
+# No control output unknown after reset, and the unreset copy must fail
+.PHONY: four-state
+four-state:
+	$(MAKE) --no-print-directory four-state-sim four-state-sim-unreset
+
+OWN_CHECKS := floorplan-check final-floorplan-check clock-report vt-check final-scan-sim four-state
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+HANDOFF_DIR := build/handoff
+
+# One session a corner, so that neither Liberty view mixes the corners
+.PHONY: handoff
+handoff: finish
+	mkdir -p $(HANDOFF_DIR)
+	for corner in SS FF; do \
+	  HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(OPENROAD) flow/handoff.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/rkm_mover.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/rkm_mover.v
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/rkm_mover.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/rkm_mover.sdc
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF_DIR)/
+
+# ----------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------
 
@@ -115,6 +196,18 @@ SIGNOFF_CONFIG := signoff/rkm_mover.toml
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
 
+# The whole sign-off, the hand-off views and the own checks on the
+# finished design. Every step runs even when an earlier one fails; the
+# target fails after them.
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	for check in handoff $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 .PHONY: early
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out build/signoff_early
@@ -123,6 +216,8 @@ early: place
 # with its own checks, the early sign-off and the floorplan targets
 .PHONY: ci
 ci: signoff-ci place place-check early floorplan-check
+
+include scripts/scan/scan.mk
 
 # ORFS's own targets, for example make orfs-gui_floorplan
 orfs-%: $(KIT_STAMP)

@@ -86,6 +86,36 @@ export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export PRE_CTS_TCL  = flow/clock_tree.tcl
+export POST_CTS_TCL = flow/cts_repair.tcl
+
+# The stock repair would run on placement's port budgets. cts_repair.tcl
+# sources this SDC again once the tree is built and repairs after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = flow/constraints/func.sdc
+
+# LVT buffers only, stronger towards the root. Gated subtrees are
+# balanced by level against the free ones.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+    -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+    -root_buf BUFx24_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+
+# ----------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
+
+# ----------------------------------------------------------------------
 # Stage inputs that the stock rules do not list
 # ----------------------------------------------------------------------
 
@@ -95,3 +125,5 @@ $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: build/kit/asap7.stamp
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) flow/pins.tcl flow/scan_stitch.tcl
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_join.tcl flow/vt_share.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------
+# final_rc.tcl    Resistance of the supply layers for the final report
+# ----------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the grid
+# analysis of the final report (PSM-0021). These are the values of the
+# kit's extraction rules.
+
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
