@@ -8,6 +8,12 @@
 
 source flow/clock_join.tcl
 
+# scan_en is held at 0 in the functional mode and at 1 in the shift mode,
+# so no sign-off mode times a path from it. The flow leaves it free only so
+# that the scan paths into SI get hold repair, and its own paths to the SE
+# pins would otherwise be repaired to the core period for nothing.
+set_false_path -from [get_ports scan_en]
+
 # ----------------------------------------------------------------------
 # Setup and hold at both corners
 # ----------------------------------------------------------------------
