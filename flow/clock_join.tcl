@@ -153,8 +153,11 @@ foreach entry $macro_clocks {
     set best   [nearest_candidate $candidates $pin_x $pin_y [expr {$target - $stage_delay}]]
     set tree_net [lindex $best 0]
 
-    # A strong leaf buffer at the tap drives the wire to the gate or the
-    # macro, so the tree net sees one small load however far the macro is
+    # A strong leaf buffer takes the macro off the tree net. For a buffer
+    # macro it stands at the tap and drives the wire to the macro's own
+    # gate, so the tree net sees one small load however far the macro is.
+    # The key and tag macros have no gate, so their leaf stands at the
+    # clock pin to give the macro a sharp edge.
     set stem [regsub {\.u_macro$} $macro_name {}]
     set leaf [odb::dbInst_create $block $leaf_master "$stem.clock_leaf"]
     set leaf_net [odb::dbNet_create $block "$stem.clock_leaf"]
@@ -165,15 +168,22 @@ foreach entry $macro_clocks {
 
     set net [$block findNet $net_name]
     if {$net_name ne "clk_core"} {
-        # gated buffer macro: its gate hangs on the leaf buffer
         set gate_clock [[[$net getFirstOutput] getInst] findITerm CLK]
         $gate_clock disconnect
         $gate_clock connect $leaf_net
         $clock_pin connect $net
+        place_at_driver $leaf $tree_net
     } else {
         $clock_pin connect $leaf_net
+        set macro_box [$macro getBBox]
+        if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+            set leaf_x [expr {[$macro_box xMin] - 2 * $dbu - [$leaf_master getWidth]}]
+        } else {
+            set leaf_x [expr {[$macro_box xMax] + 2 * $dbu}]
+        }
+        $leaf setLocation $leaf_x $pin_y
+        $leaf setPlacementStatus PLACED
     }
-    place_at_driver $leaf $tree_net
     lappend feeds [list $macro_name $feed $target $pin_x $pin_y]
     puts [format "clock_join: %-48s lead %5.1f ps from %s (%.1f ps, %.1f um)" \
         $macro_name $lead [$tree_net getName] [lindex $best 3] [lindex $best 4]]
@@ -204,7 +214,9 @@ foreach feed_entry $feeds {
     if {[lindex $best 0] ne $tree_net} {
         $feed disconnect
         $feed connect [lindex $best 0]
-        place_at_driver [$feed getInst] [lindex $best 0]
+        if {[[[$feed getInst] findITerm Y] getNet] ne [[[$block findInst $macro_name] findITerm clk] getNet]} {
+            place_at_driver [$feed getInst] [lindex $best 0]
+        }
     }
     puts [format "clock_join: %-48s stage %5.1f ps, now from %s (%.1f ps, %.1f um)" \
         $macro_name $stage [[lindex $best 0] getName] [lindex $best 3] [lindex $best 4]]
