@@ -975,8 +975,8 @@ the key staging register sits. The scan pins stay west of the keep-out.
 
 The channel of a buffer pair is 12 x 42 um, 504 um2 of rows. It holds the
 slot's 128-bit write register and 128-bit read register, 93 um2 as scan
-flip-flops. The gated macro clocks are balanced against these registers, so
-few hold buffers are needed. Even three ``HB1xp67_ASAP7_75t_L`` cells
+flip-flops. The macro clocks lead these registers (section 11.6), so few
+hold buffers are needed on the macro inputs. Even three ``HB1xp67_ASAP7_75t_L`` cells
 (0.058 um2) on each of the pair's 148 macro inputs would take only 26 um2,
 which fills the channel to 24%.
 
@@ -1039,16 +1039,52 @@ them is set by the drop analysis of the first routed database.
 11.6 Clock tree and threshold voltages
 --------------------------------------
 
-The core clock enters at the north centre. The tree is built by the
-project's clock script with LVT buffers and M5 wire parasitics. The macro
-clock pins are joined to the register tree after the tree is built and are
-balanced against the channel registers that drive the macros, so that no
-macro is clocked early. The fabric clock enters at the north-west with the
-AHB pins and drives only the fabric logic.
+The core clock enters at the north centre. The project's clock hooks build
+the tree with LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a
+``BUFx24`` root) against the parasitics of M5, and global routing keeps its
+nets on M5 to M7. The tree builder gives the ten clock gates a short tree
+of their own and the registers a six-level tree, and balances the gated
+engine subtrees by level against the free one. The fabric clock enters at
+the north-west with the AHB pins and drives only the fabric logic.
+
+The eleven macro clock pins are taken off their nets before the tree is
+built, so the tree builder does not put them on a tree of their own, and
+are joined to the register tree after it. Each macro gets a ``BUFx12f``
+leaf buffer at a tap of the register tree. The leaf drives the wire to the
+macro's own gate (buffer macros) or to the macro itself (key and tag
+macros), so the tap sees a single small load however far away the macro
+lies.
+
+The tap is chosen so that the macro is clocked ahead of the registers'
+mean arrival. The lead is derived as follows.
+
+* A fakeram input must be held 50 ps after the clock, and the hold
+  uncertainty adds 10 ps. A register's clock-to-output at FF is about
+  45 ps, so a macro clocked with its registers needs about 15 ps of extra
+  delay, less what the data path gives, on each of its inputs at FF. The
+  eleven macros have about 1,200 inputs.
+* Before the tree, the paths into the macros have at least 227 ps of setup
+  slack at SS, and the read paths out of them more than 200 ps (flow run 8).
+* The lead is therefore 100 ps at SS, reduced where a macro's input setup
+  slack is under 200 ps so that 100 ps of it is kept. At FF the tree's
+  delays are about half those at SS, so the lead is about 50 ps there.
+
+A first pass picks the tap from an estimate of the leaf's delay. A second
+pass measures the delay from the tap to the macro clock pin and picks the
+tap again. The achieved arrivals and slews are recorded with the runs.
 
 LVT is the primary threshold. SLVT is used only where slack requires it, at
-most 28% of the instances. The placement of flow run 5 has 6.9% SLVT
-instances.
+most 28% of the instances. The placement of flow run 8 has no SLVT
+instance.
+
+11.7 Routing
+------------
+
+Signals are routed on M2 to M7 and clocks on M5 to M7. M8 and M9 carry
+only the supply straps and pins. The global router's capacity is reduced
+by 25% on every signal layer. After detailed routing, filler cells fill the
+rows, and the GDS is merged from the kit's cell layouts. The fakeram macros
+have no layout in the kit, so they are empty in the GDS.
 
 ==========================================
 12 Budgets
