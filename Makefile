@@ -164,7 +164,13 @@ final-scan-sim: finish
 four-state:
 	$(MAKE) --no-print-directory four-state-sim four-state-sim-unreset
 
-OWN_CHECKS := floorplan-check final-floorplan-check clock-report vt-check final-scan-sim four-state
+# Demand at every macro pin edge from the global route's guides
+.PHONY: congestion-report
+congestion-report: route
+	python3 scripts/pin_edge_congestion.py --guide $(FLOW_RESULTS)/route.guide \
+	  --db $(FLOW_RESULTS)/5_1_grt.odb --work build/congestion | tee $(FLOW_REPORTS)/pin_edge_congestion.rpt
+
+OWN_CHECKS := congestion-report floorplan-check final-floorplan-check clock-report vt-check final-scan-sim four-state
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -194,7 +200,7 @@ SIGNOFF_CONFIG := signoff/rkm_mover.toml
 
 .PHONY: signoff-ci
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # The whole sign-off, the hand-off views and the own checks on the
 # finished design. Every step runs even when an earlier one fails; the
@@ -202,7 +208,7 @@ signoff-ci:
 .PHONY: signoff
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff_full || status=1; \
 	for check in handoff $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \

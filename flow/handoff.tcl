@@ -8,17 +8,7 @@
 #   env HANDOFF_DIR     folder for the views
 
 set corner $::env(HANDOFF_CORNER)
-set libs   build/kit/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        foreach lib [glob $libs/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*] {
-            read_liberty $lib
-        }
-    }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-    read_liberty $libs/$macro.lib
-}
+source flow/corner_libs.tcl
 
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)

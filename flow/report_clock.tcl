@@ -10,17 +10,7 @@
 # One corner a session, so that no figure mixes the corners' delays.
 
 set corner $::env(REPORT_CORNER)
-set libs   build/kit/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        foreach lib [glob $libs/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*] {
-            read_liberty $lib
-        }
-    }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-    read_liberty $libs/$macro.lib
-}
+source flow/corner_libs.tcl
 
 read_db $::env(REPORT_DB)
 set ::clock_tree_built 1
@@ -53,6 +43,18 @@ proc arrival {pin clock} {
     }
     set value [lindex [dict values [dict get $times $clock]] 0]
     return [sta::time_sta_ui $value]
+}
+
+# Arrivals of the given clock at the given pins, skipping pins it misses
+proc arrivals {pins clock} {
+    set values {}
+    foreach pin $pins {
+        set value [arrival $pin $clock]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    return $values
 }
 
 proc spread {values} {
@@ -114,13 +116,7 @@ foreach pin [sta::all_registers -clock_pins] {
 
 out "Clock arrival at $corner, ps (min, mean, max, skew)"
 foreach clock {clk_core clk_fabric} {
-    set values {}
-    foreach {name pin} [array get ::register_clock] {
-        set value [arrival $pin $clock]
-        if {$value ne ""} {
-            lappend values $value
-        }
-    }
+    set values [arrivals [dict values [array get ::register_clock]] $clock]
     if {![llength $values]} {
         out "MISSING $clock: no register has an arrival"
         incr missing
@@ -143,13 +139,7 @@ foreach {interface clock ports} {
     purge_port     clk_core   {purge_*}
     ahb_lite       clk_fabric {ahb_*}
 } {
-    set values {}
-    foreach pin [port_registers $ports] {
-        set value [arrival $pin $clock]
-        if {$value ne ""} {
-            lappend values $value
-        }
-    }
+    set values [arrivals [port_registers $ports] $clock]
     if {![llength $values]} {
         out "MISSING $interface: no port register found"
         incr missing
@@ -169,13 +159,7 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
     set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
     set macro_arrival [arrival $clock_pin clk_core]
     set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != clk"]
-    set values {}
-    foreach pin [register_clock_pins [path_pins -to $inputs]] {
-        set value [arrival $pin clk_core]
-        if {$value ne ""} {
-            lappend values $value
-        }
-    }
+    set values [arrivals [register_clock_pins [path_pins -to $inputs]] clk_core]
     if {$macro_arrival eq "" || ![llength $values]} {
         out "MISSING [get_full_name $cell]: no clock arrival or no input register"
         incr missing

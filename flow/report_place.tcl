@@ -9,17 +9,8 @@
 # Clocks are ideal (no tree yet), scan flip-flops and clock gates are in
 # the netlist, and the SDC brings the derates and uncertainty.
 
-set libs build/kit/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        foreach lib [glob $libs/asap7sc7p5t_${family}_${vt}_SS_nldm_*] {
-            read_liberty $lib
-        }
-    }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-    read_liberty $libs/$macro.lib
-}
+set corner SS
+source flow/corner_libs.tcl
 
 read_db $::env(REPORT_DB)
 read_sdc $::env(REPORT_SDC)
