@@ -851,6 +851,12 @@ is built at 16. The 62,967 instances stay well under the sign-off ceiling of
 80,000 cells, and the utilization stays at the planned 53% because the core
 is sized from the measured cell area.
 
+The RTL is frozen at commit ``1e96be7``, the last commit that changed
+``rtl/``. The floorplan at 53% that goes with it has a die of 207.90 x
+166.32 um (34,578 um2) and a core of 205.20 x 164.16 um, offset by 1.35 um
+and 1.08 um from the die's lower left corner. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 The macro area comes from the kit LEF and is exact. The SRAM Liberty views
 are the kit's fakeram models, with a single typical table each, so every
 macro timing and macro power figure in this document is an estimate that

@@ -137,7 +137,7 @@ proc place_at_driver {inst net} {
     $inst setPlacementStatus PLACED
 }
 
-# Macro, the input pin that it is fed through, its goal and clock pin place
+# Macro, the tap buffer input that feeds it, its goal and clock pin place
 set feeds {}
 
 foreach entry $macro_clocks {
@@ -153,28 +153,33 @@ foreach entry $macro_clocks {
     set best   [nearest_candidate $candidates $pin_x $pin_y [expr {$target - $stage_delay}]]
     set tree_net [lindex $best 0]
 
-    # A strong leaf buffer takes the macro off the tree net. For a buffer
-    # macro it stands at the tap and drives the wire to the macro's own
-    # gate, so the tree net sees one small load however far the macro is.
-    # The key and tag macros have no gate, so their leaf stands at the
-    # clock pin to give the macro a sharp edge.
+    # A tap buffer at the tree net drives the wire towards the macro, so
+    # the tree net sees one small load however far the macro is. It feeds
+    # the buffer macro's own gate, or for the ungated key and tag macros a
+    # leaf buffer at the clock pin, which gives the macro a sharp edge.
     set stem [regsub {\.u_macro$} $macro_name {}]
-    set leaf [odb::dbInst_create $block $leaf_master "$stem.clock_leaf"]
-    set leaf_net [odb::dbNet_create $block "$stem.clock_leaf"]
-    $leaf_net setSigType CLOCK
-    set feed [$leaf findITerm A]
+    set tap [odb::dbInst_create $block $leaf_master "$stem.clock_tap"]
+    set tap_net [odb::dbNet_create $block "$stem.tap_clock"]
+    $tap_net setSigType CLOCK
+    set feed [$tap findITerm A]
     $feed connect $tree_net
-    [$leaf findITerm Y] connect $leaf_net
+    [$tap findITerm Y] connect $tap_net
+    place_at_driver $tap $tree_net
 
     set net [$block findNet $net_name]
     if {$net_name ne "clk_core"} {
         set gate_clock [[[$net getFirstOutput] getInst] findITerm CLK]
         $gate_clock disconnect
-        $gate_clock connect $leaf_net
+        $gate_clock connect $tap_net
         $clock_pin connect $net
-        place_at_driver $leaf $tree_net
     } else {
+        set leaf [odb::dbInst_create $block $leaf_master "$stem.clock_leaf"]
+        set leaf_net [odb::dbNet_create $block "$stem.leaf_clock"]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $tap_net
+        [$leaf findITerm Y] connect $leaf_net
         $clock_pin connect $leaf_net
+
         set macro_box [$macro getBBox]
         if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
             set leaf_x [expr {[$macro_box xMin] - 2 * $dbu - [$leaf_master getWidth]}]
@@ -214,9 +219,7 @@ foreach feed_entry $feeds {
     if {[lindex $best 0] ne $tree_net} {
         $feed disconnect
         $feed connect [lindex $best 0]
-        if {[[[$feed getInst] findITerm Y] getNet] ne [[[$block findInst $macro_name] findITerm clk] getNet]} {
-            place_at_driver [$feed getInst] [lindex $best 0]
-        }
+        place_at_driver [$feed getInst] [lindex $best 0]
     }
     puts [format "clock_join: %-48s stage %5.1f ps, now from %s (%.1f ps, %.1f um)" \
         $macro_name $stage [[lindex $best 0] getName] [lindex $best 3] [lindex $best 4]]
