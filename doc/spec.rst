@@ -1056,10 +1056,11 @@ the north-west with the AHB pins and drives only the fabric logic.
 The eleven macro clock pins are taken off their nets before the tree is
 built, so the tree builder does not put them on a tree of their own, and
 are joined to the register tree after it. Each macro gets a ``BUFx12f``
-leaf buffer at a tap of the register tree. The leaf drives the wire to the
-macro's own gate (buffer macros) or to the macro itself (key and tag
-macros), so the tap sees a single small load however far away the macro
-lies.
+tap buffer at a net of the register tree, which drives the wire towards the
+macro, so the tree net sees a single small load however far away the macro
+lies. The tap buffer feeds the buffer macro's own gate, which stands at the
+macro's clock pin. The key and tag macros have no gate, and a second
+``BUFx12f`` leaf buffer at their clock pin gives them a sharp edge.
 
 The tap is chosen so that the macro is clocked ahead of the registers'
 mean arrival. The lead is derived as follows.
@@ -1075,9 +1076,8 @@ mean arrival. The lead is derived as follows.
   slack is under 200 ps so that 100 ps of it is kept. At FF the tree's
   delays are about half those at SS, so the lead is about 50 ps there.
 
-A first pass picks the tap from an estimate of the leaf's delay. A second
-pass measures the delay from the tap to the macro clock pin and picks the
-tap again. The achieved arrivals and slews are recorded with the runs.
+A first pass picks the tap from an estimate of the delay from the tap to
+the macro. A second pass measures that delay and picks the tap again. The achieved arrivals and slews are recorded with the runs.
 
 LVT is the primary threshold. SLVT is used only where slack requires it, at
 most 28% of the instances. The placement of flow run 8 has no SLVT

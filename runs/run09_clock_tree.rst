@@ -48,29 +48,32 @@ few early tree nets lie within 50 um of the edge macros. The macros landed
 between 85 ps ahead of and 59 ps behind the registers' mean (data-key macro
 +59.4 ps), and the tree step inserted 6,361 hold buffers.
 
-The join was changed in two steps. Every macro now gets a ``BUFx12f`` leaf
-buffer. For a buffer macro it stands at the tap and drives the wire to the
-macro's gate. For the ungated key and tag macros it stands at the clock pin,
-because a leaf at the tap gave those pins a slew of 172 to 190 ps at SS. A
-second pass measures the delay from the tap to the macro and picks the tap
-again. The table compares the first join with the final one.
+The join was changed in three steps. First, every macro got a ``BUFx12f``
+leaf buffer at the tap, driving the wire to the macro's gate or to the
+macro. That gave the ungated key and tag macros a clock pin slew of 172 to
+190 ps at SS. Second, their leaf moved to the clock pin, which took the
+long wire onto the tap nets and raised the register skew at SS from 31.6 to
+42.6 ps. The final join has a tap buffer at the tree net for every macro,
+driving the buffer macro's gate or a leaf buffer at the key or tag macro's
+pin. A second pass measures the delay from the tap to the macro and picks
+the tap again. The table compares the first and the final join, on the
+same tree.
 
 ========================================  ====================  ====================
 Figure                                    First join            Final join
 ========================================  ====================  ====================
-Macro arrival against registers' mean     -84.6 to +59.4 ps     -102.1 to -46.5 ps
-Lead over each macro's input registers    (not measured)        +38.9 to +105.9 ps
-Slew at the macro clock pins, SS          (not measured)        27.1 to 35.3 ps
-Worst slew in the clock network, SS       190 ps (key macros)   133.2 ps (key leaf input)
-Hold buffers after the tree step          6,361                 4,767 (second join)
+Macro arrival against registers' mean     -84.6 to +59.4 ps     -103.2 to -25.6 ps
+Lead over each macro's input registers    (not measured)        +29.4 to +104.1 ps
+Slew at the macro clock pins, SS          (not measured)        26.8 to 35.3 ps
+Worst slew in the clock network, SS       190 ps (key macros)   103.7 ps (a gate input)
+Register skew, SS                         31.6 ps               31.6 ps
+Hold buffers after the tree step          6,361                 4,666 (flow run 10)
 ========================================  ====================  ====================
 
-The hold-buffer figure of the final column comes from the second join,
-which differed from the final one only in where the key and tag leaves
-stood. Of the 6,361 buffers of the first join, 2,380 drove a scan input
-directly and 440 a macro input, and 2,243 drove another hold buffer. The
-scan chains are stitched by place across the gated engine subtrees, so most
-of the hold work is on the scan paths.
+Of the 6,361 buffers of the first join, 2,380 drove a scan input directly,
+440 a macro input and 2,243 another hold buffer. The scan chains are
+stitched by place across the gated engine subtrees, so most of the hold
+work is on the scan paths.
 
 3 Repair after the tree
 =======================
@@ -91,7 +94,8 @@ The second repair then found no setup miss.
 4 Global route
 ==============
 
-The global route of the second join had no overflow on any layer.
+The global route after the first step of the join had no overflow on any
+layer.
 
 ::
 
@@ -110,5 +114,7 @@ met after four resizes and two buffers) and inserted 45 hold buffers.
 5 Not checked in this run
 =========================
 
-The join's final form was timed on the tree of this run but not routed
-here. Flow run 10, the rebuild from a clean checkout, routes it.
+The join's final form was timed on the tree of this run, and its hold
+repair and routing were left to flow run 10, the rebuild from a clean
+checkout. Detailed routing of run 9 was stopped after its start, so that
+run 10 had the memory and the cores.
