@@ -1791,6 +1791,14 @@ module rkm_mover_tb;
     if (units[first + 3].accept_edge <= stall_until)
       fail("fourth header taken before the program stream moved");
     settle("units back to back, stalled", 4 * UNIT_CYCLES);
+
+    // Second header late, so the inverse engine ends its derive before the
+    // forward engine has run the tweaks. A gap of 3,840 to 3,900 idle cycles
+    // lands the header after the inverse engine's last pair of the first
+    // unit and before the forward engine's.
+    queue_record(2);
+    queue_unit(3, record_header(3), UNIT_BEATS, 0, 3880);
+    settle("header while the forward engine ends a unit", 3 * UNIT_CYCLES);
     finish_checks("back_to_back");
   endtask
 
