@@ -1,0 +1,68 @@
+.. ----------------------------------------------------------------------
+.. run10_clean_rebuild.rst    Flow run 10, make signoff from a checkout
+.. ----------------------------------------------------------------------
+
+###########################################
+Run 10: make signoff from a clean checkout
+###########################################
+
+Run 10 is ``make signoff NUM_CORES=8`` in a fresh clone with an empty home
+folder and an empty build folder. Synthesis, floorplan and placement ran
+from the clone's first commit. The clock-tree step was started again after
+two fixes to the clock join that run 9 had found (the final tap and leaf
+buffers, and net names apart from instance names). The flow's inputs are
+dated by content, so the earlier stages, whose inputs had not changed,
+were kept. Their figures equal those of run 8.
+
+1 Stages
+========
+
+The figures of each stage are listed below, from the flow's logs and
+reports. Timing after the tree is the flow's own, with both corners loaded.
+
+======================================  ===========================================
+Figure                                  Run 10
+======================================  ===========================================
+Synthesized cells                       64,727
+Utilization at placement                52.7% (floorplan check PASS)
+Setup after placement, SS, ideal        +89.7 ps
+Register skew after the tree, SS       31.6 ps (run 9 trial of the same join)
+Macro clock leads, SS                   +29.4 to +104.1 ps over their input registers
+Hold buffers, tree step                 4,666
+SLVT share after the tree               0.14% (92 of 64,802 cells)
+Global-route overflow                   0 on every layer, 533,111 um of wire
+Setup after repair at global route      WNS +8.29 ps, TNS 0
+Hold after repair at global route, FF   +14.82 ps (flow margin 15 ps), 52 more buffers
+clk_core minimum period at global route 900.71 ps
+Slew, capacitance, fanout violations    0 at global route
+Standard-cell area at global route      8,410 um2 (7,779 um2 at placement)
+======================================  ===========================================
+
+The log lines behind the global-route figures are these.
+
+::
+
+   [INFO GRT-0018] Total wirelength: 533111 um
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 52 hold buffers.
+   worst slack max 8.29
+   clk_core period_min = 900.71 fmax = 1110.23
+   max slew violation count 0
+   max cap violation count 0
+
+2 Detailed routing stopped by memory
+====================================
+
+Detailed routing needed 24 GB at eight threads. The landing test's
+rebuild and a sign-off run with mutant proofs ran beside it, and the
+kernel stopped the router in its second iteration, 69 minutes in.
+
+::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 50% with 20393 violations.
+       elapsed time = 00:20:36, memory = 22419.04 (MB).
+   Command terminated by signal 9
+
+Routing was started again from the global route, as ``make signoff
+NUM_CORES=12`` in the same clone, with nothing large beside it.
