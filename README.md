@@ -8,29 +8,33 @@ The picture shows the placed design of flow run 8: input slots in the south-west
 
 ## Status
 
-The RTL, the testbench and the flow through placement are complete at full size. The design is **not signed off**: the clock tree, routing, GDS and the full sign-off run have not been done yet, so only the figures below stand. RTL freeze has not been declared.
+The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10) has reached detailed routing with its own clock hooks, and its full sign-off run has not completed yet, so the figures below stop at global routing. Detailed routing, GDS, IR drop, DRC, LVS and the sign-off timing with extracted parasitics are still to be measured. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
 
 The targets of the specification are listed below against the measured figures, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +89.7 ps, TNS 0 (placement, ideal clocks) | flow run 8 |
-| Fabric clock | 2.5 ns | met, no failing endpoint (placement) | flow run 8 |
-| Scan shift clock | 10 ns | constrained in `shift.sdc`, not yet timed on a placed design | none |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +8.29 ps, TNS 0 after repair at global route (flow's figure, both corners loaded); +89.7 ps at placement with ideal clocks | flow runs 10 and 8 |
+| Fabric clock | 2.5 ns | met (placement) | flow run 8 |
+| Scan shift clock | 10 ns | constrained in `shift.sdc`, timed only by sign-off | none yet |
+| Hold at FF | 0 | +14.82 ps after repair at global route, with the flow's 15 ps margin | flow run 10 |
 | Port budgets, drivers, loads, derates | specification's | early sign-off passes lock, placement, sdc, constrained and exceptions in both modes | flow run 8, `--early` |
-| Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | `signoff --only bench`, run 6 |
+| Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | `signoff --only bench` |
 | Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | bench |
-| Scan chains | 8, within 5% | 8 chains of 863 or 864 flip-flops | flow run 8 |
+| Scan chains | 8, within 5% | 8 chains of 863 or 864 flip-flops; shift simulation passes through every chain | flow runs 8 and 9 |
 | Outline and utilization | 1.25:1, 53% of the core less the keep-out | die 207.90 x 166.32 um, core 205.20 x 164.16 um, 52.7% | flow run 8 |
 | South-east keep-out | no cells, macros or M1 to M3 | clean (floorplan check) | flow run 8 |
 | Pin edges, macro orientation | specification's | clean (floorplan check) | flow run 8 |
-| SLVT share | at most 28% of instances | 0% (LVT mapping; repair found no path to swap) | flow run 8 |
-| Static IR drop | at most 3% per rail | not measured (no routed design) | none |
-| Signal layers | M1 to M7 | flow limited to M2 to M7; not routed | none |
+| SLVT share | at most 28% of instances | 0.14% after the tree | flow run 10 |
+| Clock tree | macro clocks joined after the tree | register skew 31.6 ps at SS, macros 29 to 104 ps ahead of their input registers, 4,666 hold buffers | flow runs 9 and 10 |
+| Global route | no overflow | 0 on every layer | flow runs 9 and 10 |
+| Static IR drop | at most 3% per rail | not measured yet | none |
+| Signal layers | M1 to M7 | flow limited to M2 to M7, clocks to M5 to M7 | flow run 10 |
 | 256x128 instances | none | none in any netlist or database | flow run 8 |
 | Synthesized cells | at most 80,000 | 64,727 | flow run 8 |
 | Placed instances | about 50,000 (plan) | 63,201 cells and taps, 11 macros | flow run 8 |
-| Mutants caught | 85% of 30, 70% of 20 in control | check passes | `signoff --only mutants`, run 6 |
+| Coverage | 90% of lines and branches | check passes, in the landing test | `signoff --only coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | check passes, one control survivor | `signoff --only mutants` |
 
 The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the two engines alone synthesize to about 40,000 cells. The accepted minimum of 8 columns would save about 5,000 cells but doubles the unit interval to 8,256 cycles, which misses the 4,200-cycle target, so the setting stays at 16 (runs/run01_first_synthesis.rst).
 
@@ -42,11 +46,11 @@ The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the 
 | `tb/` | top-level testbench `rkm_mover_tb.sv`, macro model `tb/models/fakeram7_64x256.sv`, unit benches under `tb/unit/` |
 | `model/` | Python reference model (AES-256, XTS-AES-256, unit rules, engine schedule) and its tests |
 | `tests/cases/` | generated unit vectors and the bad inputs of the project's own checks |
-| `flow/` | kit set-up, constraints by mode, ORFS configuration and hooks (floorplan, macros, pins, power grid, scan) |
-| `scripts/` | floorplan and placement target check, scan shift simulation, four-state simulation |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | kit set-up, constraints by mode, ORFS configuration and hooks (floorplan, macros, pins, power grid, scan, clock tree, routing layers, final report), hand-off views, clock report |
+| `scripts/` | floorplan and placement target checks, SLVT check, pin-edge congestion report, scan shift simulation, four-state simulation, content dating of the flow's inputs |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
-| `runs/` | table of runs and records of the runs that decided something |
+| `runs/` | table of runs, records of the runs that decided something, layout pictures |
 
 ## Tools
 
@@ -54,16 +58,22 @@ The build needs the chip tools installed on the machine: Yosys with read_slang, 
 
 ## Building and testing
 
-The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/rkm_mover.toml --only lock,design,bench,mutants`, the flow through placement with its placement check (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan target check.
+The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/rkm_mover.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its placement check (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan target check.
+
+`make signoff` rebuilds the design from the checkout to GDS, runs the whole `signoff run signoff/rkm_mover.toml` in both modes at both corners, writes the hand-off views and runs the project's own checks. It takes about three hours and runs outside CI.
 
 | Command | Does |
 |---|---|
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit/` without the withdrawn 256x128 views |
-| `make synth`, `make floorplan`, `make place` | the flow stages, databases under `build/flow/` |
+| `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, databases under `build/flow/` |
+| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/handoff/` |
+| `make signoff` | everything above, the full sign-off and the own checks |
 | `make place-report`, `make picture` | placed timing report and layout picture |
-| `make floorplan-check`, `make place-check`, `make check-faults` | the project's own checks, and each of them failing on its bad inputs |
-| `make -f scripts/scan/scan.mk scan-sim` | shift simulation through every chain of the stitched netlist |
-| `make -f scripts/scan/scan.mk four-state-sim` | four-state Icarus simulation, no control output unknown after reset |
+| `make floorplan-check`, `make final-floorplan-check`, `make place-check`, `make check-faults` | floorplan, layer and placement targets, and each check failing on its bad inputs |
+| `make clock-report` | insertion, skew at the port registers, macro clock pins and hold buffers, at SS and at FF |
+| `make vt-check` | SLVT share of the final database against 28% |
+| `make congestion-report` | global-route demand along every macro pin edge |
+| `make final-scan-sim`, `make four-state` | shift through every chain of the final netlist (and failing with two links swapped), four-state simulation (and failing with a control register unreset) |
 | `python3 -m unittest discover -s model` | reference model tests |
 
-`build/` may be a link to a folder outside the checkout. Every stage is rebuilt from committed files.
+`build/` may be a link to a folder outside the checkout. Every stage is rebuilt from committed files. The flow's inputs are dated by their content before every stage (`scripts/restamp.sh`), so a fresh checkout or an undone edit does not restart the flow from synthesis.
