@@ -50,6 +50,17 @@ The log lines behind the global-route figures are these.
    max slew violation count 0
    max cap violation count 0
 
+An early sign-off run on the globally routed database (``signoff run
+--early 5_1_grt.odb``) passed lock, placement, exceptions, constrained and
+sdc in both modes.
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 284 s
+   PASS  constrained  19 of 19 items passed, 285 s
+   PASS  sdc          21 of 21 items passed, 285 s
+   figures: timed_endpoints=30370 exceptions=14 excepted_endpoints=362 max_delays_ns=13.409
+
 2 Detailed routing stopped by memory
 ====================================
 
