@@ -1286,7 +1286,9 @@ runs and what each covers are listed below.
    * - ``back_to_back``
      - two and three units back to back from idle, steady state, program
        stream stalled while both output slots are full, header to keys in at
-       most 6 cycles, header held one cycle behind a table update
+       most 6 cycles, header held one cycle behind a table update, a header
+       3,880 cycles after a unit so that the inverse engine waits for late
+       tweaks
    * - ``drops``
      - generation mismatch at the start and at the end, slot without a key,
        cause priority, drop counters, unpins of units dropped at their start
@@ -1327,13 +1329,26 @@ runs and what each covers are listed below.
 
 The flow runs below close the physical findings of the design review.
 
-* The first clock-tree run records the slew and arrival at every macro clock
-  pin against its channel registers, and the number of hold buffers.
-* The first global route records the congestion and overflow around each
-  macro pin edge. The probe on the placement of flow run 5 found no overflow
-  (section 11.4).
+* The clock-tree runs record the slew and arrival at every macro clock pin
+  against its channel registers, and the number of hold buffers (flow runs
+  9 and 10).
+* The global routes record the overflow, none in flow runs 9 and 10, and
+  the demand along each macro pin edge from the route guides
+  (``make congestion-report``).
 * The utilization check on the first placed database must read 53% against
   the core less the keep-out. It reads 52.7% on flow run 5 (section 11.1).
+
+One control mutant survives. It inverts the load condition of the fabric
+response register in ``rkm_ahb_regs``, so the register keeps the value of
+the cycle before the acknowledge is seen. The two values differ only when
+the core's response changes within the last fabric cycle before the
+synchronized acknowledge, which takes a second core access or a core reset
+inside about 5 ns. The core reset keeps the core not ready for about 268
+core cycles, and a stale acknowledge behind a fabric reset is excluded by
+the 16-cycle minimum reset. No AHB-Lite master and reset sequence at the
+specified clocks has been found that shows it. At a fabric period of
+400 ns, outside the specification, the design returns the swept entry and
+the mutant the old data.
 
 The clock-domain crossing check of sign-off covers the synchronizers and
 qualified crossings of section 7. The testbench's runs, coverage and mutants
