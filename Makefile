@@ -192,6 +192,12 @@ handoff: finish
 	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/rkm_mover.sdc
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF_DIR)/
 
+# Clock nets of the routed design, for the README
+.PHONY: routed-picture
+routed-picture: finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FINAL_DB) PICTURE_PNG=$(FLOW_WORK)/routed_clocks.png PICTURE_CLOCKS=1 \
+	  $(OPENROAD) flow/picture.tcl
+
 # ----------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------

@@ -2,11 +2,17 @@
 # picture.tcl    Layout picture of a database
 # ----------------------------------------------------------------------
 # Usage: PICTURE_DB=in.odb PICTURE_PNG=out.png openroad -exit -no_init flow/picture.tcl
+#   env PICTURE_CLOCKS  1 to show only the clock nets of a routed design
 # Runs without a display; supply nets are hidden so the cells show.
 
 read_db $::env(PICTURE_DB)
 
-save_image -width 900 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE_PNG)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_CLOCKS)] && $::env(PICTURE_CLOCKS)} {
+    lappend options -display_option {Nets/Signal false}
+    set width 700
+} else {
+    set width 900
+}
+
+save_image -width $width {*}$options $::env(PICTURE_PNG)

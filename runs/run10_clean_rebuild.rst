@@ -77,3 +77,39 @@ kernel stopped the router in its second iteration, 69 minutes in.
 
 Routing was started again from the global route, as ``make signoff
 NUM_CORES=12`` in the same clone, with nothing large beside it.
+
+3 Detailed route and finish
+===========================
+
+The second detailed route converged in 79 minutes (26 GB peak) with no
+violation and no antenna violation. The finish step filled the rows,
+extracted parasitics and merged the GDS.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 419518 um.
+   Total number of vias = 728010.
+
+The flow's final report (extracted parasitics, read once for both corners)
+gives the figures below. They are the flow's own and not sign-off's.
+
+======================================  ===========================================
+Figure                                  Run 10, final
+======================================  ===========================================
+Setup WNS / TNS                         +2.04 ps / 0
+Hold, worst                             +8.13 ps
+clk_core minimum period                 906.96 ps
+Slew over the 320 ps Liberty limit      27 pins, worst 353.9 ps (``_111364_/A2``)
+Capacitance over its limit              1 pin, 25.12 fF against 23.04 fF (``_097237_/Y``)
+Static drop, flow's own estimate        VDD 4.52%, VSS 5.01% at 116 mW
+Cells                                   64,862 standard cells, 4,794 taps, 96,776 fillers
+======================================  ===========================================
+
+The slew and capacitance misses appeared only with the detailed wiring, since
+global route had none. The flow's drop estimate uses its own activity and
+feeds the grid at every top strap, so the sign-off figure at the workload's
+power is the one that counts.
+

@@ -26,7 +26,7 @@ Run  Stage reached                    WNS (ps)     TNS (ps)   Hold       Overflo
 7    placement, LVT mapping           +93.0        0          not run    not run   not run       7,776  run07_lvt_mapping.rst
 8    placement, core from LVT netlist +89.7        0          not run    not run   not run       7,779  run07_lvt_mapping.rst
 9    global route, clock join trials  +8.6 (4)     0          +14.9 (4)  0         not run       8,416  run09_clock_tree.rst
-10   global route, clean checkout     +8.3 (4)     0          +14.8 (4)  0         (5)           8,410  run10_clean_rebuild.rst
+10   GDS, clean checkout              +2.0 (4)     0          +8.1 (4)   0         0             8,410  run10_clean_rebuild.rst
 ===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -34,10 +34,9 @@ Run  Stage reached                    WNS (ps)     TNS (ps)   Hold       Overflo
 and rails reaching into the keep-out. The scan stitch, a supply connection
 after placement and a cut of the row above the keep-out followed.
 (3) Global-route probe on the placed database, outside the flow's stages.
-(4) The flow's own figures after repair at global route, with global-route
-parasitics and both corners loaded. Hold is at FF with the flow's 15 ps
-margin. Area from run 9 on is the standard-cell area at global route.
-(5) Detailed routing of run 10 was stopped by the kernel at its second
-iteration when the machine ran out of memory, and started again.
+(4) The flow's own figures, with both corners loaded: run 9 after repair at
+global route, run 10 from the final report with extracted parasitics. Area
+from run 9 on is the standard-cell area at global route. The DRC column
+of run 10 is the router's marker count.
 
 The sign-off run that decided something is recorded in mutants_baseline.rst.

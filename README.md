@@ -2,22 +2,23 @@
 
 Arrowwood-RKM (`rkm_mover`) is the garbage-collection rekey mover of a Key Per I/O SSD controller. It takes XTS-AES-256 ciphertext in 4 KiB data units from the channel read path on a 128-bit AXI4-Stream, decrypts each unit with the keys of its source slot, encrypts it again with the keys of its destination slot, and passes it to the program path on a second AXI4-Stream. A 256-entry tag table maps each key tag to its slots and generation and counts the erase blocks in flight, two 64x256 macros hold the data and tweak keys of 64 slots, and ping-pong buffers of 256x64 macro pairs hold two units on each side. The block runs at 1.1 GHz on ASAP7 with eleven SRAM macros, and AHB-Lite on a 400 MHz fabric clock reaches its configuration and counters.
 
-![Placed rkm_mover](runs/placed.png)
+![Routed rkm_mover, clock nets](runs/routed_clocks.png)
 
-The picture shows the placed design of flow run 8: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out.
+The picture shows the macros and the routed clock nets of flow run 10, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10) has reached detailed routing with its own clock hooks, and its full sign-off run has not completed yet, so the figures below stop at global routing. Detailed routing, GDS, IR drop, DRC, LVS and the sign-off timing with extracted parasitics are still to be measured. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
+The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10, `make signoff`) reached GDS with its own clock hooks and a detailed route without violations. Its full sign-off run had not completed when this was written, so the timing below is the flow's own, from its final report with extracted parasitics, and sign-off's figures for timing, IR drop, DRC and LVS are still to be read. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
 
 The targets of the specification are listed below against the measured figures, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +8.29 ps, TNS 0 after repair at global route (flow's figure, both corners loaded); +89.7 ps at placement with ideal clocks | flow runs 10 and 8 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +2.04 ps, TNS 0 (flow's final report, extracted parasitics); +89.7 ps at placement with ideal clocks | flow runs 10 and 8 |
 | Fabric clock | 2.5 ns | met (placement) | flow run 8 |
 | Scan shift clock | 10 ns | constrained in `shift.sdc`, timed only by sign-off | none yet |
-| Hold at FF | 0 | +14.82 ps after repair at global route, with the flow's 15 ps margin | flow run 10 |
+| Hold at FF | 0 | +8.13 ps (flow's final report) | flow run 10 |
+| Slew and capacitance | Liberty's | 27 pins over the 320 ps slew limit (worst 353.9 ps) and 1 over its capacitance limit after detailed routing, to be repaired by ECO | flow run 10 |
 | Port budgets, drivers, loads, derates | specification's | early sign-off passes lock, placement, sdc, constrained and exceptions in both modes | flow run 8, `--early` |
 | Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | `signoff --only bench` |
 | Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | bench |
@@ -27,9 +28,10 @@ The targets of the specification are listed below against the measured figures, 
 | Pin edges, macro orientation | specification's | clean (floorplan check) | flow run 8 |
 | SLVT share | at most 28% of instances | 0.14% after the tree | flow run 10 |
 | Clock tree | macro clocks joined after the tree | register skew 31.6 ps at SS, macros 29 to 104 ps ahead of their input registers, 4,666 hold buffers | flow runs 9 and 10 |
-| Global route | no overflow | 0 on every layer | flow runs 9 and 10 |
-| Static IR drop | at most 3% per rail | not measured yet | none |
-| Signal layers | M1 to M7 | flow limited to M2 to M7, clocks to M5 to M7 | flow run 10 |
+| Global route | no overflow | 0 on every layer, WNS +8.29 ps after repair | flow runs 9 and 10 |
+| Static IR drop | at most 3% per rail | flow's own estimate 4.52% VDD, 5.01% VSS at 116 mW; sign-off figure still to be read | flow run 10 |
+| Signal layers | M1 to M7 | routed on M2 to M7 (no wire on M8 or M9), clocks on M5 to M7 | flow run 10 |
+| Detailed route | no violation | 0 router violations, 0 antenna violations, 419,518 um of wire | flow run 10 |
 | 256x128 instances | none | none in any netlist or database | flow run 8 |
 | Synthesized cells | at most 80,000 | 64,727 | flow run 8 |
 | Placed instances | about 50,000 (plan) | 63,201 cells and taps, 11 macros | flow run 8 |
