@@ -101,3 +101,14 @@ set_max_delay $tester_period -ignore_clock_latency -from [get_ports rst_fabric_n
 
 # The release is synchronized, so removal is not checked at the port
 set_false_path -hold -from [get_ports rst_fabric_n]
+
+# ----------------------------------------------------------------------
+# Between the clocks
+# ----------------------------------------------------------------------
+
+# With scan_en high every flip-flop takes SI, and the only chain that
+# passes between the clocks runs from core to fabric flip-flops through the
+# lockup latch. A fabric-to-core path therefore carries no shift data, and
+# its hold is not checked in this mode. The functional mode does not time
+# these paths either, because the clocks are asynchronous there.
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
