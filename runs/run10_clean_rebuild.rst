@@ -113,3 +113,52 @@ global route had none. The flow's drop estimate uses its own activity and
 feeds the grid at every top strap, so the sign-off figure at the workload's
 power is the one that counts.
 
+
+4 Sign-off
+==========
+
+The full ``signoff run signoff/rkm_mover.toml -j 12`` of ``make signoff``
+read the routed database, its GDS and the final netlist. The worst path of
+each mode, corner and check is listed below, from
+``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of that run. Slacks are
+in ps.
+
+=====  ======  =====  =======  ===================================================
+Mode   Corner  Check  Slack    Path
+=====  ======  =====  =======  ===================================================
+func   SS      setup  +2.4     ``pg_axis_tready`` to ``u_tx.pg_axis_tdata[11]``
+func   SS      hold   +32.9    ``key_data[51]`` to ``u_keys.staging[243]``
+func   TT      setup  +109.3   ``pg_axis_tready`` to ``u_tx.pg_axis_tdata[11]``
+func   TT      hold   +19.1    ``scan_in[3]`` to ``u_ctrl.output_header[0][103]``
+func   FF      setup  +166.3   ``pg_axis_tready`` to ``u_tx.pg_axis_tdata[11]``
+func   FF      hold   +9.6     ``key_data[51]`` to ``u_keys.staging[243]``
+shift  SS      setup  +4,653   ``scan_lockup_fabric`` to ``u_regs.core_request_write_data[22]``
+shift  SS      hold   -123.6   ``u_regs.request`` to ``u_regs.u_core_sync.stage_first``
+shift  TT      setup  +4,728   ``scan_lockup_fabric`` to ``u_regs.core_request_write_data[22]``
+shift  TT      hold   -97.0    ``u_regs.request`` to ``u_regs.u_core_sync.stage_first``
+shift  FF      setup  +4,769   ``scan_lockup_fabric`` to ``u_regs.core_request_write_data[22]``
+shift  FF      hold   -88.3    ``u_regs.core_request_write_data[21]`` to ``u_tag.u_table.u_macro``
+=====  ======  =====  =======  ===================================================
+
+The functional mode meets setup and hold at every corner. The shift
+mode's hold misses (57, 78 and 90 endpoints at SS, TT and FF) are all from
+clk_fabric to clk_core in the reports' worst paths: the functional
+crossings, which the shift mode timed because both clocks carry the tester
+clock there. No scan chain passes from fabric to core flip-flops, so the
+shift constraints now declare those paths free of a hold check, with the
+reason written. That change came after this run, and its timing has not
+been run again.
+
+::
+
+   FAIL  slack        39 of 42 items passed, 222 s
+           fail hold/shift/SS: -0.12358 ns (at least 0), u_regs.request$_SDFFE_PP0P_/QN to u_regs.u_core_sync.stage_first$_SDFF_PP0_/D; 57 of 14997 endpoints miss, by 3.16 ns in all
+   FAIL  electrical   5 of 13 items passed, 220 s
+           fail slew/func/SS: 27 pins over; worst _111364_/A2 0.3539 ns (at most 0.32), _118667_/A2 0.3539 ns (at most 0.32)
+           fail capacitance/func/FF: 3 pins over; worst _097237_/Y 25.44 fF (at most 23.04), _097223_/Y 24.36 fF (at most 23.04)
+   ERROR rtl          0 of 1 items passed, 284 s
+           error run: read_slang: yosys exited with -9: no output
+
+The slew and capacitance misses are those of the flow's final report and
+need an ECO on the routed database. The ``rtl`` check was stopped by the
+kernel for memory while eleven other checks ran beside it.

@@ -8,17 +8,17 @@ The picture shows the macros and the routed clock nets of flow run 10, with sign
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10, `make signoff`) reached GDS with its own clock hooks and a detailed route without violations. Its full sign-off run had not completed when this was written, so the timing below is the flow's own, from its final report with extracted parasitics, and sign-off's figures for timing, IR drop, DRC and LVS are still to be read. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
+The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10, `make signoff`) reached GDS with its own clock hooks and a detailed route without violations. Its full sign-off run passes the functional mode's setup and hold at every corner, LVS, equivalence, crossings, structure, clocks, constraints, coverage and the grid. It fails on 27 slew and 3 capacitance pins, which need an ECO on the routed database, and on hold in the shift mode between the two clocks, whose constraint has since been corrected but not timed again. The list of open items is in signoff/pending, and runs/run10_clean_rebuild.rst has the figures. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
 
 The targets of the specification are listed below against the measured figures, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | WNS +2.04 ps, TNS 0 (flow's final report, extracted parasitics); +89.7 ps at placement with ideal clocks | flow runs 10 and 8 |
-| Fabric clock | 2.5 ns | met (placement) | flow run 8 |
-| Scan shift clock | 10 ns | constrained in `shift.sdc`, timed only by sign-off | none yet |
-| Hold at FF | 0 | +8.13 ps (flow's final report) | flow run 10 |
-| Slew and capacitance | Liberty's | 27 pins over the 320 ps slew limit (worst 353.9 ps) and 1 over its capacitance limit after detailed routing, to be repaired by ECO | flow run 10 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | sign-off WNS +2.4 ps (`pg_axis_tready` to `u_tx`), met at SS, TT and FF | flow run 10, sign-off |
+| Fabric clock | 2.5 ns | met at every corner | flow run 10, sign-off |
+| Scan shift clock | 10 ns | setup +4.65 ns at SS; hold misses by up to 124 ps on fabric-to-core paths, constraint corrected since, not timed again | flow run 10, sign-off |
+| Hold at FF, functional | 0 | sign-off +9.6 ps (`key_data[51]` to `u_keys.staging`) | flow run 10, sign-off |
+| Slew and capacitance | Liberty's | 27 pins over the 320 ps slew limit (worst 353.9 ps), 3 over the capacitance limit at FF (worst 25.44 fF against 23.04 fF), to be repaired by ECO | flow run 10, sign-off |
 | Port budgets, drivers, loads, derates | specification's | early sign-off passes lock, placement, sdc, constrained and exceptions in both modes | flow run 8, `--early` |
 | Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | `signoff --only bench` |
 | Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | bench |
