@@ -161,4 +161,29 @@ been run again.
 
 The slew and capacitance misses are those of the flow's final report and
 need an ECO on the routed database. The ``rtl`` check was stopped by the
-kernel for memory while eleven other checks ran beside it.
+kernel for memory while eleven other checks ran beside it, since its Yosys
+read of the final netlist takes about 18 GB.
+
+The run ended as follows. The pending list was committed after it started,
+so the verdict reads FAIL and not OPEN.
+
+::
+
+   PASS  bench        16 of 16 items passed, 2220 s
+   PASS  gatesim      24 of 24 items passed, 2290 s
+   PASS  drc          3 of 3 items passed, 2327 s
+   PASS  power        4 of 4 items passed, 2337 s
+   PASS  routing      5 of 5 items passed, 2353 s
+   PASS  mutants      2 of 2 items passed, 2364 s
+   PASS  ir           2 of 2 items passed, 2465 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL rkm_mover (not signed off): 25 passed; failed: rtl, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_unit_cycles=4128 synth_cells=64716 die_area_um2=34578 core_area_um2=33686 cell_area_um2=8270.2 wire_length_um=4.1713e+05 power_mw=75.456 period_ns=0.909 setup_slack_ns=0.002427 hold_slack_ns=-0.12358
+
+The static drop at the workload's 75.5 mW is 1.14% on VDD (7.99 mV) and
+1.09% on VSS (7.60 mV), within the 3% limit. DRC ran on 72 of the die's 357
+windows, as sign-off samples them, and its 41,166 markers lie in 14 rules
+that stock blocks break too. The fakeram macros have no layout, so DRC and
+LVS take them as their LEF pins, and their power is the specification's
+figure. The mutant survivor is the response register of ``rkm_ahb_regs``
+(specification, section 14).

@@ -8,7 +8,7 @@ The picture shows the macros and the routed clock nets of flow run 10, with sign
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10, `make signoff`) reached GDS with its own clock hooks and a detailed route without violations. Its full sign-off run passes the functional mode's setup and hold at every corner, LVS, equivalence, crossings, structure, clocks, constraints, coverage and the grid. It fails on 27 slew and 3 capacitance pins, which need an ECO on the routed database, and on hold in the shift mode between the two clocks, whose constraint has since been corrected but not timed again. The list of open items is in signoff/pending, and runs/run10_clean_rebuild.rst has the figures. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
+The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10, `make signoff`) reached GDS with its own clock hooks and a detailed route without violations. Its full sign-off run ended with SIGNOFF FAIL, 25 checks passed and 4 failed. It passes the functional mode's setup and hold at every corner, the testbench on the RTL and both netlists (gatesim 24 of 24), coverage, mutants, equivalence, crossings, structure, clocks, constraints, routing, the grid, IR drop, power, DRC and LVS. It fails on 27 slew and 3 capacitance pins, which need an ECO on the routed database, on hold in the shift mode between the two clocks, whose constraint has since been corrected, on the `rtl` check, which ran out of memory, and on `record`, which has no recorded run yet. The list of open items is in signoff/pending, and runs/run10_clean_rebuild.rst has the figures. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
 
 The targets of the specification are listed below against the measured figures, each with the run that gave it.
 
@@ -29,7 +29,8 @@ The targets of the specification are listed below against the measured figures, 
 | SLVT share | at most 28% of instances | 0.14% after the tree | flow run 10 |
 | Clock tree | macro clocks joined after the tree | register skew 31.6 ps at SS, macros 29 to 104 ps ahead of their input registers, 4,666 hold buffers | flow runs 9 and 10 |
 | Global route | no overflow | 0 on every layer, WNS +8.29 ps after repair | flow runs 9 and 10 |
-| Static IR drop | at most 3% per rail | flow's own estimate 4.52% VDD, 5.01% VSS at 116 mW; sign-off figure still to be read | flow run 10 |
+| Static IR drop | at most 3% per rail | VDD 1.14%, VSS 1.09% at the workload's 75.5 mW (TT) | flow run 10, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 72 of 357 windows, as sign-off samples them) | flow run 10, sign-off |
 | Signal layers | M1 to M7 | routed on M2 to M7 (no wire on M8 or M9), clocks on M5 to M7 | flow run 10 |
 | Detailed route | no violation | 0 router violations, 0 antenna violations, 419,518 um of wire | flow run 10 |
 | 256x128 instances | none | none in any netlist or database | flow run 8 |
