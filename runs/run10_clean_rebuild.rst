@@ -187,3 +187,16 @@ that stock blocks break too. The fakeram macros have no layout, so DRC and
 LVS take them as their LEF pins, and their power is the specification's
 figure. The mutant survivor is the response register of ``rkm_ahb_regs``
 (specification, section 14).
+
+The ``rtl`` check was then run alone (``--only rtl -j 2``, 23 minutes). It
+fails, and its cause has not been analysed. Equivalence of the final with
+the synthesized netlist and the testbench on both netlists pass.
+
+::
+
+   FAIL  rtl          3 of 6 items passed, 1378 s
+           fail outputs: 2 of 176 outputs differ from the RTL: key_ready, rd_axis_tready
+           fail registers: 1406 of 6761 registers' next states differ from the RTL: u_fifo.entry[1][0], ...
+           fail macros: 54 of 1173 macro inputs differ from the RTL: u_tag.u_table.u_macro/addr_in[0], ...
+           note: 412 registers of the RTL have no partner: u_ctrl.output_ticket[1][1], u_ctrl.output_ticket[1][0], u_fifo.entry[2][126], ...
+           note: 164 registers of the final netlist have no partner: _121537_, _121538_, _121539_, _121540_, scan_lockup_fabric and 159 more

@@ -8,7 +8,7 @@ The picture shows the macros and the routed clock nets of flow run 10, with sign
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10, `make signoff`) reached GDS with its own clock hooks and a detailed route without violations. Its full sign-off run ended with SIGNOFF FAIL, 25 checks passed and 4 failed. It passes the functional mode's setup and hold at every corner, the testbench on the RTL and both netlists (gatesim 24 of 24), coverage, mutants, equivalence, crossings, structure, clocks, constraints, routing, the grid, IR drop, power, DRC and LVS. It fails on 27 slew and 3 capacitance pins, which need an ECO on the routed database, on hold in the shift mode between the two clocks, whose constraint has since been corrected, on the `rtl` check, which ran out of memory, and on `record`, which has no recorded run yet. The list of open items is in signoff/pending, and runs/run10_clean_rebuild.rst has the figures. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
+The design is **not signed off**. The RTL, the testbench and the flow are complete at full size. The clean rebuild (flow run 10, `make signoff`) reached GDS with its own clock hooks and a detailed route without violations. Its full sign-off run ended with SIGNOFF FAIL, 25 checks passed and 4 failed. It passes the functional mode's setup and hold at every corner, the testbench on the RTL and both netlists (gatesim 24 of 24), coverage, mutants, equivalence, crossings, structure, clocks, constraints, routing, the grid, IR drop, power, DRC and LVS. It fails on 27 slew and 3 capacitance pins, which need an ECO on the routed database, on hold in the shift mode between the two clocks, whose constraint has since been corrected, on the `rtl` check, and on `record`, which has no recorded run yet. The `rtl` check ran out of memory in the full run. Run alone, it finds 1,406 registers whose next state differs from the RTL and 412 RTL registers without a partner in the netlist, while equivalence with the synthesized netlist and the gate simulations pass. Its cause has not been analysed yet. The list of open items is in signoff/pending, and runs/run10_clean_rebuild.rst has the figures. RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it has a die of 207.90 x 166.32 um and a core of 205.20 x 164.16 um.
 
 The targets of the specification are listed below against the measured figures, each with the run that gave it.
 
