@@ -200,3 +200,19 @@ the synthesized netlist and the testbench on both netlists pass.
            fail macros: 54 of 1173 macro inputs differ from the RTL: u_tag.u_table.u_macro/addr_in[0], ...
            note: 412 registers of the RTL have no partner: u_ctrl.output_ticket[1][1], u_ctrl.output_ticket[1][0], u_fifo.entry[2][126], ...
            note: 164 registers of the final netlist have no partner: _121537_, _121538_, _121539_, _121540_, scan_lockup_fabric and 159 more
+
+5 Own checks of make signoff
+============================
+
+``flow/report_clock.tcl`` on the final database with its extracted
+parasitics (runs/run10_clock_SS.rpt) reads a register skew of 30.4 ps at
+SS with a mean insertion of 240.6 ps, a skew of 2.9 to 24.6 ps at the port
+registers of each interface, macro clock leads of +30.4 to +106.1 ps over
+their input registers, macro clock pin slews of 26.3 to 33.9 ps and a worst
+clock-network slew of 93.6 ps. The design has 4,718 hold buffers. The
+pin-edge demand from the route guides is in runs/run10_pin_edge_congestion.rpt.
+
+The floorplan check of the placed database passes. The same check on the
+routed database stops after its outline, keep-out cell and row rules,
+because its wire rules call a method that this OpenROAD lacks
+(signoff/pending).
