@@ -146,8 +146,10 @@ clk_fabric to clk_core in the reports' worst paths: the functional
 crossings, which the shift mode timed because both clocks carry the tester
 clock there. No scan chain passes from fabric to core flip-flops, so the
 shift constraints now declare those paths free of a hold check, with the
-reason written. That change came after this run, and its timing has not
-been run again.
+reason written. With that change the slack check was run again on the
+same database (``--only slack``), and every mode, corner and check passes.
+The shift mode's worst hold is then +9.6 ps at FF (``key_data[51]`` to
+``u_keys.staging[243]``), and its worst setup +4,653 ps at SS.
 
 ::
 
@@ -209,7 +211,7 @@ parasitics (runs/run10_clock_SS.rpt) reads a register skew of 30.4 ps at
 SS with a mean insertion of 240.6 ps, a skew of 2.9 to 24.6 ps at the port
 registers of each interface, macro clock leads of +30.4 to +106.1 ps over
 their input registers, macro clock pin slews of 26.3 to 33.9 ps and a worst
-clock-network slew of 93.6 ps. The design has 4,718 hold buffers. The
+clock-network slew of 93.6 ps. The design has 4,718 hold buffers. The FF report is runs/run10_clock_FF.rpt. The
 pin-edge demand from the route guides is in runs/run10_pin_edge_congestion.rpt.
 
 The floorplan check of the placed database passes. The same check on the
