@@ -45,6 +45,7 @@ scan-sim:
 
 # Two links swapped: the shift test must fail
 scan-sim-swapped:
+	mkdir -p $(SCAN_WORK)/swapped
 	$(PYTHON) scripts/scan/swap_links.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --output $(SCAN_WORK)/swapped/stitched.v
 	! $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_WORK)/swapped/stitched.v --chains $(SCAN_CHAINS) \
