@@ -214,7 +214,18 @@ their input registers, macro clock pin slews of 26.3 to 33.9 ps and a worst
 clock-network slew of 93.6 ps. The design has 4,718 hold buffers. The FF report is runs/run10_clock_FF.rpt. The
 pin-edge demand from the route guides is in runs/run10_pin_edge_congestion.rpt.
 
-The floorplan check of the placed database passes. The same check on the
-routed database stops after its outline, keep-out cell and row rules,
-because its wire rules call a method that this OpenROAD lacks
-(signoff/pending).
+The own checks gave the results below.
+
+===========================  =========================================================
+Check                        Result on run 10
+===========================  =========================================================
+Hand-off views               GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC written
+Floorplan, placed database   PASS (utilization 52.7%)
+Floorplan, routed database   stops after the outline, keep-out cell and row rules: its
+                             wire rules call dbWire getShapes, which this OpenROAD
+                             lacks (signoff/pending)
+SLVT share                   PASS, 0.15%
+Scan shift, final netlist    PASS, 8 chains of 863 or 864 flip-flops
+Scan shift, swapped links    did not run: the output folder was missing (fixed since)
+Four-state simulation        PASS, and FAIL as it must with a control register unreset
+===========================  =========================================================
