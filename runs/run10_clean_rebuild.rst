@@ -226,6 +226,6 @@ Floorplan, routed database   stops after the outline, keep-out cell and row rule
                              lacks (signoff/pending)
 SLVT share                   PASS, 0.15%
 Scan shift, final netlist    PASS, 8 chains of 863 or 864 flip-flops
-Scan shift, swapped links    did not run: the output folder was missing (fixed since)
+Scan shift, swapped links    FAIL as it must (1,467 mismatches), run after make signoff, whose run stopped on a missing folder (fixed)
 Four-state simulation        PASS, and FAIL as it must with a control register unreset
 ===========================  =========================================================

@@ -22,12 +22,12 @@ The targets of the specification are listed below against the measured figures, 
 | Port budgets, drivers, loads, derates | specification's | early sign-off passes lock, placement, sdc, constrained and exceptions in both modes | flow run 8, `--early` |
 | Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | `signoff --only bench` |
 | Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | bench |
-| Scan chains | 8, within 5% | 8 chains of 863 or 864 flip-flops; shift simulation passes through every chain | flow runs 8 and 9 |
+| Scan chains | 8, within 5% | 8 chains of 863 or 864 flip-flops; shift simulation of the final netlist passes through every chain | flow run 10 |
 | Outline and utilization | 1.25:1, 53% of the core less the keep-out | die 207.90 x 166.32 um, core 205.20 x 164.16 um, 52.7% | flow run 8 |
 | South-east keep-out | no cells, macros or M1 to M3 | clean (floorplan check) | flow run 8 |
 | Pin edges, macro orientation | specification's | clean (floorplan check) | flow run 8 |
-| SLVT share | at most 28% of instances | 0.14% after the tree | flow run 10 |
-| Clock tree | macro clocks joined after the tree | register skew 31.6 ps at SS, macros 29 to 104 ps ahead of their input registers, 4,666 hold buffers | flow runs 9 and 10 |
+| SLVT share | at most 28% of instances | 0.15% of the final design | flow run 10 |
+| Clock tree | macro clocks joined after the tree | routed: register skew 30.4 ps at SS, macros 30 to 106 ps ahead of their input registers, macro clock slew at most 33.9 ps, 4,718 hold buffers | flow run 10 |
 | Global route | no overflow | 0 on every layer, WNS +8.29 ps after repair | flow runs 9 and 10 |
 | Static IR drop | at most 3% per rail | VDD 1.14%, VSS 1.09% at the workload's 75.5 mW (TT) | flow run 10, sign-off |
 | DRC and LVS | no class of error beyond a stock block's | both pass (DRC on 72 of 357 windows, as sign-off samples them) | flow run 10, sign-off |
