@@ -28,14 +28,14 @@ The tree builder made these trees, as its log lists them.
 
 The register arrivals after the tree are listed below.
 
-=============  =====  ==========  ==========
-Clock          Corner Mean (ps)   Skew (ps)
-=============  =====  ==========  ==========
-clk_core       SS     263.8       31.6
-clk_core       FF     163.1       27.5
-clk_fabric     SS     83.3        5.2
-clk_fabric     FF     53.2        5.6
-=============  =====  ==========  ==========
+=============  ======  ==========  ==========
+Clock          Corner  Mean (ps)   Skew (ps)
+=============  ======  ==========  ==========
+clk_core       SS      263.8       31.6
+clk_core       FF      163.1       27.5
+clk_fabric     SS      83.3        5.2
+clk_fabric     FF      53.2        5.6
+=============  ======  ==========  ==========
 
 2 Macro clock join
 ==================

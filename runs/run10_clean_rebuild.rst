@@ -20,23 +20,23 @@ were kept. Their figures equal those of run 8.
 The figures of each stage are listed below, from the flow's logs and
 reports. Timing after the tree is the flow's own, with both corners loaded.
 
-======================================  ===========================================
+======================================  =================================================
 Figure                                  Run 10
-======================================  ===========================================
+======================================  =================================================
 Synthesized cells                       64,727
 Utilization at placement                52.7% (floorplan check PASS)
 Setup after placement, SS, ideal        +89.7 ps
-Register skew after the tree, SS       31.6 ps (run 9 trial of the same join)
+Register skew after the tree, SS        31.6 ps (run 9 trial of the same join)
 Macro clock leads, SS                   +29.4 to +104.1 ps over their input registers
 Hold buffers, tree step                 4,666
 SLVT share after the tree               0.14% (92 of 64,802 cells)
 Global-route overflow                   0 on every layer, 533,111 um of wire
 Setup after repair at global route      WNS +8.29 ps, TNS 0
 Hold after repair at global route, FF   +14.82 ps (flow margin 15 ps), 52 more buffers
-clk_core minimum period at global route 900.71 ps
+                                        clk_core minimum period at global route 900.71 ps
 Slew, capacitance, fanout violations    0 at global route
 Standard-cell area at global route      8,410 um2 (7,779 um2 at placement)
-======================================  ===========================================
+======================================  =================================================
 
 The log lines behind the global-route figures are these.
 
@@ -96,9 +96,9 @@ extracted parasitics and merged the GDS.
 The flow's final report (extracted parasitics, read once for both corners)
 gives the figures below. They are the flow's own and not sign-off's.
 
-======================================  ===========================================
+======================================  =================================================
 Figure                                  Run 10, final
-======================================  ===========================================
+======================================  =================================================
 Setup WNS / TNS                         +2.04 ps / 0
 Hold, worst                             +8.13 ps
 clk_core minimum period                 906.96 ps
@@ -106,7 +106,7 @@ Slew over the 320 ps Liberty limit      27 pins, worst 353.9 ps (``_111364_/A2``
 Capacitance over its limit              1 pin, 25.12 fF against 23.04 fF (``_097237_/Y``)
 Static drop, flow's own estimate        VDD 4.52%, VSS 5.01% at 116 mW
 Cells                                   64,862 standard cells, 4,794 taps, 96,776 fillers
-======================================  ===========================================
+======================================  =================================================
 
 The slew and capacitance misses appeared only with the detailed wiring, since
 global route had none. The flow's drop estimate uses its own activity and
@@ -216,9 +216,9 @@ pin-edge demand from the route guides is in runs/run10_pin_edge_congestion.rpt.
 
 The own checks gave the results below.
 
-===========================  =========================================================
+===========================  =========================================================================================================
 Check                        Result on run 10
-===========================  =========================================================
+===========================  =========================================================================================================
 Hand-off views               GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC written
 Floorplan, placed database   PASS (utilization 52.7%)
 Floorplan, routed database   stops after the outline, keep-out cell and row rules: its
@@ -228,4 +228,4 @@ SLVT share                   PASS, 0.15%
 Scan shift, final netlist    PASS, 8 chains of 863 or 864 flip-flops
 Scan shift, swapped links    FAIL as it must (1,467 mismatches), run after make signoff, whose run stopped on a missing folder (fixed)
 Four-state simulation        PASS, and FAIL as it must with a control register unreset
-===========================  =========================================================
+===========================  =========================================================================================================

@@ -2,9 +2,9 @@
 .. runs.rst    Table of flow and sign-off runs
 .. ----------------------------------------------------------------------
 
-##############
+################
 Runs of the flow
-##############
+################
 
 Every run is at full size, SBOX_COLUMNS = 16, at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty on clk_core.
@@ -14,20 +14,20 @@ a note says otherwise.
 
 The runs and their figures are listed below.
 
-===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
-Run  Stage reached                    WNS (ps)     TNS (ps)   Hold       Overflow  DRC markers   Area   Record
-===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
-1    synthesis                        +78.8 (1)    0          not run    not run   not run       7,394  run01_first_synthesis.rst
-2    placement, no chains             +19.9        0          not run    not run   not run       7,902  (2)
-3    placement, scan chains           -14.6        -155.0     not run    not run   not run       7,902  run03_header_path.rst
-4    placement, project flow          -2.3         -32.4      not run    not run   not run       7,784  run04_key_port.rst
-5    placement, project flow          +33.2        0          not run    0 (3)     not run       7,784  run05_placement.rst
-6    placement, landing test          +50.8        0          not run    not run   not run       7,769  run06_landing_test.rst
-7    placement, LVT mapping           +93.0        0          not run    not run   not run       7,776  run07_lvt_mapping.rst
-8    placement, core from LVT netlist +89.7        0          not run    not run   not run       7,779  run07_lvt_mapping.rst
-9    global route, clock join trials  +8.6 (4)     0          +14.9 (4)  0         not run       8,416  run09_clock_tree.rst
-10   GDS, clean checkout              +2.0 (4)     0          +8.1 (4)   0         0             8,410  run10_clean_rebuild.rst
-===  ===============================  ===========  =========  =========  ========  ============  =====  ==========
+===  ================================  ===========  =========  =========  ========  ============  =====  ==========
+Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overflow  DRC markers   Area   Record
+===  ================================  ===========  =========  =========  ========  ============  =====  ==========
+1    synthesis                         +78.8 (1)    0          not run    not run   not run       7,394  run01_first_synthesis.rst
+2    placement, no chains              +19.9        0          not run    not run   not run       7,902  (2)
+3    placement, scan chains            -14.6        -155.0     not run    not run   not run       7,902  run03_header_path.rst
+4    placement, project flow           -2.3         -32.4      not run    not run   not run       7,784  run04_key_port.rst
+5    placement, project flow           +33.2        0          not run    0 (3)     not run       7,784  run05_placement.rst
+6    placement, landing test           +50.8        0          not run    not run   not run       7,769  run06_landing_test.rst
+7    placement, LVT mapping            +93.0        0          not run    not run   not run       7,776  run07_lvt_mapping.rst
+8    placement, core from LVT netlist  +89.7        0          not run    not run   not run       7,779  run07_lvt_mapping.rst
+9    global route, clock join trials   +8.6 (4)     0          +14.9 (4)  0         not run       8,416  run09_clock_tree.rst
+10   GDS, clean checkout               +2.0 (4)     0          +8.1 (4)   0         0             8,410  run10_clean_rebuild.rst
+===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
 (2) Run 2 failed the placement check on open scan inputs, loose supply pins
