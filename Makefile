@@ -110,7 +110,7 @@ floorplan-check: place
 # tests/cases and passing on the placed database
 .PHONY: check-faults
 check-faults: place
-	tclsh scripts/check_faults.tcl $(PLACED_DB) build/checks
+	tclsh scripts/check_faults.tcl $(PLACED_DB) build/checks $(wildcard $(FINAL_DB))
 
 .PHONY: place-report
 place-report: place

@@ -99,6 +99,142 @@ proc on_low_layer {layer} {
     return [expr {$layer ne "NULL" && [$layer getNumber] in $low_layers}]
 }
 
+# Routed wires are decoded once here, and the layers that each signal wire
+# reaches are kept for the layer rule below
+set decoder [odb::dbWireDecoder]
+set opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    lset opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+foreach layer [$tech getLayers] {
+    set layer_name($layer) [$layer getName]
+    set layer_low($layer)  [on_low_layer $layer]
+}
+
+# Bottom and top layer of a via, and the box of its M1 to M3 shapes about
+# its origin (empty when it has none)
+proc via_reach {via} {
+    global via_cache
+    if {![info exists via_cache($via)]} {
+        set reach {}
+        foreach box [$via getBoxes] {
+            if {![on_low_layer [$box getTechLayer]]} {
+                continue
+            }
+            if {$reach eq {}} {
+                set reach [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                lassign $reach x1 y1 x2 y2
+                set reach [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                                [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+            }
+        }
+        set via_cache($via) [list [$via getBottomLayer] [$via getTopLayer] $reach]
+    }
+    return $via_cache($via)
+}
+
+# Patch rectangles are read from the wire's own entries, because this odb
+# gives Tcl neither the decoder's rectangle nor a shape for it. Entry
+# layout: the RECT entry holds x1, three operand entries follow with y1,
+# x2 and y2, all relative to the last point. Any other layout is reported.
+proc patch_box {wire id x y} {
+    set rect_entry    14
+    set operand_entry 11
+    if {([$wire getOpcode $id] & 31) != $rect_entry} {
+        return {}
+    }
+    foreach offset {1 2 3} {
+        if {([$wire getOpcode [expr {$id + $offset}]] & 31) != $operand_entry} {
+            return {}
+        }
+    }
+    lassign [list [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                  [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]] x1 y1 x2 y2
+    if {$x1 > $x2 || $y1 > $y2} {
+        return {}
+    }
+    return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+}
+
+# Every segment, via and patch of a routed wire. Returns the routing layers
+# that the wire reaches and the M1 to M3 layers on which it enters the
+# keep-out. A via is judged by its top layer for the layer rule, because
+# the bottom of every VIA12 lands on an M1 cell pin.
+proc read_wire {wire} {
+    global decoder opcodes layer_name layer_low dbu keepout_x1 keepout_y1 keepout_x2 keepout_y2
+    array set reached {}
+    array set entered {}
+    set points 0
+    set x 0
+    set y 0
+    $decoder begin $wire
+    while {[set opcode [lindex $opcodes [$decoder next]]] ne "END_DECODE"} {
+        switch $opcode {
+            PATH - JUNCTION - SHORT - VWIRE {
+                set layer [$decoder getLayer]
+                set points 0
+            }
+            POINT - POINT_EXT {
+                set last_x $x
+                set last_y $y
+                if {$opcode eq "POINT"} {
+                    lassign [$decoder getPoint] x y
+                } else {
+                    lassign [$decoder getPoint_ext] x y
+                }
+                if {[incr points] == 1} {
+                    continue
+                }
+                set reached($layer_name($layer)) 1
+                # Shapes are taken from odb only for segments that end within
+                # 1 um of the box, far wider than any M1 to M3 wire
+                if {$layer_low($layer) && min($x, $last_x) < $keepout_x2 + $dbu && max($x, $last_x) > $keepout_x1 - $dbu
+                        && min($y, $last_y) < $keepout_y2 + $dbu && max($y, $last_y) > $keepout_y1 - $dbu} {
+                    set shape [$wire getShape [$decoder getJunctionId]]
+                    if {[low_shape $shape]} {
+                        set entered($layer_name($layer)) 1
+                    }
+                    $shape -delete
+                }
+            }
+            VIA - TECH_VIA {
+                if {$opcode eq "VIA"} {
+                    set via [$decoder getVia]
+                } else {
+                    set via [$decoder getTechVia]
+                }
+                lassign [via_reach $via] bottom top reach
+                set reached($layer_name($top)) 1
+                if {$reach ne {}} {
+                    lassign $reach x1 y1 x2 y2
+                    if {$x + $x1 < $keepout_x2 && $x + $x2 > $keepout_x1 && $y + $y1 < $keepout_y2 && $y + $y2 > $keepout_y1} {
+                        set entered($layer_name($bottom)) 1
+                    }
+                }
+                set layer [expr {$layer eq $bottom ? $top : $bottom}]
+            }
+            RECT {
+                set reached($layer_name($layer)) 1
+                if {!$layer_low($layer)} {
+                    continue
+                }
+                set box [patch_box $wire [$decoder getJunctionId] $x $y]
+                if {$box eq {}} {
+                    set label "$layer_name($layer) patch unreadable"
+                    set entered($label) 1
+                    continue
+                }
+                lassign $box x1 y1 x2 y2
+                if {$x1 < $keepout_x2 && $x2 > $keepout_x1 && $y1 < $keepout_y2 && $y2 > $keepout_y1} {
+                    set entered($layer_name($layer)) 1
+                }
+            }
+        }
+    }
+    return [list [lsort [array names reached]] [lsort [array names entered]]]
+}
+
 set shapes {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -122,11 +258,9 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[on_low_layer [$shape getTechLayer]] && [low_shape $shape]} {
-                lappend shapes "[$net getName]/[[$shape getTechLayer] getName]"
-                break
-            }
+        lassign [read_wire $wire] wire_layers([$net getName]) entered
+        foreach layer $entered {
+            lappend shapes "[$net getName]/$layer"
         }
     }
 }
@@ -334,14 +468,12 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {![info exists wire_layers([$net getName])]} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $signal_layers} {
-            lappend off_layer "[$net getName] [$layer getName]"
+    foreach layer $wire_layers([$net getName]) {
+        if {$layer ni $signal_layers} {
+            lappend off_layer "[$net getName] $layer"
             break
         }
     }
