@@ -107,7 +107,8 @@ floorplan-check: place
 	  $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_REPORTS)/floorplan_check.log
 
 # The two checks above, each seen failing on the bad inputs under
-# tests/cases and passing on the placed database
+# tests/cases and passing on the placed database, and the wire rules
+# the same way on the final database once it exists
 .PHONY: check-faults
 check-faults: place
 	tclsh scripts/check_faults.tcl $(PLACED_DB) build/checks $(wildcard $(FINAL_DB))
@@ -210,11 +211,17 @@ signoff-ci:
 
 # The whole sign-off, the hand-off views and the own checks on the
 # finished design. Every step runs even when an earlier one fails; the
-# target fails after them.
+# target fails after them. The rtl check alone reads the design into
+# 19 GB, so sign-off runs fewer checks at once than the flow has threads.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff_full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full || status=1; \
 	for check in handoff $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
