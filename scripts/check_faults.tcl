@@ -60,6 +60,19 @@ proc edited_copy {case base} {
     set edit $work/edit.tcl
     set channel [open $edit w]
     puts $channel "read_db $base"
+    puts $channel {
+        # Encoder that extends the wire of the first routed signal net
+        proc routed_wire_encoder {} {
+            foreach net [[ord::get_db_block] getNets] {
+                if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    set encoder [odb::dbWireEncoder]
+                    $encoder append [$net getWire]
+                    return $encoder
+                }
+            }
+            error "check_faults: no routed signal net"
+        }
+    }
     puts $channel "source $case"
     puts $channel "write_db $copy"
     close $channel

@@ -6,16 +6,8 @@
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
-set net {}
-foreach candidate [$block getNets] {
-    if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] ne "NULL"} {
-        set net $candidate
-        break
-    }
-}
 
-set encoder [odb::dbWireEncoder]
-$encoder append [$net getWire]
+set encoder [routed_wire_encoder]
 $encoder newPath [[ord::get_db_tech] findLayer M3] ROUTED
 set x [expr {[$core xMax] - 20000}]
 $encoder addPoint $x [expr {[$core yMin] + 10000}]

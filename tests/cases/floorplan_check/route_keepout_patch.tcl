@@ -6,17 +6,9 @@
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
-set net {}
-foreach candidate [$block getNets] {
-    if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] ne "NULL"} {
-        set net $candidate
-        break
-    }
-}
 
 # One point and a patch about it, so no segment carries the shape
-set encoder [odb::dbWireEncoder]
-$encoder append [$net getWire]
+set encoder [routed_wire_encoder]
 $encoder newPath [[ord::get_db_tech] findLayer M2] ROUTED
 $encoder addPoint [expr {[$core xMax] - 20000}] [expr {[$core yMin] + 20000}]
 $encoder addRect -100 -9 100 9

@@ -7,16 +7,8 @@
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set tech  [ord::get_db_tech]
-set net {}
-foreach candidate [$block getNets] {
-    if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] ne "NULL"} {
-        set net $candidate
-        break
-    }
-}
 
-set encoder [odb::dbWireEncoder]
-$encoder append [$net getWire]
+set encoder [routed_wire_encoder]
 $encoder newPath [$tech findLayer M1] ROUTED
 $encoder addPoint [expr {[$core xMax] - 25000}] [expr {[$core yMin] + 25000}]
 $encoder addTechVia [$tech findVia VIA12]

@@ -6,16 +6,8 @@
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
-set net {}
-foreach candidate [$block getNets] {
-    if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] ne "NULL"} {
-        set net $candidate
-        break
-    }
-}
 
-set encoder [odb::dbWireEncoder]
-$encoder append [$net getWire]
+set encoder [routed_wire_encoder]
 $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
 set y [expr {[$die yMax] / 2}]
 $encoder addPoint [expr {[$die xMax] / 2}] $y

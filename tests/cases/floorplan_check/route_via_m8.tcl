@@ -7,16 +7,8 @@
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set tech  [ord::get_db_tech]
-set net {}
-foreach candidate [$block getNets] {
-    if {[$candidate getSigType] eq "SIGNAL" && [$candidate getWire] ne "NULL"} {
-        set net $candidate
-        break
-    }
-}
 
-set encoder [odb::dbWireEncoder]
-$encoder append [$net getWire]
+set encoder [routed_wire_encoder]
 $encoder newPath [$tech findLayer M7] ROUTED
 $encoder addPoint [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]
 $encoder addTechVia [$tech findVia VIA78]
