@@ -72,7 +72,7 @@ place: synth
 	$(ORFS) place
 
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
-FINAL_DB  := $(FLOW_RESULTS)/6_final.odb
+ROUTED_DB := $(FLOW_RESULTS)/6_final.odb
 
 # ----------------------------------------------------------------------
 # Clock tree, routing and finish
@@ -86,6 +86,24 @@ route: cts
 finish: route
 	$(ORFS) finish
 OPENROAD  := openroad -exit -no_init -threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------
+# Electrical repair on the routed design
+# ----------------------------------------------------------------------
+
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/rkm_mover/eco
+ECO_GDS     := $(ECO_RESULTS)/6_final.gds
+FINAL_DB    := $(ECO_RESULTS)/6_final.odb
+
+.PHONY: eco
+eco: finish
+	$(RESTAMP) && $(MAKE) --no-print-directory $(ECO_GDS)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DB) flow/eco_repair.tcl flow/eco_route.tcl flow/wire_decode.tcl
+	$(ORFS) FLOW_VARIANT=eco ECO_BASE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------
 # Checks and reports of the placed design
@@ -128,21 +146,21 @@ picture: place
 # Checks and reports of the finished design
 # ----------------------------------------------------------------------
 
-FINAL_SPEF    := $(FLOW_RESULTS)/6_final.spef
-FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF    := $(ECO_RESULTS)/6_final.spef
+FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 
 # Outline, keep-out, pins, macros, signal layers and the withdrawn RAM on
 # the routed database; utilization is judged at placement above
 .PHONY: final-floorplan-check
-final-floorplan-check: finish
+final-floorplan-check: eco
 	CHECK_DB=$(FINAL_DB) CHECK_UTIL= \
-	  CHECK_NETLISTS="$$(ls $(FLOW_RESULTS)/*.v)" \
-	  CHECK_DATABASES="$$(ls $(FLOW_RESULTS)/*.odb | grep -v -x $(FINAL_DB))" \
+	  CHECK_NETLISTS="$$(ls $(FLOW_RESULTS)/*.v $(ECO_RESULTS)/*.v)" \
+	  CHECK_DATABASES="$$(ls $(FLOW_RESULTS)/*.odb $(ECO_RESULTS)/*.odb | grep -v -x $(FINAL_DB))" \
 	  $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(FLOW_REPORTS)/final_floorplan_check.log
 
 # Insertion, skew at the port registers, macro clock pins and hold buffers
 .PHONY: clock-report
-clock-report: finish
+clock-report: eco
 	for corner in SS FF; do \
 	  REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(FINAL_SPEF) REPORT_CORNER=$$corner \
 	    REPORT_OUT=$(FLOW_REPORTS)/clock_$$corner.rpt $(OPENROAD) flow/report_clock.tcl || exit 1; \
@@ -150,13 +168,13 @@ clock-report: finish
 
 # SLVT share against the specification's 28%
 .PHONY: vt-check
-vt-check: finish
+vt-check: eco
 	CHECK_DB=$(FINAL_DB) CHECK_SLVT_LIMIT=28 $(OPENROAD) scripts/vt_check.tcl 2>&1 | tee $(FLOW_REPORTS)/vt_check.log
 
 # Shift through every chain of the final netlist, and the same with two
 # links swapped, which must fail
 .PHONY: final-scan-sim
-final-scan-sim: finish
+final-scan-sim: eco
 	$(MAKE) --no-print-directory scan-sim scan-sim-swapped SCAN_WORK=build/scan_final \
 	  SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 
@@ -181,21 +199,21 @@ HANDOFF_DIR := build/handoff
 
 # One session a corner, so that neither Liberty view mixes the corners
 .PHONY: handoff
-handoff: finish
+handoff: eco
 	mkdir -p $(HANDOFF_DIR)
 	for corner in SS FF; do \
 	  HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(OPENROAD) flow/handoff.tcl || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/rkm_mover.gds
+	cp $(ECO_GDS) $(HANDOFF_DIR)/rkm_mover.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/rkm_mover.v
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/rkm_mover.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/rkm_mover.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(HANDOFF_DIR)/rkm_mover.sdc
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF_DIR)/
 
 # Clock nets of the routed design, for the README
 .PHONY: routed-picture
-routed-picture: finish
+routed-picture: eco
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FINAL_DB) PICTURE_PNG=$(FLOW_WORK)/routed_clocks.png PICTURE_CLOCKS=1 \
 	  $(OPENROAD) flow/picture.tcl
 
@@ -219,7 +237,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: finish
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff_full || status=1; \
 	for check in handoff $(OWN_CHECKS); do \

@@ -1092,6 +1092,37 @@ by 25% on every signal layer. After detailed routing, filler cells fill the
 rows, and the GDS is merged from the kit's cell layouts. The fakeram macros
 have no layout in the kit, so they are empty in the GDS.
 
+11.8 Electrical repair after routing
+------------------------------------
+
+The global route's wire estimate is short on a few long nets, so their
+extracted load after detailed routing breaks the Liberty limits of the
+driver (320 ps of slew, and 23.04 fF at the output of an ``AOI21x1``). An
+ECO stage on the routed database (``make eco``) repairs them and leaves the
+rest of the layout as it is. Each round runs the following steps.
+
+#. Parasitics are extracted with the kit's rules, as sign-off extracts
+   them, and read at both corners.
+#. Fill cells are removed, and ``repair_design`` buffers or resizes the
+   drivers that break a limit on the extracted wires.
+#. The new and resized cells are legalised while every other cell is
+   locked in place.
+#. The wires of every net whose pins changed or moved are removed, and
+   those nets are routed in a session of their own, which reads the
+   design's DEF and holds every other net as special wiring of the same
+   shapes. The new wires are then copied into the database.
+#. Fill cells are placed again, and the design is extracted once more.
+
+The detailed router takes up every routed net again, however few changed,
+which costs as much as the first detailed route and moves every wire. The
+held nets are therefore special while the changed nets are routed, since
+the router keeps special wiring as it is. The stage repeats while a
+violation is left, three rounds at most. Its database is the ``eco``
+variant of the flow, whose final report and GDS are made by the stock
+steps. Sign-off reads that database, and its ``[frozen]`` table holds the
+logic, ports, pins, pin order, outline and clock tree to the routed
+database before the ECO.
+
 ==========================================
 12 Budgets
 ==========================================
