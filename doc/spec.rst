@@ -1103,14 +1103,19 @@ rest of the layout as it is. Each round runs the following steps.
 
 #. Parasitics are extracted with the kit's rules, as sign-off extracts
    them, and read at both corners.
-#. Fill cells are removed, and ``repair_design`` buffers or resizes the
-   drivers that break a limit on the extracted wires.
+#. Fill cells are removed. Each driver that breaks a limit on the extracted
+   wires gets a ``BUFx4f`` beside it, which drives the loads more than
+   20 um away. ``repair_design`` then runs with margins of 3% on slew and
+   capacitance, so that nets just under a limit are buffered too, since
+   the final extraction can put them just over it.
 #. The new and resized cells are legalised while every other cell is
    locked in place.
 #. The wires of every net whose pins changed or moved are removed, and
    those nets are routed in a session of their own, which reads the
    design's DEF and holds every other net as special wiring of the same
-   shapes. The new wires are then copied into the database.
+   shapes. A held net that the router finds in a violation is routed
+   again with them in a second pass. The new wires are then copied into
+   the database.
 #. Fill cells are placed again, and the design is extracted once more.
 
 The detailed router takes up every routed net again, however few changed,

@@ -4,8 +4,9 @@
 # Run by ORFS's run target in the eco variant, with ECO_BASE naming the
 # finished base results. The global route's estimate is short on a few
 # long nets, so their extracted load breaks the driver's limits only after
-# detailed routing. The repair reads the extracted parasitics, and only
-# the nets that it touches are routed again (eco_route.tcl).
+# detailed routing. The repair reads the extracted parasitics
+# (eco_extract.tcl), and only the nets that it touches are routed again
+# (eco_route.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -45,9 +46,10 @@ proc net_shapes {} {
 }
 
 proc load_extracted {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::spef
+    write_db $::results/eco_check.odb
+    set ::env(ECO_CHECK_DB) $::results/eco_check.odb
+    set ::env(ECO_SPEF)     $::spef
+    exec openroad -exit -no_init -threads $::threads flow/eco_extract.tcl >@ stdout 2>@ stderr
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::spef
     }
@@ -66,8 +68,8 @@ proc report_round {title} {
 }
 
 # A net over a limit gets a BUFx4f beside its driver, which takes every
-# load more than 20 um away. On run 10, repair_design left one of the ten
-# such nets over the slew limit, and could not mend it in a second round.
+# load more than 20 um away. On run 10, repair_design alone left one of the
+# ten such nets over the slew limit, and could not mend it in a second round.
 proc buffer_far_loads {} {
     global block
     with_output_to_variable text {
@@ -211,11 +213,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
+    # The margins catch nets just under a limit here that the final
+    # extraction, which orders the new wires differently, puts just over it
     set_dont_use $::env(DONT_USE_CELLS)
     buffer_far_loads
-    if {[llength [$block getInsts]] == $cells_before} {
-        repair_design -verbose
-    }
+    repair_design -slew_margin 3 -cap_margin 3 -verbose
 
     # Only new and resized cells move in legalisation
     set locked {}

@@ -28,43 +28,20 @@ close $channel
 
 # Segments, vias and patches of a wire as boxes of a special wire
 proc copy_as_special {wire swire} {
-    global decoder opcodes
-    set points 0
-    set x 0
-    set y 0
-    $decoder begin $wire
-    while {[set opcode [lindex $opcodes [$decoder next]]] ne "END_DECODE"} {
-        switch $opcode {
-            PATH - JUNCTION - SHORT - VWIRE {
-                set layer [$decoder getLayer]
-                set virtual [expr {$opcode eq "VWIRE"}]
-                set points 0
-            }
-            POINT - POINT_EXT {
-                if {$opcode eq "POINT"} {
-                    lassign [$decoder getPoint] x y
-                } else {
-                    lassign [$decoder getPoint_ext] x y
-                }
-                if {[incr points] == 1 || $virtual} {
-                    continue
-                }
-                set shape [$wire getShape [$decoder getJunctionId]]
+    foreach piece [wire_pieces $wire] {
+        switch [lindex $piece 0] {
+            segment {
+                lassign $piece kind layer entry
+                set shape [$wire getShape $entry]
                 odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
                 $shape -delete
             }
-            VIA - TECH_VIA {
-                if {$opcode eq "VIA"} {
-                    set via [$decoder getVia]
-                } else {
-                    set via [$decoder getTechVia]
-                }
+            via {
+                lassign $piece kind via x y
                 odb::dbSBox_create $swire $via $x $y NONE
-                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-                incr points
             }
-            RECT {
-                set box [patch_box $wire [$decoder getJunctionId] $x $y]
+            patch {
+                lassign $piece kind layer box
                 if {$box eq {}} {
                     error "eco_route: unreadable patch in [[$wire getNet] getName]"
                 }

@@ -31,3 +31,52 @@ proc patch_box {wire id x y} {
     }
     return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
 }
+
+# Pieces of a routed wire in order: {segment LAYER ENTRY X1 Y1 X2 Y2},
+# {via VIA X Y} and {patch LAYER BOX}. A segment's shape is the wire's
+# getShape of ENTRY, and BOX is empty where a patch cannot be read. The
+# first point of each path only places the pen, and virtual wires have no
+# metal, so neither gives a segment.
+proc wire_pieces {wire} {
+    global decoder opcodes
+    set pieces {}
+    set points 0
+    set virtual 0
+    set x 0
+    set y 0
+    $decoder begin $wire
+    while {[set opcode [lindex $opcodes [$decoder next]]] ne "END_DECODE"} {
+        switch $opcode {
+            PATH - JUNCTION - SHORT - VWIRE {
+                set layer [$decoder getLayer]
+                set virtual [expr {$opcode eq "VWIRE"}]
+                set points 0
+            }
+            POINT - POINT_EXT {
+                set last_x $x
+                set last_y $y
+                if {$opcode eq "POINT"} {
+                    lassign [$decoder getPoint] x y
+                } else {
+                    lassign [$decoder getPoint_ext] x y
+                }
+                if {[incr points] > 1 && !$virtual} {
+                    lappend pieces [list segment $layer [$decoder getJunctionId] $last_x $last_y $x $y]
+                }
+            }
+            VIA - TECH_VIA {
+                if {$opcode eq "VIA"} {
+                    set via [$decoder getVia]
+                } else {
+                    set via [$decoder getTechVia]
+                }
+                lappend pieces [list via $via $x $y]
+                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            RECT {
+                lappend pieces [list patch $layer [patch_box $wire [$decoder getJunctionId] $x $y]]
+            }
+        }
+    }
+    return $pieces
+}

@@ -135,48 +135,27 @@ proc via_reach {via} {
 # keep-out. A via is judged by its top layer for the layer rule, because
 # the bottom of every VIA12 lands on an M1 cell pin.
 proc read_wire {wire} {
-    global decoder opcodes layer_name layer_low dbu keepout_x1 keepout_y1 keepout_x2 keepout_y2
+    global layer_name layer_low dbu keepout_x1 keepout_y1 keepout_x2 keepout_y2
     array set reached {}
     array set entered {}
-    set points 0
-    set x 0
-    set y 0
-    $decoder begin $wire
-    while {[set opcode [lindex $opcodes [$decoder next]]] ne "END_DECODE"} {
-        switch $opcode {
-            PATH - JUNCTION - SHORT - VWIRE {
-                set layer [$decoder getLayer]
-                set points 0
-            }
-            POINT - POINT_EXT {
-                set last_x $x
-                set last_y $y
-                if {$opcode eq "POINT"} {
-                    lassign [$decoder getPoint] x y
-                } else {
-                    lassign [$decoder getPoint_ext] x y
-                }
-                if {[incr points] == 1} {
-                    continue
-                }
+    foreach piece [wire_pieces $wire] {
+        switch [lindex $piece 0] {
+            segment {
+                lassign $piece kind layer entry x1 y1 x2 y2
                 set reached($layer_name($layer)) 1
                 # Shapes are taken from odb only for segments that end within
                 # 1 um of the box, far wider than any M1 to M3 wire
-                if {$layer_low($layer) && min($x, $last_x) < $keepout_x2 + $dbu && max($x, $last_x) > $keepout_x1 - $dbu
-                        && min($y, $last_y) < $keepout_y2 + $dbu && max($y, $last_y) > $keepout_y1 - $dbu} {
-                    set shape [$wire getShape [$decoder getJunctionId]]
+                if {$layer_low($layer) && min($x1, $x2) < $keepout_x2 + $dbu && max($x1, $x2) > $keepout_x1 - $dbu
+                        && min($y1, $y2) < $keepout_y2 + $dbu && max($y1, $y2) > $keepout_y1 - $dbu} {
+                    set shape [$wire getShape $entry]
                     if {[low_shape $shape]} {
                         set entered($layer_name($layer)) 1
                     }
                     $shape -delete
                 }
             }
-            VIA - TECH_VIA {
-                if {$opcode eq "VIA"} {
-                    set via [$decoder getVia]
-                } else {
-                    set via [$decoder getTechVia]
-                }
+            via {
+                lassign $piece kind via x y
                 lassign [via_reach $via] bottom top reach
                 set reached($layer_name($top)) 1
                 if {$reach ne {}} {
@@ -185,14 +164,13 @@ proc read_wire {wire} {
                         set entered($layer_name($bottom)) 1
                     }
                 }
-                set layer [expr {$layer eq $bottom ? $top : $bottom}]
             }
-            RECT {
+            patch {
+                lassign $piece kind layer box
                 set reached($layer_name($layer)) 1
                 if {!$layer_low($layer)} {
                     continue
                 }
-                set box [patch_box $wire [$decoder getJunctionId] $x $y]
                 if {$box eq {}} {
                     set label "$layer_name($layer) patch unreadable"
                     set entered($label) 1
