@@ -27,6 +27,8 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 8    placement, core from LVT netlist  +89.7        0          not run    not run   not run       7,779  run07_lvt_mapping.rst
 9    global route, clock join trials   +8.6 (4)     0          +14.9 (4)  0         not run       8,416  run09_clock_tree.rst
 10   GDS, clean checkout               +2.0 (4)     0          +8.1 (4)   0         0             8,410  run10_clean_rebuild.rst
+11   ECO on run 10's routed design     +2.0 (4)     0          +9.3 (4)   not run   0 (5)         8,410  run11_eco.rst
+13   placement, registers kept         +82.4        0          not run    not run   not run       7,945  run13_register_keeping.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -38,5 +40,8 @@ after placement and a cut of the row above the keep-out followed.
 global route, run 10 from the final report with extracted parasitics. Area
 from run 9 on is the standard-cell area at global route. The DRC column
 of run 10 is the router's marker count.
+
+(5) Router violations of the changed nets only. Area before the ECO's 16
+cells.
 
 The sign-off run that decided something is recorded in mutants_baseline.rst.
