@@ -229,3 +229,31 @@ Scan shift, final netlist    PASS, 8 chains of 863 or 864 flip-flops
 Scan shift, swapped links    FAIL as it must (1,467 mismatches), run after make signoff, whose run stopped on a missing folder (fixed)
 Four-state simulation        PASS, and FAIL as it must with a control register unreset
 ===========================  =========================================================================================================
+
+6 Second sign-off run
+=====================
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` was run again in the
+same clone once the pending list named every miss, with sign-off at four
+checks at once, so that the ``rtl`` check had its 19 GB. The flow's stages
+were all up to date, so only sign-off and the own checks ran. It took
+1 hour 56 minutes and ended as follows.
+
+::
+
+   OPEN  electrical   5 of 13 items passed, 1239 s
+   PASS  slack        42 of 42 items passed, 1240 s
+   PASS  bench        16 of 16 items passed, 3750 s
+   PASS  gatesim      24 of 24 items passed, 5862 s
+   OPEN  rtl          3 of 6 items passed, 6529 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row rkm_mover:record: remove the row
+           note: 14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rkm_mover (not signed off): 26 passed; failed: record; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed or was open on its pending row, but the verdict reads
+FAIL, because the run wrote runs/signoff.csv itself and so left the
+pending row of ``record`` with nothing to fail. That row has been removed
+and the file committed. The shift mode now passes with the corrected
+constraints, and the ``rtl`` check ran to its end beside the others
+(3 of 6 items, the figures of section 4).
