@@ -182,6 +182,90 @@ proc copy_wire {source net} {
     $encoder end
 }
 
+# Wires of the changed nets, from the routing session's database
+proc copy_routed {file changed} {
+    global block
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $file
+    set routed_block [[$routed getChip] getBlock]
+    foreach name $changed {
+        set wire [[$routed_block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            error "eco_repair: $name was not routed"
+        }
+        copy_wire $wire [$block findNet $name]
+    }
+    odb::dbDatabase_destroy $routed
+}
+
+# A net named in a router marker, whose brackets may carry escapes
+proc marker_net {name} {
+    global block
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        if {[$block findNet $candidate] ne "NULL"} {
+            return $candidate
+        }
+    }
+    error "eco_repair: marker names an unknown net $name"
+}
+
+# Held nets that the router's checker finds in a violation with a changed
+# net, in a box 1 um around each changed net's wire. The router does not
+# check corner spacing between its wires and the held ones, and run 12's
+# sign-off found two such pairs.
+proc held_in_markers {changed file} {
+    global block
+    set margin [$block getDbUnitsPerMicron]
+    set held {}
+    foreach name $changed {
+        set xs {}
+        set ys {}
+        foreach piece [wire_pieces [[$block findNet $name] getWire]] {
+            switch [lindex $piece 0] {
+                segment {
+                    lassign $piece kind layer entry x1 y1 x2 y2
+                    lappend xs $x1 $x2
+                    lappend ys $y1 $y2
+                }
+                via {
+                    lassign $piece kind via x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {$xs eq {}} {
+            error "eco_repair: $name has no routed wire to check"
+        }
+        set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+        drt::check_drc -box $box -output_file $file -marker_name eco_check
+        set channel [open $file]
+        set report [read $channel]
+        close $channel
+        foreach marker [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+            set nets [lmap {match net} [regexp -all -inline {net:(\S+)} $marker] {marker_net $net}]
+            set touched 0
+            foreach net $nets {
+                if {$net in $changed} {
+                    set touched 1
+                }
+            }
+            foreach net $nets {
+                if {$touched && $net ni $changed && $net ni $held} {
+                    puts "ECO check: [string trim [lindex [split $marker "\n"] 0]] between $name and $net"
+                    lappend held $net
+                }
+            }
+        }
+    }
+    set category [$block findMarkerCategory eco_check]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    return $held
+}
+
 # ----------------------------------------------------------------------
 # Extracted starting point
 # ----------------------------------------------------------------------
@@ -260,9 +344,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Changed nets routed in a session of their own
     # ------------------------------------------------------------------
 
-    # A held net that the router finds in a violation, such as a wire over
-    # a new buffer's pin, is taken up and routed in the next pass
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    # A held net that the router, or its checker afterwards, finds in a
+    # violation with a changed net is taken up and routed with them in the
+    # next pass, such as a wire over a new buffer's pin
+    set passes 4
+    for {set pass 1} {$pass <= $passes} {incr pass} {
         set stem $results/eco_${round}_$pass
         set channel [open $stem.txt w]
         puts $channel [join $changed "\n"]
@@ -283,34 +369,33 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set violations [regexp -all {violation type} $markers]
         set taken {}
         foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+            set name [marker_net $name]
             if {$name ni $changed && $name ni $taken} {
                 lappend taken $name
             }
         }
-        puts "ECO round $round, pass $pass: $violations routing violations, [llength $taken] held nets taken up"
         if {$violations == 0} {
-            break
+            copy_routed $stem.odb $changed
+            set taken [held_in_markers $changed $stem.check]
         }
-        if {$taken eq {} || $pass == 3} {
+        puts "ECO round $round, pass $pass: $violations routing violations, [llength $taken] held nets taken up"
+        if {$taken eq {}} {
+            if {$violations == 0} {
+                break
+            }
             error "eco_repair: routing violations left in $stem.drc"
         }
-        foreach name $taken {
-            odb::dbWire_destroy [[$block findNet $name] getWire]
-            lappend changed $name
+        if {$pass == $passes} {
+            error "eco_repair: violations left after $passes passes, see $stem.drc and $stem.check"
         }
-    }
-
-    set routed [odb::dbDatabase_create]
-    odb::read_db $routed $stem.odb
-    set routed_block [[$routed getChip] getBlock]
-    foreach name $changed {
-        set wire [[$routed_block findNet $name] getWire]
-        if {$wire eq "NULL"} {
-            error "eco_repair: $name was not routed"
+        foreach name [concat $changed $taken] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
-        copy_wire $wire [$block findNet $name]
+        lappend changed {*}$taken
     }
-    odb::dbDatabase_destroy $routed
     incr rerouted_nets [llength $changed]
 
     filler_placement $::env(FILL_CELLS)
