@@ -99,7 +99,7 @@ FINAL_DB    := $(ECO_RESULTS)/6_final.odb
 eco: finish
 	$(RESTAMP) && $(MAKE) --no-print-directory $(ECO_GDS)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DB) flow/eco_repair.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/wire_decode.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DB) flow/eco_repair.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check.tcl flow/wire_decode.tcl
 	$(ORFS) FLOW_VARIANT=eco ECO_BASE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb

@@ -1113,9 +1113,14 @@ rest of the layout as it is. Each round runs the following steps.
 #. The wires of every net whose pins changed or moved are removed, and
    those nets are routed in a session of their own, which reads the
    design's DEF and holds every other net as special wiring of the same
-   shapes. A held net that the router finds in a violation is routed
-   again with them in a second pass. The new wires are then copied into
-   the database.
+   shapes. A held net that the router finds in a violation is taken up
+   and the pass is run again. The new wires are then copied into the
+   database.
+#. The router's own checker looks at a box 1 um around each routed net, in
+   a session of its own. The router does not check corner spacing against
+   special wiring, so a held net found in a violation with a routed net is
+   routed again in the next pass together with that net, while the other
+   nets keep their new wires. Six passes at most are allowed.
 #. Fill cells are placed again, and the design is extracted once more.
 
 The detailed router takes up every routed net again, however few changed,

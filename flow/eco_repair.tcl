@@ -198,6 +198,10 @@ proc copy_routed {file changed} {
     odb::dbDatabase_destroy $routed
 }
 
+proc supply_net {name} {
+    expr {[[$::block findNet $name] getSigType] in {POWER GROUND}}
+}
+
 # A net named in a router marker, whose brackets may carry escapes
 proc marker_net {name} {
     global block
@@ -209,61 +213,37 @@ proc marker_net {name} {
     error "eco_repair: marker names an unknown net $name"
 }
 
-# Held nets that the router's checker finds in a violation with a changed
-# net, in a box 1 um around each changed net's wire. The router does not
+# Pairs of a routed net and a held net that the router's checker finds in
+# one violation, around each routed net (eco_check.tcl). The router does not
 # check corner spacing between its wires and the held ones, and run 12's
-# sign-off found two such pairs.
-proc held_in_markers {changed file} {
-    global block
-    set margin [$block getDbUnitsPerMicron]
-    set held {}
-    foreach name $changed {
-        set xs {}
-        set ys {}
-        foreach piece [wire_pieces [[$block findNet $name] getWire]] {
-            switch [lindex $piece 0] {
-                segment {
-                    lassign $piece kind layer entry x1 y1 x2 y2
-                    lappend xs $x1 $x2
-                    lappend ys $y1 $y2
-                }
-                via {
-                    lassign $piece kind via x y
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-        }
-        if {$xs eq {}} {
-            error "eco_repair: $name has no routed wire to check"
-        }
-        set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-        drt::check_drc -box $box -output_file $file -marker_name eco_check
-        set channel [open $file]
-        set report [read $channel]
-        close $channel
-        foreach marker [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
-            set nets [lmap {match net} [regexp -all -inline {net:(\S+)} $marker] {marker_net $net}]
-            set touched 0
-            foreach net $nets {
-                if {$net in $changed} {
-                    set touched 1
-                }
-            }
-            foreach net $nets {
-                if {$touched && $net ni $changed && $net ni $held} {
-                    puts "ECO check: [string trim [lindex [split $marker "\n"] 0]] between $name and $net"
-                    lappend held $net
+# sign-off found two such corners.
+proc checked_pairs {routed stem} {
+    write_db $stem.check.odb
+    set channel [open $stem.check.txt w]
+    puts $channel [join $routed "\n"]
+    close $channel
+    set ::env(ECO_CHECK_DB)     $stem.check.odb
+    set ::env(ECO_NETS)         $stem.check.txt
+    set ::env(ECO_CHECK_REPORT) $stem.check
+    exec openroad -exit -no_init -threads $::threads flow/eco_check.tcl >@ stdout 2>@ stderr
+    file delete $stem.check.odb
+
+    set channel [open $stem.check]
+    set report [read $channel]
+    close $channel
+    set pairs {}
+    foreach marker [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+        set nets [lmap {match net} [regexp -all -inline {net:(\S+)} $marker] {marker_net $net}]
+        foreach net $nets {
+            foreach other $nets {
+                if {$net in $routed && $other ni $routed && [list $net $other] ni $pairs} {
+                    puts "ECO check: [string trim [lindex [split $marker "\n"] 0]] between $net and $other"
+                    lappend pairs [list $net $other]
                 }
             }
         }
     }
-    set category [$block findMarkerCategory eco_check]
-    if {$category ne "NULL"} {
-        odb::dbMarkerCategory_destroy $category
-    }
-    return $held
+    return $pairs
 }
 
 # ----------------------------------------------------------------------
@@ -344,14 +324,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Changed nets routed in a session of their own
     # ------------------------------------------------------------------
 
-    # A held net that the router, or its checker afterwards, finds in a
-    # violation with a changed net is taken up and routed with them in the
-    # next pass, such as a wire over a new buffer's pin
-    set passes 4
+    # A held net that the router finds in a violation, such as a wire over
+    # a new buffer's pin, is taken up and the pass is run again. A held net
+    # that the checker finds in a violation with a routed net is routed
+    # again in the next pass together with that net, while every other net
+    # keeps its new wire.
+    set passes  6
+    set routing $changed
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set stem $results/eco_${round}_$pass
         set channel [open $stem.txt w]
-        puts $channel [join $changed "\n"]
+        puts $channel [join $routing "\n"]
         close $channel
         write_def $stem.def
         set ::env(ECO_HOLD_DEF)  $stem.def
@@ -367,34 +350,41 @@ for {set round 1} {$round <= $rounds} {incr round} {
             close $channel
         }
         set violations [regexp -all {violation type} $markers]
-        set taken {}
+        set next $routing
         foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
             set name [marker_net $name]
-            if {$name ni $changed && $name ni $taken} {
-                lappend taken $name
+            if {![supply_net $name] && $name ni $next} {
+                lappend next $name
             }
         }
         if {$violations == 0} {
-            copy_routed $stem.odb $changed
-            set taken [held_in_markers $changed $stem.check]
+            copy_routed $stem.odb $routing
+            set next [lmap name [lsort -unique [join [checked_pairs $routing $stem]]] {
+                if {[supply_net $name]} continue
+                set name
+            }]
         }
-        puts "ECO round $round, pass $pass: $violations routing violations, [llength $taken] held nets taken up"
-        if {$taken eq {}} {
-            if {$violations == 0} {
-                break
-            }
+        puts "ECO round $round, pass $pass: $violations routing violations,\
+              [llength $next] nets to route again"
+        if {$violations == 0 && $next eq {}} {
+            break
+        }
+        if {$violations > 0 && [llength $next] == [llength $routing]} {
             error "eco_repair: routing violations left in $stem.drc"
         }
         if {$pass == $passes} {
             error "eco_repair: violations left after $passes passes, see $stem.drc and $stem.check"
         }
-        foreach name [concat $changed $taken] {
+        foreach name $next {
             set wire [[$block findNet $name] getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
+            if {$name ni $changed} {
+                lappend changed $name
+            }
         }
-        lappend changed {*}$taken
+        set routing $next
     }
     incr rerouted_nets [llength $changed]
 
