@@ -40,9 +40,12 @@ export SYNTH_BLACKBOXES = $(MACROS)
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # Without the kit's full-adder map and with ABC kept out of the generic
-# pass, the adder and S-box logic maps for delay at this size.
-export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+# pass, the adder and S-box logic maps for delay at this size. State
+# machines keep their RTL encoding and synth_keep.tcl keeps every register
+# as written, so that sign-off can pair each one with the RTL.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl
 
 # ----------------------------------------------------------------------
 # Floorplan
