@@ -690,8 +690,8 @@ The rules for the chains are listed below.
 
 * There are eight chains, ``scan_in[n]`` to ``scan_out[n]``, with lengths
   within 5% of each other. The plan's 7,200 flip-flops gave about 900 each.
-  In flow run 5 each chain holds 863 or 864 flip-flops.
-* The 91 fabric flip-flops sit at the tail of chain 7, behind one lockup
+  In flow run 13 each chain holds 894 flip-flops.
+* The 87 fabric flip-flops sit at the tail of chain 7, behind one lockup
   latch (``DLLx1_ASAP7_75t_L``) on ``clk_core`` that is transparent while
   ``clk_core`` is low, so that a skew between the two trees in shift cannot
   cause a hold failure.
@@ -852,10 +852,17 @@ is built at 16. The 62,967 instances stay well under the sign-off ceiling of
 is sized from the measured cell area.
 
 The RTL is frozen at commit ``1e96be7``, the last commit that changed
-``rtl/``. The floorplan at 53% that goes with it has a die of 207.90 x
-166.32 um (34,578 um2) and a core of 205.20 x 164.16 um, offset by 1.35 um
-and 1.08 um from the die's lower left corner. Later RTL changes need a
-reason from a report, a review or a failing test.
+``rtl/``. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+Synthesis keeps every register of the RTL as written. State machines keep
+their encoding, register arrays become flip-flops before the generic pass,
+and equal flip-flops are not merged, so that sign-off's comparison with the
+RTL finds a partner for each register. This adds 243 flip-flops and about
+2% of cell area (flow run 13). The floorplan at 53% that goes with the
+frozen RTL and these settings has a die of 209.25 x 167.40 um (35,028 um2)
+and a core of 206.55 x 165.24 um, offset by 1.35 um and 1.08 um from the
+die's lower left corner.
 
 The macro area comes from the kit LEF and is exact. The SRAM Liberty views
 are the kit's fakeram models, with a single typical table each, so every

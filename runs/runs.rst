@@ -28,7 +28,8 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 9    global route, clock join trials   +8.6 (4)     0          +14.9 (4)  0         not run       8,416  run09_clock_tree.rst
 10   GDS, clean checkout               +2.0 (4)     0          +8.1 (4)   0         0             8,410  run10_clean_rebuild.rst
 11   ECO on run 10's routed design     +2.0 (4)     0          +9.3 (4)   not run   0 (5)         8,410  run11_eco.rst
-13   placement, registers kept         +82.4        0          not run    not run   not run       7,945  run13_register_keeping.rst
+12   GDS, ECO, sign-off                +2.0 (4)     0          +8.1 (4)   0         0             8,410  run12_rebuild_eco.rst
+13   GDS, ECO, sign-off, regs kept     +4.3 (4)     0          +2.8 (4)   0         0             8,557  run13_register_keeping.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -37,9 +38,10 @@ and rails reaching into the keep-out. The scan stitch, a supply connection
 after placement and a cut of the row above the keep-out followed.
 (3) Global-route probe on the placed database, outside the flow's stages.
 (4) The flow's own figures, with both corners loaded: run 9 after repair at
-global route, run 10 from the final report with extracted parasitics. Area
-from run 9 on is the standard-cell area at global route. The DRC column
-of run 10 is the router's marker count.
+global route, runs 10, 12 and 13 from the final report with extracted
+parasitics (run 13 before its ECO). Area from run 9 on is the standard-cell
+area at global route. The DRC column of runs 10, 12 and 13 is the router's
+marker count.
 
 (5) Router violations of the changed nets only. Area before the ECO's 16
 cells.
