@@ -103,3 +103,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_unit_cycles"
 max    = 4200
+
+# Outline at RTL freeze: 209.25 x 167.40 um, 1.25:1, sized for 53% starting
+# utilization of the core less the south-east keep-out
+[[goal]]
+figure = "die_area_um2"
+max    = 35030
