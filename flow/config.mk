@@ -124,7 +124,7 @@ export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
 
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 
-$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: build/kit/asap7.stamp
+$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: build/kit/asap7.stamp $(SYNTH_CANONICALIZE_TCL)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) flow/pins.tcl flow/scan_stitch.tcl
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
