@@ -166,6 +166,11 @@ clock-report: eco
 	    REPORT_OUT=$(FLOW_REPORTS)/clock_$$corner.rpt $(OPENROAD) flow/report_clock.tcl || exit 1; \
 	done
 
+# Hold buffers by the path they fix: ports, macros, scan, functional
+.PHONY: hold-report
+hold-report: eco
+	REPORT_DB=$(FINAL_DB) REPORT_OUT=$(FLOW_REPORTS)/hold_buffers.rpt $(OPENROAD) flow/report_hold_buffers.tcl
+
 # SLVT share against the specification's 28%
 .PHONY: vt-check
 vt-check: eco
