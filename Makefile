@@ -171,6 +171,11 @@ clock-report: eco
 hold-report: eco
 	REPORT_DB=$(FINAL_DB) REPORT_OUT=$(FLOW_REPORTS)/hold_buffers.rpt $(OPENROAD) flow/report_hold_buffers.tcl
 
+# Flip-flops whose D has a path from a flip-flop of the other clock
+.PHONY: crossing-count
+crossing-count: eco
+	REPORT_DB=$(FINAL_DB) REPORT_OUT=$(FLOW_REPORTS)/crossings.rpt $(OPENROAD) scripts/crossing_count.tcl
+
 # SLVT share against the specification's 28%
 .PHONY: vt-check
 vt-check: eco

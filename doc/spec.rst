@@ -695,12 +695,51 @@ The rules for the chains are listed below.
   latch (``DLLx1_ASAP7_75t_L``) on ``clk_core`` that is transparent while
   ``clk_core`` is low, so that a skew between the two trees in shift cannot
   cause a hold failure.
-* In all, 139 flip-flops capture from the other domain. No chain ends on
-  one of them, so the value that such a flip-flop captures is never the first bit
-  shifted out.
+* In flow run 13, 140 flip-flops capture from the other domain, 105 on
+  ``clk_core`` and 35 on ``clk_fabric`` (table below). No chain ends on
+  one of them, so the value that such a flip-flop captures is never the
+  first bit shifted out.
 * The flip-flops of ``rkm_reset_sync`` are not scanned, so that shifting can
   never assert or release an internal reset. Each domain has two
   asynchronously asserted and two plain stages, eight flip-flops in all.
+
+A flip-flop is counted when its D input has a combinational path from a
+flip-flop on the other clock with ``scan_en`` low, so the scan inputs do
+not count. The count comes from the final netlist of flow run 13, which
+keeps every RTL register (``make crossing-count``). The capturing
+registers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Capturing registers
+     - Clock
+     - Flip-flops
+   * - ``u_regs.response``
+     - ``clk_fabric``
+     - 32
+   * - ``u_regs.u_fabric_sync.stage_first``
+     - ``clk_fabric``
+     - 3
+   * - ``u_regs.core_response``
+     - ``clk_core``
+     - 32
+   * - ``u_regs.acknowledge``, ``u_regs.busy``, first stages of
+       ``u_core_sync`` and ``u_enable_sync``
+     - ``clk_core``
+     - 4
+   * - ``u_tag.op_tag``, ``u_tag.op_generation``, the ten operation flags
+       ``u_tag.op_*`` and ``u_tag.register_busy``
+     - ``clk_core``
+     - 31
+   * - ``u_counters.status_read_data``, ``u_counters.status_bits``,
+       ``u_counters.status_request_done``
+     - ``clk_core``
+     - 38
+   * - Total
+     -
+     - 140
 
 ``scan_en`` is also the test enable of every clock gate, so every gated
 clock runs during shift.

@@ -80,6 +80,7 @@ The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make floorplan-check`, `make final-floorplan-check`, `make place-check`, `make check-faults` | floorplan, layer and placement targets, and each check failing on its bad inputs |
 | `make clock-report` | insertion, skew at the port registers, macro clock pins and hold buffers, at SS and at FF |
 | `make hold-report` | hold buffers of the final database by the path they fix (ports, macros, scan, functional), with chains, buffers and area |
+| `make crossing-count` | flip-flops of the final database whose D input has a path from the other clock, by register and direction |
 | `make vt-check` | SLVT share of the final database against 28% |
 | `make congestion-report` | global-route demand along every macro pin edge |
 | `make final-scan-sim`, `make four-state` | shift through every chain of the final netlist (and failing with two links swapped), four-state simulation (and failing with a control register unreset) |
