@@ -199,18 +199,28 @@ congestion-report: route
 	python3 scripts/pin_edge_congestion.py --guide $(FLOW_RESULTS)/route.guide \
 	  --db $(FLOW_RESULTS)/5_1_grt.odb --work build/congestion | tee $(FLOW_REPORTS)/pin_edge_congestion.rpt
 
-OWN_CHECKS := congestion-report floorplan-check final-floorplan-check clock-report vt-check final-scan-sim four-state
+OWN_CHECKS := congestion-report floorplan-check final-floorplan-check clock-report vt-check final-scan-sim four-state handoff-check
 
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR   := build/handoff
+HANDOFF_STAMP := build/stamps/handoff
 
-# One session a corner, so that neither Liberty view mixes the corners
 .PHONY: handoff
 handoff: eco
-	mkdir -p $(HANDOFF_DIR)
+	$(RESTAMP) && $(MAKE) --no-print-directory $(HANDOFF_STAMP)
+
+# Constraints first, since the Liberty views are written from the
+# resolved functional ones. One session a mode and one a corner, so that
+# neither Liberty view mixes the corners.
+$(HANDOFF_STAMP): $(ECO_GDS) flow/handoff.tcl flow/handoff_sdc.tcl flow/corner_libs.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(dir $@)
+	for mode in func shift; do \
+	  HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$$mode SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
+	done
 	for corner in SS FF; do \
 	  HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(OPENROAD) flow/handoff.tcl || exit 1; \
@@ -218,8 +228,18 @@ handoff: eco
 	cp $(ECO_GDS) $(HANDOFF_DIR)/rkm_mover.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/rkm_mover.v
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/rkm_mover.spef
-	cp $(ECO_RESULTS)/6_final.sdc $(HANDOFF_DIR)/rkm_mover.sdc
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(HANDOFF_DIR)/
+	touch $@
+
+# The views read back in fresh sessions, the Liberty arcs against the
+# netlist's own timing at SS and at FF, and then bad copies of the views,
+# each of which must fail
+.PHONY: handoff-check
+handoff-check: handoff
+	for run in SS:func FF:func SS:shift; do \
+	  CHECK_DIR=$(HANDOFF_DIR) CHECK_CORNER=$${run%:*} CHECK_MODE=$${run#*:} \
+	    $(OPENROAD) scripts/handoff_check.tcl 2>&1 | tee build/handoff_check_$${run/:/_}.log || exit 1; \
+	done
+	tclsh scripts/handoff_faults.tcl $(HANDOFF_DIR) build/handoff_faults
 
 # Clock nets of the routed design, for the README
 .PHONY: routed-picture

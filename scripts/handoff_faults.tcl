@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------
+# handoff_faults.tcl    Hand-off check seen failing on bad views
+# ----------------------------------------------------------------------
+# Usage: tclsh scripts/handoff_faults.tcl VIEWS_DIR WORK_DIR
+
+lassign $argv views work
+if {$views eq "" || $work eq "" || ![file exists $views/rkm_mover.v]} {
+    puts stderr "usage: tclsh handoff_faults.tcl VIEWS_DIR WORK_DIR"
+    exit 2
+}
+file delete -force $work
+file mkdir $work
+set views [file normalize $views]
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# A copy of the views in which one file is replaced by the edited text
+proc bad_views {case file text} {
+    global views work
+    set folder $work/$case
+    file mkdir $folder
+    foreach view [glob -tails -directory $views *] {
+        if {$view ne $file} {
+            file link -symbolic $folder/$view $views/$view
+        }
+    }
+    write_file $folder/$file $text
+    return $folder
+}
+
+# The edit must have changed something, or the case proves nothing
+proc edited {case before after} {
+    if {$before eq $after} {
+        error "handoff_faults: the edit of $case changed nothing"
+    }
+    return $after
+}
+
+# ----------------------------------------------------------------------
+# Bad views
+# ----------------------------------------------------------------------
+
+# Each case gives its mode and corner and the item that must fail
+set cases {}
+
+set spef [read_file $views/rkm_mover.spef]
+set cut [string first "*D_NET" $spef [expr {[string length $spef] * 6 / 10}]]
+bad_views spef_truncated rkm_mover.spef [string range $spef 0 [expr {$cut - 1}]]
+lappend cases spef_truncated shift SS spef
+unset spef
+
+set netlist [read_file $views/rkm_mover.v]
+bad_views netlist_port_renamed rkm_mover.v [edited netlist_port_renamed $netlist [regsub -all {\mkey_ready\M} $netlist key_ready_b]]
+lappend cases netlist_port_renamed shift SS lef_pins
+unset netlist
+
+set lef [read_file $views/rkm_mover.lef]
+bad_views lef_port_renamed rkm_mover.lef [edited lef_port_renamed $lef [regsub -all -line {^(\s*(?:PIN|END)\s+)key_ready$} $lef {\1key_ready_b}]]
+lappend cases lef_port_renamed shift SS lef_pins
+bad_views lef_macro_renamed rkm_mover.lef [edited lef_macro_renamed $lef [regsub -all -line {^(\s*(?:MACRO|END)\s+)rkm_mover$} $lef {\1rkm_mover_b}]]
+lappend cases lef_macro_renamed shift SS gds_top_cell
+
+set sdc [read_file $views/rkm_mover_shift.sdc]
+bad_views sdc_unmatched rkm_mover_shift.sdc [edited sdc_unmatched $sdc [regsub {get_ports \{rd_axis_tlast\}} $sdc {get_ports {rd_axis_tlast_b}}]]
+lappend cases sdc_unmatched shift SS sdc_shift
+
+# The setup arc of key_valid shifted by 10 ps
+set lib [read_file $views/rkm_mover_ss.lib]
+regexp -indices {pin\("key_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $lib -> value_at
+lassign $value_at first last
+set value [string range $lib $first $last]
+bad_views lib_arc_shifted rkm_mover_ss.lib [string replace $lib $first $last [format %.5f [expr {$value + 10}]]]
+lappend cases lib_arc_shifted func SS "SS key_valid"
+unset lib
+
+# ----------------------------------------------------------------------
+# Check runs
+# ----------------------------------------------------------------------
+
+set passed 0
+set failed 0
+foreach {case mode corner item} $cases {
+    set ::env(CHECK_DIR) $work/$case
+    set ::env(CHECK_MODE) $mode
+    set ::env(CHECK_CORNER) $corner
+    set status [catch {exec openroad -exit -no_init -threads 1 scripts/handoff_check.tcl 2>@1} output]
+    write_file $work/$case.log $output
+    if {$status && [regexp -line "^FAIL  $item " $output]} {
+        incr passed
+        puts "pass  $case (fails $item)"
+    } else {
+        incr failed
+        puts "FAIL  $case (expected $item to fail, log $work/$case.log)"
+    }
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
