@@ -1179,6 +1179,66 @@ steps. Sign-off reads that database, and its ``[frozen]`` table holds the
 logic, ports, pins, pin order, outline and clock tree to the routed
 database before the ECO.
 
+11.9 Hand-off views
+-------------------
+
+``make handoff`` writes the views of the finished block from the ECO's
+database into one folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - ``rkm_mover.gds``
+     - layout, the ECO's merged GDS
+   * - ``rkm_mover.lef``
+     - abstract with bloated obstructions on the occupied layers
+   * - ``rkm_mover_ss.lib``, ``rkm_mover_ff.lib``
+     - timing model at SS and at FF, functional mode
+   * - ``rkm_mover.v``
+     - final netlist
+   * - ``rkm_mover.spef``
+     - extracted parasitics
+   * - ``rkm_mover_func.sdc``, ``rkm_mover_shift.sdc``
+     - constraints of each mode in resolved form
+
+The mode constraints place the port budgets against the mean clock
+arrival with a helper of the sign-off tool. Each mode is therefore read
+once at SS on the final database with its parasitics, with the test enable
+held as sign-off holds it, and written back out. The written constraints
+name a register clock pin as the reference of each port delay and need no
+helper. Each Liberty view is written in a session of its own corner, from
+the resolved functional constraints without their driving cells and with
+no load on the outputs. A driving cell would add the clock port's delay to
+every arc, and the model's output tables add the top's load to the block's
+own net, so the specified 10 fF would be counted twice.
+
+The write of the timing model times the block without the derates and
+the clock uncertainty. Its setup and hold values are the worst over the
+registers that a port reaches, and its clock-to-output tables give the
+latest arrival after the clock edge against the load on the pin.
+
+``make handoff-check`` reads the views back in fresh sessions. It checks
+that the LEF macro and the GDS top cell have the same name and that the
+LEF pins are the netlist's ports, links the netlist against the kit's and
+the macros' Liberty, requires parasitics on every driver with a load, and
+reads each mode's constraints without a warning. At SS and at FF it then
+times the netlist with its parasitics and the functional constraints,
+without derates and driving cells as the model was written, and compares
+every arc of the Liberty view with that figure. Setup and hold must agree
+within 1 ps. Clock-to-output is taken from the table at the specified
+load plus the pin's own capacitance. It may come out up to 12 ps early but
+no more than 1 ps late, since the table cannot carry the wire between the
+output buffer and the pin, through which the block sees the top's load.
+On run 13 the view was early by up to 11.4 ps at SS and 8.0 ps at FF.
+
+Bad copies of the views are made from the good ones at each check. A
+truncated SPEF, a port renamed in the netlist or in the LEF, a renamed LEF
+macro, a constraint that names a missing port and a setup arc moved by
+10 ps must each make the check fail.
+
 ==========================================
 12 Budgets
 ==========================================

@@ -74,7 +74,8 @@ The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit/` without the withdrawn 256x128 views |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, databases under `build/flow/` |
 | `make eco` | slew and capacitance repair on the routed database, written as the flow's `eco` variant with its own GDS |
-| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/handoff/` |
+| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the resolved SDC of each mode under `build/handoff/` |
+| `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, and the check failing on bad copies of the views |
 | `make signoff` | everything above, the full sign-off and the own checks |
 | `make place-report`, `make picture` | placed timing report and layout picture |
 | `make floorplan-check`, `make final-floorplan-check`, `make place-check`, `make check-faults` | floorplan, layer and placement targets, and each check failing on its bad inputs |
