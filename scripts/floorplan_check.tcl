@@ -85,7 +85,12 @@ foreach row [$block getRows] {
 }
 verdict keepout_rows [expr {$rows_inside == 0}] "$rows_inside rows reach into the keep-out"
 
-# Shapes on M1 to M3: supply wires and vias, signal wires and vias, pins
+# Shapes on M1 to M3: supply wires and vias, signal wires and vias, pins.
+# The hand-off abstract opens these layers over the keep-out and the die
+# margin south of it, so that the monitor can be wired out of the south
+# edge, so the margin is searched too.
+set keepout_y1 [$die yMin]
+
 set low_layers {}
 foreach name {M1 M2 M3} {
     lappend low_layers [[$tech findLayer $name] getNumber]
