@@ -9,16 +9,7 @@
 # unconstrained endpoint or other check_setup finding, an illegal macro,
 # illegal placement, or a supply pin or grid that is not connected.
 
-set failures 0
-proc verdict {rule ok detail} {
-    global failures
-    if {$ok} {
-        puts [format "pass  %-22s %s" $rule $detail]
-    } else {
-        puts [format "FAIL  %-22s %s" $rule $detail]
-        incr failures
-    }
-}
+source scripts/verdict.tcl
 
 foreach name {CHECK_DB CHECK_SDC} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {

@@ -10,16 +10,7 @@
 # Prints one line per rule and ends with FLOORPLAN CHECK PASS, or with
 # FLOORPLAN CHECK FAIL and exit status 1.
 
-set failures 0
-proc verdict {rule ok detail} {
-    global failures
-    if {$ok} {
-        puts [format "pass  %-22s %s" $rule $detail]
-    } else {
-        puts [format "FAIL  %-22s %s" $rule $detail]
-        incr failures
-    }
-}
+source scripts/verdict.tcl
 
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     puts "FAIL  database               none given in CHECK_DB, or missing"

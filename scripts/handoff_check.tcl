@@ -6,16 +6,7 @@
 #   env CHECK_CORNER  SS or FF, one corner a session
 #   env CHECK_MODE    func or shift; func also compares the Liberty view
 
-set failures 0
-proc verdict {item ok detail} {
-    global failures
-    if {$ok} {
-        puts [format "PASS  %-28s %s" $item $detail]
-    } else {
-        puts [format "FAIL  %-28s %s" $item $detail]
-        incr failures
-    }
-}
+source scripts/verdict.tcl
 
 proc finish {} {
     global failures
@@ -385,7 +376,7 @@ if {$mode eq "func"} {
         if {$difference > $tolerance || $difference < -$early} {
             verdict "$corner $pin" 0 [format "%s %s from %s: view %.2f ps, netlist %.2f ps" $type $table $related $model $figures($key)]
         } else {
-            puts [format "PASS  %-28s %s %s from %s: view %.2f ps, netlist %.2f ps" "$corner $pin" $type $table $related $model $figures($key)]
+            puts [format "pass  %-22s %s %s from %s: view %.2f ps, netlist %.2f ps" "$corner $pin" $type $table $related $model $figures($key)]
         }
         if {abs($difference) > abs($worst)} {
             set worst $difference
