@@ -964,63 +964,71 @@ over them.
 11.3 Pins
 ---------
 
-The pins are placed by edge and interface. The west and east pins are on M6,
-because the buffer macros are flush with those edges and block M4. The north
-and south pins are on M5. The pin counts and spans are listed below.
+The pins are placed by edge and interface, on the platform's pin layers.
+The west and east pins are on M4 and the north and south pins on M5. The pin
+placer takes each group's span from the floorplan script and packs the
+pins inside it, so a group can fill only part of its span. The spans on the
+final database of flow run 14 are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 10 26 18
+   :widths: 12 40 10 10 28
 
    * - Edge
      - Interface
+     - Layer
      - Pins
      - Span (um)
-     - Pitch
    * - west
      - read stream (``rd_axis_``)
+     - M4
      - 131
-     - y 2 to 88
-     - 0.66 um, 10 tracks
+     - y 27.28 to 96.11
    * - east
      - program stream (``pg_axis_``)
+     - M4
      - 131
-     - y 41 to 127
-     - 0.66 um, 10 tracks
+     - y 44.46 to 56.94
    * - north
-     - AHB-Lite, ``clk_fabric``, ``rst_fabric_n``
-     - 88
-     - x 2 to 40
-     - 0.43 um, 9 tracks
+     - AHB-Lite (``ahb_``)
+     - M5
+     - 86
+     - x 18.35 to 50.22
+   * - north
+     - ``clk_fabric``, ``rst_fabric_n``
+     - M5
+     - 2
+     - x 50.32 to 50.41
    * - north
      - purge request and done (``purge_``)
+     - M5
      - 20
-     - x 40 to 48
-     - 0.40 um, 8 tracks
-   * - north
-     - key port (``key_``)
-     - 74
-     - x 84 to 95
-     - 0.15 um, 3 tracks
+     - x 58.67 to 60.49
    * - north
      - ``clk_core``, ``rst_core_n``
+     - M5
      - 2
-     - x 98
-     -
+     - x 100.52 to 108.78
+   * - north
+     - key port (``key_``)
+     - M5
+     - 74
+     - x 108.88 to 145.74
    * - south
      - scan (``scan_``)
+     - M5
      - 17
-     - x 50 to 150
-     - 5.9 um
+     - x 2.03 to 160.24
    * - all
      - total
+     -
      - 463
      -
-     -
 
-Each stream's pins face its buffer band, so its port registers sit within
-about 25 um of the pins. The key port lies over the data-key channel, where
-the key staging register sits. The scan pins stay west of the keep-out.
+Each stream's pins face its buffer band, so its port registers sit near the
+pins. The program stream's pins lie just above the keep-out. The key port
+lies over the data-key channel, where the key staging register sits. The
+scan pins stay west of the keep-out.
 
 11.4 Channels and hold buffer room
 ----------------------------------
@@ -1194,7 +1202,8 @@ database into one folder.
    * - ``rkm_mover.gds``
      - layout, the ECO's merged GDS
    * - ``rkm_mover.lef``
-     - abstract with bloated obstructions on the occupied layers
+     - abstract with obstructions over the die on M1 to M7, open on M1
+       to M3 over the keep-out and the die margin below it
    * - ``rkm_mover_ss.lib``, ``rkm_mover_ff.lib``
      - timing model at SS and at FF, functional mode
    * - ``rkm_mover.v``
@@ -1232,7 +1241,14 @@ within 1 ps. Clock-to-output is taken from the table at the specified
 load plus the pin's own capacitance. It may come out up to 12 ps early but
 no more than 1 ps late, since the table cannot carry the wire between the
 output buffer and the pin, through which the block sees the top's load.
-On run 13 the view was early by up to 11.4 ps at SS and 8.0 ps at FF.
+On run 13 the view was early by up to 11.3 ps at SS and 8.0 ps at FF.
+
+The abstract's obstructions are written over the whole die and then cut.
+M1 to M3 are opened over the keep-out and the die margin south of it, so
+the chip can place the monitor and wire it out of the south edge. M8 and
+M9 carry only the supply pins and get no obstruction, so the chip grid can
+run over the block. The floorplan check holds that open area free of M1 to
+M3 shapes.
 
 Bad copies of the views are made from the good ones at each check. A
 truncated SPEF, a port renamed in the netlist or in the LEF, a renamed LEF
