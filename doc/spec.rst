@@ -1177,11 +1177,26 @@ rest of the layout as it is. Each round runs the following steps.
    nets keep their new wires. Six passes at most are allowed.
 #. Fill cells are placed again, and the design is extracted once more.
 
-The detailed router takes up every routed net again, however few changed,
-which costs as much as the first detailed route and moves every wire. The
-held nets are therefore special while the changed nets are routed, since
-the router keeps special wiring as it is. The stage repeats while a
-violation is left, three rounds at most. Its database is the ``eco``
+The stage repeats while a violation is left, three rounds at most.
+
+The router's own incremental repair was not kept for this stage. Given the
+whole routed database, the detailed router takes up every routed net
+again, however few changed. That costs as much as the first detailed route
+(32 minutes and 26 GB in flow run 14) and moves every wire, so a repair
+of a few nets would become a new route of the whole block, with new
+parasitics on every path that sign-off had seen. The held nets are therefore special
+while the changed nets are routed, since the router keeps special wiring as
+it is. On the clean rebuilds the scheme needed three passes (flow runs 13
+and 14, 12 nets) and five (flow run 12, 40 nets), within its limit of six.
+
+The scheme leaves some things unchecked, and sign-off judges them on the
+whole database. The router does not check its new wires against the held
+special wiring for corner spacing, and the checker looks only 1 um around
+each routed net, so a violation farther from a changed net is not seen by
+the ECO. The stage repairs slew and capacitance only. It does not repair
+setup or hold, and the new buffers' timing is first seen by sign-off.
+
+The stage's database is the ``eco``
 variant of the flow, whose final report and GDS are made by the stock
 steps. Sign-off reads that database, and its ``[frozen]`` table holds the
 logic, ports, pins, pin order, outline and clock tree to the routed
