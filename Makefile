@@ -199,7 +199,8 @@ congestion-report: route
 	python3 scripts/pin_edge_congestion.py --guide $(FLOW_RESULTS)/route.guide \
 	  --db $(FLOW_RESULTS)/5_1_grt.odb --work build/congestion | tee $(FLOW_REPORTS)/pin_edge_congestion.rpt
 
-OWN_CHECKS := congestion-report floorplan-check final-floorplan-check clock-report vt-check final-scan-sim four-state handoff-check
+OWN_CHECKS := congestion-report floorplan-check final-floorplan-check clock-report hold-report crossing-count \
+              vt-check final-scan-sim four-state check-faults handoff-check
 
 # ----------------------------------------------------------------------
 # Hand-off views
