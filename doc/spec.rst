@@ -1520,13 +1520,26 @@ One control mutant survives. It inverts the load condition of the fabric
 response register in ``rkm_ahb_regs``, so the register keeps the value of
 the cycle before the acknowledge is seen. The two values differ only when
 the core's response changes within the last fabric cycle before the
-synchronized acknowledge, which takes a second core access or a core reset
-inside about 5 ns. The core reset keeps the core not ready for about 268
-core cycles, and a stale acknowledge behind a fabric reset is excluded by
-the 16-cycle minimum reset. No AHB-Lite master and reset sequence at the
-specified clocks has been found that shows it. At a fabric period of
-400 ns, outside the specification, the design returns the swept entry and
-the mutant the old data.
+synchronized acknowledge. The core loads a response only at the edge that
+ends an access, so a second access would have to start after the fabric has
+sampled the first acknowledge and end within about 5 ns. The core starts an
+access only after it has lowered the acknowledge on a low request, and the
+fabric holds its request high from its rise until it sees the acknowledge,
+unless a fabric reset clears it or the core is not ready. The acknowledge
+would therefore have to belong to an access whose request a fabric reset
+withdrew, and that access would have to end in the last clk_core cycle
+before the first request after the reset.
+
+That request rises no earlier than the 23rd clk_fabric edge after the reset
+input falls, at least 19 periods (47.5 ns) after the reset cleared the old
+request. The old access would then take at least 50 clk_core cycles from
+its start to its acknowledge, and section 8.3 counts at most 33. A core
+reset cannot stand in for the fabric reset, because it clears the access,
+and its internal reset of at least nine cycles and the sweep after it keep
+the core from starting another one in time. No AHB-Lite master at the
+specified clocks and reset lengths can therefore show the mutant, and it
+stays a survivor. At a fabric period of 400 ns, outside the specification,
+the design returns the swept entry and the mutant the old data.
 
 The clock-domain crossing check of sign-off covers the synchronizers and
 qualified crossings of section 7. The testbench's runs, coverage and mutants
