@@ -199,8 +199,24 @@ congestion-report: route
 	python3 scripts/pin_edge_congestion.py --guide $(FLOW_RESULTS)/route.guide \
 	  --db $(FLOW_RESULTS)/5_1_grt.odb --work build/congestion | tee $(FLOW_REPORTS)/pin_edge_congestion.rpt
 
+# ----------------------------------------------------------------------
+# Formal
+# ----------------------------------------------------------------------
+
+FORMAL_WORK := build/formal
+
+# The surviving mutant of the response load proved equal to the design at
+# the AHB outputs for every master, and two bad inputs that must fail: a
+# load one cycle late, and the surviving mutant behind core accesses long
+# enough to outlast a fabric reset
+.PHONY: prove-response
+prove-response:
+	formal/make_mutant.sh tests/cases/response_proof/inverted_load.sed $(FORMAL_WORK)/inverted/rkm_ahb_regs_mutant.sv
+	formal/make_mutant.sh tests/cases/response_proof/late_load.sed $(FORMAL_WORK)/late/rkm_ahb_regs_mutant.sv
+	cd formal && sby -f -j 2 --prefix ../$(FORMAL_WORK)/response rkm_response.sby inverted late slow
+
 OWN_CHECKS := congestion-report floorplan-check final-floorplan-check clock-report hold-report crossing-count \
-              vt-check final-scan-sim four-state check-faults handoff-check
+              vt-check final-scan-sim four-state prove-response check-faults handoff-check
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -1541,6 +1541,49 @@ specified clocks and reset lengths can therefore show the mutant, and it
 stays a survivor. At a fabric period of 400 ns, outside the specification,
 the design returns the swept entry and the mutant the old data.
 
+A proof with SymbiYosys (``make prove-response``) confirms this for every
+input sequence. It runs ``rkm_ahb_regs`` and a copy that carries the mutant,
+made from the RTL when the proof starts, on the same inputs through the
+block's two ``rkm_reset_sync`` instances, and requires equal
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` from the first
+clk_fabric edge that samples the internal fabric reset. Every register
+starts in any state, and the AHB inputs, the read data and the answer of the
+core are free within the rules listed below. Each solver step is one instant
+at which either clock or both rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Input
+     - Rule
+   * - Clocks
+     - a clk_fabric period holds two or three clk_core edges, and two
+       consecutive periods hold five or six, which 2.5 ns and 909 ps give in
+       any phase
+   * - Resets
+     - both inputs low at the start, a change between any two edges, a rise
+       only after 8 clk_core or 16 clk_fabric edges have sampled the input
+       low
+   * - ``core_ready``
+     - falls with the internal core reset, may rise from 16 clk_core edges
+       after it (the sweep takes 256)
+   * - Core answer
+     - at any clk_core edge of an access, at the latest after its 13th
+       clk_fabric edge, since the longest access of 33 clk_core cycles lasts
+       30.0 ns
+   * - AHB inputs, read data
+     - free, which covers every AHB-Lite master
+
+ABC's PDR engine proves the equality without a bound in about two minutes,
+so no depth limits the result. The proof still holds with core answers as
+late as the 17th clk_fabric edge and fails from the 18th, which leaves four
+fabric cycles above the longest access. The same run must fail on two bad
+inputs, and does. A copy that loads the response at ``CORE_DONE``, one
+fabric cycle late, differs after the first core read. With core answers
+allowed up to 24 clk_fabric edges, the surviving mutant returns the old data
+of an access that a fabric reset cut, as described above.
+
 The clock-domain crossing check of sign-off covers the synchronizers and
 qualified crossings of section 7. The testbench's runs, coverage and mutants
 are judged by the sign-off command. Figures that name a flow run are

@@ -41,7 +41,7 @@ The targets of the specification are listed below against the measured figures, 
 | Synthesized cells | at most 80,000 | 65,853 | flow run 13, sign-off |
 | Placed instances | about 50,000 (plan) | 64,168 cells and taps, 11 macros | flow run 13 |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.81%, in the landing test too | flow run 13, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control (one survivor) | flow run 13, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control (one survivor, proved unobservable by `make prove-response`) | flow run 13, sign-off |
 
 The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the two engines alone synthesize to about 40,000 cells. The accepted minimum of 8 columns would save about 5,000 cells but doubles the unit interval to 8,256 cycles, which misses the 4,200-cycle target, so the setting stays at 16 (runs/run01_first_synthesis.rst).
 
@@ -54,6 +54,7 @@ The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the 
 | `model/` | Python reference model (AES-256, XTS-AES-256, unit rules, engine schedule) and its tests |
 | `tests/cases/` | generated unit vectors and the bad inputs of the project's own checks |
 | `flow/` | kit set-up, constraints by mode, ORFS configuration and hooks (floorplan, macros, pins, power grid, scan, clock tree, routing layers, final report), the electrical ECO on the routed design, hand-off views, clock report |
+| `formal/` | proof that the surviving response-load mutant matches the design at the AHB outputs, its clock model and the script that makes the mutated copy |
 | `scripts/` | floorplan and placement target checks, SLVT check, pin-edge congestion report, scan shift simulation, four-state simulation, content dating of the flow's inputs |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
@@ -61,7 +62,7 @@ The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the 
 
 ## Tools
 
-The build needs the chip tools installed on the machine: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the ASAP7 kit and platform, Verilator, Icarus Verilog, KLayout, Python 3, Tcl, and the `signoff` command, which is the project's sign-off and is required.
+The build needs the chip tools installed on the machine: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the ASAP7 kit and platform, Verilator, Icarus Verilog, SymbiYosys with ABC, KLayout, Python 3, Tcl, and the `signoff` command, which is the project's sign-off and is required.
 
 ## Building and testing
 
@@ -84,6 +85,7 @@ The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signo
 | `make crossing-count` | flip-flops of the final database whose D input has a path from the other clock, by register and direction |
 | `make vt-check` | SLVT share of the final database against 28% |
 | `make congestion-report` | global-route demand along every macro pin edge |
+| `make prove-response` | proof that the surviving response-load mutant shows at no AHB output, and its failure on a late load and on over-long core accesses |
 | `make final-scan-sim`, `make four-state` | shift through every chain of the final netlist (and failing with two links swapped), four-state simulation (and failing with a control register unreset) |
 | `python3 -m unittest discover -s model` | reference model tests |
 
