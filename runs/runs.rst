@@ -31,6 +31,7 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 12   GDS, ECO, sign-off                +2.0 (4)     0          +8.1 (4)   0         0             8,410  run12_rebuild_eco.rst
 13   GDS, ECO, sign-off, regs kept     +4.3 (4)     0          +2.8 (4)   0         0             8,557  run13_register_keeping.rst
 14   make signoff, clean checkout      +4.3 (4)     0          +2.8 (4)   0         0             8,557  run14_clean_signoff.rst
+15   release run, --release            +4.3 (4)     0          +2.8 (4)   0         0             8,557  run15_release.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -39,10 +40,10 @@ and rails reaching into the keep-out. The scan stitch, a supply connection
 after placement and a cut of the row above the keep-out followed.
 (3) Global-route probe on the placed database, outside the flow's stages.
 (4) The flow's own figures, with both corners loaded: run 9 after repair at
-global route, runs 10, 12, 13 and 14 from the final report with extracted
-parasitics (runs 13 and 14 before their ECO). Area from run 9 on is the standard-cell
-area at global route. The DRC column of runs 10, 12, 13 and 14 is the router's
-marker count.
+global route, runs 10 and 12 to 15 from the final report with extracted
+parasitics (runs 13 to 15 before their ECO). Area from run 9 on is the
+standard-cell area at global route. The DRC column of runs 10 and 12 to 15
+is the router's marker count.
 
 (5) Router violations of the changed nets only. Area before the ECO's 16
 cells.

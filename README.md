@@ -4,46 +4,52 @@ Arrowwood-RKM (`rkm_mover`) is the garbage-collection rekey mover of a Key Per I
 
 ![Routed rkm_mover, clock nets](runs/routed_clocks.png)
 
-The picture shows the macros and the routed clock nets of flow run 13, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
+The picture shows the macros and the routed clock nets of the release run, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
+
+## Targets and results
+
+Release 1.0 is commit `cae234b`. Its figures come from the release run, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit (flow run 15, runs/run15_release.rst). The closure run before it, flow run 14 from commit `d2d7de5`, gave the same layout and the same figures (runs/run14_clean_signoff.rst). The targets of the specification are listed below against the measured figures.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps (`key_valid` to `u_keys.staging`), also at TT and FF |
+| Fabric clock | 2.5 ns | met at every corner |
+| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold met at FF |
+| Hold at FF | 0 | +5.4 ps (`scan_in[4]` to a scan input in `u_tx`) |
+| Slew, capacitance, fanout | Liberty's | every pin within its limits after the ECO (4 cells, 12 nets routed again) |
+| Port budgets, drivers, loads, derates | specification's | met in both modes |
+| Cycles per data unit, steady state | at most 4,200 | 4,128 (`FIGURE unit_cycles`) |
+| Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) |
+| Scan chains | 8, within 5% | 8 chains of 894 flip-flops, shifted through in simulation of the final netlist |
+| Outline | 1.25:1, 53% of the core less the keep-out, die at most 35,030 um2 | die 209.25 x 167.40 um (35,028 um2), 52.5% at placement |
+| South-east keep-out | no cells, macros or M1 to M3 | clean on the placed and routed design |
+| Pin edges, macro orientation, signal layers | specification's | clean, signals on M2 to M7 |
+| SLVT share | at most 28% of instances | 0.16% |
+| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% at the workload's 75.8 mW (TT) |
+| DRC and LVS | no class of error beyond a stock block's | both pass |
+| 256x128 instances | none | none in any netlist or database |
+| Synthesized cells | at most 80,000 | 65,853 (64,168 placed cells and taps, 11 macros) |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.81% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control |
 
 ## Status
 
-The design is **signed off**. Flow run 13 rebuilt it from an empty build folder to GDS, ECO included, and its full `signoff run signoff/rkm_mover.toml` ended with SIGNOFF PASS: 29 checks passed, and antenna, rebuilt, levels, faults and record had nothing to judge. The functional and shift modes meet setup and hold at SS, TT and FF, the testbench passes on the RTL and both netlists (gatesim 24 of 24), and coverage, mutants, equivalence, the comparison with the RTL (`rtl`, 6 of 6), crossings, structure, clocks, constraints, the electrical limits, routing, the grid, IR drop, power, DRC and LVS pass. The project's own checks in `make signoff` pass too (scan shift through every chain, four-state simulation, floorplan and layers on the placed and routed design, clock report, SLVT share, hand-off views), and each fails as it must on its bad input. signoff/pending is empty. Run 13 was built in one clone by the stage targets in turn (`make place`, `make cts`, `make finish`, `make eco`, then `make signoff`), not by a single `make signoff` from an empty folder. The SRAM timing and power views are the kit's typical-only models, so every figure that involves a macro is an estimate.
+The design is **signed off** at release 1.0. The release run ended with SIGNOFF PASS, with every check of `signoff run signoff/rkm_mover.toml --release` passed or not applicable and signoff/pending empty, and every own check of `make signoff` passed, including each check's run on its bad inputs. The closure run, flow run 14, was the first single `make signoff` from a clean checkout to pass. The release run differs from it only in the hand-off views and the own checks that `make signoff` runs after sign-off. The inputs of its flow stages differ by one make dependency, and its synthesis, placement, routing and ECO databases equal run 14's byte for byte.
 
-The design was rebuilt twice from an empty build folder. Run 12 repeated run 10 exactly and took it through the ECO stage on the routed database (specification section 11.8), which repairs the 27 slew and 3 capacitance pins that the global route's estimate had hidden. Its sign-off failed `routing` on two corners between nets that the ECO had routed and nets that it held, which the router does not check against held wiring; the ECO now checks every routed net with the router's own checker and routes such pairs again. Run 13 adds synthesis settings that keep every RTL register, so that the `rtl` check pairs each register with the RTL. runs/run12_rebuild_eco.rst and runs/run13_register_keeping.rst have the figures, and runs/signoff.csv holds the main figures of run 13's sign-off.
+The items below are known and open.
 
-RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`. The floorplan at 53% that goes with it and with the register-keeping synthesis has a die of 209.25 x 167.40 um and a core of 206.55 x 165.24 um.
+- The SRAM timing and power views are the kit's typical-only fakeram models, so every figure that involves a macro is an estimate.
+- Hold closes at +5.4 ps at FF, although the flow repairs hold to 15 ps. The flow repairs on estimated parasitics and the port delays' reference registers are chosen when the tree is built, and sign-off times the extracted design one corner at a time (run 14 record, section 5). A hold repair on the extracted design after routing would let the flow's margin reach sign-off. It has not been added.
+- The clock tree takes 4,418 hold buffers, 322 um2, about 7% of the instances. 70% of them delay scan paths from Q to SI and 20% port paths (run 14 record, section 4). Their recovery is later work.
+- One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The proof was added after the release commit and was run on its own.
+- The Liberty views' clock-to-output arcs are up to 11.3 ps early at SS (integration notes, section 2).
+- The landing test takes 30 to 34 minutes, over the 20-minute aim (see below).
 
-The targets of the specification are listed below against the measured figures, each with the run that gave it.
+RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | sign-off WNS +2.8 ps (`key_valid` to `u_keys.staging`), met at SS, TT and FF | flow run 13, sign-off |
-| Fabric clock | 2.5 ns | met at every corner | flow run 13, sign-off |
-| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold +5.4 ps at FF | flow run 13, sign-off |
-| Hold at FF, functional | 0 | sign-off +5.4 ps (`scan_in[4]` to `u_tx.pg_axis_tdata`) | flow run 13, sign-off |
-| Slew and capacitance | Liberty's | every pin within its limits after the ECO (4 cells, 12 nets routed again) | flow run 13, sign-off |
-| Port budgets, drivers, loads, derates | specification's | sdc, constrained and exceptions pass in both modes | flow run 13, sign-off |
-| Steady-state cycles per data unit | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | flow run 13, sign-off |
-| Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | bench |
-| Scan chains | 8, within 5% | 8 chains of 894 flip-flops; shift simulation of the final netlist passes through every chain | flow run 13 |
-| Outline and utilization | 1.25:1, 53% of the core less the keep-out | die 209.25 x 167.40 um, core 206.55 x 165.24 um, 52.5% at placement | flow run 13 |
-| South-east keep-out | no cells, macros or M1 to M3 | clean, placed and routed (floorplan check) | flow run 13 |
-| Pin edges, macro orientation | specification's | clean (floorplan check) | flow run 13 |
-| SLVT share | at most 28% of instances | 0.16% of the final design | flow run 13 |
-| Clock tree | macro clocks joined after the tree | routed: register skew 34.0 ps at SS, macros 27 to 93 ps ahead of their input registers, macro clock slew at most 34.7 ps, 4,418 hold buffers (runs/run13_clock_SS.rpt) | flow run 13 |
-| Global route | no overflow | 0 on every layer, WNS +3.18 ps after repair | flow run 13 |
-| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% at the workload's 75.8 mW (TT) | flow run 13, sign-off |
-| DRC and LVS | no class of error beyond a stock block's | both pass (DRC on the windows that sign-off samples) | flow run 13, sign-off |
-| Signal layers | M1 to M7 | routed on M2 to M7 (no wire on M8 or M9) | flow run 13, sign-off |
-| Detailed route | no violation | 0 router violations, 420,112 um of wire; sign-off routing passes | flow run 13 |
-| 256x128 instances | none | none in any netlist or database | flow run 13 |
-| Synthesized cells | at most 80,000 | 65,853 | flow run 13, sign-off |
-| Placed instances | about 50,000 (plan) | 64,168 cells and taps, 11 macros | flow run 13 |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.81%, in the landing test too | flow run 13, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control (one survivor, proved unobservable by `make prove-response`) | flow run 13, sign-off |
+## Hand-off
 
-The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the two engines alone synthesize to about 40,000 cells. The accepted minimum of 8 columns would save about 5,000 cells but doubles the unit interval to 8,256 cycles, which misses the 4,200-cycle target, so the setting stays at 16 (runs/run01_first_synthesis.rst).
+`make handoff` writes the views of the finished block to `build/handoff/`: the GDS, the abstract LEF, Liberty models at SS and at FF, the final netlist, the SPEF, and a resolved SDC of each mode. `make handoff-check` reads them back and compares the Liberty arcs with the netlist's own timing. The integration notes (doc/integration.rst) give the chip team the views, the kit set-up and the hooks, the outline, pins and supply pins, the keep-out, the clocks and resets at the boundary, the port budgets, the scan chains and the power and IR drop.
 
 ## Layout of the repository
 
@@ -57,7 +63,7 @@ The plan's 50,000 instances assumed smaller S-boxes. At `SBOX_COLUMNS = 16` the 
 | `formal/` | proof that the surviving response-load mutant matches the design at the AHB outputs, its clock model and the script that makes the mutated copy |
 | `scripts/` | floorplan and placement target checks, SLVT check, pin-edge congestion report, scan shift simulation, four-state simulation, content dating of the flow's inputs |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | table of runs, records of the runs that decided something, layout pictures |
 
 ## Tools
@@ -68,7 +74,20 @@ The build needs the chip tools installed on the machine: Yosys with read_slang, 
 
 The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/rkm_mover.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its placement check (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan target check.
 
-`make signoff` rebuilds the design from the checkout to GDS, ECO included, runs the whole `signoff run signoff/rkm_mover.toml` in both modes at both corners, writes the hand-off views and runs the project's own checks. It takes about two and a half hours at `NUM_CORES=12` and runs outside CI. Sign-off runs four checks at once (`SIGNOFF_JOBS`), since the `rtl` check alone needs about 19 GB, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
+The steps of the landing test were timed one by one on a clean checkout of commit `d2d7de5` at `NUM_CORES=8`, while flow run 14 ran beside them at 12 threads, so each time is longer than on an idle machine. The whole test took 1,790 s alone on the same machine when commit `c7b1f53` landed. Both are over the specification's aim of 20 minutes.
+
+| Step | Time (s) | Cause of the time |
+|---|---|---|
+| sign-off groups (`make signoff-ci`) | 859 | coverage (857 s) and mutants (780 s) run beside the bench (430 s). Coverage builds an instrumented simulator and runs the whole testbench, and the mutants check runs the testbench on each of 50 mutants and tries the survivors for equivalence |
+| kit set-up | 9 | |
+| synthesis | 336 | about 66,000 cells of the two AES engines at `SBOX_COLUMNS = 16`, in one Yosys thread |
+| floorplan and placement | 722 | timing- and routability-driven global placement of 64,000 instances with repair, scan stitching and detailed placement |
+| placement check | 63 | |
+| early sign-off | 54 | |
+| floorplan check | 12 | |
+| total | 2,055 | |
+
+`make signoff` rebuilds the design from the checkout to GDS, ECO included, runs the whole `signoff run signoff/rkm_mover.toml` in both modes at both corners, writes the hand-off views and runs the project's own checks. It takes about two and a half hours at `NUM_CORES=12` (2 h 29 min in flow run 14) and runs outside CI. Sign-off runs four checks at once (`SIGNOFF_JOBS`), since the `rtl` check alone needs about 19 GB and the whole sign-off reached about 44 GB in run 14, so nothing heavy may run beside it, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
 
 | Command | Does |
 |---|---|
