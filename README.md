@@ -74,7 +74,7 @@ The build needs the chip tools installed on the machine: Yosys with read_slang, 
 
 The landing test is `make ci`, which `.ci/run` calls. It runs `signoff run signoff/rkm_mover.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its placement check (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database, and the floorplan target check.
 
-The steps of the landing test were timed one by one on a clean checkout of commit `d2d7de5` at `NUM_CORES=8`, while flow run 14 ran beside them at 12 threads, so each time is longer than on an idle machine. The whole test took 1,790 s alone on the same machine when commit `c7b1f53` landed. Both are over the specification's aim of 20 minutes.
+The steps of the landing test were timed one by one on a clean checkout of commit `d2d7de5` at `NUM_CORES=8`, while flow run 14 ran beside them at 12 threads, so each time is longer than on an idle machine. The whole test took 1,790 s alone on the same machine when commit `c7b1f53` landed, and `.ci/run` with an empty home folder passed on commit `99fd55a` in 2,072 s beside the release run's own checks. All of these are over the specification's aim of 20 minutes.
 
 | Step | Time (s) | Cause of the time |
 |---|---|---|
