@@ -45,6 +45,7 @@ kit: $(KIT_STAMP)
 FLOW_WORK    := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rkm_mover/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/rkm_mover/base
+STEP_RECORDS := $(FLOW_WORK)/settings
 
 # The platform sets its own list, so the flop without a scan twin is
 # barred here on the command line.
@@ -58,6 +59,11 @@ RESTAMP     = scripts/restamp.sh build/stamps/flow_inputs.txt $(FLOW_INPUTS)
 ORFS = $(RESTAMP) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# Records of the settings each step reads. Only ORFS reads config.mk, so
+# it writes them (flow/stage_settings.mk).
+$(STEP_RECORDS)/%.txt:
+	$(ORFS) $@
 
 # ABC maps to LVT alone. SLVT comes in later, from timing repair, only
 # where a path misses, which keeps its share well under the 28% cap.
@@ -95,14 +101,21 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/rkm_mover/eco
 ECO_GDS     := $(ECO_RESULTS)/6_final.gds
 FINAL_DB    := $(ECO_RESULTS)/6_final.odb
 
+# The ECO's scripts and the files they source or run
+ECO_SCRIPTS := flow/eco_repair.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check.tcl \
+               flow/wire_decode.tcl flow/final_rc.tcl flow/route_layers.tcl
+
+# Settings read by the ECO, by its final report and by its GDS merge
+ECO_RECORDS := $(STEP_RECORDS)/6_0_eco.txt $(STEP_RECORDS)/6_report.txt $(STEP_RECORDS)/6_1_merged.txt
+
 .PHONY: eco
 eco: finish
-	$(RESTAMP) && $(MAKE) --no-print-directory $(ECO_GDS)
+	$(ORFS) $(ECO_RECORDS) && $(MAKE) --no-print-directory $(ECO_GDS)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DB) flow/eco_repair.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check.tcl flow/wire_decode.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DB) $(STEP_RECORDS)/6_0_eco.txt $(ECO_SCRIPTS)
 	$(ORFS) FLOW_VARIANT=eco ECO_BASE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb $(STEP_RECORDS)/6_report.txt $(STEP_RECORDS)/6_1_merged.txt flow/final_rc.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ----------------------------------------------------------------------
