@@ -248,7 +248,7 @@ FORCE:
 
 # Every record written where missing or changed, without running a step
 .PHONY: stage-settings
-stage-settings: $(patsubst SETTINGS_%,$(STEP_RECORDS)/%.txt,$(filter SETTINGS_%,$(.VARIABLES)))
+stage-settings: $(sort $(patsubst SETTINGS_%,$(STEP_RECORDS)/%.txt,$(filter SETTINGS_%,$(.VARIABLES))))
 
 # ----------------------------------------------------------------------
 # Steps and their records
