@@ -139,6 +139,7 @@ SETTINGS_3_5_place_dp             = $(LOAD_SETTINGS) BALANCE_ROWS \
 # Clock tree
 # ----------------------------------------------------------------------
 
+# SIGNOFF_MODE is read by func.sdc, which clock_join.tcl sources again
 SETTINGS_4_1_cts                  = $(LOAD_SETTINGS) CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
                                     CTS_ARGS CTS_BUF_DISTANCE CTS_BUF_LIST \
                                     CTS_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_LIB_NAME \
