@@ -7,6 +7,7 @@
 # tree built, so the budgets follow the registers' mean arrival.
 
 source flow/clock_join.tcl
+source flow/scan_order.tcl
 
 # scan_en is held at 0 in the functional mode and at 1 in the shift mode,
 # so no sign-off mode times a path from it. The flow leaves it free only so
@@ -18,8 +19,21 @@ set_false_path -from [get_ports scan_en]
 # Setup and hold at both corners
 # ----------------------------------------------------------------------
 
+# A scan link from one flop's QN to the next flop's SI is a short wire
+# between flops on one clock leaf, which the estimate gets nearly right.
+# It is repaired apart, to a margin of its own, and is left out of hold
+# repair at global route, where HOLD_SLACK_MARGIN would apply to it. The
+# repair after detailed routing times it again on extracted parasitics.
+set scan_links $::scan_links
+set_false_path -hold -to $scan_links
+
 estimate_parasitics -placement
 repair_timing_helper
+
+unset_path_exceptions -hold -to $scan_links
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+set_false_path -hold -to $scan_links
+
 detailed_placement
 check_placement -verbose
 
