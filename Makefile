@@ -102,18 +102,26 @@ ECO_GDS     := $(ECO_RESULTS)/6_final.gds
 FINAL_DB    := $(ECO_RESULTS)/6_final.odb
 
 # The ECO's scripts and the files they source or run
-ECO_SCRIPTS := flow/eco_repair.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check.tcl \
+ECO_SCRIPTS := flow/eco_nets.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check.tcl \
                flow/wire_decode.tcl flow/final_rc.tcl flow/route_layers.tcl
 
-# Settings read by the ECO, by its final report and by its GDS merge
-ECO_RECORDS := $(STEP_RECORDS)/6_0_eco.txt $(STEP_RECORDS)/6_report.txt $(STEP_RECORDS)/6_1_merged.txt
+# Settings read by the ECO's two stages, by its final report and by its
+# GDS merge
+ECO_RECORDS := $(STEP_RECORDS)/6_0_eco.txt $(STEP_RECORDS)/6_0_hold.txt \
+               $(STEP_RECORDS)/6_report.txt $(STEP_RECORDS)/6_1_merged.txt
 
 .PHONY: eco
 eco: finish
 	$(ORFS) $(ECO_RECORDS) && $(MAKE) --no-print-directory $(ECO_GDS)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ROUTED_DB) $(STEP_RECORDS)/6_0_eco.txt $(ECO_SCRIPTS)
+# Slew and load repair on both corners, then hold repair at FF, each
+# routing only the nets that it changed
+$(ECO_RESULTS)/6_1_slew.odb: $(ROUTED_DB) $(STEP_RECORDS)/6_0_eco.txt flow/eco_repair.tcl $(ECO_SCRIPTS)
 	$(ORFS) FLOW_VARIANT=eco ECO_BASE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_slew.odb $(STEP_RECORDS)/6_0_hold.txt flow/eco_hold.tcl $(ECO_SCRIPTS) \
+                             flow/corner_libs.tcl flow/constraints/func.sdc
+	$(ORFS) FLOW_VARIANT=eco ECO_BASE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold
 
 $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb $(STEP_RECORDS)/6_report.txt $(STEP_RECORDS)/6_1_merged.txt flow/final_rc.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

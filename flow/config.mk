@@ -84,9 +84,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Repair
 # ----------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
-export TNS_END_PERCENT    = 100
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+export SCAN_HOLD_SLACK_MARGIN = 5
+export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -113,6 +114,15 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 
 # ----------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------
+
+# Hold margin on the extracted design at FF, and the most endpoints that
+# the stage may repair before it stops the build
+export ECO_HOLD_SLACK_MARGIN   = 6
+export ECO_HOLD_ENDPOINT_LIMIT = 40
+
+# ----------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------
 
@@ -128,7 +138,7 @@ $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: build/kit/asap7.stamp $(SYNTH_CANO
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) flow/pins.tcl flow/scan_stitch.tcl
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_join.tcl flow/vt_share.tcl $(FLOW_SDC)
+$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_join.tcl flow/scan_order.tcl flow/vt_share.tcl $(FLOW_SDC)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 
 # Settings that each step reads, kept in a record per step

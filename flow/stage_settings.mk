@@ -145,7 +145,7 @@ SETTINGS_4_1_cts                  = $(LOAD_SETTINGS) CELL_PAD_IN_SITES_DETAIL_PL
                                     CTS_CLUSTER_DIAMETER CTS_CLUSTER_SIZE CTS_LIB_NAME \
                                     CTS_SNAPSHOTS DETAILED_METRICS DONT_USE_CELLS \
                                     EQUIVALENCE_CHECK FLOW_SDC HOLD_SLACK_MARGIN \
-                                    LEC_AUX_VERILOG_FILES LEC_CHECK MATCH_CELL_FOOTPRINT \
+                                    SCAN_HOLD_SLACK_MARGIN LEC_AUX_VERILOG_FILES LEC_CHECK MATCH_CELL_FOOTPRINT \
                                     POST_CTS_TCL PRE_CTS_TCL REMOVE_CELLS_FOR_EQY \
                                     REMOVE_CELLS_FOR_LEC REPORT_CLOCK_SKEW \
                                     SETUP_MOVE_SEQUENCE SETUP_SLACK_MARGIN SIGNOFF_MODE \
@@ -212,6 +212,12 @@ SETTINGS_6_0_eco                  = ADDITIONAL_LEFS CORNERS DONT_USE_CELLS FASTR
                                     MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                                     MIN_ROUTING_LAYER PLATFORM_DIR RCX_RULES SC_LEF \
                                     SLOW_LIB_FILES TECH_LEF
+
+# eco_hold.tcl and the sessions that it starts
+SETTINGS_6_0_hold                 = ADDITIONAL_LEFS DONT_USE_CELLS ECO_HOLD_ENDPOINT_LIMIT \
+                                    ECO_HOLD_SLACK_MARGIN FASTROUTE_TCL FILL_CELLS \
+                                    FLOW_SDC MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+                                    MIN_ROUTING_LAYER RCX_RULES SC_LEF TECH_LEF
 
 # ----------------------------------------------------------------------
 # Records
