@@ -176,6 +176,26 @@ hold-report: eco
 crossing-count: eco
 	REPORT_DB=$(FINAL_DB) REPORT_OUT=$(FLOW_REPORTS)/crossings.rpt $(OPENROAD) scripts/crossing_count.tcl
 
+# Hold slack of the tree step's estimate against the extracted design, by
+# class. It reads the databases as they are and starts no flow stage.
+HOLD_ESTIMATE_DB    ?= $(FLOW_RESULTS)/4_1_cts.odb
+HOLD_ESTIMATE_SDC   ?= $(FLOW_RESULTS)/4_cts.sdc
+HOLD_EXTRACTED_DB   ?= $(FINAL_DB)
+HOLD_EXTRACTED_SPEF ?= $(FINAL_SPEF)
+HOLD_ESTIMATE_DIR   ?= $(FLOW_REPORTS)/hold_estimate
+
+.PHONY: hold-estimate
+hold-estimate:
+	rm -rf $(HOLD_ESTIMATE_DIR) && mkdir -p $(HOLD_ESTIMATE_DIR)
+	for session in extracted_free extracted_func extracted_shift estimate_ff estimate_both estimate_flow; do \
+	  case $$session in estimate_*) db=$(HOLD_ESTIMATE_DB) ;; *) db=$(HOLD_EXTRACTED_DB) ;; esac; \
+	  HOLD_SESSION=$$session HOLD_DB=$$db HOLD_SPEF=$(HOLD_EXTRACTED_SPEF) HOLD_SDC=$(HOLD_ESTIMATE_SDC) \
+	    HOLD_DIR=$(HOLD_ESTIMATE_DIR) $(OPENROAD) scripts/hold_estimate.tcl > $(HOLD_ESTIMATE_DIR)/$$session.log 2>&1 \
+	    || { tail -n 5 $(HOLD_ESTIMATE_DIR)/$$session.log; exit 1; }; \
+	  grep '^hold_estimate:' $(HOLD_ESTIMATE_DIR)/$$session.log; \
+	done
+	tclsh scripts/hold_estimate_tables.tcl $(HOLD_ESTIMATE_DIR)
+
 # SLVT share against the specification's 28%
 .PHONY: vt-check
 vt-check: eco
