@@ -11,12 +11,12 @@ synth = "build/flow/results/asap7/rkm_mover/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/rkm_mover/eco/6_final.odb"
 gds   = "build/flow/results/asap7/rkm_mover/eco/6_final.gds"
 
-# The electrical repair after detailed routing may only add buffers and
-# resize cells; the routed design before it is the start
+# The repairs after detailed routing may only add buffers and resize
+# cells; the routed design before them is the start
 [frozen]
 start  = "build/flow/results/asap7/rkm_mover/base/6_final.odb"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the slew and capacitance repair on the routed design buffers and resizes only"
+reason = "the slew and capacitance repair and the hold repair at FF on the routed design add buffers and resize cells only"
 
 # ----------------------------------------------------------------------
 # Macros
