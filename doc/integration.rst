@@ -164,9 +164,9 @@ The hooks below are called in this order.
        parasitics before the tree builder
    * - ``POST_CTS_TCL``
      - ``cts_repair.tcl``
-     - joins the macro clocks to the tree (``clock_join.tcl``), repairs
-       setup and hold after the tree and checks the SLVT share
-       (``vt_share.tcl``)
+     - joins the macro clocks to the tree (``clock_join.tcl``), reorders
+       the scan chains by clock leaf (``scan_order.tcl``), repairs setup
+       and hold after the tree and checks the SLVT share (``vt_share.tcl``)
    * - ``PRE_GLOBAL_ROUTE_TCL``
      - ``route_layers.tcl``
      - layer ranges of signals and clocks
@@ -175,9 +175,17 @@ The hooks below are called in this order.
      - resistance of M8 and M9 for the final drop report
    * - ``make eco``
      - ``eco_repair.tcl``
-     - slew and capacitance repair on the routed database, with
-       ``eco_route.tcl``, ``eco_check.tcl``, ``eco_extract.tcl`` and
-       ``wire_decode.tcl``
+     - slew and capacitance repair on the routed database at both corners
+   * - ``make eco``
+     - ``eco_hold.tcl``
+     - hold repair on the extracted routed database at FF
+
+Both ECO stages place and route only the nets that they change, with
+``eco_nets.tcl``, ``eco_route.tcl``, ``eco_check.tcl``, ``eco_extract.tcl``
+and ``wire_decode.tcl``. Each flow step depends on the settings of
+``flow/config.mk`` that it reads and on its hooks
+(``flow/stage_settings.mk``), so an edited margin starts the flow again
+from the first step that reads it.
 
 ==========================================
 4 Outline, pins and layers

@@ -702,6 +702,14 @@ The rules for the chains are listed below.
 * The flip-flops of ``rkm_reset_sync`` are not scanned, so that shifting can
   never assert or release an internal reset. Each domain has two
   asynchronously asserted and two plain stages, eight flip-flops in all.
+* The chains are stitched by place after global placement, each over one
+  vertical strip of the core, and reordered once the clock tree is built
+  (``flow/scan_order.tcl``). A chain keeps its flip-flops, both ends and
+  the lockup latch. Between its ends the flip-flops are taken one clock
+  leaf at a time, the next leaf being the nearest one that does not
+  arrive more than 5 ps (SS) after the present one. The hold check of a
+  link within a leaf then sees no skew beyond that of the leaf net, and the
+  launching flip-flop's clock-to-output covers it.
 
 A flip-flop is counted when its D input has a combinational path from a
 flip-flop on the other clock with ``scan_en`` low, so the scan inputs do
@@ -1146,22 +1154,30 @@ by 25% on every signal layer. After detailed routing, filler cells fill the
 rows, and the GDS is merged from the kit's cell layouts. The fakeram macros
 have no layout in the kit, so they are empty in the GDS.
 
-11.8 Electrical repair after routing
-------------------------------------
+11.8 Repair after routing
+-------------------------
 
-The global route's wire estimate is short on a few long nets, so their
-extracted load after detailed routing breaks the Liberty limits of the
-driver (320 ps of slew, and 23.04 fF at the output of an ``AOI21x1``). An
-ECO stage on the routed database (``make eco``) repairs them and leaves the
-rest of the layout as it is. Each round runs the following steps.
+Two ECO stages on the routed database (``make eco``) repair what only the
+extracted wires show and leave the rest of the layout as it is. The first
+repairs slew and capacitance at both corners. The global route's wire
+estimate is short on a few long nets, so their extracted load after
+detailed routing breaks the Liberty limits of the driver (320 ps of slew,
+and 23.04 fF at the output of an ``AOI21x1``). The second repairs hold at
+FF to the margin of section 11.10. Each round of either stage runs the
+following steps.
 
 #. Parasitics are extracted with the kit's rules, as sign-off extracts
-   them, and read at both corners.
-#. Fill cells are removed. Each driver that breaks a limit on the extracted
-   wires gets a ``BUFx4f`` beside it, which drives the loads more than
-   20 um away. ``repair_design`` then runs with margins of 3% on slew and
-   capacitance, so that nets just under a limit are buffered too, since
-   the final extraction can put them just over it.
+   them. The first stage reads them at both corners, the second at FF
+   alone, with ``func.sdc`` sourced on the final tree so that the port
+   budgets take the reference register that sign-off takes.
+#. Fill cells are removed. In the first stage each driver that breaks a
+   limit on the extracted wires gets a ``BUFx4f`` beside it, which drives
+   the loads more than 20 um away, and ``repair_design`` then runs with
+   margins of 3% on slew and capacitance, so that nets just under a limit
+   are buffered too, since the final extraction can put them just over it.
+   In the second stage ``repair_timing -hold`` buffers every endpoint
+   below the margin. The stage stops the build instead when more than 40
+   endpoints are below it.
 #. The new and resized cells are legalised while every other cell is
    locked in place.
 #. The wires of every net whose pins changed or moved are removed, and
@@ -1177,30 +1193,32 @@ rest of the layout as it is. Each round runs the following steps.
    nets keep their new wires. Six passes at most are allowed.
 #. Fill cells are placed again, and the design is extracted once more.
 
-The stage repeats while a violation is left, three rounds at most.
+The first stage repeats while a violation is left, three rounds at most.
+The second runs once.
 
-The router's own incremental repair was not kept for this stage. Given the
-whole routed database, the detailed router takes up every routed net
+The router's own incremental repair was not kept for these stages. Given
+the whole routed database, the detailed router takes up every routed net
 again, however few changed. That costs as much as the first detailed route
 (32 minutes and 26 GB in flow run 14) and moves every wire, so a repair
 of a few nets would become a new route of the whole block, with new
-parasitics on every path that sign-off had seen. The held nets are therefore special
-while the changed nets are routed, since the router keeps special wiring as
-it is. On the clean rebuilds the scheme needed three passes (flow runs 13
-and 14, 12 nets) and five (flow run 12, 40 nets), within its limit of six.
+parasitics on every path that sign-off had seen. The held nets are
+therefore special while the changed nets are routed, since the router
+keeps special wiring as it is. On the clean rebuilds of release 1.0 the
+scheme needed three passes (flow runs 13 and 14, 12 nets) and five (flow
+run 12, 40 nets), within its limit of six. The hold stage's limit of 40
+endpoints keeps its nets in the same range, two nets for each buffer.
 
 The scheme leaves some things unchecked, and sign-off judges them on the
 whole database. The router does not check its new wires against the held
 special wiring for corner spacing, and the checker looks only 1 um around
 each routed net, so a violation farther from a changed net is not seen by
-the ECO. The stage repairs slew and capacitance only. It does not repair
-setup or hold, and the new buffers' timing is first seen by sign-off.
+the ECO. The hold stage times the design at FF alone, so the setup slack
+at SS of a path that it buffers is first seen by sign-off.
 
-The stage's database is the ``eco``
-variant of the flow, whose final report and GDS are made by the stock
-steps. Sign-off reads that database, and its ``[frozen]`` table holds the
-logic, ports, pins, pin order, outline and clock tree to the routed
-database before the ECO.
+The stages' database is the ``eco`` variant of the flow, whose final
+report and GDS are made by the stock steps. Sign-off reads that database,
+and its ``[frozen]`` table holds the logic, ports, pins, pin order,
+outline and clock tree to the routed database before the ECO.
 
 11.9 Hand-off views
 -------------------
