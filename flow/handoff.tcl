@@ -32,7 +32,198 @@ file delete $model_sdc
 # the SDC's 10 fF would be counted twice (26 ps on key_ready at SS)
 set_load 0 [all_outputs]
 
-write_timing_model -library_name rkm_mover_[string tolower $corner] $::env(HANDOFF_DIR)/rkm_mover_[string tolower $corner].lib
+set lib_file $::env(HANDOFF_DIR)/rkm_mover_[string tolower $corner].lib
+write_timing_model -library_name rkm_mover_[string tolower $corner] $lib_file
+
+# ----------------------------------------------------------------------
+# Output arcs on the extracted wire
+# ----------------------------------------------------------------------
+
+# write_timing_model times each output with no load of the top and writes
+# that arrival at the port for the pin's own capacitance, the block's wire.
+# For a larger load it adds the output buffer's change of delay with the
+# whole load lumped on the buffer's pin, and gives the buffer's slew for
+# that lumped load. That leaves out the wire from the buffer to the port.
+# The top's load, reached through the wire's resistance, adds up to 17 ps
+# to the wire's own delay at SS with 10 fF and slows the slew at the port,
+# while the lumped load overstates the buffer's own delay. With 10 fF the
+# written arcs were up to 6.9 ps early at SS and 8.0 ps at FF, and their
+# slews up to 48 and 54 ps fast (release 1.0).
+# So each output is timed again on the SPEF with no load on the port and
+# with each point of the model's tables but the first, which keeps their
+# seven points, and the tables of the pin are written at its own
+# capacitance plus those loads with the latest arrival and the slew at the
+# port. A top adds the pin's capacitance to its own load, so it reads the
+# tables between points that were timed, and no point lies below the pin's
+# capacitance, where no top can load it.
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc ps {time} {
+    return [sta::time_sta_ui $time]
+}
+
+# Linear between the table's points, as a top reads it
+proc lookup {index values load} {
+    set i 0
+    while {$i < [llength $index] - 2 && $load > [lindex $index [expr {$i + 1}]]} {
+        incr i
+    }
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+
+# Tables of the outputs: lines of the index and the values, pin, related
+# pin, timing type, table and index
+set lib_lines [split [read_text $lib_file] \n]
+set tables {}
+array set own_cap {}
+set pin ""
+set direction ""
+set related ""
+set type ""
+set table ""
+set index {}
+set number 0
+foreach line $lib_lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set direction ""
+        set related ""
+        set type ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    } elseif {[regexp {^\s*direction\s*:\s*(\w+)} $line -> value]} {
+        set direction $value
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> value]} {
+        if {$pin ne "" && ![info exists own_cap($pin)]} {
+            set own_cap($pin) $value
+        }
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        set index {}
+        set index_line ""
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+        set index [split [string map {" " ""} $values] ,]
+        set index_line $number
+    } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $table ne ""} {
+        if {$direction eq "output" && $pin ne ""} {
+            if {$type ni {rising_edge falling_edge} || $index_line eq "" || ![info exists own_cap($pin)]} {
+                puts stderr "handoff: output $pin has a $table table of type $type that cannot be timed again"
+                exit 1
+            }
+            lappend tables [list $index_line $number $pin $related $type $table $index]
+        }
+        set table ""
+    }
+    incr number
+}
+if {![llength $tables]} {
+    puts stderr "handoff: no output table in $lib_file"
+    exit 1
+}
+
+set loads [concat 0 [lrange [lsort -real -unique [concat {*}[lmap entry $tables {lindex $entry 6}]]] 1 end]]
+foreach entry $tables {
+    if {[llength [lindex $entry 6]] != [llength $loads]} {
+        puts stderr "handoff: the output tables of $lib_file have different points"
+        exit 1
+    }
+}
+set pins [lsort -unique [lmap entry $tables {lindex $entry 2}]]
+foreach port [all_outputs] {
+    set port_of([get_full_name $port]) $port
+}
+foreach clock [all_clocks] {
+    set clock_of_port([get_full_name [lindex [get_property $clock sources] 0]]) [get_name $clock]
+}
+
+# The model is timed without the derates, and so is the port
+unset_timing_derate
+
+# Latest arrival after each clock edge, and slew, at the port; keys pin,
+# clock, edge, output transition and load
+array set arrival {}
+array set slew {}
+foreach load $loads {
+    set_load -pin_load $load [all_outputs]
+    # The timer reduces each net's parasitics with the loads of the moment
+    # and keeps the reduction, so the SPEF is read again for the new load
+    read_spef $::env(HANDOFF_SPEF)
+    sta::worst_slack_cmd max
+    foreach name $pins {
+        set vertex [lindex [[sta::get_port_pin_error port $port_of($name)] vertices] 0]
+        foreach rf {rise fall} {
+            set slew($name|$rf|$load) [ps [$vertex slew $rf max]]
+            set paths [$vertex path_iterator $rf max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ [\^v]max (\S+) ([\^v]) } [$path tag] -> clock mark]} {
+                    continue
+                }
+                set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                set value [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]]}]
+                set key $name|$clock|$edge|$rf|$load
+                if {![info exists arrival($key)] || $value > $arrival($key)} {
+                    set arrival($key) $value
+                }
+            }
+            $paths finish
+        }
+    }
+}
+
+# Each table of an output anew, at the pin's capacitance plus each load
+set unloaded_shift 0.0
+foreach entry $tables {
+    lassign $entry index_line number name related type table index
+    set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+    if {[string match cell_* $table]} {
+        if {![info exists clock_of_port($related)]} {
+            puts stderr "handoff: $name $table is related to $related, which is no clock's port"
+            exit 1
+        }
+        set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+        upvar 0 arrival figures
+        set key $name|$clock_of_port($related)|$edge|$rf
+    } else {
+        upvar 0 slew figures
+        set key $name|$rf
+    }
+    set values {}
+    foreach load $loads {
+        if {![info exists figures($key|$load)]} {
+            puts stderr "handoff: no path to $name for its $table table from $related with $load fF on it"
+            exit 1
+        }
+        lappend values $figures($key|$load)
+    }
+    set cap $own_cap($name)
+    set line [lindex $lib_lines $number]
+    if {[string match cell_* $table]} {
+        # The unloaded port is the model's own figure at the pin's capacitance
+        set old [split [lindex [regexp -inline {values\("([^"]+)"\)} $line] 1] ,]
+        set unloaded_shift [expr {max($unloaded_shift, abs([lindex $values 0] - [lookup $index $old $cap]))}]
+    }
+    set points [join [lmap load $loads {format %.5f [expr {$cap + $load}]}] ", "]
+    lset lib_lines $index_line [regsub {index_1\("[^"]+"\)} [lindex $lib_lines $index_line] "index_1(\"$points\")"]
+    lset lib_lines $number [regsub {values\("[^"]+"\)} $line "values(\"[join [lmap value $values {format %.5f $value}] ,]\")"]
+}
+if {$unloaded_shift > 0.5} {
+    puts stderr [format "handoff: the unloaded ports differ from the written model by up to %.2f ps" $unloaded_shift]
+    exit 1
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $lib_lines \n]
+close $channel
+puts [format "HANDOFF LIB $corner: %d output tables of %d pins timed again at %d loads, unloaded ports within %.3f ps of the model" \
+    [llength $tables] [llength $pins] [llength $loads] $unloaded_shift]
 
 # One abstract, written in the SS session
 if {$corner ne "SS"} {

@@ -222,15 +222,15 @@ verdict sdc_$mode [expr {![llength $messages] && [llength [all_clocks]] == 2}] \
 # Liberty view against the netlist
 # ----------------------------------------------------------------------
 
-# Setup and hold must equal the netlist's own figures within 1 ps, since
-# both come from the same timer on the same parasitics and differ only by
-# Liberty's rounding. Clock-to-output may come out up to 12 ps early: the
-# view's table adds the top's load at the output buffer, while the netlist
-# sees that load through the wire to the pin (11.4 ps at SS and 8.0 ps at
-# FF on run 13). A late view fails at 1 ps, so a driving cell (25 ps) or a
-# doubled output load (26 ps) fails too.
+# Every arc must equal the netlist's own figure within 1 ps either way,
+# since both come from the same timer on the same parasitics. Setup and
+# hold differ only by Liberty's rounding. The output tables are timed on
+# the SPEF at their own points by flow/handoff.tcl, so clock-to-output and
+# the slew at the pin differ by the interpolation between two points too
+# (0.5 ps at most on release 1.0). A driving cell (25 ps), a doubled output
+# load (26 ps) or the model's output tables as written, without the wire
+# to the pin (up to 8.0 ps early), fail.
 set tolerance 1.0
-set output_early 12.0
 
 if {$mode eq "func"} {
     # Arcs of the view, keyed pin, related pin, timing type and table
@@ -247,6 +247,9 @@ if {$mode eq "func"} {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set related ""
             set type ""
+        } elseif {[regexp {^\s*bus\(} $line]} {
+            # The bus's own capacitance of 0 is not its last pin's
+            set pin ""
         } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> value] && $pin ne ""} {
             set pin_capacitance($pin) $value
         } elseif {[regexp {^\s*timing\(\)} $line]} {
@@ -254,7 +257,7 @@ if {$mode eq "func"} {
             set type ""
         } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
         } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-        } elseif {[regexp {^\s*((?:rise|fall)_constraint|cell_(?:rise|fall))\(} $line -> table]} {
+        } elseif {[regexp {^\s*((?:rise|fall)_constraint|cell_(?:rise|fall)|(?:rise|fall)_transition)\(} $line -> table]} {
             set index {}
         } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
             set index [split [string map {" " ""} $values] ,]
@@ -321,12 +324,14 @@ if {$mode eq "func"} {
         }
     }
 
-    # Outputs: latest arrival after each clock edge, at the SDC's load,
-    # against the table at that load plus the pin's own, as a top reads it
+    # Outputs: latest arrival after each clock edge and the slew at the
+    # pin, at the SDC's load, against the tables at that load plus the pin's
+    # own, as a top reads them
     foreach port [all_outputs] {
         set name [get_full_name $port]
         set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
         foreach rf {rise fall} {
+            set slew [ps [$vertex slew $rf max]]
             set paths [$vertex path_iterator $rf max]
             while {[$paths has_next]} {
                 set path [$paths next]
@@ -335,20 +340,25 @@ if {$mode eq "func"} {
                 }
                 set edge [expr {$mark eq "^" ? "rise" : "fall"}]
                 set value [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]]}]
-                set key $name|[clock_port $clock]|[expr {$edge eq "rise" ? "rising" : "falling"}]_edge|cell_$rf
-                if {![info exists figures($key)] || $value > $figures($key)} {
-                    set figures($key) $value
+                set arc $name|[clock_port $clock]|[expr {$edge eq "rise" ? "rising" : "falling"}]_edge
+                if {![info exists figures($arc|cell_$rf)] || $value > $figures($arc|cell_$rf)} {
+                    set figures($arc|cell_$rf) $value
                 }
+                set figures($arc|${rf}_transition) $slew
             }
             $paths finish
         }
         set loads($name) [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
     }
 
-    # Every arc needs its figure and every figure its arc
+    # Every arc needs its figure and every figure its arc. A difference is
+    # the view less the netlist, so a negative one is early: an arrival,
+    # slew, setup or hold that the view makes smaller than the netlist does.
     set compared 0
     set worst 0.0
     set worst_key ""
+    array set earliest {}
+    array set latest {}
     foreach key [lsort [array names arcs]] {
         lassign [split $key |] pin related type table
         if {$type in {min_clock_tree_path max_clock_tree_path}} {
@@ -358,7 +368,7 @@ if {$mode eq "func"} {
             verdict "$corner $pin" 0 "$type $table from $related in the view, no path in the netlist"
             continue
         }
-        if {[string match cell_* $table]} {
+        if {[regexp {^cell_|_transition$} $table]} {
             if {![info exists pin_capacitance($pin)]} {
                 verdict "$corner $pin" 0 "no capacitance in the view"
                 continue
@@ -368,12 +378,8 @@ if {$mode eq "func"} {
             set model [lindex $arcs($key) 1 0]
         }
         set difference [expr {$model - $figures($key)}]
-        set early $tolerance
-        if {[string match cell_* $table]} {
-            set early $output_early
-        }
         incr compared
-        if {$difference > $tolerance || $difference < -$early} {
+        if {abs($difference) > $tolerance} {
             verdict "$corner $pin" 0 [format "%s %s from %s: view %.2f ps, netlist %.2f ps" $type $table $related $model $figures($key)]
         } else {
             puts [format "pass  %-22s %s %s from %s: view %.2f ps, netlist %.2f ps" "$corner $pin" $type $table $related $model $figures($key)]
@@ -382,6 +388,25 @@ if {$mode eq "func"} {
             set worst $difference
             set worst_key $key
         }
+        switch -glob $type/$table {
+            setup_*      {set kind setup}
+            hold_*       {set kind hold}
+            */cell_*     {set kind clock_to_output}
+            */*_transition {set kind output_slew}
+            default      {set kind other}
+        }
+        if {![info exists earliest($kind)]} {
+            set earliest($kind) [list $difference $key]
+            set latest($kind) [list $difference $key]
+            set kind_count($kind) 0
+        }
+        incr kind_count($kind)
+        if {$difference < [lindex $earliest($kind) 0]} {
+            set earliest($kind) [list $difference $key]
+        }
+        if {$difference > [lindex $latest($kind) 0]} {
+            set latest($kind) [list $difference $key]
+        }
     }
     foreach key [lsort [array names figures]] {
         if {![info exists arcs($key)]} {
@@ -389,8 +414,15 @@ if {$mode eq "func"} {
             verdict "$corner $pin" 0 "$type $table from $related timed in the netlist, no arc in the view"
         }
     }
-    verdict "$corner arcs" [expr {$compared > 0}] [format "%d compared, largest difference %+.3f ps (%s), tolerance %.1f ps, outputs %.1f ps early" \
-        $compared $worst [string map {| " "} $worst_key] $tolerance $output_early]
+    foreach kind {setup hold clock_to_output output_slew other} {
+        if {[info exists kind_count($kind)]} {
+            verdict "$corner $kind" 1 [format "%d compared, earliest %+.3f ps (%s), latest %+.3f ps (%s)" \
+                $kind_count($kind) [lindex $earliest($kind) 0] [string map {| " "} [lindex $earliest($kind) 1]] \
+                [lindex $latest($kind) 0] [string map {| " "} [lindex $latest($kind) 1]]]
+        }
+    }
+    verdict "$corner arcs" [expr {$compared > 0}] [format "%d compared, largest difference %+.3f ps (%s), tolerance %.1f ps either way" \
+        $compared $worst [string map {| " "} $worst_key] $tolerance]
 }
 
 set messages [logged [list read_sdc $drivers_sdc]]

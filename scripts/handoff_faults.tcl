@@ -47,6 +47,17 @@ proc edited {case before after} {
     return $after
 }
 
+# A Liberty text with every value of one table of a pin moved by a shift
+proc table_shifted {lib pin table shift} {
+    set pattern [format {pin\("%s"\).*?%s\(\w+\) \{\s*index_1\("[^"]+"\);\s*values\("([^"]+)"\)} $pin $table]
+    if {![regexp -indices $pattern $lib -> values_at]} {
+        error "handoff_faults: no $table table of $pin"
+    }
+    lassign $values_at first last
+    set values [lmap value [split [string range $lib $first $last] ,] {format %.5f [expr {$value + $shift}]}]
+    return [string replace $lib $first $last [join $values ,]]
+}
+
 # ----------------------------------------------------------------------
 # Bad views
 # ----------------------------------------------------------------------
@@ -82,6 +93,17 @@ lassign $value_at first last
 set value [string range $lib $first $last]
 bad_views lib_arc_shifted rkm_mover_ss.lib [string replace $lib $first $last [format %.5f [expr {$value + 10}]]]
 lappend cases lib_arc_shifted func SS "SS key_valid"
+
+# The clock-to-output arc of key_ready made 2 ps early at every load, one
+# more than the check allows
+bad_views lib_output_early rkm_mover_ss.lib [edited lib_output_early $lib [table_shifted $lib key_ready cell_rise -2]]
+lappend cases lib_output_early func SS "SS key_ready"
+unset lib
+
+# The rising slew of purge_done_valid made 2 ps fast at every load
+set lib [read_file $views/rkm_mover_ff.lib]
+bad_views lib_slew_fast rkm_mover_ff.lib [edited lib_slew_fast $lib [table_shifted $lib purge_done_valid rise_transition -2]]
+lappend cases lib_slew_fast func FF "FF purge_done_valid"
 unset lib
 
 # ----------------------------------------------------------------------
