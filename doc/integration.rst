@@ -85,13 +85,34 @@ No port path of the block runs through a macro. Every path from an input
 port ends at a flip-flop, and every path to an output port starts at one,
 so no arc of the timing models rests on the typical-only macro views.
 
-The clock-to-output arcs of the models are earlier than the block's own
-timing of the same ports on the netlist and SPEF, by up to 11.3 ps at SS
-(``pg_axis_tdata[0]``) and 8.0 ps at FF (``scan_out[7]``). The model's
-tables hold the output as a lumped load on the driver and leave out the
-resistance of the wire from the driver to the pin. Setup at the chip's
-capturing registers of the program stream should therefore keep 12 ps of
-margin, or the block should be timed flat from its netlist and SPEF.
+The clock-to-output tables of the models are the block's own timing of each
+output on the netlist and SPEF. OpenSTA's model writer times the outputs
+without a load and adds the chip's load as a lumped load on the output
+buffer, which leaves out the wire from the buffer to the pin. On the
+release 1.0 databases (flow run 15) its tables were up to 6.9 ps early at
+SS and 8.0 ps at FF with 10 fF, and their slews up to 48 ps and 54 ps fast.
+At SS with 30 fF they were up to 16.6 ps early. ``flow/handoff.tcl``
+therefore times every output again on the SPEF with no load and with six
+loads from 2.88 to 92.16 fF, and writes the latest arrival and the slew at
+the pin. Each table point lies at the pin's own capacitance plus that load,
+so the chip reads the tables at its load plus the pin's capacitance, as
+OpenSTA does. The chip needs no margin for the clock-to-output arcs. The
+differences from flat timing are listed in section 2.1.
+
+The models hold one clock-to-output table per output, with the latest
+arrival. Where several registers reach an output, the earliest arrival
+comes sooner, by 15 to 252 ps at SS and 8 to 137 ps at FF (the most on
+``ahb_hrdata``). Hold at the chip's registers behind the block must
+therefore be timed flat or against the minimum budget of section 7, not
+with the models.
+
+The setup and hold arcs are single values timed with an ideal edge at the
+pin. With the ``BUFx4_ASAP7_75t_L`` of section 7 set at the chip, the
+chip's setup slack to the block's registers from the models is 3.3 to
+6.4 ps larger than flat timing shows at SS and 0.7 to 2.5 ps at FF, because
+the slower edge of the driver through the block's input wire is not in the
+arcs. Its hold slack is smaller than flat timing, by 3.0 to 6.3 ps at SS
+and 0.7 to 2.4 ps at FF, which is on the safe side.
 
 2.1 Read-back check
 -------------------
@@ -101,12 +122,56 @@ checks that the LEF and the GDS name the same top cell, that the netlist
 links against the kit and the block's macros, that the SPEF annotates every
 net, and that each SDC reads with no unmatched object. It then compares the
 port arcs of each Liberty model with the timing of the same ports on the
-netlist and SPEF at that corner. Setup and hold arcs must agree within
-1 ps, and clock-to-output arcs must lie between 12 ps early and 1 ps late.
-The check is also run on six damaged copies of the views (a truncated SPEF,
-a port renamed in the netlist and in the LEF, a renamed LEF macro, an SDC
-that names a missing port and a setup arc moved by 10 ps), and it must
-fail on each.
+netlist and SPEF at that corner, with the 10 fF output load of section 7.
+Every setup, hold and clock-to-output arc and every slew at an output must
+agree within 1 ps, early or late. The check is also run on eight damaged
+copies of the views (a truncated SPEF, a port renamed in the netlist and in
+the LEF, a renamed LEF macro, an SDC that names a missing port, a setup arc
+moved by 10 ps, a clock-to-output arc 2 ps early and an output slew 2 ps
+fast), and it must fail on each.
+
+The largest differences of the views, the model less the netlist in ps,
+are listed below. They were measured on the release 1.0 databases (flow
+run 15). A negative difference is early, an arrival, slew, setup or hold
+that the model makes smaller than flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Arcs
+     - Earliest at SS
+     - Latest at SS
+     - Earliest at FF
+     - Latest at FF
+   * - Setup, 532
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Hold, 530
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Clock-to-output, 368
+     - -0.232
+     - +0.256
+     - -0.151
+     - +0.103
+   * - Output slew, 368
+     - -0.453
+     - +0.466
+     - -0.276
+     - +0.239
+
+Between the table points the differences grow a little: with 30 fF on the
+outputs, clock-to-output stays within 0.7 ps and the slew within 1.8 ps at
+SS. Before the output tables were timed again, the check had shown
+clock-to-output up to 11.3 ps early at SS on ``pg_axis_tdata[0]``. Of that,
+9.8 ps came from the check itself, which took a bus's capacitance of 0 for
+the last pin of the bus before it. The views' own error on that pin was
+1.5 ps, and their largest at SS was 6.9 ps, on ``scan_out[7]``.
 
 ==========================================
 3 Kit set-up and flow hooks

@@ -1242,7 +1242,15 @@ own net, so the specified 10 fF would be counted twice.
 The write of the timing model times the block without the derates and
 the clock uncertainty. Its setup and hold values are the worst over the
 registers that a port reaches, and its clock-to-output tables give the
-latest arrival after the clock edge against the load on the pin.
+latest arrival after the clock edge against the load on the pin. Those
+tables add the load to the output buffer as a lumped load and leave out
+the wire from the buffer to the pin, through which the block sees the
+top's load. The same session therefore times each output again on the
+SPEF, with no load and with six loads from 2.88 to 92.16 fF on the port,
+and reads the SPEF again for each load, since the timer keeps each net's
+reduced parasitics with the load they were reduced for. It then writes
+the output tables at the pin's own capacitance plus each load, with the
+latest arrival and the slew at the port.
 
 ``make handoff-check`` reads the views back in fresh sessions. It checks
 that the LEF macro and the GDS top cell have the same name and that the
@@ -1251,12 +1259,15 @@ the macros' Liberty, requires parasitics on every driver with a load, and
 reads each mode's constraints without a warning. At SS and at FF it then
 times the netlist with its parasitics and the functional constraints,
 without derates and driving cells as the model was written, and compares
-every arc of the Liberty view with that figure. Setup and hold must agree
-within 1 ps. Clock-to-output is taken from the table at the specified
-load plus the pin's own capacitance. It may come out up to 12 ps early but
-no more than 1 ps late, since the table cannot carry the wire between the
-output buffer and the pin, through which the block sees the top's load.
-On run 13 the view was early by up to 11.3 ps at SS and 8.0 ps at FF.
+every arc of the Liberty view with that figure. Clock-to-output and the
+slew at an output are taken from the tables at the specified load plus the
+pin's own capacitance. Every arc must agree within 1 ps, early or late. On
+the release 1.0 databases (flow run 15) setup and hold agreed within
+0.001 ps, clock-to-output within 0.26 ps at SS and 0.15 ps at FF, and the
+slew within 0.47 ps at SS and 0.28 ps at FF. The model as written, before
+its outputs are timed again, was up to 6.9 ps early at SS and 8.0 ps at
+FF. The 11.3 ps at SS reported on run 13 came mostly from the check, which
+took a bus's capacitance of 0 for the last pin of the bus before it.
 
 The abstract's obstructions are written over the whole die and then cut.
 M1 to M3 are opened over the keep-out and the die margin south of it, so
@@ -1267,8 +1278,9 @@ M3 shapes.
 
 Bad copies of the views are made from the good ones at each check. A
 truncated SPEF, a port renamed in the netlist or in the LEF, a renamed LEF
-macro, a constraint that names a missing port and a setup arc moved by
-10 ps must each make the check fail.
+macro, a constraint that names a missing port, a setup arc moved by
+10 ps, a clock-to-output arc 2 ps early and an output slew 2 ps fast must
+each make the check fail.
 
 ==========================================
 12 Budgets

@@ -42,7 +42,7 @@ The items below are known and open.
 - Hold closes at +5.4 ps at FF, although the flow repairs hold to 15 ps. The flow repairs on estimated parasitics and the port delays' reference registers are chosen when the tree is built, and sign-off times the extracted design one corner at a time (run 14 record, section 5). A hold repair on the extracted design after routing would let the flow's margin reach sign-off. It has not been added.
 - The clock tree takes 4,418 hold buffers, 322 um2, about 7% of the instances. 70% of them delay scan paths from Q to SI and 20% port paths (run 14 record, section 4). Their recovery is later work.
 - One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The proof was added after the release commit and was run on its own.
-- The Liberty views' clock-to-output arcs are up to 11.3 ps early at SS (integration notes, section 2).
+- The Liberty views hold only the latest clock-to-output arrival of each output. The earliest comes up to 252 ps sooner at SS, so hold at the chip behind the block is timed flat or against the port budget, not with the views (integration notes, section 2).
 - The landing test takes 30 to 34 minutes, over the 20-minute aim (see below).
 
 RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`.
