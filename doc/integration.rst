@@ -631,7 +631,10 @@ reset after test clears the table, and the keys must be written again.
 The power and drop figures of the sign-off run are listed below. The power
 is that of the testbench's sustained workload at TT, with the macros at
 their specified static power, so the macro share is an estimate. The drop
-is static, with ideal supplies on the block's M9 pins.
+is static, with ideal supplies on the block's M9 pins, and is computed at
+the TT supply of 0.70 V. Every percentage below is of that 0.70 V. The
+specification's limit of 3% per rail is taken at the slow corner's 0.63 V,
+18.9 mV, which is the stricter reading and is the one applied here.
 
 .. list-table::
    :header-rows: 1
@@ -645,12 +648,12 @@ is static, with ideal supplies on the block's M9 pins.
      - 11.0 mV (1.58%)
    * - Static drop, VSS
      - 12.4 mV (1.77%)
-   * - Limit per rail, 3% of the slow corner's 0.63 V
-     - 18.9 mV
+   * - Limit per rail, 3% of 0.63 V
+     - 18.9 mV (2.70%)
    * - Left for the chip grid up to the block's pins, VDD
-     - 7.9 mV
+     - 7.9 mV (1.13%)
    * - Left for the chip grid up to the block's pins, VSS
-     - 6.5 mV
+     - 6.5 mV (0.93%)
 
 The drops of the chip grid and of the block add, so the chip grid must
 deliver each rail to the block's M9 pins within the share left above. The

@@ -1300,6 +1300,92 @@ macro, a constraint that names a missing port, a setup arc moved by
 10 ps, a clock-to-output arc 2 ps early and an output slew 2 ps fast must
 each make the check fail.
 
+11.10 Hold margins
+------------------
+
+Hold is repaired three times. After the tree it is repaired on the
+placement estimate, after global routing on the global route's estimate,
+and after detailed routing on the extracted design at FF (section 11.8).
+The first two repairs keep a margin over the estimate so that the third
+has tens of endpoints to mend, not hundreds. The margins are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Endpoints
+     - Margin
+     - Repaired by
+   * - Scan links, QN to the next flip-flop's SI
+     - 10 ps
+     - the tree step
+   * - Every other endpoint
+     - 15 ps
+     - the tree step and global routing
+   * - Every endpoint, extracted at FF (M)
+     - 6 ps
+     - the ECO, at most 40 endpoints
+
+M follows from the sign-off target, a worst hold slack of at least 5 ps at
+FF in both modes and no more than 1 ps below M. The margins of the
+estimates follow from how far the extracted slack of an endpoint falls
+below its estimate, which was measured on the tree step's database and
+the final database of flow run 15 (``make hold-estimate``) for each class
+of endpoint. The figures are listed below, extracted minus estimate, over
+the endpoints that a hold buffer serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Class
+     - 5th percentile
+     - Mean
+     - Least
+     - Estimate
+   * - Port paths
+     - -3.2 ps
+     - +0.5 ps
+     - -11.3 ps
+     - even, wide spread
+   * - Macro inputs
+     - +0.6 ps
+     - +4.9 ps
+     - -4.6 ps
+     - pessimistic
+   * - Functional paths
+     - -2.0 ps
+     - +0.9 ps
+     - -4.9 ps
+     - pessimistic
+   * - Scan links, chains stitched by place
+     - -2.5 ps
+     - +0.4 ps
+     - -10.7 ps
+     - even, wide spread
+   * - Scan links, chains by clock leaf
+     - -1.3 ps
+     - 0.0 ps
+     - -6.4 ps
+     - even, narrow spread
+
+The last row comes from flow run 16, over every scan link with an estimate
+below 15 ps. Port paths keep 15 ps, since the estimate of a port register's
+clock arrival can be more than 11 ps early. Macro inputs and functional
+paths keep it too, although their estimate is pessimistic. On chains
+stitched by place a link joins two leaves of the tree, whose estimated
+arrivals can each be off by several ps, so release 1.0 gave scan links the
+same 15 ps. On chains ordered by clock leaf (section 9) a link's launch and
+capture share the leaf's whole clock path, and 99% of the links come out
+within 4.1 ps below their estimate. Their margin is therefore M plus 4 ps,
+10 ps.
+
+A scan link within one leaf has a clock-to-output of about 29 ps at FF
+against a hold time of about 5 ps and an uncertainty of 10 ps, so it meets
+a 10 ps margin without a buffer, and about 80% of the links meet 15 ps as
+well. At 15 ps the other 20% would take about 1,400 buffers, which is why
+the scan margin was set apart from the rest.
+
 ==========================================
 12 Budgets
 ==========================================

@@ -84,10 +84,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Repair
 # ----------------------------------------------------------------------
 
-# A scan link, from one flop's QN to the next SI on the same clock leaf,
-# is repaired to a margin of its own, and every other endpoint to
+# Setup is repaired to 5 ps over the estimates, which came out 1.5 ps
+# above the extracted design's worst path (flow runs 14 and 16). A scan
+# link, from one flop's QN to the next SI on the same clock leaf, is
+# repaired to a hold margin of its own, and every other endpoint to
 # HOLD_SLACK_MARGIN. The specification derives both, section 11.10.
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 15
 export SCAN_HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT        = 100
