@@ -1364,21 +1364,24 @@ the endpoints that a hold buffer serves.
      - -10.7 ps
      - even, wide spread
    * - Scan links, chains by clock leaf
-     - -1.3 ps
-     - 0.0 ps
-     - -6.4 ps
-     - even, narrow spread
+     - -1.9 ps
+     - +1.7 ps
+     - -4.1 ps
+     - pessimistic
 
-The last row comes from flow run 16, over every scan link with an estimate
-below 15 ps. Port paths keep 15 ps, since the estimate of a port register's
+The last row comes from flow run 16, whose chains are ordered by clock
+leaf and whose scan links were repaired to 5 ps. Port paths keep 15 ps, since the estimate of a port register's
 clock arrival can be more than 11 ps early. Macro inputs and functional
 paths keep it too, although their estimate is pessimistic. On chains
 stitched by place a link joins two leaves of the tree, whose estimated
 arrivals can each be off by several ps, so release 1.0 gave scan links the
 same 15 ps. On chains ordered by clock leaf (section 9) a link's launch and
-capture share the leaf's whole clock path, and 99% of the links come out
-within 4.1 ps below their estimate. Their margin is therefore M plus 4 ps,
-10 ps.
+capture share the leaf's whole clock path. Over all 7,143 links of run 16
+the extracted slack lies within 1.22 ps below the estimate for 95% of
+them and within 4.1 ps for 99%, and the repaired links came out 1.7 ps
+better on average. Their margin is therefore M plus 4 ps, 10 ps. The
+forecast of ``make hold-estimate`` on run 16 then leaves two scan links and
+one port path below 6 ps after routing.
 
 A scan link within one leaf has a clock-to-output of about 29 ps at FF
 against a hold time of about 5 ps and an uncertainty of 10 ps, so it meets

@@ -100,7 +100,29 @@ if {$extracted} {
         }
     }
 } elseif {$session eq "estimate_flow"} {
-    read_sdc $::env(HOLD_SDC)
+    # The repair's SDC keeps the scan links out of hold repair at global
+    # routing. The tree step repaired them without that exception, so it
+    # is left out here.
+    set channel [open $::env(HOLD_SDC)]
+    set commands {}
+    set command ""
+    foreach line [split [read $channel] "\n"] {
+        append command $line "\n"
+        if {[string index $line end] eq "\\"} {
+            continue
+        }
+        set pins [regexp -all -inline {get_pins \{([^\}]*)\}} $command]
+        set inputs [lmap {match pin} $pins {string match */SI $pin}]
+        if {![regexp {^set_false_path -hold\\\s+-to } $command] || ![llength $inputs] || 0 in $inputs} {
+            append commands $command
+        }
+        set command ""
+    }
+    close $channel
+    set channel [open $::env(HOLD_DIR)/flow_view.sdc w]
+    puts -nonewline $channel $commands
+    close $channel
+    read_sdc $::env(HOLD_DIR)/flow_view.sdc
     set_propagated_clock [all_clocks]
     source build/kit/asap7/setRC.tcl
     set_wire_rc -clock -layer M5
