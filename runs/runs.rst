@@ -32,6 +32,8 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 13   GDS, ECO, sign-off, regs kept     +4.3 (4)     0          +2.8 (4)   0         0             8,557  run13_register_keeping.rst
 14   make signoff, clean checkout      +4.3 (4)     0          +2.8 (4)   0         0             8,557  run14_clean_signoff.rst
 15   release run, --release            +4.3 (4)     0          +2.8 (4)   0         0             8,557  run15_release.rst
+16   GDS, scan chains by clock leaf    +1.7 (4)     0          +4.5 (6)   0         0             8,332  run16_scan_order.rst
+17   GDS, scan links at 10 ps          +15.3 (4)    0          +3.2 (6)   0         0             8,346  run17_scan_margin.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -47,5 +49,8 @@ is the router's marker count.
 
 (5) Router violations of the changed nets only. Area before the ECO's 16
 cells.
+(6) Without the scan links, which the flow's SDC keeps out of hold repair
+after the tree step from run 16 on. Both runs were stopped in the ECO's
+held-net routing.
 
 The sign-off run that decided something is recorded in mutants_baseline.rst.
