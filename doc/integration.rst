@@ -19,8 +19,8 @@ purges and AHB-Lite configuration enter on the north edge. The behaviour at
 the ports is given in the Arrowwood-RKM interface specification, and the
 design in the Arrowwood-RKM rekey mover specification.
 
-Every figure in these notes comes from flow run 14, the clean rebuild of
-the signed-off design, unless another run is named. The SRAM views of the
+Every figure in these notes comes from flow run 18, the closure run of
+release 1.1, unless another run is named. The SRAM views of the
 kit are typical-only fakeram models with a single table each. Every figure
 that runs through a macro, its clock-to-output, setup, hold or power, is
 therefore an estimate until characterized views replace them.
@@ -435,33 +435,33 @@ the register clock pins on the extracted parasitics, are listed below in ps
    * - Read stream
      - ``clk_core``
      - 149
-     - 245.8
-     - 154.3
-     - 15.6, 13.4
+     - 243.1
+     - 152.1
+     - 13.7, 11.6
    * - Program stream
      - ``clk_core``
      - 138
-     - 232.8
-     - 143.6
-     - 21.1, 18.2
+     - 230.9
+     - 142.2
+     - 15.5, 11.4
    * - Key port
      - ``clk_core``
      - 268
-     - 236.0
-     - 147.0
-     - 12.6, 9.7
+     - 233.1
+     - 144.9
+     - 12.2, 8.8
    * - Purge
      - ``clk_core``
      - 13
-     - 239.3
-     - 147.9
-     - 3.1, 3.7
+     - 238.0
+     - 146.8
+     - 2.9, 3.3
    * - AHB-Lite
      - ``clk_fabric``
      - 45
-     - 75.4
-     - 49.3
-     - 6.4, 6.4
+     - 75.7
+     - 49.5
+     - 6.0, 6.0
 
 The chip's clock tree must deliver each clock to its port so that the
 chip's launching and capturing registers meet the port budgets of section 7
@@ -571,7 +571,8 @@ their clock, because their release is synchronized. The scan budgets of
 The block has eight scan chains from ``scan_in[n]`` to ``scan_out[n]``,
 shifted with ``scan_en`` high at up to 100 MHz with both clock ports on the
 tester clock. The chains are stitched by placement, so each chain holds the
-flip-flops of one region. The chains are listed below.
+flip-flops of one vertical strip of the core, and are then ordered by clock
+leaf once the tree is built. The chains are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -643,9 +644,9 @@ specification's limit of 3% per rail is taken at the slow corner's 0.63 V,
    * - Figure
      - Value
    * - Workload power at TT
-     - 75.8 mW (macros 40.7 mW, clock 10.6 mW, leakage 1.5 mW)
+     - 75.7 mW (macros 40.7 mW, clock 10.6 mW, leakage 1.5 mW)
    * - Static drop, VDD
-     - 11.0 mV (1.58%)
+     - 11.0 mV (1.57%)
    * - Static drop, VSS
      - 12.4 mV (1.77%)
    * - Limit per rail, 3% of 0.63 V

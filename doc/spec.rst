@@ -1389,6 +1389,13 @@ a 10 ps margin without a buffer, and about 80% of the links meet 15 ps as
 well. At 15 ps the other 20% would take about 1,400 buffers, which is why
 the scan margin was set apart from the rest.
 
+In the closure run of release 1.1 (flow run 18) the hold stage found two
+endpoints below 6 ps, the worst at +5.38 ps, and buffered them. Sign-off
+then read +6.6 ps at FF in both modes, on a functional path from
+``u_keys.next_destination_data_key`` to ``u_forward.unit_key_q``. The tree
+carries 1,525 hold buffers (111 um2), of which 363 are on scan links,
+against 4,418 (322 um2) and 3,106 in release 1.0.
+
 ==========================================
 12 Budgets
 ==========================================

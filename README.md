@@ -4,44 +4,69 @@ Arrowwood-RKM (`rkm_mover`) is the garbage-collection rekey mover of a Key Per I
 
 ![Routed rkm_mover, clock nets](runs/routed_clocks.png)
 
-The picture shows the macros and the routed clock nets of the release run, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
+The picture shows the macros and the routed clock nets of flow run 18, the closure run of release 1.1, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
+
+## Releases
+
+Each release is built by a clean checkout of its commit, with `build/` empty or a link to an empty folder, and one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release`.
+
+| Release | Commit | Run | Status |
+|---|---|---|---|
+| 1.0 | `cae234b` | flow run 15, release run, 3 h 2 min (runs/run15_release.rst) | signed off, SIGNOFF PASS with the release bars |
+| 1.1 | not yet named | flow run 18, closure run at `590adfe` (runs/run18_closure.rst) | design signed off by its closure run; release run to be made |
+
+Release 1.0's commit holds the design, its flow and its sign-off, but not the integration notes (doc/integration.rst), the proof of the surviving response-load mutant (`formal/`, `make prove-response`) with its argument in the specification, or the records of runs 14 and 15. Those came in later commits and were run on their own. Release 1.0 still builds from `cae234b`, and nothing since has removed or rewritten it. Release 1.0's release run took 3 h 2 min, of which 15.7 minutes were a detailed route held while another run's sign-off finished. A later `make signoff SIGNOFF_ARGS=--release` of commit `e78af04` from a clean checkout, which also runs the response proof, its bad inputs and the hand-off read-back, took 3 h 30 min.
 
 ## Targets and results
 
-Release 1.0 is commit `cae234b`. Its figures come from the release run, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit (flow run 15, runs/run15_release.rst). The closure run before it, flow run 14 from commit `d2d7de5`, gave the same layout and the same figures (runs/run14_clean_signoff.rst). The targets of the specification are listed below against the measured figures.
+The targets of the specification are listed below against release 1.0 (run 15) and the closure run of release 1.1 (run 18).
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps (`key_valid` to `u_keys.staging`), also at TT and FF |
-| Fabric clock | 2.5 ns | met at every corner |
-| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold met at FF |
-| Hold at FF | 0 | +5.4 ps (`scan_in[4]` to a scan input in `u_tx`) |
-| Slew, capacitance, fanout | Liberty's | every pin within its limits after the ECO (4 cells, 12 nets routed again) |
-| Port budgets, drivers, loads, derates | specification's | met in both modes |
-| Cycles per data unit, steady state | at most 4,200 | 4,128 (`FIGURE unit_cycles`) |
-| Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) |
-| Scan chains | 8, within 5% | 8 chains of 894 flip-flops, shifted through in simulation of the final netlist |
-| Outline | 1.25:1, 53% of the core less the keep-out, die at most 35,030 um2 | die 209.25 x 167.40 um (35,028 um2), 52.5% at placement |
-| South-east keep-out | no cells, macros or M1 to M3 | clean on the placed and routed design |
-| Pin edges, macro orientation, signal layers | specification's | clean, signals on M2 to M7 |
-| SLVT share | at most 28% of instances | 0.16% |
-| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% at the workload's 75.8 mW (TT) |
-| DRC and LVS | no class of error beyond a stock block's | both pass |
-| 256x128 instances | none | none in any netlist or database |
-| Synthesized cells | at most 80,000 | 65,853 (64,168 placed cells and taps, 11 macros) |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.81% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control |
+| Target | Limit | 1.0, run 15 | 1.1, run 18 |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps | met, worst setup slack +13.4 ps (`key_valid` to `u_keys.staging`), also at TT and FF |
+| Fabric clock | 2.5 ns | met at every corner | met at every corner |
+| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold met at FF | setup +4.66 ns at SS, hold +6.6 ps at FF |
+| Hold at FF | 0 | +5.4 ps | +6.6 ps in both modes (`u_keys` to `u_forward`) |
+| Slew, capacitance, fanout | Liberty's | met after the ECO (4 cells, 12 nets routed again) | met; the ECO had no slew or load to repair and buffered 2 hold endpoints (4 nets routed again) |
+| Port budgets, drivers, loads, derates | specification's | met in both modes | met in both modes |
+| Cycles per data unit, steady state | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | 4,128 |
+| Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | 5 cycles |
+| Scan chains | 8, within 5% | 8 chains of 894 flip-flops, shifted in simulation of the final netlist | 8 chains of 894 flip-flops, ordered by clock leaf, shifted in simulation of the final netlist |
+| Outline | 1.25:1, 53% of the core less the keep-out, die at most 35,030 um2 | die 209.25 x 167.40 um (35,028 um2), 52.5% at placement | same outline and placement |
+| South-east keep-out | no cells, macros or M1 to M3 | clean on the placed and routed design | clean on the placed and routed design |
+| Pin edges, macro orientation, signal layers | specification's | clean, signals on M2 to M7 | clean, signals on M2 to M7 |
+| SLVT share | at most 28% of instances | 0.16% | 0.17% |
+| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% of 0.70 V | VDD 1.57%, VSS 1.77% of 0.70 V |
+| DRC and LVS | no class of error beyond a stock block's | both pass | both pass |
+| 256x128 instances | none | none in any netlist or database | none in any netlist or database |
+| Synthesized cells | at most 80,000 | 65,853 | 65,853 |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.81% | lines 100%, branches 99.81% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control | 100% of 30, 95% of 20 in control |
+
+Release 1.1 set its own goals against release 1.0. They are listed below with the closure run's figures.
+
+| Goal | Target | 1.0, run 15 | 1.1, run 18 | |
+|---|---|---|---|---|
+| Hold buffers (`make hold-report`) | at most 2,209 | 4,418 (322 um2) | 1,525 (111 um2) | met |
+| Worst hold at FF, both modes | at least +5 ps and at most 1 ps below M = 6 ps | +5.4 ps func | +6.6 ps func and shift | met |
+| Worst setup at SS, both modes | at least 0 | +2.8 ps func | +13.4 ps func, +4.66 ns shift | met |
+| Cell area | below 8,416.5 um2 | 8,416.5 um2 | 8,209.0 um2 | met |
+| Workload power at TT | at most 75.84 mW | 75.84 mW | 75.74 mW | met |
+
+The hold buffers fell by two thirds because the scan chains are now ordered by clock leaf once the tree is built, so that a scan link's own clock-to-output covers its hold check, and because scan links are repaired to 10 ps on the estimate while every other endpoint keeps 15 ps. The last hold repair runs after routing on the extracted design at FF, with the port budgets resolved as sign-off resolves them. The specification derives the margins from the measured error of the estimate by class (section 11.10), and the records of runs 16 to 18 show the steps.
 
 ## Status
 
-The design is **signed off** at release 1.0. The release run ended with SIGNOFF PASS, with every check of `signoff run signoff/rkm_mover.toml --release` passed or not applicable and signoff/pending empty, and every own check of `make signoff` passed, including each check's run on its bad inputs. The closure run, flow run 14, was the first single `make signoff` from a clean checkout to pass. The release run differs from it only in the hand-off views and the own checks that `make signoff` runs after sign-off. The inputs of its flow stages differ by one make dependency, and its synthesis, placement, routing and ECO databases equal run 14's byte for byte.
+Release 1.0 is **signed off**. Release 1.1 is signed off by its closure run, flow run 18: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `590adfe` gave SIGNOFF PASS with 29 checks passed and antenna, rebuilt, levels, faults and record not applicable, wrote `runs/signoff.csv` anew, and passed every own check of `make signoff`, each with its bad inputs failing (runs/run18_closure.rst). Every goal of the release is met. Release 1.1 is **not yet released**: its release run, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds run 18's record, is still to be made and must give databases byte-equal to run 18's and judge `record`. Until then release 1.0 is the released hand-off. signoff/pending is empty.
 
 The items below are known and open.
 
 - The SRAM timing and power views are the kit's typical-only fakeram models, so every figure that involves a macro is an estimate.
-- Hold closes at +5.4 ps at FF, although the flow repairs hold to 15 ps. The flow repairs on estimated parasitics and the port delays' reference registers are chosen when the tree is built, and sign-off times the extracted design one corner at a time (run 14 record, section 5). A hold repair on the extracted design after routing would let the flow's margin reach sign-off. It has not been added.
-- The clock tree takes 4,418 hold buffers, 322 um2, about 7% of the instances. 70% of them delay scan paths from Q to SI and 20% port paths (run 14 record, section 4). Their recovery is later work.
-- One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The proof was added after the release commit and was run on its own.
+- The port paths keep 866 hold buffers, 625 of them on the 130 read-stream inputs. Their capture registers have at least 266 ps of setup slack, so a tree that clocks them ahead of the registers' mean, as it already does for the macros, could recover most of them (run 18 record, section 2). It has not been built.
+- The hold stage after routing times the design at FF alone, so the setup at SS of a path that it buffers is first seen by sign-off. In run 18 it buffered two scan links.
+- The ECO's held-net routing converges when few nets change (4 in run 18, 12 in runs 13 to 15). With 13 to 16 changed nets in the dense key-macro channel it did not converge in four passes (runs 16 and 17), and after six passes it stops the build. The repair at global routing now keeps 15% of slew margin, which left the slew stage of run 18 nothing to do.
+- A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
+- One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved.
 - The Liberty views hold only the latest clock-to-output arrival of each output. The earliest comes up to 252 ps sooner at SS, so hold at the chip behind the block is timed flat or against the port budget, not with the views (integration notes, section 2).
 - The landing test takes 30 to 34 minutes, over the 20-minute aim (see below).
 
@@ -87,13 +112,13 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | floorplan check | 12 | |
 | total | 2,055 | |
 
-`make signoff` rebuilds the design from the checkout to GDS, ECO included, runs the whole `signoff run signoff/rkm_mover.toml` in both modes at both corners, writes the hand-off views and runs the project's own checks. It takes about two and a half hours at `NUM_CORES=12` (2 h 29 min in flow run 14) and runs outside CI. Sign-off runs four checks at once (`SIGNOFF_JOBS`), since the `rtl` check alone needs about 19 GB and the whole sign-off reached about 44 GB in run 14, so nothing heavy may run beside it, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
+`make signoff` rebuilds the design from the checkout to GDS, ECO included, runs the whole `signoff run signoff/rkm_mover.toml` in both modes at both corners, writes the hand-off views and runs the project's own checks. It takes about three hours at `NUM_CORES=12` (3 h 25 min in flow run 18, 3 h 2 min in release 1.0's release run) and runs outside CI. Sign-off runs four checks at once (`SIGNOFF_JOBS`), since the `rtl` check alone needs about 19 GB and the whole sign-off reached about 44 GB in run 14, so nothing heavy may run beside it, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
 
 | Command | Does |
 |---|---|
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit/` without the withdrawn 256x128 views |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, databases under `build/flow/` |
-| `make eco` | slew and capacitance repair on the routed database, written as the flow's `eco` variant with its own GDS |
+| `make eco` | slew and capacitance repair at both corners, then hold repair at FF, on the extracted routed database, written as the flow's `eco` variant with its own GDS |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the resolved SDC of each mode under `build/handoff/` |
 | `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, and the check failing on bad copies of the views |
 | `make signoff` | everything above, the full sign-off and the own checks |
@@ -109,4 +134,4 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | `make final-scan-sim`, `make four-state` | shift through every chain of the final netlist (and failing with two links swapped), four-state simulation (and failing with a control register unreset) |
 | `python3 -m unittest discover -s model` | reference model tests |
 
-`build/` may be a link to a folder outside the checkout. Every stage is rebuilt from committed files. The flow's inputs are dated by their content before every stage (`scripts/restamp.sh`), so a fresh checkout or an undone edit does not restart the flow from synthesis.
+`build/` may be a link to a folder outside the checkout. Every stage is rebuilt from committed files. The flow's inputs are dated by their content before every stage (`scripts/restamp.sh`), so a fresh checkout or an undone edit does not restart the flow from synthesis. Each stage also depends on a record of the settings of `flow/config.mk` that it reads (`flow/stage_settings.mk`), so an edited margin restarts the flow at the first stage that reads it (runs/stage_inputs.rst).
