@@ -1391,10 +1391,11 @@ the scan margin was set apart from the rest.
 
 In the closure run of release 1.1 (flow run 18) the hold stage found two
 endpoints below 6 ps, the worst at +5.38 ps, and buffered them. Sign-off
-then read +6.6 ps at FF in both modes, on a functional path from
-``u_keys.next_destination_data_key`` to ``u_forward.unit_key_q``. The tree
-carries 1,525 hold buffers (111 um2), of which 363 are on scan links,
-against 4,418 (322 um2) and 3,106 in release 1.0.
+then read +6.6 ps at FF in both modes, on the scan link from
+``u_keys.next_destination_data_key[190]`` to ``u_forward.unit_key_q[79]``,
+which the functional mode times as well. The tree carries 1,525 hold
+buffers (111 um2), of which 363 are on scan links, against 4,418 (322 um2)
+and 3,106 in release 1.0.
 
 ==========================================
 12 Budgets

@@ -128,10 +128,10 @@ Hold, func, FF         +6.6 ps          ``u_keys.next_destination_data_key[190]`
 Hold, shift, FF        +6.6 ps          the same path
 =====================  ===============  ==========================================================
 
-The worst hold is the last functional path that the ECO's hold stage saw
-(+6.60 ps after its repair), so the stage's view at FF and sign-off's
-agree to the 0.01 ps. The hold margin of 6 ps reached sign-off in both
-modes.
+The worst hold is a scan link, QN to SI, which the functional mode times
+as well. It is also the worst endpoint that the ECO's hold stage saw after
+its repair (+6.60 ps), so the stage's view at FF and sign-off's agree to
+0.01 ps. The hold margin of 6 ps reached sign-off in both modes.
 
 The main figures beside release 1.0's are listed below. Synthesis,
 floorplan and placement are byte-equal to release 1.0's (SHA-1 of

@@ -63,7 +63,7 @@ The items below are known and open.
 
 - The SRAM timing and power views are the kit's typical-only fakeram models, so every figure that involves a macro is an estimate.
 - The port paths keep 866 hold buffers, 625 of them on the 130 read-stream inputs. Their capture registers have at least 266 ps of setup slack, so a tree that clocks them ahead of the registers' mean, as it already does for the macros, could recover most of them (run 18 record, section 2). It has not been built.
-- The hold stage after routing times the design at FF alone, so the setup at SS of a path that it buffers is first seen by sign-off. In run 18 it buffered two scan links.
+- The hold stage after routing times the design at FF alone, so the setup at SS of a path that it buffers is first seen by sign-off. In run 18 it buffered one scan link and the path from `scan_in[4]` to the first flip-flop of its chain.
 - The ECO's held-net routing converges when few nets change (4 in run 18, 12 in runs 13 to 15). With 13 to 16 changed nets in the dense key-macro channel it did not converge in four passes (runs 16 and 17), and after six passes it stops the build. The repair at global routing now keeps 15% of slew margin, which left the slew stage of run 18 nothing to do.
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
 - One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved.
