@@ -205,8 +205,9 @@ Hand-off read-back          SS func, FF func and SS shift pass, every arc within
 5 Not run
 =========
 
-``make hold-estimate`` was not run on this run's databases. The forecast
-for its margins comes from run 16. The landing test (``make ci``) was not
+``make hold-estimate`` was not run within this run. It ran on this run's
+databases afterwards (``runs/hold_estimate_run18.rst``), and the margins'
+forecast comes from run 16. The landing test (``make ci``) was not
 run whole on this commit. Its flow steps, the placement check and the
 early sign-off passed on this run's placed database, and its sign-off
 groups passed within this run's full sign-off.

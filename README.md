@@ -126,7 +126,7 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | `make floorplan-check`, `make final-floorplan-check`, `make place-check`, `make check-faults` | floorplan, layer and placement targets, and each check failing on its bad inputs |
 | `make clock-report` | insertion, skew at the port registers, macro clock pins and hold buffers, at SS and at FF |
 | `make hold-report` | hold buffers of the final database by the path they fix (ports, macros, scan, functional), with chains, buffers and area |
-| `make hold-estimate` | hold slack of the tree step's placement estimate against the extracted design at FF, for every endpoint behind the hold buffers and by class, with a forecast for other estimate margins (`runs/hold_estimate_run15.rst`) |
+| `make hold-estimate` | hold slack of the tree step's placement estimate against the extracted design at FF, for every endpoint behind the hold buffers and by class, with a forecast for other estimate margins (`runs/hold_estimate_run15.rst` on release 1.0, `runs/hold_estimate_run18.rst` on release 1.1) |
 | `make crossing-count` | flip-flops of the final database whose D input has a path from the other clock, by register and direction |
 | `make vt-check` | SLVT share of the final database against 28% |
 | `make congestion-report` | global-route demand along every macro pin edge |
