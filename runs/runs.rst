@@ -35,6 +35,7 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 16   GDS, scan chains by clock leaf    +1.7 (4)     0          +4.5 (6)   0         0             8,332  run16_scan_order.rst
 17   GDS, scan links at 10 ps          +15.3 (4)    0          +3.2 (6)   0         0             8,346  run17_scan_margin.rst
 18   make signoff, 1.1 closure         +13.8 (4)    0          +3.0 (6)   0         0             8,350  run18_closure.rst
+19   release run of 1.1, --release     +13.8 (4)    0          +3.0 (6)   0         0             8,350  run19_release.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -53,6 +54,7 @@ cells.
 (6) Without the scan links, which the flow's SDC keeps out of hold repair
 after the tree step from run 16 on, and before the ECO. Runs 16 and 17 were
 stopped in the ECO's held-net routing. Run 18's ECO repaired hold to 6 ps
-at FF on the extracted design, and sign-off read +6.6 ps.
+at FF on the extracted design, and sign-off read +6.6 ps. Run 19's
+databases equal run 18's byte for byte.
 
 The sign-off run that decided something is recorded in mutants_baseline.rst.

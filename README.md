@@ -13,15 +13,15 @@ Each release is built by a clean checkout of its commit, with `build/` empty or 
 | Release | Commit | Run | Status |
 |---|---|---|---|
 | 1.0 | `cae234b` | flow run 15, release run, 3 h 2 min (runs/run15_release.rst) | signed off, SIGNOFF PASS with the release bars |
-| 1.1 | not yet named | flow run 18, closure run at `590adfe` (runs/run18_closure.rst) | design signed off by its closure run; release run to be made |
+| 1.1 | `d705772` | flow run 19, release run, 3 h 36 min (runs/run19_release.rst), after the closure run 18 at `590adfe` (runs/run18_closure.rst) | signed off, SIGNOFF PASS with the release bars |
 
 Release 1.0's commit holds the design, its flow and its sign-off, but not the integration notes (doc/integration.rst), the proof of the surviving response-load mutant (`formal/`, `make prove-response`) with its argument in the specification, or the records of runs 14 and 15. Those came in later commits and were run on their own. Release 1.0 still builds from `cae234b`, and nothing since has removed or rewritten it. Release 1.0's release run took 3 h 2 min, of which 15.7 minutes were a detailed route held while another run's sign-off finished. A later `make signoff SIGNOFF_ARGS=--release` of commit `e78af04` from a clean checkout, which also runs the response proof, its bad inputs and the hand-off read-back, took 3 h 30 min.
 
 ## Targets and results
 
-The targets of the specification are listed below against release 1.0 (run 15) and the closure run of release 1.1 (run 18).
+The targets of the specification are listed below against release 1.0 (run 15) and release 1.1 (closure run 18, whose databases and figures the release run 19 repeated byte for byte).
 
-| Target | Limit | 1.0, run 15 | 1.1, run 18 |
+| Target | Limit | 1.0, run 15 | 1.1, runs 18 and 19 |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps | met, worst setup slack +13.4 ps (`key_valid` to `u_keys.staging`), also at TT and FF |
 | Fabric clock | 2.5 ns | met at every corner | met at every corner |
@@ -43,9 +43,9 @@ The targets of the specification are listed below against release 1.0 (run 15) a
 | Coverage | 90% of lines and branches | lines 100%, branches 99.81% | lines 100%, branches 99.81% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control | 100% of 30, 95% of 20 in control |
 
-Release 1.1 set its own goals against release 1.0. They are listed below with the closure run's figures.
+Release 1.1 set its own goals against release 1.0. They are listed below with the figures of the closure run and the release run, which are equal.
 
-| Goal | Target | 1.0, run 15 | 1.1, run 18 | |
+| Goal | Target | 1.0, run 15 | 1.1, runs 18 and 19 | |
 |---|---|---|---|---|
 | Hold buffers (`make hold-report`) | at most 2,209 | 4,418 (322 um2) | 1,525 (111 um2) | met |
 | Worst hold at FF, both modes | at least +5 ps and at most 1 ps below M = 6 ps | +5.4 ps func | +6.6 ps func and shift | met |
@@ -57,7 +57,7 @@ The hold buffers fell by two thirds because the scan chains are now ordered by c
 
 ## Status
 
-Release 1.0 is **signed off**. Release 1.1 is signed off by its closure run, flow run 18: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of `590adfe` gave SIGNOFF PASS with 29 checks passed and antenna, rebuilt, levels, faults and record not applicable, wrote `runs/signoff.csv` anew, and passed every own check of `make signoff`, each with its bad inputs failing (runs/run18_closure.rst). Every goal of the release is met. Release 1.1 is **not yet released**: its release run, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the commit that holds run 18's record, is still to be made and must give databases byte-equal to run 18's and judge `record`. Until then release 1.0 is the released hand-off. signoff/pending is empty.
+Release 1.1 is **signed off** and is the released hand-off. Its commit is `d705772`. The release run, flow run 19, was one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty `build/`. It gave SIGNOFF PASS with 30 checks passed, `record` 16 of 16 against runs/signoff.csv, and antenna, rebuilt, levels and faults not applicable, and every own check of `make signoff` passed with each of its bad inputs failing, in 3 h 36 min (runs/run19_release.rst). Every database of run 19 equals that of the closure run 18 byte for byte, and 95 of the 96 sign-off figures are equal (the RTL simulation's run time differs). Every goal of the release is met. Release 1.0 (`cae234b`) stays signed off and buildable. signoff/pending is empty.
 
 The items below are known and open.
 
@@ -112,7 +112,7 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | floorplan check | 12 | |
 | total | 2,055 | |
 
-`make signoff` rebuilds the design from the checkout to GDS, ECO included, runs the whole `signoff run signoff/rkm_mover.toml` in both modes at both corners, writes the hand-off views and runs the project's own checks. It takes about three hours at `NUM_CORES=12` (3 h 25 min in flow run 18, 3 h 2 min in release 1.0's release run) and runs outside CI. Sign-off runs four checks at once (`SIGNOFF_JOBS`), since the `rtl` check alone needs about 19 GB and the whole sign-off reached about 44 GB in run 14, so nothing heavy may run beside it, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
+`make signoff` rebuilds the design from the checkout to GDS, ECO included, runs the whole `signoff run signoff/rkm_mover.toml` in both modes at both corners, writes the hand-off views and runs the project's own checks. It takes about three and a half hours at `NUM_CORES=12` (3 h 36 min in release 1.1's release run 19, 3 h 25 min in the closure run 18, 3 h 2 min in release 1.0's release run) and runs outside CI. Sign-off runs four checks at once (`SIGNOFF_JOBS`), since the `rtl` check alone needs about 19 GB and the whole sign-off reached about 44 GB in run 14, so nothing heavy may run beside it, and `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures.
 
 | Command | Does |
 |---|---|
