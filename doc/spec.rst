@@ -1397,6 +1397,201 @@ which the functional mode times as well. The tree carries 1,525 hold
 buffers (111 um2), of which 363 are on scan links, against 4,418 (322 um2)
 and 3,106 in release 1.0.
 
+11.11 Spare cells
+-----------------
+
+Spare cells let a logic fix found after the base layers are made go into
+the block by a change of metal and vias alone. They stand in groups near
+the logic, every input is tied low, every output is open, and no spare
+takes part in the function, the scan chains or the timing.
+
+Each group holds the cells listed below. They cover the functions that
+the final netlist uses most and that a small fix needs. The kit library
+has no multiplexer cell, so the group's ``AO22x1`` and an inverter make a
+two-input multiplexer. The counts in the last column are those of the
+final netlist of flow run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 10 14 36
+
+   * - Function
+     - Cell
+     - Per group
+     - Area (um2)
+     - Use in the design
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 0.117
+     - 3,394 inverters
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_L``
+     - 1 + 1
+     - 0.190
+     - 6,213 buffers, clock and hold buffers included
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0.175
+     - 5,802
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.175
+     - 1,777
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - 0.087
+     - 8,102, the most used gate
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - 0.102
+     - 4,731, and 5,067 ``OA211x2``
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 0.131
+     - 503, and the multiplexer
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 0.160
+     - 562
+   * - ``xnor2``
+     - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - 0.160
+     - 2,022
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 0.729
+     - 7,152, the block's scan flip-flop
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.044
+     - holds every input of the group low
+   * - Total
+     -
+     - 16
+     - 2.070
+     -
+
+A spare is named ``spare_g<group>_<function>_<n>``, for example
+``spare_g012_nand2_2``, and its group's tie net ``spare_g<group>_tie``. A
+constant 1 for a fix comes from a spare inverter on the tie net.
+
+The groups are placed after global placement by ``flow/spare_insert.tcl``,
+so that the core, which is sized at the floorplan, does not see them. The
+core is cut into 13 by 10 tiles of 15.89 x 16.52 um. A tile gets one group
+for every 100 um2 of cells that global placement put in it, and at least
+one if it holds 20 um2 or more. Several groups of one tile stand at the
+centres of area of strips of equal cell area from west to east, so the
+groups follow the engines, the key path, the stream ports by their buffer
+macros and the fabric registers around the tag table. Each group takes
+the free spot nearest to its centre on two rows, outside these zones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Zone
+     - Extent
+   * - Keep-out
+     - the hard placement blockage of section 11.1
+   * - Macro halo
+     - every macro grown by 3 um
+   * - Channel
+     - 12 um in front of each macro's pin edge over the macro's height,
+       the rows of the channel registers and hold buffers of section 11.4
+
+Where the logic of a tile lies in a zone, as in the data-key channel, its
+group goes to the nearest free spot. If that spot lies more than one tile
+from the logic and another group already stands within one tile of it,
+the tile gets no group of its own, so that groups do not pile up at a
+channel's mouth. Detailed placement then legalizes the spares with the
+rest of the design, and the placement hook holds every spare there (FIRM),
+so that no later legalization moves it.
+
+The placement of flow run 20 has 86 groups, 1,376 cells of 178.1 um2.
+That is 2.2% of the cell area without the spares, and it raises the
+utilization of section 11.1 from 52.5% to 53.1%. The share is bounded by
+the outline, which stays as released, and by the utilization band of
+53% within 1 point. At 52.5% the band leaves about 490 um2, or 6% of the
+cell area. About 2% covers a fix of a few hundred gates spread over the
+die or several small fixes, keeps the utilization in the middle of the
+band, and leaves the rest for placement to vary. Legalization with the
+spares moved the design's own cells by 14,196 um in total and 0.2 um on
+average, against 13,538 um and 0.2 um without them (flow run 18), and the
+legalized wire length rose by 0.2%.
+
+The largest distance from a standard cell to the nearest spare is listed
+below, between cell centres and in the Manhattan metric, on the placement
+of flow run 20. Every group holds every function, so the distance is the
+same for each function. The cells inside the zones, above all the key
+registers in the data-key channel and the registers in the buffer
+channels, lie farthest, because no spare may stand there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Cells
+     - Cells
+     - Largest
+     - 99.9% within
+   * - Outside the zones
+     - 46,956
+     - 30.6 um
+     - 14.7 um
+   * - In a macro halo or channel
+     - 12,390
+     - 52.4 um
+     -
+
+The spare flip-flops have no reset pin, as no scan flip-flop of the kit
+has one. Their clock pins are tied with their other inputs. A flip-flop
+on a clock leaf would add 172 sinks to the tree and clock each one at
+1.1 GHz for nothing. The design's flip-flops draw 1.36 uW each of internal
+power at TT in the workload (sign-off's power report of flow run 18), so
+the spares would draw about 0.23 mW with their share of the tree, more
+than the 0.10 mW that release 1.1 left under its workload power. The cost
+of a tied clock is that each spare flip-flop is an unclocked register.
+``check_setup`` lists its clock pin, and the placement check accepts an
+unclocked pin only where it is the clock of a spare flip-flop on its own
+group's tie net. An ECO that takes a spare flip-flop over connects its
+clock pin to the nearest leaf net of the tree, which adds one sink of
+about 0.6 fF to that leaf, and its data input through a spare gate of the
+group (a ``NAND2x1`` and an inverter as an AND) to the nearest net of its
+domain's synchronized reset, since the design's resets act on the data
+input. The flip-flop then stays out of the scan chains, because relinking
+a chain would reverse the bits after it.
+
+The spare gates, the ties and the tie nets are dont_touch, so that timing
+repair and buffering pass over them. The flip-flops are left free, since
+a dont_touch flip-flop stops the clock tree builder (ODB-0370). They have
+no timing path, so no repair resizes or moves them, and the measurement
+below holds each one to its place and master.
+
+The spares' own power is leakage alone. At the design's own average
+leakage of these cells in sign-off's power report of flow run 18, a group
+leaks about 17 nW at TT and 86 groups about 1.5 uW. The budget for all
+spares is 10 uW, and sign-off's power report gives the figure per
+instance.
+
+``make spare-check`` measures the spares on the final database against
+this plan: count and area by function, every group complete, the share of
+the cell area between 1.5% and 3.0%, the largest distance to each function
+at most 35 um from a cell outside the zones and 55 um from one inside,
+each spare in its placed position with its master and FIRM, none in a
+zone, every input on its group's tie net, every output open, and no spare
+in a scan chain. It fails on a spare removed, moved into the keep-out,
+with an output connected or in a scan chain.
+
 ==========================================
 12 Budgets
 ==========================================

@@ -68,13 +68,42 @@ source build/kit/asap7/setRC.tcl
 estimate_parasitics -placement
 
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 set setup_lines [llength [split $setup_report "\n"]]
 if {$setup_report eq ""} {
     set setup_lines 0
 }
 verdict check_setup [expr {$setup_lines == 0}] "$setup_lines lines [lrange [split $setup_report "\n"] 0 3]"
+
+# Spare flip-flops have their clock pin on the group's tie net, so they
+# are the only unclocked registers allowed (specification, section 11.11)
+source flow/spare_plan.tcl
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set clock_report [split [string trim [sta::redirect_string_end]] "\n"]
+set unclocked {}
+set spare_clocks 0
+set listed 0
+if {[lindex $clock_report 0] ne ""} {
+    if {![regexp {There (is|are) (\d+) unclocked register/latch pins?\.} [lindex $clock_report 0] -> verb listed]} {
+        lappend unclocked "unread line: [lindex $clock_report 0]"
+    }
+    foreach line [lrange $clock_report 1 end] {
+        set pin_name [string trim $line]
+        set pin [get_pins -quiet $pin_name]
+        if {$pin ne "" && [regexp "^${spare_prefix}g(\\d+)_sdfh_\\d+/CLK\$" $pin_name -> group]} {
+            set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+            if {$net eq [spare_tie_net [scan $group %d]]} {
+                incr spare_clocks
+                continue
+            }
+        }
+        lappend unclocked $pin_name
+    }
+}
+verdict unclocked [expr {[llength $unclocked] == 0 && $spare_clocks == $listed}] \
+    "$spare_clocks spare clock pins tied, [llength $unclocked] other [lrange $unclocked 0 3]"
 
 # ----------------------------------------------------------------------
 # Macros

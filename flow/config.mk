@@ -74,6 +74,7 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/place_start.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/spare_insert.tcl
 export POST_DETAIL_PLACE_TCL         = flow/supply_connect.tcl
 
 export PLACE_DENSITY          = 0.62
@@ -142,7 +143,8 @@ FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_V
 $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: build/kit/asap7.stamp $(SYNTH_CANONICALIZE_TCL)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) flow/pins.tcl flow/scan_stitch.tcl
-$(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) flow/spare_plan.tcl
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) flow/spare_plan.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_join.tcl flow/scan_order.tcl flow/vt_share.tcl $(FLOW_SDC)
 $(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 
