@@ -126,6 +126,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_slew.odb $(STEP_RECORDS)/6_0_hol
 $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb $(STEP_RECORDS)/6_report.txt $(STEP_RECORDS)/6_1_merged.txt flow/final_rc.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# The hold stage must refuse its repair with the setup margin at 500 ps.
+# The grep fails where the stage found nothing to buffer, so the case
+# cannot pass without a refusal.
+ECO_REFUSAL := build/eco_refusal
+
+.PHONY: eco-hold-refusal
+eco-hold-refusal: $(ECO_RESULTS)/6_1_slew.odb
+	rm -rf $(ECO_REFUSAL) && mkdir -p $(ECO_REFUSAL)/results/asap7/rkm_mover/eco
+	cp $< $(ECO_REFUSAL)/results/asap7/rkm_mover/eco/
+	! $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(ECO_REFUSAL) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco \
+	  ECO_BASE=$(FLOW_RESULTS) ECO_HOLD_SETUP_MARGIN=500 run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold
+	grep 'eco_hold: hold repair refused' $(ECO_REFUSAL)/logs/asap7/rkm_mover/eco/6_0_hold.log
+
 # ----------------------------------------------------------------------
 # Checks and reports of the placed design
 # ----------------------------------------------------------------------
@@ -217,6 +231,19 @@ hold-estimate:
 	done
 	tclsh scripts/hold_estimate_tables.tcl $(HOLD_ESTIMATE_DIR)
 
+# Spare groups of the final database against the plan and the placed
+# database, and the check failing on each bad input
+SPARE_SHARE    := 1.5 3.0
+SPARE_DISTANCE := 50 55
+
+.PHONY: spare-check
+spare-check: eco
+	CHECK_DB=$(FINAL_DB) CHECK_PLACED_DB=$(PLACED_DB) CHECK_SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	  CHECK_SPARE_SHARE="$(SPARE_SHARE)" CHECK_SPARE_DISTANCE="$(SPARE_DISTANCE)" \
+	  $(OPENROAD) scripts/spare_check.tcl 2>&1 | tee $(FLOW_REPORTS)/spare_check.log
+	CHECK_SPARE_SHARE="$(SPARE_SHARE)" CHECK_SPARE_DISTANCE="$(SPARE_DISTANCE)" \
+	  tclsh scripts/spare_faults.tcl $(FINAL_DB) $(PLACED_DB) $(FLOW_RESULTS)/scan_chains.txt build/spare_faults
+
 # SLVT share against the specification's 28%
 .PHONY: vt-check
 vt-check: eco
@@ -257,7 +284,7 @@ prove-response:
 	cd formal && sby -f -j 2 --prefix ../$(FORMAL_WORK)/response rkm_response.sby inverted late slow
 
 OWN_CHECKS := congestion-report floorplan-check final-floorplan-check clock-report hold-report crossing-count \
-              vt-check final-scan-sim four-state prove-response check-faults handoff-check
+              vt-check spare-check final-scan-sim four-state prove-response check-faults eco-hold-refusal handoff-check
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -272,8 +299,9 @@ handoff: eco
 
 # Constraints first, since the Liberty views are written from the
 # resolved functional ones. One session a mode and one a corner, so that
-# neither Liberty view mixes the corners.
-$(HANDOFF_STAMP): $(ECO_GDS) flow/handoff.tcl flow/handoff_sdc.tcl flow/corner_libs.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+# no late and early pair of Liberty views mixes the corners.
+$(HANDOFF_STAMP): $(ECO_GDS) flow/handoff.tcl flow/handoff_sdc.tcl flow/corner_libs.tcl flow/constraints/func.sdc flow/constraints/shift.sdc \
+                  flow/spare_list.tcl flow/spare_plan.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(dir $@)
 	for mode in func shift; do \
 	  HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$$mode SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -286,10 +314,12 @@ $(HANDOFF_STAMP): $(ECO_GDS) flow/handoff.tcl flow/handoff_sdc.tcl flow/corner_l
 	cp $(ECO_GDS) $(HANDOFF_DIR)/rkm_mover.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/rkm_mover.v
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/rkm_mover.spef
+	HANDOFF_DB=$(FINAL_DB) HANDOFF_SPARES=$(HANDOFF_DIR)/rkm_mover_spares.txt $(OPENROAD) flow/spare_list.tcl
 	touch $@
 
-# The views read back in fresh sessions, the Liberty arcs against the
-# netlist's own timing at SS and at FF, and then bad copies of the views,
+# The views read back in fresh sessions, both Liberty views of each corner
+# against the netlist's own timing at SS and at FF, the chip context of
+# each corner with and without derates, and then bad copies of the views,
 # each of which must fail
 .PHONY: handoff-check
 handoff-check: handoff

@@ -50,13 +50,18 @@ listed below.
      - outline, pins, supply pins on M8 and M9, and obstructions over the
        whole die on M1 to M7, with M1 to M3 open over the keep-out
        (section 4)
-   * - Timing, SS
+   * - Timing, SS, late
      - ``rkm_mover_ss.lib``
-     - Liberty model at SS, 0.63 V, 100 C, written from the extracted
+     - Liberty model at SS, 0.63 V, 100 C, with the latest
+       clock-to-output arrival of each output, written from the extracted
        parasitics in a session that loads only this corner
-   * - Timing, FF
-     - ``rkm_mover_ff.lib``
-     - the same at FF, in a session of its own
+   * - Timing, SS, early
+     - ``rkm_mover_ss_early.lib``
+     - the same model with the earliest clock-to-output arrival, from the
+       same session
+   * - Timing, FF, late and early
+     - ``rkm_mover_ff.lib``, ``rkm_mover_ff_early.lib``
+     - the same pair at FF, in a session of its own
    * - Netlist
      - ``rkm_mover.v``
      - final netlist with scan, clock tree, hold buffers and the ECO's
@@ -67,16 +72,56 @@ listed below.
    * - Constraints
      - ``rkm_mover_func.sdc``, ``rkm_mover_shift.sdc``
      - each mode in a resolved form, with every port delay written as a
-       number against the clocks at the ports
+       number against the clock at one port register's clock pin
 
 The project's constraints (``flow/constraints/func.sdc`` and
 ``shift.sdc``) set the port delays against the mean clock arrival at the
 port registers through a helper of the sign-off installation. The handed-off
 SDCs are written by OpenSTA from those files on the final database at SS,
 so they read in any STA session without that helper. The functional SDC
-holds ``scan_en`` low, as sign-off does.
+holds ``scan_en`` low, as sign-off does. They name registers inside the
+block, so they serve flat timing of the netlist and not a chip that reads
+the Liberty models.
 
-Both Liberty models are written with ideal input drivers. A model that
+Each corner has a pair of Liberty models of the one cell ``rkm_mover``,
+and each analysis reads its own file of the pair, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Analysis
+     - File
+     - OpenSTA
+   * - Setup at SS
+     - ``rkm_mover_ss.lib``
+     - ``read_liberty -max rkm_mover_ss.lib``
+   * - Hold at SS
+     - ``rkm_mover_ss_early.lib``
+     - ``read_liberty -min rkm_mover_ss_early.lib``
+   * - Setup at FF
+     - ``rkm_mover_ff.lib``
+     - ``read_liberty -max rkm_mover_ff.lib``
+   * - Hold at FF
+     - ``rkm_mover_ff_early.lib``
+     - ``read_liberty -min rkm_mover_ff_early.lib``
+
+The two files of a pair must be read into the same session, and the
+pairs of the two corners into separate sessions, so that the fast corner
+is not given the slow delays. The late model keeps the name and content
+that it had in release 1.1, and a flow that reads it alone still times
+setup as before. It must not time hold with it alone, because the
+earliest arrival at an output comes 15 to 250 ps sooner than the latest at
+SS and 8 to 136 ps at FF with 10 fF, the most where several registers
+reach the output (``ahb_hrdata[18]``).
+
+Both files of a pair hold the same arcs, which a timer needs in order to
+pair them. They differ only in their clock-to-output tables and the slews
+at the outputs. The setup and hold arcs of the inputs are the model
+writer's own and are the same in both files, since the timer takes setup
+checks from the late file and hold checks from the early one.
+
+All four models are written with ideal input drivers. A model that
 includes the clock port's driving cell adds it to every arc and makes hold
 at the chip look better than flat timing shows. The chip's own drivers and
 loads must be set at the chip.
@@ -93,26 +138,54 @@ release 1.0 databases (flow run 15) its tables were up to 6.9 ps early at
 SS and 8.0 ps at FF with 10 fF, and their slews up to 48 ps and 54 ps fast.
 At SS with 30 fF they were up to 16.6 ps early. ``flow/handoff.tcl``
 therefore times every output again on the SPEF with no load and with six
-loads from 2.88 to 92.16 fF, and writes the latest arrival and the slew at
-the pin. Each table point lies at the pin's own capacitance plus that load,
-so the chip reads the tables at its load plus the pin's capacitance, as
-OpenSTA does. The chip needs no margin for the clock-to-output arcs. The
+loads from 2.88 to 92.16 fF. It writes the latest arrival and its slew at
+the pin into the late model, and the earliest arrival and its slew into the
+early model. Each table point lies at the pin's own capacitance plus that
+load, so the chip reads the tables at its load plus the pin's capacitance,
+as OpenSTA does. The chip needs no margin for the clock-to-output arcs. The
 differences from flat timing are listed in section 2.1.
 
-The models hold one clock-to-output table per output, with the latest
-arrival. Where several registers reach an output, the earliest arrival
-comes sooner, by 15 to 252 ps at SS and 8 to 137 ps at FF (the most on
-``ahb_hrdata``). Hold at the chip's registers behind the block must
-therefore be timed flat or against the minimum budget of section 7, not
-with the models.
+Every arc is timed with an ideal edge at the clock pins and without
+derates, and the setup and hold arcs are single values. The chip's driver
+on a clock port slows the edge at the root of the block's clock tree,
+which delays every register of the block by a few ps in flat timing but
+not in the arcs. The chip's derates scale a clock-to-output arc as a
+whole, much as flat timing derates the paths inside it, but leave a setup
+or hold arc as it is, so the block's own clock and data paths behind that
+arc are not derated. The later launch makes the hold slack from the early models at the outputs
+smaller than flat timing at every port. The later capture and the missing
+derates can make it larger at the inputs, so the chip must keep the hold
+margin below at the block's input pins when it times hold with the models.
+The margins are the largest excess measured in the chip context of
+section 2.1, rounded up to the next ps.
 
-The setup and hold arcs are single values timed with an ideal edge at the
-pin. With the ``BUFx4_ASAP7_75t_L`` of section 7 set at the chip, the
-chip's setup slack to the block's registers from the models is 3.3 to
-6.4 ps larger than flat timing shows at SS and 0.7 to 2.5 ps at FF, because
-the slower edge of the driver through the block's input wire is not in the
-arcs. Its hold slack is smaller than flat timing, by 3.0 to 6.3 ps at SS
-and 0.7 to 2.4 ps at FF, which is on the safe side.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Hold margin, no derates
+     - Hold margin, 5% derates
+   * - SS
+     - 6 ps
+     - 24 ps
+   * - FF
+     - 2 ps
+     - 11 ps
+
+A chip that derates by more than the block's 5% must time hold at the
+block's inputs flat. In OpenSTA the margin can be set as hold uncertainty
+on the instance's clock pins. Uncertainty on a pin replaces that of the
+clock, so the value set there must be the clock's hold uncertainty plus the
+margin, and the clock's setup uncertainty must be set on the pin as well.
+
+Setup from the late models is also above flat timing in places: at the
+outputs by up to 8.7 ps at SS and 2.3 ps at FF, and at the inputs with the
+5% derates by up to 27.1 ps at SS and 21.2 ps at FF (section 2.1). The chip
+must keep these amounts as setup margin or time those paths flat. The reset
+inputs are constrained by a maximum delay that ignores clock latency, which
+a setup arc holding the block's clock latency cannot give, so their setup
+must always be timed flat.
 
 2.1 Read-back check
 -------------------
@@ -121,57 +194,161 @@ and 0.7 to 2.4 ps at FF, which is on the safe side.
 checks that the LEF and the GDS name the same top cell, that the netlist
 links against the kit and the block's macros, that the SPEF annotates every
 net, and that each SDC reads with no unmatched object. It then compares the
-port arcs of each Liberty model with the timing of the same ports on the
-netlist and SPEF at that corner, with the 10 fF output load of section 7.
-Every setup, hold and clock-to-output arc and every slew at an output must
-agree within 1 ps, early or late. The check is also run on eight damaged
-copies of the views (a truncated SPEF, a port renamed in the netlist and in
-the LEF, a renamed LEF macro, an SDC that names a missing port, a setup arc
-moved by 10 ps, a clock-to-output arc 2 ps early and an output slew 2 ps
-fast), and it must fail on each.
+port arcs of both Liberty models of each corner with the timing of the same
+ports on the netlist and SPEF at that corner, with the 10 fF output load of
+section 7. The late model is compared with the latest arrival and slew at
+each output, the early model with the earliest, and both with the setup
+and hold of each input. Every setup, hold and clock-to-output arc and every
+slew at an output must agree within 1 ps, early or late.
 
-The largest differences of the views, the model less the netlist in ps,
-are listed below. They were measured on the release 1.0 databases (flow
-run 15). A negative difference is early, an arrival, slew, setup or hold
-that the model makes smaller than flat timing.
+The figures of this section were measured on views written by
+``flow/handoff.tcl`` from the final database and SPEF of flow run 18, the
+closure run of release 1.1. The late models written there are byte-equal
+to those of the release. The largest differences of the models, the model
+less the netlist in ps, are listed below. A negative difference is early,
+an arrival, slew, setup or hold that the model makes smaller than flat
+timing.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Arcs
-     - Earliest at SS
-     - Latest at SS
-     - Earliest at FF
-     - Latest at FF
-   * - Setup, 532
+     - Smallest at SS
+     - Largest at SS
+     - Smallest at FF
+     - Largest at FF
+   * - Setup, 532 in each model
      - 0.000
      - 0.000
      - 0.000
      - 0.000
-   * - Hold, 530
+   * - Hold, 530 in each model
      - 0.000
      - 0.000
      - 0.000
      - 0.000
-   * - Clock-to-output, 368
-     - -0.232
-     - +0.256
-     - -0.151
-     - +0.103
-   * - Output slew, 368
-     - -0.453
-     - +0.466
-     - -0.276
-     - +0.239
+   * - Clock-to-output, late, 368
+     - -0.230
+     - +0.164
+     - -0.146
+     - +0.133
+   * - Clock-to-output, early, 368
+     - -0.294
+     - +0.241
+     - -0.175
+     - +0.132
+   * - Output slew, late, 368
+     - -0.768
+     - +0.384
+     - -0.270
+     - +0.245
+   * - Output slew, early, 368
+     - -0.769
+     - +0.385
+     - -0.272
+     - +0.245
 
-Between the table points the differences grow a little: with 30 fF on the
-outputs, clock-to-output stays within 0.7 ps and the slew within 1.8 ps at
-SS. Before the output tables were timed again, the check had shown
-clock-to-output up to 11.3 ps early at SS on ``pg_axis_tdata[0]``. Of that,
-9.8 ps came from the check itself, which took a bus's capacitance of 0 for
-the last pin of the bus before it. The views' own error on that pin was
-1.5 ps, and their largest at SS was 6.9 ps, on ``scan_out[7]``.
+Between the table points the differences grow a little. On the release 1.0
+databases (flow run 15) with 30 fF on the outputs, clock-to-output stayed
+within 0.7 ps and the slew within 1.8 ps at SS.
+
+The check then times the block in a chip context at each corner. A wrapper
+holds one instance of the block with the block's ports as its own, and the
+resolved functional SDC sets its clocks, port budgets, exceptions, driving
+cells and loads. Since the models have no register pins, every port delay
+is written in the wrapper against the clock at the port, with the clock
+arrival at its reference register added to an input delay and taken off an
+output delay. On the netlist that form gives the slack of the resolved SDC
+within 0.001 ps. The ports are timed on the netlist and SPEF, and again in
+a session of their own with the pair of models in place of the netlist,
+read with ``read_liberty -max`` and ``-min``. This is done without derates
+and once more with the SDC's 5% derates. Each input is compared by the
+worst slack of the paths from it, and each output by the slack at the port.
+The largest differences, the models' slack less flat timing in ps, are
+listed below. A positive difference is a slack that the models make larger
+than flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Check, ports
+     - SS
+     - FF
+     - SS, 5% derates
+     - FF, 5% derates
+   * - Hold, 265 inputs
+     - +1.69 to +5.18
+     - -1.60 to +1.53
+     - +9.39 to +23.19
+     - +4.73 to +10.73
+   * - Hold, 184 outputs
+     - -7.00 to -4.33
+     - -1.69 to -0.12
+     - -6.65 to -4.12
+     - -1.61 to -0.11
+   * - Setup, 265 inputs
+     - -3.20 to -0.04
+     - -0.27 to +2.17
+     - +6.70 to +27.11
+     - +4.07 to +21.15
+   * - Setup, 184 outputs
+     - +5.76 to +8.29
+     - +0.64 to +2.20
+     - +6.05 to +8.70
+     - +0.67 to +2.31
+   * - Setup, 2 reset inputs
+     - +60.1 to +207.5
+     - +39.1 to +135.8
+     - +61.3 to +208.9
+     - +39.8 to +136.6
+
+The worst hold slack in the chip context, flat and from the models, is
+listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Corner, derates
+     - Inputs, flat
+     - Inputs, models
+     - Outputs, flat
+     - Outputs, models
+   * - SS, none
+     - 56.86
+     - 59.06
+     - 106.71
+     - 99.96
+   * - FF, none
+     - 21.74
+     - 22.17
+     - 53.46
+     - 51.81
+   * - SS, 5%
+     - 30.21
+     - 50.33
+     - 100.88
+     - 94.46
+   * - FF, 5%
+     - 7.15
+     - 15.52
+     - 50.29
+     - 48.72
+
+The check fails if the hold slack of any port from the models exceeds flat
+timing by more than the margin of section 2. The differences at the
+outputs come from the driver on the clock port. Timed once by hand with no
+driving cell on the clock ports, the outputs agreed with flat timing within
+0.3 ps at both corners.
+
+The check is also run on ten damaged copies of the views (a truncated
+SPEF, a port renamed in the netlist and in the LEF, a renamed LEF macro,
+an SDC that names a missing port, a setup arc moved by 10 ps, a late
+clock-to-output arc 2 ps early, an early clock-to-output arc 2 ps late, an
+output slew 2 ps fast, and the late model in place of the early one), and
+it must fail on each.
 
 ==========================================
 3 Kit set-up and flow hooks
@@ -662,7 +839,51 @@ block's drop was computed with the pins as ideal sources, so a chip grid
 that feeds only some of the pins will raise it.
 
 ==========================================
-10 Open items
+10 Spare cells and metal-only changes
+==========================================
+
+The block carries 86 groups of spare cells for logic fixes after the base
+layers are made. The specification gives their plan (section 11.11). Each
+group holds two ``INVx2``, a ``BUFx2`` and a ``BUFx4f``, two ``NAND2x1``
+and two ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an
+``XOR2x2``, an ``XNOR2x2``, two ``SDFHx1`` and a ``TIELOx1``, all LVT.
+``make handoff`` lists every spare in ``rkm_mover_spares.txt``, one line
+each with the instance, master, function, lower left corner in um,
+orientation, and the net of each input pin. Every input is on its group's
+tie net ``spare_g<group>_tie``, which the group's ``TIELOx1`` drives, and
+every output is open. The spare gates, the ties and the tie nets are
+dont_touch. The flip-flops are not, because a dont_touch flip-flop stops
+the clock tree builder. Every spare is FIRM in the database.
+
+A metal-only change takes spares over as follows.
+
+* Only the wiring on M2 to M7 and the vias V1 to V6 may change. M1 holds
+  the cells' pins and rails and, with every layer below it, stays as
+  released. No cell is added, removed, moved or resized, no cell is
+  legalized, and the fill stays where it is.
+* The change clears dont_touch on exactly the spares and the tie nets that
+  it takes over, and on nothing else.
+* An input is freed from its tie by taking its pin off the tie net and
+  connecting it to the new net. The tie net keeps its other pins and is
+  routed again with them.
+* A spare flip-flop's clock pin is on the tie net like its other inputs.
+  It is connected to the nearest leaf net of the clock tree, which adds one
+  sink of about 0.6 fF to that leaf. The design's resets act on the data
+  input, so a flip-flop that needs a reset takes its data through a spare
+  gate of its group from the nearest net of its domain's synchronized
+  reset. A flip-flop taken over stays out of the scan chains.
+* Every net whose pins change loses its wires and is routed again beside
+  the held wiring of the rest of the block (specification, section 11.8).
+  Its setup at SS and hold at FF are timed on the extracted design.
+
+``flow/eco_metal.tcl`` is the stage that does this, as the flow variant
+``metal``. Its input is the released final database, and a change list
+names what it takes over (``eco/spare_trial.tcl`` is the trial that
+changes no function). The stage stops where a cell moved, appeared, went
+or changed its master, or where fill changed.
+
+==========================================
+11 Open items
 ==========================================
 
 The following items are known and not closed in the block.

@@ -123,9 +123,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 # Repair after routing
 # ----------------------------------------------------------------------
 
-# Hold margin on the extracted design at FF, and the most endpoints that
-# the stage may repair before it stops the build
+# Hold margin on the extracted design at FF, the setup slack at SS below
+# which the stage refuses a repair, and the most endpoints that the stage
+# may repair before it stops the build
 export ECO_HOLD_SLACK_MARGIN   = 6
+export ECO_HOLD_SETUP_MARGIN   = 5
 export ECO_HOLD_ENDPOINT_LIMIT = 40
 
 # ----------------------------------------------------------------------

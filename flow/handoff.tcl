@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# handoff.tcl    Abstract and timing view of the finished block
+# handoff.tcl    Abstract and timing views of the finished block
 # ----------------------------------------------------------------------
 # Usage: openroad -exit -no_init flow/handoff.tcl
 #   env HANDOFF_DB      final database
@@ -32,8 +32,9 @@ file delete $model_sdc
 # the SDC's 10 fF would be counted twice (26 ps on key_ready at SS)
 set_load 0 [all_outputs]
 
-set lib_file $::env(HANDOFF_DIR)/rkm_mover_[string tolower $corner].lib
-write_timing_model -library_name rkm_mover_[string tolower $corner] $lib_file
+set library rkm_mover_[string tolower $corner]
+set lib_file $::env(HANDOFF_DIR)/$library.lib
+write_timing_model -library_name $library $lib_file
 
 # ----------------------------------------------------------------------
 # Output arcs on the extracted wire
@@ -56,6 +57,15 @@ write_timing_model -library_name rkm_mover_[string tolower $corner] $lib_file
 # port. A top adds the pin's capacitance to its own load, so it reads the
 # tables between points that were timed, and no point lies below the pin's
 # capacitance, where no top can load it.
+#
+# The model gives only the latest arrival, and where several registers
+# reach an output the earliest comes up to 250 ps sooner at SS. The same
+# timing therefore also writes an early view, rkm_mover_ss_early.lib beside
+# rkm_mover_ss.lib, with the earliest arrival and the slew of the earliest
+# paths in the output tables, which a top reads with read_liberty -min for
+# hold. Both views keep the model's setup and hold arcs unchanged, since a
+# top takes setup from the late view and hold from the early one, and the
+# two must hold the same arcs to be paired.
 
 proc read_text {path} {
     set channel [open $path]
@@ -147,8 +157,8 @@ foreach clock [all_clocks] {
 # The model is timed without the derates, and so is the port
 unset_timing_derate
 
-# Latest arrival after each clock edge, and slew, at the port; keys pin,
-# clock, edge, output transition and load
+# Latest and earliest arrival after each clock edge, and slew, at the
+# port; keys max or min, pin, clock, edge, output transition and load
 array set arrival {}
 array set slew {}
 foreach load $loads {
@@ -157,73 +167,90 @@ foreach load $loads {
     # and keeps the reduction, so the SPEF is read again for the new load
     read_spef $::env(HANDOFF_SPEF)
     sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     foreach name $pins {
         set vertex [lindex [[sta::get_port_pin_error port $port_of($name)] vertices] 0]
         foreach rf {rise fall} {
-            set slew($name|$rf|$load) [ps [$vertex slew $rf max]]
-            set paths [$vertex path_iterator $rf max]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp {^\S+ \S+ [\^v]max (\S+) ([\^v]) } [$path tag] -> clock mark]} {
-                    continue
-                }
-                set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-                set value [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]]}]
-                set key $name|$clock|$edge|$rf|$load
-                if {![info exists arrival($key)] || $value > $arrival($key)} {
+            foreach min_max {max min} {
+                set slew($min_max|$name|$rf|$load) [ps [$vertex slew $rf $min_max]]
+                set paths [$vertex path_iterator $rf $min_max]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ [\^v](max|min) (\S+) ([\^v]) } [$path tag] -> side clock mark] || $side ne $min_max} {
+                        continue
+                    }
+                    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set value [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]]}]
+                    set key $min_max|$name|$clock|$edge|$rf|$load
+                    if {[info exists arrival($key)]} {
+                        set value [tcl::mathfunc::$min_max $value $arrival($key)]
+                    }
                     set arrival($key) $value
                 }
+                $paths finish
             }
-            $paths finish
         }
     }
 }
 
-# Each table of an output anew, at the pin's capacitance plus each load
-set unloaded_shift 0.0
-foreach entry $tables {
-    lassign $entry index_line number name related type table index
-    set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
-    if {[string match cell_* $table]} {
-        if {![info exists clock_of_port($related)]} {
-            puts stderr "handoff: $name $table is related to $related, which is no clock's port"
-            exit 1
+# One view: each table of an output anew, at the pin's capacitance plus
+# each load, with the latest arrivals for max and the earliest for min
+proc write_view {min_max library path} {
+    global corner lib_lines tables loads pins own_cap clock_of_port
+    set lines $lib_lines
+    lset lines 0 [regsub {^library \([^)]+\)} [lindex $lines 0] "library ($library)"]
+    set unloaded_shift 0.0
+    foreach entry $tables {
+        lassign $entry index_line number name related type table index
+        set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+        if {[string match cell_* $table]} {
+            if {![info exists clock_of_port($related)]} {
+                puts stderr "handoff: $name $table is related to $related, which is no clock's port"
+                exit 1
+            }
+            set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+            upvar #0 arrival figures
+            set key $min_max|$name|$clock_of_port($related)|$edge|$rf
+        } else {
+            upvar #0 slew figures
+            set key $min_max|$name|$rf
         }
-        set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
-        upvar 0 arrival figures
-        set key $name|$clock_of_port($related)|$edge|$rf
-    } else {
-        upvar 0 slew figures
-        set key $name|$rf
-    }
-    set values {}
-    foreach load $loads {
-        if {![info exists figures($key|$load)]} {
-            puts stderr "handoff: no path to $name for its $table table from $related with $load fF on it"
-            exit 1
+        set values {}
+        foreach load $loads {
+            if {![info exists figures($key|$load)]} {
+                puts stderr "handoff: no $min_max path to $name for its $table table from $related with $load fF on it"
+                exit 1
+            }
+            lappend values $figures($key|$load)
         }
-        lappend values $figures($key|$load)
+        set cap $own_cap($name)
+        set line [lindex $lines $number]
+        if {$min_max eq "max" && [string match cell_* $table]} {
+            # The unloaded port is the model's own figure at the pin's capacitance
+            set old [split [lindex [regexp -inline {values\("([^"]+)"\)} $line] 1] ,]
+            set unloaded_shift [expr {max($unloaded_shift, abs([lindex $values 0] - [lookup $index $old $cap]))}]
+        }
+        set points [join [lmap load $loads {format %.5f [expr {$cap + $load}]}] ", "]
+        lset lines $index_line [regsub {index_1\("[^"]+"\)} [lindex $lines $index_line] "index_1(\"$points\")"]
+        lset lines $number [regsub {values\("[^"]+"\)} $line "values(\"[join [lmap value $values {format %.5f $value}] ,]\")"]
     }
-    set cap $own_cap($name)
-    set line [lindex $lib_lines $number]
-    if {[string match cell_* $table]} {
-        # The unloaded port is the model's own figure at the pin's capacitance
-        set old [split [lindex [regexp -inline {values\("([^"]+)"\)} $line] 1] ,]
-        set unloaded_shift [expr {max($unloaded_shift, abs([lindex $values 0] - [lookup $index $old $cap]))}]
+    if {$unloaded_shift > 0.5} {
+        puts stderr [format "handoff: the unloaded ports differ from the written model by up to %.2f ps" $unloaded_shift]
+        exit 1
     }
-    set points [join [lmap load $loads {format %.5f [expr {$cap + $load}]}] ", "]
-    lset lib_lines $index_line [regsub {index_1\("[^"]+"\)} [lindex $lib_lines $index_line] "index_1(\"$points\")"]
-    lset lib_lines $number [regsub {values\("[^"]+"\)} $line "values(\"[join [lmap value $values {format %.5f $value}] ,]\")"]
+    set channel [open $path w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    set summary [format "HANDOFF LIB $corner %s: %d output tables of %d pins timed again at %d loads" \
+        [file tail $path] [llength $tables] [llength $pins] [llength $loads]]
+    if {$min_max eq "max"} {
+        append summary [format ", unloaded ports within %.3f ps of the model" $unloaded_shift]
+    }
+    puts $summary
 }
-if {$unloaded_shift > 0.5} {
-    puts stderr [format "handoff: the unloaded ports differ from the written model by up to %.2f ps" $unloaded_shift]
-    exit 1
-}
-set channel [open $lib_file w]
-puts -nonewline $channel [join $lib_lines \n]
-close $channel
-puts [format "HANDOFF LIB $corner: %d output tables of %d pins timed again at %d loads, unloaded ports within %.3f ps of the model" \
-    [llength $tables] [llength $pins] [llength $loads] $unloaded_shift]
+
+write_view max $library $lib_file
+write_view min ${library}_early $::env(HANDOFF_DIR)/${library}_early.lib
 
 # One abstract, written in the SS session
 if {$corner ne "SS"} {

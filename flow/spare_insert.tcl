@@ -5,7 +5,7 @@
 source flow/spare_plan.tcl
 
 # Shared with the procedures below, since hooks are sourced inside one
-global block db dbu core zones row_spans row_height site_width \
+global block db dbu core zones row_spans fixed_cells row_height site_width \
     group_width group_height spare_held
 
 set block [ord::get_db_block]
@@ -108,48 +108,74 @@ foreach row $spare_rows {
 set group_width  [tcl::mathfunc::max {*}$group_widths]
 set group_height [expr {[llength $spare_rows] * $row_height}]
 
-# Stretches of x where a group fits with its lower edge at y: on rows
-# under each of its rows, and outside the zones
-proc free_stretches {y} {
-    global row_height group_height spare_rows zones
-    set free {}
-    if {[dict exists $::row_spans $y]} {
-        foreach span [dict get $::row_spans $y] {
-            lappend free [lrange $span 0 1]
+# Taps and endcaps by the lower edge of their row, as {x1 x2}
+set fixed_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE"} {
+        set box [$inst getBBox]
+        dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Stretches less the part between x1 and x2
+proc cut_out {stretches x1 x2} {
+    set kept {}
+    foreach stretch $stretches {
+        lassign $stretch f1 f2
+        if {$x2 <= $f1 || $x1 >= $f2} {
+            lappend kept $stretch
+            continue
+        }
+        if {$x1 > $f1} {
+            lappend kept [list $f1 $x1]
+        }
+        if {$x2 < $f2} {
+            lappend kept [list $x2 $f2]
         }
     }
-    for {set r 1} {$r < [llength $spare_rows]} {incr r} {
-        set above {}
+    return $kept
+}
+
+# Stretches of x where a group fits with its lower edge at y: on a row
+# under each of its rows, clear of taps and endcaps, and outside the zones
+proc free_stretches {y} {
+    global row_height group_height spare_rows zones fixed_cells row_spans
+    set free {}
+    for {set r 0} {$r < [llength $spare_rows]} {incr r} {
         set row_y [expr {$y + $r * $row_height}]
-        if {[dict exists $::row_spans $row_y]} {
-            foreach span [dict get $::row_spans $row_y] {
+        set on_row {}
+        if {[dict exists $row_spans $row_y]} {
+            foreach span [dict get $row_spans $row_y] {
+                lappend on_row [lrange $span 0 1]
+            }
+        }
+        if {[dict exists $fixed_cells $row_y]} {
+            foreach cell [dict get $fixed_cells $row_y] {
+                set on_row [cut_out $on_row {*}$cell]
+            }
+        }
+        if {$r == 0} {
+            set free $on_row
+            continue
+        }
+        set both {}
+        foreach stretch $free {
+            lassign $stretch f1 f2
+            foreach span $on_row {
                 lassign $span x1 x2
-                foreach stretch $free {
-                    lassign $stretch f1 f2
-                    if {max($x1, $f1) < min($x2, $f2)} {
-                        lappend above [list [expr {max($x1, $f1)}] [expr {min($x2, $f2)}]]
-                    }
+                if {max($x1, $f1) < min($x2, $f2)} {
+                    lappend both [list [expr {max($x1, $f1)}] [expr {min($x2, $f2)}]]
                 }
             }
         }
-        set free $above
+        set free $both
     }
     foreach zone $zones {
         lassign $zone name zx1 zy1 zx2 zy2
-        if {$zy2 <= $y || $zy1 >= $y + $group_height} {
-            continue
+        if {$zy2 > $y && $zy1 < $y + $group_height} {
+            set free [cut_out $free $zx1 $zx2]
         }
-        set cut {}
-        foreach stretch $free {
-            lassign $stretch f1 f2
-            if {$zx1 > $f1} {
-                lappend cut [list $f1 [expr {min($f2, $zx1)}]]
-            }
-            if {$zx2 < $f2} {
-                lappend cut [list [expr {max($f1, $zx2)}] $f2]
-            }
-        }
-        set free $cut
     }
     return $free
 }
@@ -188,6 +214,9 @@ proc group_spot {x y reach} {
 # Groups
 # ----------------------------------------------------------------------
 
+# The cells stand FIRM on free sites, so that detailed placement
+# legalizes the design's own cells around them and no later legalization
+# moves them
 proc insert_group {index x y} {
     global block db row_height
     set tie_net [odb::dbNet_create $block [spare_tie_net $index]]
@@ -203,7 +232,7 @@ proc insert_group {index x y} {
         set inst [odb::dbInst_create $block [$db findMaster $master] $name]
         $inst setOrient [row_at $cell_y $cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]]
         $inst setLocation $cell_x $cell_y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
         dict set row_y $row [list [expr {$cell_x + [[$inst getMaster] getWidth]}] $cell_y]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] || ($function eq "tielo" && [$iterm isOutputSignal])} {

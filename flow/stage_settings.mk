@@ -215,8 +215,8 @@ SETTINGS_6_0_eco                  = ADDITIONAL_LEFS CORNERS DONT_USE_CELLS FASTR
 
 # eco_hold.tcl and the sessions that it starts
 SETTINGS_6_0_hold                 = ADDITIONAL_LEFS DONT_USE_CELLS ECO_HOLD_ENDPOINT_LIMIT \
-                                    ECO_HOLD_SLACK_MARGIN FASTROUTE_TCL FILL_CELLS \
-                                    FLOW_SDC MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+                                    ECO_HOLD_SETUP_MARGIN ECO_HOLD_SLACK_MARGIN FASTROUTE_TCL \
+                                    FILL_CELLS FLOW_SDC MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                                     MIN_ROUTING_LAYER RCX_RULES SC_LEF TECH_LEF
 
 # ----------------------------------------------------------------------

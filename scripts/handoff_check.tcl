@@ -4,7 +4,7 @@
 # Usage: openroad -exit -no_init scripts/handoff_check.tcl
 #   env CHECK_DIR     folder of the hand-off views
 #   env CHECK_CORNER  SS or FF, one corner a session
-#   env CHECK_MODE    func or shift; func also compares the Liberty view
+#   env CHECK_MODE    func or shift; func also compares the Liberty views
 
 source scripts/verdict.tcl
 
@@ -29,7 +29,7 @@ set corner $::env(CHECK_CORNER)
 set mode   $::env(CHECK_MODE)
 set views [list rkm_mover.gds rkm_mover.lef rkm_mover.v rkm_mover.spef rkm_mover_$mode.sdc]
 if {$mode eq "func"} {
-    lappend views rkm_mover_[string tolower $corner].lib
+    lappend views rkm_mover_[string tolower $corner].lib rkm_mover_[string tolower $corner]_early.lib
 }
 set missing {}
 foreach view $views {
@@ -64,12 +64,15 @@ proc logged {script} {
 source flow/corner_libs.tcl
 
 set lefs build/kit/asap7/lef
-read_lef $lefs/asap7_tech_1x_201209.lef
+set kit_lefs [list $lefs/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-    read_lef $lefs/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend kit_lefs $lefs/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-    read_lef $lefs/$macro.lef
+    lappend kit_lefs $lefs/$macro.lef
+}
+foreach lef $kit_lefs {
+    read_lef $lef
 }
 
 set messages [logged [list read_verilog $dir/rkm_mover.v]]
@@ -219,7 +222,7 @@ verdict sdc_$mode [expr {![llength $messages] && [llength [all_clocks]] == 2}] \
     "[llength [all_clocks]] clocks, [llength $messages] messages [lrange $messages 0 2]"
 
 # ----------------------------------------------------------------------
-# Liberty view against the netlist
+# Liberty views against the netlist
 # ----------------------------------------------------------------------
 
 # Every arc must equal the netlist's own figure within 1 ps either way,
@@ -227,54 +230,74 @@ verdict sdc_$mode [expr {![llength $messages] && [llength [all_clocks]] == 2}] \
 # hold differ only by Liberty's rounding. The output tables are timed on
 # the SPEF at their own points by flow/handoff.tcl, so clock-to-output and
 # the slew at the pin differ by the interpolation between two points too
-# (0.5 ps at most on release 1.0). A driving cell (25 ps), a doubled output
+# (0.8 ps at most in flow run 18). A driving cell (25 ps), a doubled output
 # load (26 ps) or the model's output tables as written, without the wire
-# to the pin (up to 8.0 ps early), fail.
+# to the pin (up to 8.0 ps early), fail. The late view is compared with
+# the latest arrivals and slews at the outputs, the early view with the
+# earliest, and both with the same setup and hold.
 set tolerance 1.0
 
 if {$mode eq "func"} {
-    # Arcs of the view, keyed pin, related pin, timing type and table
-    set lib_file $dir/rkm_mover_[string tolower $corner].lib
-    set channel [open $lib_file]
-    set pin ""
-    set related ""
-    set type ""
-    set table ""
-    set index {}
-    array set arcs {}
-    array set pin_capacitance {}
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-            set related ""
-            set type ""
-        } elseif {[regexp {^\s*bus\(} $line]} {
-            # The bus's own capacitance of 0 is not its last pin's
-            set pin ""
-        } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> value] && $pin ne ""} {
-            set pin_capacitance($pin) $value
-        } elseif {[regexp {^\s*timing\(\)} $line]} {
-            set related ""
-            set type ""
-        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-        } elseif {[regexp {^\s*((?:rise|fall)_constraint|cell_(?:rise|fall)|(?:rise|fall)_transition)\(} $line -> table]} {
-            set index {}
-        } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
-            set index [split [string map {" " ""} $values] ,]
-        } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $table ne ""} {
-            set arcs($pin|$related|$type|$table) [list $index [split [string map {" " ""} $values] ,]]
-            set table ""
+    # Arcs of a view, keyed pin, related pin, timing type and table, and
+    # the capacitance of each pin
+    proc read_view {path arcs_name capacitance_name} {
+        upvar $arcs_name arcs $capacitance_name pin_capacitance
+        set channel [open $path]
+        set pin ""
+        set related ""
+        set type ""
+        set table ""
+        set index {}
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+                set related ""
+                set type ""
+            } elseif {[regexp {^\s*bus\(} $line]} {
+                # The bus's own capacitance of 0 is not its last pin's
+                set pin ""
+            } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> value] && $pin ne ""} {
+                set pin_capacitance($pin) $value
+            } elseif {[regexp {^\s*timing\(\)} $line]} {
+                set related ""
+                set type ""
+            } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+            } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+            } elseif {[regexp {^\s*((?:rise|fall)_constraint|cell_(?:rise|fall)|(?:rise|fall)_transition)\(} $line -> table]} {
+                set index {}
+            } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> values]} {
+                set index [split [string map {" " ""} $values] ,]
+            } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> values] && $table ne ""} {
+                set arcs($pin|$related|$type|$table) [list $index [split [string map {" " ""} $values] ,]]
+                set table ""
+            }
         }
+        close $channel
     }
-    close $channel
-    verdict liberty_read [expr {[array size arcs] > 0}] "[array size arcs] arc tables in [file tail $lib_file]"
 
-    # The view is timed without the SDC's derates, by write_timing_model
+    set late_file  $dir/rkm_mover_[string tolower $corner].lib
+    set early_file $dir/rkm_mover_[string tolower $corner]_early.lib
+    array set late_arcs {}
+    array set early_arcs {}
+    read_view $late_file late_arcs late_capacitance
+    read_view $early_file early_arcs early_capacitance
+    verdict liberty_read [expr {[array size late_arcs] > 0 && [array size early_arcs] > 0}] \
+        "[array size late_arcs] arc tables in [file tail $late_file], [array size early_arcs] in [file tail $early_file]"
+
+    # The views are timed without the SDC's derates, by write_timing_model
     # itself, so the netlist is timed without them here too
     unset_timing_derate
 
     proc ps {time} {
         return [sta::time_sta_ui $time]
+    }
+
+    # The value and its name kept in an array, if it is the smallest or
+    # largest so far
+    proc keep_extreme {array_name key value name min_max} {
+        upvar $array_name extreme
+        if {![info exists extreme($key)] || [tcl::mathfunc::$min_max $value [lindex $extreme($key) 0]] == $value} {
+            set extreme($key) [list $value $name]
+        }
     }
 
     proc clock_port {clock} {
@@ -296,11 +319,12 @@ if {$mode eq "func"} {
         return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
     }
 
+    # Figures keyed max or min, then as the arcs
     array set figures {}
 
     # Inputs: setup is the worst of data delay less clock latency plus the
     # register's setup time, hold the worst of latency less delay plus hold,
-    # over the registers that the port reaches
+    # over the registers that the port reaches. Both views hold them.
     foreach port [all_inputs -no_clocks] {
         set name [get_full_name $port]
         foreach {side check} {max setup min hold} {
@@ -316,117 +340,359 @@ if {$mode eq "func"} {
                     set value [expr {$side eq "max" ? $delay - $latency + $margin : $latency - $delay + $margin}]
                     set edge_name [expr {[$edge transition] eq "^" ? "rising" : "falling"}]
                     set key $name|[clock_port [get_name [$edge clock]]]|${check}_$edge_name|${rf}_constraint
-                    if {![info exists figures($key)] || $value > $figures($key)} {
-                        set figures($key) $value
+                    if {![info exists figures(max|$key)] || $value > $figures(max|$key)} {
+                        set figures(max|$key) $value
+                        set figures(min|$key) $value
                     }
                 }
             }
         }
     }
 
-    # Outputs: latest arrival after each clock edge and the slew at the
-    # pin, at the SDC's load, against the tables at that load plus the pin's
-    # own, as a top reads them
+    # Outputs: latest and earliest arrival after each clock edge and the
+    # slew at the pin, at the SDC's load, against the tables at that load
+    # plus the pin's own, as a top reads them
     foreach port [all_outputs] {
         set name [get_full_name $port]
         set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
         foreach rf {rise fall} {
-            set slew [ps [$vertex slew $rf max]]
-            set paths [$vertex path_iterator $rf max]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp {^\S+ \S+ [\^v]max (\S+) ([\^v]) } [$path tag] -> clock mark]} {
-                    continue
-                }
-                set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-                set value [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]]}]
-                set arc $name|[clock_port $clock]|[expr {$edge eq "rise" ? "rising" : "falling"}]_edge
-                if {![info exists figures($arc|cell_$rf)] || $value > $figures($arc|cell_$rf)} {
+            foreach min_max {max min} {
+                set slew [ps [$vertex slew $rf $min_max]]
+                set paths [$vertex path_iterator $rf $min_max]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ [\^v](max|min) (\S+) ([\^v]) } [$path tag] -> side clock mark] || $side ne $min_max} {
+                        continue
+                    }
+                    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set value [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]]}]
+                    set arc $min_max|$name|[clock_port $clock]|[expr {$edge eq "rise" ? "rising" : "falling"}]_edge
+                    if {[info exists figures($arc|cell_$rf)]} {
+                        set value [tcl::mathfunc::$min_max $value $figures($arc|cell_$rf)]
+                    }
                     set figures($arc|cell_$rf) $value
+                    set figures($arc|${rf}_transition) $slew
                 }
-                set figures($arc|${rf}_transition) $slew
+                $paths finish
             }
-            $paths finish
         }
         set loads($name) [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
     }
 
-    # Every arc needs its figure and every figure its arc. A difference is
-    # the view less the netlist, so a negative one is early: an arrival,
-    # slew, setup or hold that the view makes smaller than the netlist does.
-    set compared 0
-    set worst 0.0
-    set worst_key ""
-    array set earliest {}
-    array set latest {}
-    foreach key [lsort [array names arcs]] {
-        lassign [split $key |] pin related type table
-        if {$type in {min_clock_tree_path max_clock_tree_path}} {
-            continue
-        }
-        if {![info exists figures($key)]} {
-            verdict "$corner $pin" 0 "$type $table from $related in the view, no path in the netlist"
-            continue
-        }
-        if {[regexp {^cell_|_transition$} $table]} {
-            if {![info exists pin_capacitance($pin)]} {
-                verdict "$corner $pin" 0 "no capacitance in the view"
+    # One view against the figures of its side. Every arc needs its figure
+    # and every figure its arc. A difference is the view less the netlist,
+    # so a negative one is early: an arrival, slew, setup or hold that the
+    # view makes smaller than the netlist does.
+    proc compare_view {view min_max arcs_name capacitance_name} {
+        global corner tolerance figures loads
+        upvar $arcs_name arcs $capacitance_name pin_capacitance
+        set label "$corner $view"
+        set compared 0
+        set worst 0.0
+        set worst_key ""
+        foreach key [lsort [array names arcs]] {
+            lassign [split $key |] pin related type table
+            if {$type in {min_clock_tree_path max_clock_tree_path}} {
                 continue
             }
-            set model [lookup $arcs($key) [expr {$loads($pin) + $pin_capacitance($pin)}]]
-        } else {
-            set model [lindex $arcs($key) 1 0]
+            if {![info exists figures($min_max|$key)]} {
+                verdict "$label $pin" 0 "$type $table from $related in the view, no path in the netlist"
+                continue
+            }
+            set figure $figures($min_max|$key)
+            if {[regexp {^cell_|_transition$} $table]} {
+                if {![info exists pin_capacitance($pin)]} {
+                    verdict "$label $pin" 0 "no capacitance in the view"
+                    continue
+                }
+                set model [lookup $arcs($key) [expr {$loads($pin) + $pin_capacitance($pin)}]]
+            } else {
+                set model [lindex $arcs($key) 1 0]
+            }
+            set difference [expr {$model - $figure}]
+            incr compared
+            if {abs($difference) > $tolerance} {
+                verdict "$label $pin" 0 [format "%s %s from %s: view %.2f ps, netlist %.2f ps" $type $table $related $model $figure]
+            } else {
+                puts [format "pass  %-22s %s %s from %s: view %.2f ps, netlist %.2f ps" "$label $pin" $type $table $related $model $figure]
+            }
+            if {abs($difference) > abs($worst)} {
+                set worst $difference
+                set worst_key $key
+            }
+            switch -glob $type/$table {
+                setup_*        {set kind setup}
+                hold_*         {set kind hold}
+                */cell_*       {set kind clock_to_output}
+                */*_transition {set kind output_slew}
+                default        {set kind other}
+            }
+            incr kind_count($kind)
+            keep_extreme earliest $kind $difference $key min
+            keep_extreme latest $kind $difference $key max
         }
-        set difference [expr {$model - $figures($key)}]
-        incr compared
-        if {abs($difference) > $tolerance} {
-            verdict "$corner $pin" 0 [format "%s %s from %s: view %.2f ps, netlist %.2f ps" $type $table $related $model $figures($key)]
-        } else {
-            puts [format "pass  %-22s %s %s from %s: view %.2f ps, netlist %.2f ps" "$corner $pin" $type $table $related $model $figures($key)]
+        foreach side_key [lsort [array names figures $min_max|*]] {
+            set key [string range $side_key [string length $min_max|] end]
+            if {![info exists arcs($key)]} {
+                lassign [split $key |] pin related type table
+                verdict "$label $pin" 0 "$type $table from $related timed in the netlist, no arc in the view"
+            }
         }
-        if {abs($difference) > abs($worst)} {
-            set worst $difference
-            set worst_key $key
+        foreach kind {setup hold clock_to_output output_slew other} {
+            if {[info exists kind_count($kind)]} {
+                verdict "$label $kind" 1 [format "%d compared, earliest %+.3f ps (%s), latest %+.3f ps (%s)" \
+                    $kind_count($kind) [lindex $earliest($kind) 0] [string map {| " "} [lindex $earliest($kind) 1]] \
+                    [lindex $latest($kind) 0] [string map {| " "} [lindex $latest($kind) 1]]]
+            }
         }
-        switch -glob $type/$table {
-            setup_*      {set kind setup}
-            hold_*       {set kind hold}
-            */cell_*     {set kind clock_to_output}
-            */*_transition {set kind output_slew}
-            default      {set kind other}
-        }
-        if {![info exists earliest($kind)]} {
-            set earliest($kind) [list $difference $key]
-            set latest($kind) [list $difference $key]
-            set kind_count($kind) 0
-        }
-        incr kind_count($kind)
-        if {$difference < [lindex $earliest($kind) 0]} {
-            set earliest($kind) [list $difference $key]
-        }
-        if {$difference > [lindex $latest($kind) 0]} {
-            set latest($kind) [list $difference $key]
-        }
+        verdict "$label arcs" [expr {$compared > 0}] [format "%d compared, largest difference %+.3f ps (%s), tolerance %.1f ps either way" \
+            $compared $worst [string map {| " "} $worst_key] $tolerance]
     }
-    foreach key [lsort [array names figures]] {
-        if {![info exists arcs($key)]} {
-            lassign [split $key |] pin related type table
-            verdict "$corner $pin" 0 "$type $table from $related timed in the netlist, no arc in the view"
-        }
-    }
-    foreach kind {setup hold clock_to_output output_slew other} {
-        if {[info exists kind_count($kind)]} {
-            verdict "$corner $kind" 1 [format "%d compared, earliest %+.3f ps (%s), latest %+.3f ps (%s)" \
-                $kind_count($kind) [lindex $earliest($kind) 0] [string map {| " "} [lindex $earliest($kind) 1]] \
-                [lindex $latest($kind) 0] [string map {| " "} [lindex $latest($kind) 1]]]
-        }
-    }
-    verdict "$corner arcs" [expr {$compared > 0}] [format "%d compared, largest difference %+.3f ps (%s), tolerance %.1f ps either way" \
-        $compared $worst [string map {| " "} $worst_key] $tolerance]
+
+    compare_view late max late_arcs late_capacitance
+    compare_view early min early_arcs early_capacitance
 }
 
 set messages [logged [list read_sdc $drivers_sdc]]
 verdict sdc_${mode}_drivers [expr {![llength $messages]}] "[llength $messages] messages [lrange $messages 0 2]"
+
+# ----------------------------------------------------------------------
+# Chip context
+# ----------------------------------------------------------------------
+
+# A chip reads the late view with read_liberty -max and the early one with
+# -min. The block's ports are timed on the netlist under the resolved
+# constraints, with their driving cells and loads, and again with the two
+# views in its place in a session of their own, first without derates and
+# then with the SDC's. The views' hold slack at a port may exceed the
+# netlist's by no more than the hold margin that the integration notes
+# give the chip (section 2), or the chip would pass a hold path that fails
+# flat.
+if {$mode eq "func"} {
+    # Hold margin by corner, without and with the derates
+    array set hold_margin {
+        SS          6.0
+        FF          2.0
+        SS_derated 24.0
+        FF_derated 11.0
+    }
+
+    # Worst hold and setup slack of the paths from each input and to each
+    # output, in this session and in the views' session
+    set port_slacks {
+        proc port_slacks {} {
+            set slacks {}
+            foreach {ports direction} [list [all_inputs -no_clocks] -from [all_outputs] -to] {
+                foreach port $ports {
+                    lappend slacks [get_full_name $port]
+                    foreach side {min max} {
+                        set path_end [lindex [find_timing_paths $direction $port -path_delay $side] 0]
+                        lappend slacks [expr {$path_end eq "" ? "none" : [sta::time_sta_ui [$path_end slack]]}]
+                    }
+                }
+            }
+            return $slacks
+        }
+    }
+    eval $port_slacks
+
+    # The views' session
+    set view_session {
+        source flow/corner_libs.tcl
+        puts "VIEW SESSION"
+        foreach lef [concat $kit_lefs $dir/rkm_mover.lef] {
+            read_lef $lef
+        }
+        read_liberty -max $late_file
+        read_liberty -min $early_file
+        read_verilog $wrapper_file
+        link_design rkm_chip
+        read_sdc $context_file
+        foreach {name hold setup} [port_slacks] {
+            puts [list SLACK $name $hold $setup]
+        }
+    }
+
+    # Clock arrival at a register's clock pin after the rising edge
+    proc clock_arrival {pin min_max} {
+        set vertex [lindex [[sta::get_pin_error pin [get_pins $pin]] vertices] 0]
+        set paths [$vertex path_iterator rise $min_max]
+        set arrival ""
+        while {[$paths has_next]} {
+            set value [ps [[$paths next] arrival]]
+            set arrival [expr {$arrival eq "" ? $value : [tcl::mathfunc::$min_max $arrival $value]}]
+        }
+        $paths finish
+        return $arrival
+    }
+
+    # Wrapper of one block instance with the block's ports
+    set buses {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set bit ""
+        regexp {^(.+)\[(\d+)\]$} $name -> name bit
+        if {![info exists port_direction($name)]} {
+            lappend buses $name
+            set port_direction($name) [get_property $port direction]
+            set bits($name) {}
+        }
+        if {$bit ne ""} {
+            lappend bits($name) $bit
+        }
+    }
+    set wrapper [list "module rkm_chip ([join $buses {, }]);"]
+    foreach name $buses {
+        set range ""
+        if {[llength $bits($name)]} {
+            set range " \[[tcl::mathfunc::max {*}$bits($name)]:[tcl::mathfunc::min {*}$bits($name)]\]"
+        }
+        lappend wrapper "  $port_direction($name)$range $name;"
+    }
+    lappend wrapper "  rkm_mover u_mover ([join [lmap name $buses {format .%s(%s) $name $name}] {, }]);" endmodule
+    set wrapper_channel [file tempfile wrapper_file .v]
+    puts $wrapper_channel [join $wrapper \n]
+    close $wrapper_channel
+
+    # The reset inputs are timed against a maximum delay without clock
+    # latency, which the views' setup arcs, holding the latency, cannot
+    # give, so their setup is listed apart
+    set unclocked {}
+    foreach {- name} [regexp -all -inline {set_max_delay -ignore_clock_latency\\\n\s*-from \[get_ports \{([^\}]+)\}\]} $text] {
+        lappend unclocked $name
+    }
+    set outputs [lmap port [all_outputs] {get_full_name $port}]
+
+    # One comparison, with or without the derates
+    proc chip_context {label derated} {
+        global corner text dir kit_lefs late_file early_file wrapper_file port_slacks view_session \
+            hold_margin unclocked outputs
+        set flat_slacks [port_slacks]
+        set margin $hold_margin($corner[expr {$derated ? "_derated" : ""}])
+
+        # The views have no register pins, so each port delay is written
+        # against the clock at the port, with the clock arrival at its
+        # reference pin added to an input delay and taken off an output
+        # delay, the earliest for -min and the latest for -max as the timer
+        # takes them
+        set context_lines {}
+        set unresolved {}
+        foreach line [split $text \n] {
+            if {[regexp {^current_design\M} $line] || (!$derated && [regexp {^set_timing_derate\M} $line])} {
+                continue
+            }
+            if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> command direction value options pin ports_part]} {
+                set side [expr {[regexp {(^|\s)-min(\s|$)} $options] ? "min" : "max"}]
+                if {![info exists reference($pin|$side)]} {
+                    set reference($pin|$side) [clock_arrival $pin $side]
+                }
+                if {$reference($pin|$side) eq ""} {
+                    lappend unresolved $pin
+                    continue
+                }
+                set value [expr {$direction eq "input" ? $value + $reference($pin|$side) : $value - $reference($pin|$side)}]
+                set line [format "%s %.4f %s %s" $command $value $options $ports_part]
+            }
+            lappend context_lines $line
+        }
+        set context_channel [file tempfile context_file .sdc]
+        puts $context_channel [join $context_lines \n]
+        close $context_channel
+
+        set session_channel [file tempfile session_file .tcl]
+        foreach name {corner dir kit_lefs late_file early_file wrapper_file context_file} {
+            puts $session_channel [list set $name [set $name]]
+        }
+        puts $session_channel $port_slacks
+        puts $session_channel $view_session
+        close $session_channel
+
+        # Long lines of a session's output can come back broken, so the
+        # views' session writes one line a port
+        set status [catch {exec openroad -exit -no_init -threads [thread_count] $session_file 2>@1} output]
+        file delete $context_file $session_file
+        set view_output [lindex [regexp -inline {VIEW SESSION\n(.*)$} $output] 1]
+        set messages [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-\d+\].*$} $view_output]
+        if {$status} {
+            lappend messages "stopped: [lrange [split $output \n] end-2 end]"
+        }
+        foreach line [split $view_output \n] {
+            if {[string match "SLACK *" $line]} {
+                lassign $line - name hold setup
+                set view_slack($name) [list $hold $setup]
+            }
+        }
+        verdict "$label session" [expr {![llength $unresolved] && [array size view_slack] && ![llength $messages]}] \
+            "[llength $context_lines] constraint lines, reference pins without a clock: [lsort -unique $unresolved], [array size view_slack] ports timed, [llength $messages] messages [lrange $messages 0 2]"
+
+        # A difference is the views' slack less the netlist's
+        set above 0
+        foreach {name hold setup} $flat_slacks {
+            if {![info exists view_slack($name)]} {
+                verdict "$label $name" 0 "port not timed in the views' session"
+                continue
+            }
+            if {$name in $outputs} {
+                set kind outputs
+            } elseif {$name in $unclocked} {
+                set kind "inputs under a maximum delay"
+            } else {
+                set kind inputs
+            }
+            foreach check {hold setup} flat [list $hold $setup] view $view_slack($name) {
+                if {$flat eq "none" && $view eq "none"} {
+                    continue
+                }
+                if {$flat eq "none" || $view eq "none"} {
+                    verdict "$label $name" 0 "$check slack in the netlist $flat, in the views $view"
+                    continue
+                }
+                set difference [expr {$view - $flat}]
+                set key $check|$kind
+                incr count($key)
+                keep_extreme lowest $key $difference $name min
+                keep_extreme highest $key $difference $name max
+                keep_extreme worst_flat $key $flat $name min
+                keep_extreme worst_view $key $view $name min
+                set detail [format "%s slack: views %.2f ps, netlist %.2f ps" $check $view $flat]
+                if {$check eq "hold" && $difference > $margin} {
+                    verdict "$label $name" 0 "$detail, more than $margin ps above"
+                    incr above
+                } else {
+                    puts [format "pass  %-22s %s" "$label $name" $detail]
+                }
+            }
+        }
+        foreach check {hold setup} {
+            set details {}
+            foreach kind {inputs outputs "inputs under a maximum delay"} {
+                set key $check|$kind
+                if {[info exists count($key)]} {
+                    lappend details [format "%d %s from %+.3f (%s) to %+.3f ps (%s), worst %.2f ps flat (%s), %.2f ps from the views (%s)" \
+                        $count($key) $kind {*}$lowest($key) {*}$highest($key) {*}$worst_flat($key) {*}$worst_view($key)]
+                }
+            }
+            set ok [expr {[info exists count($check|inputs)] && [info exists count($check|outputs)]}]
+            if {$check eq "hold"} {
+                set ok [expr {$ok && !$above}]
+                set details [linsert $details 0 "$above ports more than $margin ps above"]
+            }
+            verdict "$label $check" $ok "views less netlist: [join $details {; }]"
+        }
+    }
+
+    chip_context "$corner chip" 0
+
+    set derates_channel [file tempfile derates_sdc .sdc]
+    puts $derates_channel [join [lsearch -all -inline -regexp [split $text \n] {^set_timing_derate\M}] \n]
+    close $derates_channel
+    set messages [logged [list read_sdc $derates_sdc]]
+    verdict sdc_${mode}_derates [expr {![llength $messages]}] "[llength $messages] messages [lrange $messages 0 2]"
+    file delete $derates_sdc
+
+    chip_context "$corner derated chip" 1
+    file delete $wrapper_file
+}
 
 file delete $log_file $body_sdc $drivers_sdc
 finish

@@ -92,18 +92,30 @@ regexp -indices {pin\("key_valid"\).*?timing_type : setup_rising;\s*rise_constra
 lassign $value_at first last
 set value [string range $lib $first $last]
 bad_views lib_arc_shifted rkm_mover_ss.lib [string replace $lib $first $last [format %.5f [expr {$value + 10}]]]
-lappend cases lib_arc_shifted func SS "SS key_valid"
+lappend cases lib_arc_shifted func SS "SS late key_valid"
 
 # The clock-to-output arc of key_ready made 2 ps early at every load, one
 # more than the check allows
 bad_views lib_output_early rkm_mover_ss.lib [edited lib_output_early $lib [table_shifted $lib key_ready cell_rise -2]]
-lappend cases lib_output_early func SS "SS key_ready"
+lappend cases lib_output_early func SS "SS late key_ready"
+unset lib
+
+# The early clock-to-output arc of key_ready made 2 ps late at every load
+set lib [read_file $views/rkm_mover_ss_early.lib]
+bad_views lib_early_output_late rkm_mover_ss_early.lib [edited lib_early_output_late $lib [table_shifted $lib key_ready cell_rise 2]]
+lappend cases lib_early_output_late func SS "SS early key_ready"
 unset lib
 
 # The rising slew of purge_done_valid made 2 ps fast at every load
 set lib [read_file $views/rkm_mover_ff.lib]
 bad_views lib_slew_fast rkm_mover_ff.lib [edited lib_slew_fast $lib [table_shifted $lib purge_done_valid rise_transition -2]]
-lappend cases lib_slew_fast func FF "FF purge_done_valid"
+lappend cases lib_slew_fast func FF "FF late purge_done_valid"
+
+# The late view in place of the early one, as a chip that reads one view
+# for both analyses sees it. Every early arc of an output is late, and the
+# chip's hold at the outputs looks better than flat timing.
+bad_views lib_early_is_late rkm_mover_ff_early.lib [edited lib_early_is_late $lib [regsub {^library \(rkm_mover_ff\)} $lib {library (rkm_mover_ff_early)}]]
+lappend cases lib_early_is_late func FF "FF chip hold"
 unset lib
 
 # ----------------------------------------------------------------------
