@@ -36,6 +36,8 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 17   GDS, scan links at 10 ps          +15.3 (4)    0          +3.2 (6)   0         0             8,346  run17_scan_margin.rst
 18   make signoff, 1.1 closure         +13.8 (4)    0          +3.0 (6)   0         0             8,350  run18_closure.rst
 19   release run of 1.1, --release     +13.8 (4)    0          +3.0 (6)   0         0             8,350  run19_release.rst
+20   GDS, spare cells, ECO stopped     +7.2 (4)     0          +9.4 (6)   0         0             8,533  run20_spares.rst
+20b  ECO and sign-off on run 20        +9.1 (7)     0          +6.9 (7)   not run   0             8,392  run20_spares.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -56,5 +58,9 @@ after the tree step from run 16 on, and before the ECO. Runs 16 and 17 were
 stopped in the ECO's held-net routing. Run 18's ECO repaired hold to 6 ps
 at FF on the extracted design, and sign-off read +6.6 ps. Run 19's
 databases equal run 18's byte for byte.
+
+(7) Sign-off's figures at SS and FF on the final database. Area from sign-off,
+the 178 um2 of spare cells included. Run 20's area at global route includes
+them too.
 
 The sign-off run that decided something is recorded in mutants_baseline.rst.

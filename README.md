@@ -55,6 +55,29 @@ Release 1.1 set its own goals against release 1.0. They are listed below with th
 
 The hold buffers fell by two thirds because the scan chains are now ordered by clock leaf once the tree is built, so that a scan link's own clock-to-output covers its hold check, and because scan links are repaired to 10 ps on the estimate while every other endpoint keeps 15 ps. The last hold repair runs after routing on the extracted design at FF, with the port budgets resolved as sign-off resolves them. The specification derives the margins from the measured error of the estimate by class (section 11.10), and the records of runs 16 to 18 show the steps.
 
+## Release 1.2, in progress
+
+Release 1.2 adds spare cells for metal-only ECOs and early timing models that the chip can time hold with, and leaves the RTL, the testbench, the constraints, the outline, the macro and pin placement and the power grid as released. Its closure run has not been made yet. What is built is listed below.
+
+- Spare cells: 86 groups of 16 cells (178.1 um2, 2.3% of the cell area at placement), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11, and runs/spares_placed.png). The placement reads 53.1% and global routing overflows nowhere. `make spare-check` measures them on the final database, and `make handoff` lists them.
+- Early Liberty models: `rkm_mover_ss_early.lib` and `rkm_mover_ff_early.lib` beside the late ones, read with `read_liberty -min` for hold (integration notes, section 2).
+- The hold stage after routing times setup at SS on what it buffers and stops the build where a buffered path would fall below 5 ps of setup (specification, section 11.8).
+- The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access. On run 20's routed database the slew stage, which had taken 4 to 29 nets in six passes and stopped, converged in three passes (runs/run20_spares.rst).
+
+Run 20, the first full run with the spares, and run 20b, the ECO and sign-off on its routed database, give the trial figures below. Run 20b's spares were placed before the fix that holds them FIRM at insertion, so 64 of them lie in a zone, and the closure run will place them anew.
+
+| Goal of release 1.2 | Target | 1.1, runs 18 and 19 | Run 20b | |
+|---|---|---|---|---|
+| Spares as planned (`make spare-check`) | count, area, coverage, none in a zone or chain, outputs open | none | 86 groups, 178.1 um2, 44.8 um largest distance outside the zones; 64 spares in a zone | missed on run 20b, met at placement since |
+| Worst setup at SS, both modes | at least 0 | +13.4 ps, +4.66 ns | +9.11 ps, +4.64 ns | met |
+| Worst hold at FF, both modes | at least +5 ps and at most 1 ps below M = 6 ps | +6.6 ps | +6.87 ps | met |
+| Cell area without the spares | at most 8,291 um2 | 8,209.0 um2 | 8,214.1 um2 | met |
+| Hold buffers | at most 1,600 | 1,525 | 1,446 | met |
+| Workload power at TT without the spares' own | at most 75.84 mW | 75.74 mW | 76.17 mW | missed, clock tree +0.44 mW |
+| Spares' own power | at most 10 uW | | 1.86 uW | met |
+
+Sign-off on run 20b passed 29 checks with the spares in the design, among them `structure`, `equiv`, `rtl`, `crossings`, `constrained`, `gatesim`, `drc` and `lvs`, and failed only `record`, whose cell area is release 1.1's without the spares. The power goal is missed because the tree builder rounded one level of the core clock's H-tree to 8 um instead of 10 and made 110 `BUFx24` where run 18 made 46 (run 20 record, section 5).
+
 ## Status
 
 Release 1.1 is **signed off** and is the released hand-off. Its commit is `d705772`. The release run, flow run 19, was one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty `build/`. It gave SIGNOFF PASS with 30 checks passed, `record` 16 of 16 against runs/signoff.csv, and antenna, rebuilt, levels and faults not applicable, and every own check of `make signoff` passed with each of its bad inputs failing, in 3 h 36 min (runs/run19_release.rst). Every database of run 19 equals that of the closure run 18 byte for byte, and 95 of the 96 sign-off figures are equal (the RTL simulation's run time differs). Every goal of the release is met. Release 1.0 (`cae234b`) stays signed off and buildable. signoff/pending is empty.
@@ -62,19 +85,20 @@ Release 1.1 is **signed off** and is the released hand-off. Its commit is `d7057
 The items below are known and open.
 
 - The SRAM timing and power views are the kit's typical-only fakeram models, so every figure that involves a macro is an estimate.
-- The port paths keep 866 hold buffers, 625 of them on the 130 read-stream inputs. Their capture registers have at least 266 ps of setup slack, so a tree that clocks them ahead of the registers' mean, as it already does for the macros, could recover most of them (run 18 record, section 2). It has not been built.
-- The hold stage after routing times the design at FF alone, so the setup at SS of a path that it buffers is first seen by sign-off. In run 18 it buffered one scan link and the path from `scan_in[4]` to the first flip-flop of its chain.
-- The ECO's held-net routing converges when few nets change (4 in run 18, 12 in runs 13 to 15). With 13 to 16 changed nets in the dense key-macro channel it did not converge in four passes (runs 16 and 17), and after six passes it stops the build. The repair at global routing now keeps 15% of slew margin, which left the slew stage of run 18 nothing to do.
+- The port paths keep 866 hold buffers in release 1.1 (902 in run 20b), 625 of them on the 130 read-stream inputs. Their capture registers have at least 266 ps of setup slack, so a tree that clocks them ahead of the registers' mean, as it already does for the macros, could recover most of them (run 18 record, section 2). It has not been built.
+- The hold stage after routing times hold at FF and setup at SS in the functional mode. Setup in shift mode and the TT corner are left to sign-off.
+- The ECO's held-net routing did not converge with 13 to 16 changed nets in the dense key-macro channel (runs 16 and 17) nor in run 20's slew stage, and now blocks the corner it found instead of taking up the held net. Run 20b's slew stage converged with it in three passes. It has not yet been run in a whole `make signoff`.
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
 - One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved.
-- The Liberty views hold only the latest clock-to-output arrival of each output. The earliest comes up to 252 ps sooner at SS, so hold at the chip behind the block is timed flat or against the port budget, not with the views (integration notes, section 2).
+- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, so hold at the block's inputs from the views needs a margin at the chip (integration notes, section 2). On release 1.1 that margin was 11.0 ps at FF with 5% derates, and run 20b needed 11.2 ps, so the read-back failed there. The margin is to be derived from the block's own timing.
+- The workload power of run 20b is 0.33 mW over release 1.2's goal, in the clock tree (see above).
 - The landing test takes 30 to 34 minutes, over the 20-minute aim (see below).
 
 RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`.
 
 ## Hand-off
 
-`make handoff` writes the views of the finished block to `build/handoff/`: the GDS, the abstract LEF, Liberty models at SS and at FF, the final netlist, the SPEF, and a resolved SDC of each mode. `make handoff-check` reads them back and compares the Liberty arcs with the netlist's own timing. The integration notes (doc/integration.rst) give the chip team the views, the kit set-up and the hooks, the outline, pins and supply pins, the keep-out, the clocks and resets at the boundary, the port budgets, the scan chains and the power and IR drop.
+`make handoff` writes the views of the finished block to `build/handoff/`: the GDS, the abstract LEF, a late and an early Liberty model at SS and at FF (`rkm_mover_ss.lib` for setup with `rkm_mover_ss_early.lib` for hold, and the same at FF), the final netlist, the SPEF, a resolved SDC of each mode and the list of spare cells (`rkm_mover_spares.txt`). `make handoff-check` reads them back, compares both Liberty models of each corner with the netlist's own timing, and times the block's ports in a chip context from the models and flat. The integration notes (doc/integration.rst) give the chip team the views, the kit set-up and the hooks, the outline, pins and supply pins, the keep-out, the clocks and resets at the boundary, the port budgets, the scan chains and the power and IR drop.
 
 ## Layout of the repository
 
@@ -118,7 +142,8 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 |---|---|
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit/` without the withdrawn 256x128 views |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, databases under `build/flow/` |
-| `make eco` | slew and capacitance repair at both corners, then hold repair at FF, on the extracted routed database, written as the flow's `eco` variant with its own GDS |
+| `make eco` | slew and capacitance repair at both corners, then hold repair at FF, refused where it leaves a buffered path below 5 ps of setup at SS, on the extracted routed database, written as the flow's `eco` variant with its own GDS |
+| `make eco-hold-refusal` | the hold stage run again with a 500 ps setup margin, which it must refuse |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the resolved SDC of each mode under `build/handoff/` |
 | `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, and the check failing on bad copies of the views |
 | `make signoff` | everything above, the full sign-off and the own checks |
@@ -129,6 +154,7 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | `make hold-estimate` | hold slack of the tree step's placement estimate against the extracted design at FF, for every endpoint behind the hold buffers and by class, with a forecast for other estimate margins (`runs/hold_estimate_run15.rst` on release 1.0, `runs/hold_estimate_run18.rst` on release 1.1) |
 | `make crossing-count` | flip-flops of the final database whose D input has a path from the other clock, by register and direction |
 | `make vt-check` | SLVT share of the final database against 28% |
+| `make spare-check` | spare cells of the final database against the plan (count, area, share, distance by function, place, ties, open outputs, scan), and the check failing on 16 bad copies and 3 bad inputs |
 | `make congestion-report` | global-route demand along every macro pin edge |
 | `make prove-response` | proof that the surviving response-load mutant shows at no AHB output, and its failure on a late load and on over-long core accesses |
 | `make final-scan-sim`, `make four-state` | shift through every chain of the final netlist (and failing with two links swapped), four-state simulation (and failing with a control register unreset) |
