@@ -876,11 +876,10 @@ A metal-only change takes spares over as follows.
   the held wiring of the rest of the block (specification, section 11.8).
   Its setup at SS and hold at FF are timed on the extracted design.
 
-``flow/eco_metal.tcl`` is the stage that does this, as the flow variant
-``metal``. Its input is the released final database, and a change list
-names what it takes over (``eco/spare_trial.tcl`` is the trial that
-changes no function). The stage stops where a cell moved, appeared, went
-or changed its master, or where fill changed.
+The routing of the changed nets beside the held wiring is that of the
+ECO stages after routing (specification, section 11.8). A metal-only
+stage of its own, on the released final database, is not yet part of the
+flow.
 
 ==========================================
 11 Open items

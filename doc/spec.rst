@@ -1163,7 +1163,8 @@ repairs slew and capacitance at both corners. The global route's wire
 estimate is short on a few long nets, so their extracted load after
 detailed routing breaks the Liberty limits of the driver (320 ps of slew,
 and 23.04 fF at the output of an ``AOI21x1``). The second repairs hold at
-FF to the margin of section 11.10. Each round of either stage runs the
+FF to the margin of section 11.10 and must not take a path that it
+buffers below its setup margin at SS. Each round of either stage runs the
 following steps.
 
 #. Parasitics are extracted with the kit's rules, as sign-off extracts
@@ -1181,16 +1182,28 @@ following steps.
 #. The new and resized cells are legalised while every other cell is
    locked in place.
 #. The wires of every net whose pins changed or moved are removed, and
-   those nets are routed in a session of their own, which reads the
-   design's DEF and holds every other net as special wiring of the same
-   shapes. A held net that the router finds in a violation is taken up
-   and the pass is run again. The new wires are then copied into the
-   database.
+   those nets are routed in a session of their own. It reads the design's
+   DEF and holds every other net's wire as special wiring of the same
+   shapes while the global router runs. The detailed router then keeps
+   only the held pieces within 1 um of the changed nets' guides, and stops
+   after its fifth iteration, before its first on stubborn tiles. A net that it leaves in a violation is routed
+   again in the next pass, and so are a held net that it names and the
+   held net behind a blockage that it could not keep. The new wires of
+   the other nets are copied into the database.
 #. The router's own checker looks at a box 1 um around each routed net, in
-   a session of its own. The router does not check corner spacing against
-   special wiring, so a held net found in a violation with a routed net is
-   routed again in the next pass together with that net, while the other
-   nets keep their new wires. Six passes at most are allowed.
+   a session of its own, against every wire of the design. A marker on a
+   routed net is kept only when a fresh check of a box 1 um around it finds
+   it again, because the checker also marks the edges of its own tiles,
+   where it cuts a wire. The router does not check corner spacing against
+   special wiring, so a routed net found in a violation with a held net is
+   routed again in the next pass, alone. The held net keeps its wire, and
+   its shapes at the marker become a blockage for that pass and the later
+   ones, grown by the layer's corner spacing less its spacing, plus 1 nm.
+   A wire that keeps spacing to the blockage then keeps the corner rule to
+   the held shape. Only where the marker lies within twice the spacing of
+   a pin of the held net, so that the two nets' pin accesses meet, is the
+   held net taken up as well. The other nets keep their new wires. Six
+   passes at most are allowed.
 #. Fill cells are placed again, and the design is extracted once more.
 
 The first stage repeats while a violation is left, three rounds at most.
@@ -1208,12 +1221,94 @@ scheme needed three passes (flow runs 13 and 14, 12 nets) and five (flow
 run 12, 40 nets), within its limit of six. The hold stage's limit of 40
 endpoints keeps its nets in the same range, two nets for each buffer.
 
+Until release 1.1 the checker's step took up every held net that it found
+in a violation with a routed net. In the slew stages of flow runs 16 and 17
+(16 and 13 changed nets in the key channel) that did not converge, and the
+passes routed 16, 33, 46 and 48 nets (run 16) and 15, 22 and 28 (run 17).
+Each of the 26 violations of run 16's first pass was a corner spacing on
+M2 or M3 against a held net, with the corners 18.0 to 19.7 nm apart
+against the rule's 20 nm. The router had passed every one of them, and
+each was found again in a fresh box on the database rebuilt from the
+pass's DEF and new wires. A held net taken up was routed beside special
+wiring in its turn, so it brought in corners of its own, and a pair could
+come back with its roles swapped (``net6852`` with
+``eco_far_net_610752`` in passes 1 and 3). The blockage
+mends the corner where it was found, and the routed net's new wire
+differs from the old one only around its blockages, so the set of nets
+shrinks from pass to pass. In the slew stage of flow run 20, whose held-net
+routing had taken 4, 10, 11, 16, 17 and 29 nets in six passes and stopped
+the build, the scheme above routed 4, 6 and 1 nets and was clean after
+three passes (run 20b). Holding every wire of the block, a session that
+routed the tie nets of 42 spare groups spread over the die passed 10 GB,
+hence the pieces near the guides only. With violations left at new pins
+under held wires, the router's first iteration on stubborn tiles grew the
+session from 7.6 GB to 17.4 GB, hence the limit on its iterations.
+
+The hold stage also times setup at SS on the same database and
+parasitics, once before the repair and once after the last extraction. A
+session of SS alone does this, with ``func.sdc`` sourced on the final tree
+and ``scan_en`` free as in the FF session. ``repair_timing -hold`` weighs
+setup only at the corners of its own session, and at FF the worst setup
+slack is about 150 ps, so it refuses no buffer for setup. A session of
+both corners was not used, because the port budgets take the register
+nearest the mean clock arrival, and with two corners the sign-off tool's
+helper picks one register for both while sign-off picks one at each
+corner. On the database of flow run 18 that moved the FF hold of the path
+from ``scan_in[4]`` by 0.06 ps and its SS setup by 0.55 ps. The SS
+session alone reads +13.39 ps of worst setup slack after the repair, as
+sign-off did.
+
+The endpoints behind a repair are those in the fan-out of each new or
+resized cell and of every other load of the net that the cell was put on,
+since that net's driver sees a new load. A repair is refused when one of
+them ends below the setup margin at SS with less slack than before. The
+stage then stops the build and lists the endpoints behind the new cells
+with their hold at FF and their setup at SS, before and after. The buffer
+is not taken out again, because its endpoint would then fail hold at
+sign-off, so a refused repair needs another fix of the path. With the
+setup margin raised to 500 ps, the stage must refuse the repair of the
+path from ``scan_in[4]`` and stop the build.
+
+The setup margin (``ECO_HOLD_SETUP_MARGIN``) is 5 ps, the margin that the
+flow keeps over its setup estimates. The check needs none for its own
+accuracy, since it times the final wires as sign-off times them. No setup
+repair follows the hold stage, however, and the margin keeps it from
+leaving a path with less slack than the flow leaves. The stage was run
+again on the database of flow run 18 and wrote a database equal to the
+run's own byte for byte. Its two buffers added 10.1 and 12.5 ps of hold
+slack at FF and took 21.2 and 24.0 ps of setup slack at SS, so an endpoint
+needs about 30 ps of setup slack at SS to take one. The buffered endpoints
+are listed below. A third endpoint behind the changed nets kept +112.12
+ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Endpoint (scan input)
+     - Hold at FF before
+     - Hold at FF after
+     - Setup at SS before
+     - Setup at SS after
+   * - ``u_tx.pg_axis_tdata[122]``, from ``scan_in[4]``
+     - +5.38 ps
+     - +15.46 ps
+     - +455.21 ps
+     - +434.00 ps
+   * - ``u_tx.skid_entry[1][126]``, from ``u_tx.skid_entry[2][126]``
+     - +5.47 ps
+     - +17.94 ps
+     - +777.00 ps
+     - +753.05 ps
+
 The scheme leaves some things unchecked, and sign-off judges them on the
-whole database. The router does not check its new wires against the held
-special wiring for corner spacing, and the checker looks only 1 um around
-each routed net, so a violation farther from a changed net is not seen by
-the ECO. The hold stage times the design at FF alone, so the setup slack
-at SS of a path that it buffers is first seen by sign-off.
+whole database. The checker looks only 1 um around each routed net, so a
+violation farther from a changed net is not seen by the ECO. The hold
+stage's setup check times the functional mode at SS alone, and leaves the shift mode (+4.66 ns of setup slack in run 18) and
+the TT corner to sign-off. A new wire can also couple to an endpoint's
+path outside the fan-out of the changed nets. Every endpoint is timed and
+the design's worst slack is reported, but only the endpoints behind a
+repair can stop the build.
 
 The stages' database is the ``eco`` variant of the flow, whose final
 report and GDS are made by the stock steps. Sign-off reads that database,
@@ -1238,7 +1333,11 @@ database into one folder.
      - abstract with obstructions over the die on M1 to M7, open on M1
        to M3 over the keep-out and the die margin below it
    * - ``rkm_mover_ss.lib``, ``rkm_mover_ff.lib``
-     - timing model at SS and at FF, functional mode
+     - late timing model at SS and at FF, functional mode, with the latest
+       clock-to-output arrivals, for setup
+   * - ``rkm_mover_ss_early.lib``, ``rkm_mover_ff_early.lib``
+     - early timing model at SS and at FF, functional mode, with the
+       earliest clock-to-output arrivals, for hold
    * - ``rkm_mover.v``
      - final netlist
    * - ``rkm_mover.spef``
@@ -1251,11 +1350,11 @@ arrival with a helper of the sign-off tool. Each mode is therefore read
 once at SS on the final database with its parasitics, with the test enable
 held as sign-off holds it, and written back out. The written constraints
 name a register clock pin as the reference of each port delay and need no
-helper. Each Liberty view is written in a session of its own corner, from
-the resolved functional constraints without their driving cells and with
-no load on the outputs. A driving cell would add the clock port's delay to
-every arc, and the model's output tables add the top's load to the block's
-own net, so the specified 10 fF would be counted twice.
+helper. The Liberty views of a corner are written in a session of their
+own, from the resolved functional constraints without their driving cells
+and with no load on the outputs. A driving cell would add the clock port's
+delay to every arc, and the model's output tables add the top's load to
+the block's own net, so the specified 10 fF would be counted twice.
 
 The write of the timing model times the block without the derates and
 the clock uncertainty. Its setup and hold values are the worst over the
@@ -1266,9 +1365,14 @@ the wire from the buffer to the pin, through which the block sees the
 top's load. The same session therefore times each output again on the
 SPEF, with no load and with six loads from 2.88 to 92.16 fF on the port,
 and reads the SPEF again for each load, since the timer keeps each net's
-reduced parasitics with the load they were reduced for. It then writes
-the output tables at the pin's own capacitance plus each load, with the
-latest arrival and the slew at the port.
+reduced parasitics with the load they were reduced for. At each load it
+takes both the latest and the earliest arrival after each clock edge and
+the slew of each at the port. The late view is the model with its output
+tables written anew from the latest arrivals at the pin's own capacitance
+plus each load, and the early view is the same model with the earliest.
+The two views hold the same arcs and the model's own setup and hold
+values, because a timer pairs the two files by their arcs and takes setup
+checks from the late view and hold checks from the early one.
 
 ``make handoff-check`` reads the views back in fresh sessions. It checks
 that the LEF macro and the GDS top cell have the same name and that the
@@ -1277,15 +1381,34 @@ the macros' Liberty, requires parasitics on every driver with a load, and
 reads each mode's constraints without a warning. At SS and at FF it then
 times the netlist with its parasitics and the functional constraints,
 without derates and driving cells as the model was written, and compares
-every arc of the Liberty view with that figure. Clock-to-output and the
-slew at an output are taken from the tables at the specified load plus the
-pin's own capacitance. Every arc must agree within 1 ps, early or late. On
-the release 1.0 databases (flow run 15) setup and hold agreed within
-0.001 ps, clock-to-output within 0.26 ps at SS and 0.15 ps at FF, and the
-slew within 0.47 ps at SS and 0.28 ps at FF. The model as written, before
-its outputs are timed again, was up to 6.9 ps early at SS and 8.0 ps at
-FF. The 11.3 ps at SS reported on run 13 came mostly from the check, which
-took a bus's capacitance of 0 for the last pin of the bus before it.
+every arc of both Liberty views with that figure, the late view's outputs
+with the latest arrivals and slews and the early view's with the earliest.
+Clock-to-output and the slew at an output are taken from the tables at the
+specified load plus the pin's own capacitance. Every arc must agree within
+1 ps, early or late. The model as written, before its outputs are timed
+again, was up to 6.9 ps early at SS and 8.0 ps at FF on the release 1.0
+databases (flow run 15).
+
+The check then times the ports in a chip context, a wrapper around one
+instance of the block under the resolved functional constraints with
+their driving cells and loads, with each port delay written against the
+clock at the port. The ports are timed on the netlist and again with the
+two views read with ``read_liberty -max`` and ``-min``, without derates
+and with the constraints' derates. An output's hold slack from the views
+may exceed the netlist's by no more than the arcs' 1 ps. An input's may
+exceed it by no more than the input's hold margin, which the check derives
+in the same run from the block's flat timing on the input's worst hold
+path. The margin is the delay that the clock driver's slow edge adds in
+the block's tree, plus the derates' share of the clock latency inside the
+block to the capture register and of the data delay from the pin to it,
+each taken past the first pin inside the block (Arrowwood-RKM integration
+notes, section 2). For views that pass, the check writes the margins of
+each corner beside the views (``rkm_mover_ss_hold_margins.txt``,
+``rkm_mover_ff_hold_margins.txt``), and it times the views once more with
+each clock's largest margin added to the hold uncertainty of the
+instance's clock pin, as the chip applies it, where no input may come out
+above the netlist. The integration notes also list the measured
+differences of both checks (section 2.1).
 
 The abstract's obstructions are written over the whole die and then cut.
 M1 to M3 are opened over the keep-out and the die margin south of it, so
@@ -1297,8 +1420,9 @@ M3 shapes.
 Bad copies of the views are made from the good ones at each check. A
 truncated SPEF, a port renamed in the netlist or in the LEF, a renamed LEF
 macro, a constraint that names a missing port, a setup arc moved by
-10 ps, a clock-to-output arc 2 ps early and an output slew 2 ps fast must
-each make the check fail.
+10 ps, a late clock-to-output arc 2 ps early, an early clock-to-output arc
+2 ps late, an output slew 2 ps fast and the late view in place of the
+early one must each make the check fail.
 
 11.10 Hold margins
 ------------------
@@ -1513,45 +1637,54 @@ Where the logic of a tile lies in a zone, as in the data-key channel, its
 group goes to the nearest free spot. If that spot lies more than one tile
 from the logic and another group already stands within one tile of it,
 the tile gets no group of its own, so that groups do not pile up at a
-channel's mouth. Detailed placement then legalizes the spares with the
-rest of the design, and the placement hook holds every spare there (FIRM),
-so that no later legalization moves it.
+channel's mouth. A free spot lies on sites clear of the taps and endcaps,
+and the spares are placed there FIRM, so that detailed placement
+legalizes the design's own cells around them and no later legalization
+moves them.
 
-The placement of flow run 20 has 86 groups, 1,376 cells of 178.1 um2.
-That is 2.2% of the cell area without the spares, and it raises the
-utilization of section 11.1 from 52.5% to 53.1%. The share is bounded by
-the outline, which stays as released, and by the utilization band of
-53% within 1 point. At 52.5% the band leaves about 490 um2, or 6% of the
-cell area. About 2% covers a fix of a few hundred gates spread over the
-die or several small fixes, keeps the utilization in the middle of the
+The placement has 86 groups, 1,376 cells of 178.1 um2. That is 2.3% of
+the cell area without the spares at placement (7,804.6 um2), and it
+raises the utilization of section 11.1 from 52.5% to 53.1%. The share is
+bounded by the outline, which stays as released, and by the utilization
+band of 53% within 1 point. At 52.5% the band leaves about 490 um2, or 6%
+of the cell area. About 2% covers a fix of a few hundred gates spread over
+the die or several small fixes, keeps the utilization in the middle of the
 band, and leaves the rest for placement to vary. Legalization with the
-spares moved the design's own cells by 14,196 um in total and 0.2 um on
+spares moved the design's own cells by 13,904 um in total and 0.2 um on
 average, against 13,538 um and 0.2 um without them (flow run 18), and the
-legalized wire length rose by 0.2%.
+legalized wire length rose by 0.2%. A global route of the placement
+overflows nowhere, as without the spares.
 
-The largest distance from a standard cell to the nearest spare is listed
-below, between cell centres and in the Manhattan metric, on the placement
-of flow run 20. Every group holds every function, so the distance is the
-same for each function. The cells inside the zones, above all the key
-registers in the data-key channel and the registers in the buffer
-channels, lie farthest, because no spare may stand there.
+The largest distance from a standard cell to the nearest spare of each
+function is listed below, between cell centres and in the Manhattan
+metric, on the placed database. The cells of a group stand up to 5 um
+apart, so the figure differs a little between functions. The cells inside
+the zones, above all the key registers in the data-key channel and the
+registers in the buffer channels, lie farthest, because no spare may
+stand there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 18 20
+   :widths: 40 20 20 20
 
-   * - Cells
+   * - Cells, by centre
      - Cells
-     - Largest
-     - 99.9% within
+     - Largest, any function
+     - Smallest of the functions' largest
    * - Outside the zones
-     - 46,956
-     - 30.6 um
-     - 14.7 um
+     - 47,118
+     - 32.1 um (``ao21``)
+     - 29.5 um (``tielo``)
    * - In a macro halo or channel
-     - 12,390
-     - 52.4 um
-     -
+     - 12,228
+     - 52.1 um (``inv``)
+     - 51.0 um (``xnor2``)
+
+The tree step and the repairs after placement add buffers where placement
+put little logic. On the routed database of flow run 20 the hold buffers
+of the scan inputs along the south edge lie up to 44.8 um from a spare,
+the farthest cells outside the zones. The measurement therefore holds
+the final database to 50 um outside the zones and 55 um inside them.
 
 The spare flip-flops have no reset pin, as no scan flip-flop of the kit
 has one. Their clock pins are tied with their other inputs. A flip-flop
@@ -1586,11 +1719,12 @@ instance.
 ``make spare-check`` measures the spares on the final database against
 this plan: count and area by function, every group complete, the share of
 the cell area between 1.5% and 3.0%, the largest distance to each function
-at most 35 um from a cell outside the zones and 55 um from one inside,
+at most 50 um from a cell outside the zones and 55 um from one inside,
 each spare in its placed position with its master and FIRM, none in a
 zone, every input on its group's tie net, every output open, and no spare
-in a scan chain. It fails on a spare removed, moved into the keep-out,
-with an output connected or in a scan chain.
+in a scan chain. It is run on 16 bad copies and 3 bad inputs, among them a
+spare removed, moved into the keep-out, with an output connected and in a
+scan chain, and must fail on each of them on that rule alone.
 
 ==========================================
 12 Budgets

@@ -139,11 +139,10 @@ proc marker_net {name} {
     error "eco_nets: marker names an unknown net $name"
 }
 
-# Pairs of a routed net and a held net that the router's checker finds in
-# one violation, around each routed net (eco_check.tcl). The router does not
-# check corner spacing between its wires and the held ones, and run 12's
-# sign-off found two such corners.
-proc checked_pairs {routed stem} {
+# Markers of the router's checker around each routed net (eco_check.tcl),
+# as {type layer box nets blocked}, with the box in database units and
+# blocked set where the marker names a blockage
+proc checked_markers {routed stem} {
     write_db $stem.check.odb
     set channel [open $stem.check.txt w]
     puts $channel [join $routed "\n"]
@@ -153,23 +152,156 @@ proc checked_pairs {routed stem} {
     set ::env(ECO_CHECK_REPORT) $stem.check
     exec openroad -exit -no_init -threads $::threads flow/eco_check.tcl >@ stdout 2>@ stderr
     file delete $stem.check.odb
+    return [read_markers $stem.check]
+}
 
-    set channel [open $stem.check]
+proc read_markers {file} {
+    set units [$::block getDbUnitsPerMicron]
+    set channel [open $file]
     set report [read $channel]
     close $channel
-    set pairs {}
-    foreach marker [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
-        set nets [lmap {match net} [regexp -all -inline {net:(\S+)} $marker] {marker_net $net}]
-        foreach net $nets {
-            foreach other $nets {
-                if {$net in $routed && $other ni $routed && [list $net $other] ni $pairs} {
-                    puts "ECO check: [string trim [lindex [split $marker "\n"] 0]] between $net and $other"
-                    lappend pairs [list $net $other]
+    set markers {}
+    foreach text [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+        set number {\s*(-?[0-9.]+)\s*}
+        if {![regexp "bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)" $text \
+                  -> x1 y1 x2 y2 layer]} {
+            error "eco_nets: unreadable marker in $file: [string trim $text]"
+        }
+        set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+        set nets [lsort -unique [lmap {match net} [regexp -all -inline {net:(\S+)} $text] {marker_net $net}]]
+        set blocked [regexp {obstruction:} $text]
+        lappend markers [list [string trim [lindex [split $text "\n"] 0]] $layer $box $nets $blocked]
+    }
+    return [lsort -unique $markers]
+}
+
+# Corner spacing of each layer that has a rule, in database units, read
+# from the technology LEF, since odb does not give the LEF58 table to Tcl
+proc corner_spacings {} {
+    set units [$::block getDbUnitsPerMicron]
+    set channel [open $::env(TECH_LEF)]
+    set layer {}
+    set rule 0
+    set spacings [dict create]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set rule  0
+        }
+        if {[regexp {\mCORNERSPACING\s+(CONVEX|CONCAVE)CORNER} $line]} {
+            set rule 1
+        }
+        if {$rule && [regexp {\mSPACING\s+([0-9.]+)} $line -> value]} {
+            dict set spacings $layer [expr {round($value * $units)}]
+            set rule 0
+        }
+    }
+    close $channel
+    return $spacings
+}
+
+# Boxes of a net's wire on one layer that reach into a window
+proc wire_boxes {net layer window} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set boxes {}
+    foreach piece [wire_pieces $wire] {
+        switch [lindex $piece 0] {
+            segment {
+                lassign $piece kind piece_layer entry
+                if {[$piece_layer getName] eq $layer} {
+                    set shape [$wire getShape $entry]
+                    lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    $shape -delete
+                }
+            }
+            via {
+                lassign $piece kind via x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+                        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                }
+            }
+            patch {
+                lassign $piece kind piece_layer box
+                if {[$piece_layer getName] eq $layer && $box ne {}} {
+                    lappend boxes $box
                 }
             }
         }
     }
-    return $pairs
+    set inside {}
+    foreach box $boxes {
+        if {[overlaps $box $window]} {
+            lappend inside $box
+        }
+    }
+    return $inside
+}
+
+proc grown {box by} {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $by}] [expr {$y1 - $by}] [expr {$x2 + $by}] [expr {$y2 + $by}]
+}
+
+proc clipped {box window} {
+    lassign $box x1 y1 x2 y2
+    lassign $window wx1 wy1 wx2 wy2
+    list [expr {max($x1, $wx1)}] [expr {max($y1, $wy1)}] [expr {min($x2, $wx2)}] [expr {min($y2, $wy2)}]
+}
+
+# A held net's own pin access, a pin of it within twice the layer's
+# spacing of a marker
+proc at_pins {name layer box} {
+    set window [grown $box [expr {2 * [[$::tech findLayer $layer] getSpacing]}]]
+    foreach iterm [[$::block findNet $name] getITerms] {
+        set pin [$iterm getBBox]
+        if {[overlaps [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $window]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc overlaps {box other} {
+    lassign $box x1 y1 x2 y2
+    lassign $other ox1 oy1 ox2 oy2
+    expr {$x2 >= $ox1 && $x1 <= $ox2 && $y2 >= $oy1 && $y1 <= $oy2}
+}
+
+# Blockages that stand for a held net's shapes at a marker, as {net layer
+# box width}. The held part near the marker is grown by the layer's corner
+# spacing less its spacing, and 1 more, so that a wire that keeps spacing
+# to the blockage also keeps the corner rule to the held shape. Grown by
+# the whole spacing, a blockage beside a routed net's pin cut off its
+# access. The blockage carries the layer's width, so that the wide-metal
+# spacing does not apply to it. A supply net, or a held net met only at
+# its pins, is blocked at the marker box.
+proc held_blockages {name layer box} {
+    if {![info exists ::corner_spacing]} {
+        set ::corner_spacing [corner_spacings]
+    }
+    set tech_layer [$::tech findLayer $layer]
+    set spacing    [$tech_layer getSpacing]
+    set growth     1
+    if {[dict exists $::corner_spacing $layer]} {
+        set growth [expr {max(1, [dict get $::corner_spacing $layer] - $spacing + 1)}]
+    }
+    set window [grown $box [expr {2 * $spacing}]]
+    set shapes {}
+    if {![supply_net $name]} {
+        set shapes [wire_boxes [$::block findNet $name] $layer [grown $box 1]]
+    }
+    if {$shapes eq {}} {
+        set shapes [list $box]
+    }
+    lmap shape $shapes {
+        list $name $layer [grown [clipped $shape $window] $growth] [$tech_layer getWidth]
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -221,54 +353,123 @@ proc eco_place {masters before} {
 # Routing of the changed nets
 # ----------------------------------------------------------------------
 
-# The changed nets are routed in a session of their own. A held net that
-# the router finds in a violation, such as a wire over a new buffer's pin,
-# is taken up and the pass is run again. A held net that the checker finds
-# in a violation with a routed net is routed again in the next pass
-# together with that net, while every other net keeps its new wire. The
-# nets routed in the end are returned.
-proc eco_route {changed label} {
-    set passes  6
-    set routing $changed
+# The changed nets are routed in a session of their own, beside the
+# other nets held as special wiring. A held net that the router names in a
+# violation, such as a wire over a new buffer's pin, and the held net of a
+# blockage that the router could not keep, are taken up and the pass is
+# run again. After a clean route the new wires are copied and the checker
+# looks around them. The router sees no corner spacing against special
+# wiring, and taking up every held net that the checker named brought in
+# more nets at each pass, 16, 33, 46 and 48 in flow run 16. So a routed
+# net found in a violation with a held net is routed again alone, with the
+# held net's shapes at the marker as a blockage. Only where the marker
+# lies at the held net's own pin access, beside a pin of the routed net,
+# is the held net taken up too, so that the router places both accesses.
+# Fill is placed again at the end unless fill is 0. The nets routed in
+# the end are returned.
+proc eco_route {changed label {fill 1}} {
+    set passes    6
+    set routing   $changed
+    set blockages {}
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set stem $::results/eco_${label}_$pass
         set channel [open $stem.txt w]
         puts $channel [join $routing "\n"]
         close $channel
+        set channel [open $stem.blockages w]
+        foreach blockage $blockages {
+            lassign $blockage name layer box width
+            if {$name ni $routing} {
+                puts $channel [list $layer {*}$box $width]
+            }
+        }
+        close $channel
         write_def $stem.def
         set ::env(ECO_HOLD_DEF)  $stem.def
         set ::env(ECO_NETS)      $stem.txt
+        set ::env(ECO_BLOCKAGES) $stem.blockages
         set ::env(ECO_ROUTED_DB) $stem.odb
         set ::env(ECO_DRC)       $stem.drc
         exec openroad -exit -no_init -threads $::threads flow/eco_route.tcl >@ stdout 2>@ stderr
 
-        set markers ""
+        # Violations that the router left
+        set markers {}
         if {[file exists $stem.drc]} {
-            set channel [open $stem.drc]
-            set markers [read $channel]
-            close $channel
+            set markers [read_markers $stem.drc]
         }
-        set violations [regexp -all {violation type} $markers]
-        set next $routing
-        foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-            set name [marker_net $name]
-            if {![supply_net $name] && $name ni $next} {
-                lappend next $name
+        set violations [llength $markers]
+        set next  $routing
+        set taken {}
+        foreach marker $markers {
+            lassign $marker type layer box nets blocked
+            set owners {}
+            if {$blocked} {
+                foreach blockage $blockages {
+                    lassign $blockage name blockage_layer blockage_box
+                    if {$blockage_layer eq $layer && [overlaps $blockage_box [grown $box 1]] && $name ni $routing} {
+                        lappend owners $name
+                    }
+                }
+            }
+            foreach name [lsort -unique [concat $nets $owners]] {
+                if {$name ni $next && ![supply_net $name]} {
+                    puts "ECO route: $type on $layer at $box, $name taken up"
+                    lappend next $name
+                    lappend taken $name
+                }
             }
         }
+
+        # Violations that the checker finds around the new wires
+        set held_markers 0
         if {$violations == 0} {
             copy_routed $stem.odb $routing
-            set next [lmap name [lsort -unique [join [checked_pairs $routing $stem]]] {
-                if {[supply_net $name]} continue
-                set name
-            }]
+            set next {}
+            foreach marker [checked_markers $routing $stem] {
+                lassign $marker type layer box nets
+                set routed {}
+                foreach name $nets {
+                    if {$name in $routing} {
+                        lappend routed $name
+                    }
+                }
+                if {$routed eq {}} {
+                    continue
+                }
+                foreach name $routed {
+                    if {$name ni $next} {
+                        lappend next $name
+                    }
+                }
+                if {[llength $routed] == [llength $nets]} {
+                    puts "ECO check: $type on $layer of [join $routed {, }]"
+                }
+                foreach name $nets {
+                    if {$name in $routing || $name in $next} {
+                        continue
+                    }
+                    incr held_markers
+                    if {![supply_net $name] && [at_pins $name $layer $box]} {
+                        puts "ECO check: $type on $layer between [join $routed {, }] and $name at its pin access, taken up"
+                        lappend next $name
+                        continue
+                    }
+                    puts "ECO check: $type on $layer between [join $routed {, }] and $name, blocked"
+                    foreach blockage [held_blockages $name $layer $box] {
+                        if {$blockage ni $blockages} {
+                            lappend blockages $blockage
+                        }
+                    }
+                }
+            }
         }
-        puts "ECO $label, pass $pass: $violations routing violations,\
-              [llength $next] nets to route again"
+        set ::eco_passes $pass
+        puts "ECO $label, pass $pass: $violations routing violations, $held_markers checker markers\
+              against held nets, [llength $next] nets to route again, [llength $blockages] blockages"
         if {$violations == 0 && $next eq {}} {
             break
         }
-        if {$violations > 0 && [llength $next] == [llength $routing]} {
+        if {$violations > 0 && $taken eq {}} {
             error "eco_nets: routing violations left in $stem.drc"
         }
         if {$pass == $passes} {
@@ -285,7 +486,9 @@ proc eco_route {changed label} {
         }
         set routing $next
     }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
+    if {$fill} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+    }
     return $changed
 }
