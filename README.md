@@ -64,6 +64,8 @@ Release 1.2 adds spare cells for metal-only ECOs and early timing models that th
 - The hold stage after routing times setup at SS on what it buffers and stops the build where a buffered path would fall below 5 ps of setup (specification, section 11.8).
 - The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access. On run 20's routed database the slew stage, which had taken 4 to 29 nets in six passes and stopped, converged in three passes (runs/run20_spares.rst).
 
+Not yet built are the metal-only ECO stage on the released database with its trial of at least 40 spares and 40 nets, its sign-off configuration with a `[frozen]` table, a chip hold margin for the early models that follows from the block's own timing, and the closure and release runs.
+
 Run 20, the first full run with the spares, and run 20b, the ECO and sign-off on its routed database, give the trial figures below. Run 20b's spares were placed before the fix that holds them FIRM at insertion, so 64 of them lie in a zone, and the closure run will place them anew.
 
 | Goal of release 1.2 | Target | 1.1, runs 18 and 19 | Run 20b | |
