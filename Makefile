@@ -319,8 +319,10 @@ $(HANDOFF_STAMP): $(ECO_GDS) flow/handoff.tcl flow/handoff_sdc.tcl flow/corner_l
 
 # The views read back in fresh sessions, both Liberty views of each corner
 # against the netlist's own timing at SS and at FF, the chip context of
-# each corner with and without derates, and then bad copies of the views,
-# each of which must fail
+# each corner with and without derates, which writes the hold margins of
+# the inputs beside the views (rkm_mover_ss_hold_margins.txt and
+# rkm_mover_ff_hold_margins.txt), and then bad copies of the views, each of
+# which must fail
 .PHONY: handoff-check
 handoff-check: handoff
 	for run in SS:func FF:func SS:shift; do \

@@ -73,6 +73,10 @@ listed below.
      - ``rkm_mover_func.sdc``, ``rkm_mover_shift.sdc``
      - each mode in a resolved form, with every port delay written as a
        number against the clock at one port register's clock pin
+   * - Hold margins
+     - ``rkm_mover_ss_hold_margins.txt``, ``rkm_mover_ff_hold_margins.txt``
+     - hold margins of the inputs for timing with the models, written by
+       ``make handoff-check`` (see below)
 
 The project's constraints (``flow/constraints/func.sdc`` and
 ``shift.sdc``) set the port delays against the mean clock arrival at the
@@ -145,39 +149,135 @@ load, so the chip reads the tables at its load plus the pin's capacitance,
 as OpenSTA does. The chip needs no margin for the clock-to-output arcs. The
 differences from flat timing are listed in section 2.1.
 
-Every arc is timed with an ideal edge at the clock pins and without
-derates, and the setup and hold arcs are single values. The chip's driver
-on a clock port slows the edge at the root of the block's clock tree,
-which delays every register of the block by a few ps in flat timing but
-not in the arcs. The chip's derates scale a clock-to-output arc as a
-whole, much as flat timing derates the paths inside it, but leave a setup
-or hold arc as it is, so the block's own clock and data paths behind that
-arc are not derated. The later launch makes the hold slack from the early models at the outputs
-smaller than flat timing at every port. The later capture and the missing
-derates can make it larger at the inputs, so the chip must keep the hold
-margin below at the block's input pins when it times hold with the models.
-The margins are the largest excess measured in the chip context of
-section 2.1, rounded up to the next ps.
+Every arc is timed with an ideal edge at the block's pins and without
+derates, and the setup and hold arcs are single values. At the outputs the
+later launch in flat timing keeps the hold slack from the early models
+below flat timing, or within the arcs' 1 ps tolerance above it, so the
+outputs need no hold margin. At an input the hold slack from the early
+models can be larger, for two reasons. The chip's derates leave a hold arc
+as it is, so they never reach the block's own clock latency to the capture
+register or its data delay from the input pin. And the chip's driver on a
+clock port slows the edge at the root of the block's clock tree, which
+delays every register by a few ps in flat timing but not in the arcs. The
+chip must therefore keep a hold margin at each input when it times hold
+with the models. On the input's worst hold path it is::
+
+   margin = edge + (late - 1) * L + (1 - early) * D
+
+where L is the clock latency inside the block to the capture register, D
+the data delay from the input pin to that register, late and early the
+derates (1.05 and 0.95 in the block's SDC), and edge the edge term of the
+capture clock. All three are flat timing of the netlist and SPEF with the
+SDC's driving cells and without derates. L and D are taken from the first
+pin past the port, since the driver's own delay into the pin is seen by
+flat timing and by the models alike. The edge term is the delay that the
+driver's slow edge adds between that first pin and the register, the
+latency with the driver less the latency with an ideal edge, and the
+largest over the inputs of a clock is taken for all of them. Without
+derates the margin is the edge term alone. The slow edge of a data input's
+driver only delays the data, which helps hold, so it is left out.
+
+``make handoff-check`` computes the margins at each corner in its flat
+session and writes them into ``rkm_mover_ss_hold_margins.txt`` and
+``rkm_mover_ff_hold_margins.txt`` in the folder of the views, but only for
+views that pass the check. Each file gives the edge term and the largest
+margin of each clock without and with the SDC's derates, the largest of
+all inputs, and for every input its clock, L, D and both margins, from
+which a chip with other derates can work out its own. The margins of each
+clock are listed below in ps for flow run 18 (release 1.1) and for run
+20b, run 20's routed database with the ECO run again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 19 19 19 19
 
-   * - Corner
-     - Hold margin, no derates
-     - Hold margin, 5% derates
-   * - SS
-     - 6 ps
-     - 24 ps
-   * - FF
-     - 2 ps
-     - 11 ps
+   * - Corner, clock
+     - Run 18, no derates
+     - Run 18, 5% derates
+     - Run 20b, no derates
+     - Run 20b, 5% derates
+   * - SS, ``clk_core``
+     - 9.32
+     - 29.09
+     - 9.10
+     - 29.06
+   * - SS, ``clk_fabric``
+     - 5.79
+     - 15.52
+     - 5.79
+     - 15.52
+   * - FF, ``clk_core``
+     - 2.65
+     - 14.44
+     - 2.48
+     - 14.52
+   * - FF, ``clk_fabric``
+     - 2.22
+     - 7.85
+     - 2.22
+     - 7.87
 
-A chip that derates by more than the block's 5% must time hold at the
-block's inputs flat. In OpenSTA the margin can be set as hold uncertainty
-on the instance's clock pins. Uncertainty on a pin replaces that of the
-clock, so the value set there must be the clock's hold uncertainty plus the
-margin, and the clock's setup uncertainty must be set on the pin as well.
+The edge term is checked against the measurement without derates, which
+holds the driver's effect alone. In the chip context of section 2.1 the
+hold slack from the models at the inputs exceeds flat timing by at most
+5.18 ps at SS and 1.68 ps at FF without derates, below the edge terms of
+9.1 to 9.3 ps (``clk_core``) and 5.8 ps (``clk_fabric``) at SS and of 2.5
+to 2.6 ps and 2.2 ps at FF. The same driver
+makes the models' hold slack at the outputs 4.3 to 7.0 ps smaller than
+flat timing at SS and up to 1.7 ps smaller at FF. The excess at the inputs
+stays below the edge term because the models take each pin's capacitance
+as a lumped load, which gives the driver more delay than the extracted net
+does where the wire from the pin is long. Measured once in the models'
+session on run 20b at FF, the driver had 2.2 ps more delay on
+``clk_core``, which lowers the models' hold slack, and 2.2 to 2.7 ps more
+on ``key_last``, which raises it. The largest differences and the least
+margin left at any input are listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 19 20 19
+
+   * - Corner, derates
+     - Run 18, largest difference
+     - Run 18, least margin left
+     - Run 20b, largest difference
+     - Run 20b, least margin left
+   * - SS, none
+     - +5.18 (``key_data[4]``)
+     - 3.31 (``ahb_hwdata[7]``)
+     - +4.70 (``key_data[29]``)
+     - 3.26 (``ahb_hwdata[15]``)
+   * - SS, 5%
+     - +23.19 (``rd_axis_tdata[6]``)
+     - 3.32 (``ahb_hwdata[10]``)
+     - +23.13 (``rd_axis_tdata[39]``)
+     - 3.28 (``ahb_hwdata[15]``)
+   * - FF, none
+     - +1.53 (``key_last``)
+     - 1.12 (``key_last``)
+     - +1.68 (``key_last``)
+     - 0.80 (``key_last``)
+   * - FF, 5%
+     - +10.73 (``key_last``)
+     - 1.36 (``key_last``)
+     - +11.20 (``key_last``)
+     - 1.08 (``key_last``)
+
+In OpenSTA the margin is set as hold uncertainty on the instance's clock
+pins when hold is timed with the models. Uncertainty on a pin replaces
+that of the clock, so the value set there must be the clock's hold
+uncertainty plus the clock's margin, and the clock's setup uncertainty
+must be set on the pin as well. For FF with the 5% derates on run 20b
+that is::
+
+   set_clock_uncertainty -hold  24.52 [get_pins u_mover/clk_core]
+   set_clock_uncertainty -setup 30.00 [get_pins u_mover/clk_core]
+   set_clock_uncertainty -hold  17.87 [get_pins u_mover/clk_fabric]
+   set_clock_uncertainty -setup 75.00 [get_pins u_mover/clk_fabric]
+
+The margins hold for the SDC's driving cells. A chip that drives a clock
+port with a weaker cell than ``BUFx4_ASAP7_75t_L`` must time hold at the
+block's inputs flat.
 
 Setup from the late models is also above flat timing in places: at the
 outputs by up to 8.7 ps at SS and 2.3 ps at FF, and at the inputs with the
@@ -337,18 +437,23 @@ listed below in ps.
      - 50.29
      - 48.72
 
-The check fails if the hold slack of any port from the models exceeds flat
-timing by more than the margin of section 2. The differences at the
-outputs come from the driver on the clock port. Timed once by hand with no
-driving cell on the clock ports, the outputs agreed with flat timing within
-0.3 ps at both corners.
+The check fails if the hold slack of an input from the models exceeds
+flat timing by more than the input's margin of section 2, computed in the
+same run, or that of an output by more than the arcs' tolerance of 1 ps.
+The models are then timed once more with each clock's largest margin set
+on the instance's clock pins as section 2 gives it, and every input must
+come out at or below flat timing with every setup slack unchanged. The
+differences at the outputs come from the driver on the clock port. Timed
+once by hand with no driving cell on the clock ports, the outputs agreed
+with flat timing within 0.3 ps at both corners.
 
-The check is also run on ten damaged copies of the views (a truncated
+The check is also run on eleven damaged copies of the views (a truncated
 SPEF, a port renamed in the netlist and in the LEF, a renamed LEF macro,
 an SDC that names a missing port, a setup arc moved by 10 ps, a late
 clock-to-output arc 2 ps early, an early clock-to-output arc 2 ps late, an
-output slew 2 ps fast, and the late model in place of the early one), and
-it must fail on each.
+output slew 2 ps fast, the late model in place of the early one, and the
+hold arc of ``key_last`` 5 ps small in the early model at FF), and it must
+fail on each.
 
 ==========================================
 3 Kit set-up and flow hooks

@@ -1304,8 +1304,9 @@ ps.
 The scheme leaves some things unchecked, and sign-off judges them on the
 whole database. The checker looks only 1 um around each routed net, so a
 violation farther from a changed net is not seen by the ECO. The hold
-stage's setup check times the functional mode at SS alone, and leaves the shift mode (+4.66 ns of setup slack in run 18) and
-the TT corner to sign-off. A new wire can also couple to an endpoint's
+stage's setup check times the functional mode at SS alone, and leaves the
+shift mode (+4.66 ns of setup slack in run 18) and the TT corner to
+sign-off. A new wire can also couple to an endpoint's
 path outside the fan-out of the changed nets. Every endpoint is timed and
 the design's worst slack is reported, but only the endpoints behind a
 repair can stop the build.
@@ -1421,8 +1422,9 @@ Bad copies of the views are made from the good ones at each check. A
 truncated SPEF, a port renamed in the netlist or in the LEF, a renamed LEF
 macro, a constraint that names a missing port, a setup arc moved by
 10 ps, a late clock-to-output arc 2 ps early, an early clock-to-output arc
-2 ps late, an output slew 2 ps fast and the late view in place of the
-early one must each make the check fail.
+2 ps late, an output slew 2 ps fast, the late view in place of the early
+one and a hold arc 5 ps small in the early view at FF must each make the
+check fail.
 
 11.10 Hold margins
 ------------------

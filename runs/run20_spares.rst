@@ -141,8 +141,12 @@ The hand-off views of run 20b were written and read back. The early and
 late Liberty models of SS and FF agreed with the netlist within 1 ps, and
 the chip context failed at FF with derates on ``key_last``, whose hold
 slack from the models was 11.2 ps above flat timing against the 11.0 ps
-that the integration notes derived on release 1.1. The margin is being
-derived from the block's own timing instead of one run's figure.
+that the integration notes derived on release 1.1. The check now derives
+each input's margin from the block's own timing (integration notes,
+section 2), 14.52 ps on ``clk_core`` at FF with derates, under which
+``key_last`` lies. With it run 20b's views passed at SS and FF in the
+functional mode and at SS in shift, as did release 1.1's, and the 11
+damaged copies of run 20b's views each failed (21 min 24 s).
 
 6 Not run
 =========

@@ -5,6 +5,7 @@
 #   env CHECK_DIR     folder of the hand-off views
 #   env CHECK_CORNER  SS or FF, one corner a session
 #   env CHECK_MODE    func or shift; func also compares the Liberty views
+#                     and writes the hold margins of the corner
 
 source scripts/verdict.tcl
 
@@ -27,6 +28,13 @@ foreach name {CHECK_DIR CHECK_CORNER CHECK_MODE} {
 set dir    $::env(CHECK_DIR)
 set corner $::env(CHECK_CORNER)
 set mode   $::env(CHECK_MODE)
+
+# A margin file left by an earlier check goes before anything is read
+set margin_file $dir/rkm_mover_[string tolower $corner]_hold_margins.txt
+if {$mode eq "func"} {
+    file delete $margin_file
+}
+
 set views [list rkm_mover.gds rkm_mover.lef rkm_mover.v rkm_mover.spef rkm_mover_$mode.sdc]
 if {$mode eq "func"} {
     lappend views rkm_mover_[string tolower $corner].lib rkm_mover_[string tolower $corner]_early.lib
@@ -319,12 +327,33 @@ if {$mode eq "func"} {
         return [expr {$y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
     }
 
+    # Earliest or latest arrival at a pin over the given transitions
+    proc pin_arrival {pin transitions min_max} {
+        set vertex [lindex [[sta::get_pin_error pin $pin] vertices] 0]
+        set arrival ""
+        foreach rf $transitions {
+            set paths [$vertex path_iterator $rf $min_max]
+            while {[$paths has_next]} {
+                set value [ps [[$paths next] arrival]]
+                set arrival [expr {$arrival eq "" ? $value : [tcl::mathfunc::$min_max $arrival $value]}]
+            }
+            $paths finish
+        }
+        return $arrival
+    }
+
     # Figures keyed max or min, then as the arcs
     array set figures {}
 
     # Inputs: setup is the worst of data delay less clock latency plus the
     # register's setup time, hold the worst of latency less delay plus hold,
     # over the registers that the port reaches. Both views hold them.
+    # The hold paths also keep, for the chip context's hold margins, the
+    # latency of each register and the arrival at the first pin past the
+    # port on the data and the clock side, all with an ideal edge at the
+    # ports as the views were timed.
+    array set ideal_latency {}
+    array set ideal_arrival {}
     foreach port [all_inputs -no_clocks] {
         set name [get_full_name $port]
         foreach {side check} {max setup min hold} {
@@ -334,8 +363,20 @@ if {$mode eq "func"} {
                     if {$edge eq "NULL"} {
                         continue
                     }
-                    set delay [expr {[ps [$path_end data_arrival_time]] - [ps [[[$path_end path] start_path] arrival]]}]
+                    set start [ps [[[$path_end path] start_path] arrival]]
+                    set delay [expr {[ps [$path_end data_arrival_time]] - $start}]
                     set latency [ps [$path_end target_clk_delay]]
+                    if {$side eq "min"} {
+                        set ideal_latency([get_full_name [$path_end pin]]) $latency
+                        set data_sink [lindex [[$path_end path] pins] end-1]
+                        set clock_sink [lindex [[$path_end target_clk_path] pins] end-1]
+                        if {![info exists ideal_arrival([get_full_name $data_sink])]} {
+                            set ideal_arrival([get_full_name $data_sink]) [expr {[pin_arrival $data_sink {rise fall} min] - $start}]
+                        }
+                        if {![info exists ideal_arrival([get_full_name $clock_sink])]} {
+                            set ideal_arrival([get_full_name $clock_sink]) [pin_arrival $clock_sink rise max]
+                        }
+                    }
                     set margin [ps [$path_end margin]]
                     set value [expr {$side eq "max" ? $delay - $latency + $margin : $latency - $delay + $margin}]
                     set edge_name [expr {[$edge transition] eq "^" ? "rising" : "falling"}]
@@ -464,19 +505,12 @@ verdict sdc_${mode}_drivers [expr {![llength $messages]}] "[llength $messages] m
 # -min. The block's ports are timed on the netlist under the resolved
 # constraints, with their driving cells and loads, and again with the two
 # views in its place in a session of their own, first without derates and
-# then with the SDC's. The views' hold slack at a port may exceed the
-# netlist's by no more than the hold margin that the integration notes
-# give the chip (section 2), or the chip would pass a hold path that fails
-# flat.
+# then with the SDC's. At an output the views' hold slack may exceed the
+# netlist's by no more than the arcs' tolerance. At an input it may exceed
+# it by no more than the input's hold margin, which follows from the
+# block's own timing below and is handed to the chip in the margin file,
+# or the chip would pass a hold path that fails flat.
 if {$mode eq "func"} {
-    # Hold margin by corner, without and with the derates
-    array set hold_margin {
-        SS          6.0
-        FF          2.0
-        SS_derated 24.0
-        FF_derated 11.0
-    }
-
     # Worst hold and setup slack of the paths from each input and to each
     # output, in this session and in the views' session
     set port_slacks {
@@ -496,7 +530,8 @@ if {$mode eq "func"} {
     }
     eval $port_slacks
 
-    # The views' session
+    # The views' session, timed once as read and once with the hold
+    # margins set on the instance's clock pins as the chip sets them
     set view_session {
         source flow/corner_libs.tcl
         puts "VIEW SESSION"
@@ -511,19 +546,18 @@ if {$mode eq "func"} {
         foreach {name hold setup} [port_slacks] {
             puts [list SLACK $name $hold $setup]
         }
+        foreach {pin hold setup} $pin_uncertainty {
+            set_clock_uncertainty -hold $hold [get_pins u_mover/$pin]
+            set_clock_uncertainty -setup $setup [get_pins u_mover/$pin]
+        }
+        foreach {name hold setup} [port_slacks] {
+            puts [list MARGIN $name $hold $setup]
+        }
     }
 
     # Clock arrival at a register's clock pin after the rising edge
     proc clock_arrival {pin min_max} {
-        set vertex [lindex [[sta::get_pin_error pin [get_pins $pin]] vertices] 0]
-        set paths [$vertex path_iterator rise $min_max]
-        set arrival ""
-        while {[$paths has_next]} {
-            set value [ps [[$paths next] arrival]]
-            set arrival [expr {$arrival eq "" ? $value : [tcl::mathfunc::$min_max $arrival $value]}]
-        }
-        $paths finish
-        return $arrival
+        return [pin_arrival [get_pins $pin] rise $min_max]
     }
 
     # Wrapper of one block instance with the block's ports
@@ -563,12 +597,79 @@ if {$mode eq "func"} {
     }
     set outputs [lmap port [all_outputs] {get_full_name $port}]
 
+    # Derates and clock uncertainty of the SDC, for the hold margins
+    set derates_found 1
+    foreach side {early late} {
+        if {![regexp -line "^set_timing_derate -$side (\\S+)\$" $text -> derate($side)]} {
+            set derate($side) 1.0
+            set derates_found 0
+        }
+    }
+    verdict sdc_${mode}_derate_values $derates_found "early $derate(early), late $derate(late)"
+    foreach {- side value clock} [regexp -all -inline -line {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $text] {
+        set clock_uncertainty($clock|$side) $value
+    }
+
+    # The arcs were timed with an ideal edge at the ports. With the chip's
+    # drivers the first pin past each port sees the driver's delay in flat
+    # timing and in the views alike, so latency and delay are taken from
+    # that pin on. What remains on the clock side is the edge term, the
+    # delay that the driver's slow edge adds in the block's tree, which
+    # flat timing sees and the arcs do not. The same term on the data side
+    # only delays the data and is left out.
+    set unmeasured {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        set path_end [lindex [find_timing_paths -from $port -path_delay min] 0]
+        if {$path_end eq "" || [$path_end target_clk_edge] eq "NULL"} {
+            continue
+        }
+        set endpoint [get_full_name [$path_end pin]]
+        set data_sink [lindex [[$path_end path] pins] end-1]
+        set clock_sink [lindex [[$path_end target_clk_path] pins] end-1]
+        if {![info exists ideal_latency($endpoint)] || ![info exists ideal_arrival([get_full_name $data_sink])] \
+                || ![info exists ideal_arrival([get_full_name $clock_sink])]} {
+            lappend unmeasured $name
+            continue
+        }
+        set start [ps [[[$path_end path] start_path] arrival]]
+        set clock_driver [expr {[pin_arrival $clock_sink rise max] - $ideal_arrival([get_full_name $clock_sink])}]
+        set data_driver [expr {[pin_arrival $data_sink {rise fall} min] - $start - $ideal_arrival([get_full_name $data_sink])}]
+        set latency [expr {[ps [$path_end target_clk_delay]] - $clock_driver}]
+        set delay [expr {[ps [$path_end data_arrival_time]] - $start - $data_driver}]
+        set clock [get_name [[$path_end target_clk_edge] clock]]
+        set inside($name) [list $clock $latency $delay $endpoint]
+        keep_extreme edge_delay $clock [expr {$latency - $ideal_latency($endpoint)}] $name max
+    }
+
+    # Margins go to the chip rounded up to 0.01 ps
+    proc round_up {value} {
+        return [expr {ceil($value * 100.0 - 1e-6) / 100.0}]
+    }
+
+    # The edge term of a clock is its largest over the inputs' registers
+    foreach name [array names inside] {
+        lassign $inside($name) clock latency delay
+        set edge_term [lindex $edge_delay($clock) 0]
+        set hold_margin($name|none) [round_up $edge_term]
+        set hold_margin($name|derated) [round_up [expr {$edge_term + ($derate(late) - 1) * $latency + (1 - $derate(early)) * $delay}]]
+        foreach state {none derated} {
+            keep_extreme largest $clock|$state $hold_margin($name|$state) $name max
+            keep_extreme largest all|$state $hold_margin($name|$state) $name max
+        }
+    }
+    set margin_clocks [lsort [array names edge_delay]]
+    set details [lmap clock $margin_clocks {format "%s edge %.3f ps (%s), largest %.2f ps derated (%s)" \
+        $clock {*}$edge_delay($clock) {*}$largest($clock|derated)}]
+    verdict "$corner hold margins" [expr {[array size inside] && ![llength $unmeasured]}] \
+        "[array size inside] inputs, [join $details {; }], inputs without the ideal timing of their path: [lrange $unmeasured 0 4]"
+
     # One comparison, with or without the derates
     proc chip_context {label derated} {
         global corner text dir kit_lefs late_file early_file wrapper_file port_slacks view_session \
-            hold_margin unclocked outputs
+            unclocked outputs tolerance hold_margin margin_clocks largest clock_uncertainty
         set flat_slacks [port_slacks]
-        set margin $hold_margin($corner[expr {$derated ? "_derated" : ""}])
+        set state [expr {$derated ? "derated" : "none"}]
 
         # The views have no register pins, so each port delay is written
         # against the clock at the port, with the clock arrival at its
@@ -599,8 +700,18 @@ if {$mode eq "func"} {
         puts $context_channel [join $context_lines \n]
         close $context_channel
 
+        # Each clock pin of the instance takes the clock's own uncertainty,
+        # since a pin's replaces the clock's, with the hold margin added
+        set pin_uncertainty {}
+        foreach clock $margin_clocks {
+            foreach side {setup hold} {
+                set base($side) [expr {[info exists clock_uncertainty($clock|$side)] ? $clock_uncertainty($clock|$side) : 0.0}]
+            }
+            lappend pin_uncertainty [clock_port $clock] [expr {$base(hold) + [lindex $largest($clock|$state) 0]}] $base(setup)
+        }
+
         set session_channel [file tempfile session_file .tcl]
-        foreach name {corner dir kit_lefs late_file early_file wrapper_file context_file} {
+        foreach name {corner dir kit_lefs late_file early_file wrapper_file context_file pin_uncertainty} {
             puts $session_channel [list set $name [set $name]]
         }
         puts $session_channel $port_slacks
@@ -620,15 +731,21 @@ if {$mode eq "func"} {
             if {[string match "SLACK *" $line]} {
                 lassign $line - name hold setup
                 set view_slack($name) [list $hold $setup]
+            } elseif {[string match "MARGIN *" $line]} {
+                lassign $line - name hold setup
+                set margin_slack($name) [list $hold $setup]
             }
         }
-        verdict "$label session" [expr {![llength $unresolved] && [array size view_slack] && ![llength $messages]}] \
-            "[llength $context_lines] constraint lines, reference pins without a clock: [lsort -unique $unresolved], [array size view_slack] ports timed, [llength $messages] messages [lrange $messages 0 2]"
+        verdict "$label session" [expr {![llength $unresolved] && [array size view_slack] && [array size margin_slack] == [array size view_slack] && ![llength $messages]}] \
+            "[llength $context_lines] constraint lines, reference pins without a clock: [lsort -unique $unresolved], [array size view_slack] ports timed, [array size margin_slack] with the margins, [llength $messages] messages [lrange $messages 0 2]"
 
         # A difference is the views' slack less the netlist's
         set above 0
+        set applied 0
+        set applied_above {}
+        set setup_moved {}
         foreach {name hold setup} $flat_slacks {
-            if {![info exists view_slack($name)]} {
+            if {![info exists view_slack($name)] || ![info exists margin_slack($name)]} {
                 verdict "$label $name" 0 "port not timed in the views' session"
                 continue
             }
@@ -639,7 +756,7 @@ if {$mode eq "func"} {
             } else {
                 set kind inputs
             }
-            foreach check {hold setup} flat [list $hold $setup] view $view_slack($name) {
+            foreach check {hold setup} flat [list $hold $setup] view $view_slack($name) with_margin $margin_slack($name) {
                 if {$flat eq "none" && $view eq "none"} {
                     continue
                 }
@@ -655,27 +772,54 @@ if {$mode eq "func"} {
                 keep_extreme worst_flat $key $flat $name min
                 keep_extreme worst_view $key $view $name min
                 set detail [format "%s slack: views %.2f ps, netlist %.2f ps" $check $view $flat]
-                if {$check eq "hold" && $difference > $margin} {
-                    verdict "$label $name" 0 "$detail, more than $margin ps above"
+                if {$check eq "setup"} {
+                    if {$with_margin eq "none" || abs($with_margin - $view) > 0.001} {
+                        lappend setup_moved $name
+                    }
+                    puts [format "pass  %-22s %s" "$label $name" $detail]
+                    continue
+                }
+                if {$kind eq "outputs"} {
+                    set limit $tolerance
+                } elseif {[info exists hold_margin($name|$state)]} {
+                    set limit $hold_margin($name|$state)
+                    keep_extreme closest $key [expr {$limit - $difference}] "$name, [format "%+.2f ps, margin %.2f ps" $difference $limit]" min
+                    if {$with_margin eq "none" || $with_margin > $flat} {
+                        lappend applied_above "$name [format %.2f $with_margin] ps"
+                    }
+                    incr applied
+                } else {
+                    verdict "$label $name" 0 "$detail, no hold margin"
+                    continue
+                }
+                if {$difference > $limit} {
+                    verdict "$label $name" 0 [format "%s, more than %.2f ps above" $detail $limit]
                     incr above
                 } else {
-                    puts [format "pass  %-22s %s" "$label $name" $detail]
+                    puts [format "pass  %-22s %s, %.2f ps allowed" "$label $name" $detail $limit]
                 }
             }
         }
+        set applied_margins [join [lmap clock $margin_clocks {format "%s %.2f ps" $clock [lindex $largest($clock|$state) 0]}] ", "]
+        verdict "$label margins applied" [expr {$applied && ![llength $applied_above] && ![llength $setup_moved]}] \
+            "hold margins on the instance's clock pins ($applied_margins): [expr {$applied - [llength $applied_above]}] of $applied inputs at or below flat, above: [lrange $applied_above 0 2], setup slack moved at [llength $setup_moved] ports [lrange $setup_moved 0 2]"
         foreach check {hold setup} {
             set details {}
             foreach kind {inputs outputs "inputs under a maximum delay"} {
                 set key $check|$kind
                 if {[info exists count($key)]} {
-                    lappend details [format "%d %s from %+.3f (%s) to %+.3f ps (%s), worst %.2f ps flat (%s), %.2f ps from the views (%s)" \
+                    set detail [format "%d %s from %+.3f (%s) to %+.3f ps (%s), worst %.2f ps flat (%s), %.2f ps from the views (%s)" \
                         $count($key) $kind {*}$lowest($key) {*}$highest($key) {*}$worst_flat($key) {*}$worst_view($key)]
+                    if {[info exists closest($key)]} {
+                        append detail [format ", closest to its margin %s" [lindex $closest($key) 1]]
+                    }
+                    lappend details $detail
                 }
             }
             set ok [expr {[info exists count($check|inputs)] && [info exists count($check|outputs)]}]
             if {$check eq "hold"} {
                 set ok [expr {$ok && !$above}]
-                set details [linsert $details 0 "$above ports more than $margin ps above"]
+                set details [linsert $details 0 [format "%d ports above their margin (inputs) or %.1f ps (outputs)" $above $tolerance]]
             }
             verdict "$label $check" $ok "views less netlist: [join $details {; }]"
         }
@@ -692,6 +836,40 @@ if {$mode eq "func"} {
 
     chip_context "$corner derated chip" 1
     file delete $wrapper_file
+
+    # The margin file is written only for views that pass, so that a margin
+    # file in the folder always belongs to checked views
+    if {!$failures} {
+        set lines [list \
+            "# [file tail $margin_file]    Hold margins of the block's inputs at $corner" \
+            "#" \
+            "# Hold slack at an input from the early view may exceed flat timing by" \
+            "# its margin, in ps, with the SDC's driving cells. On the input's worst" \
+            "# hold path, margin = edge + (late - 1) * latency + (1 - early) * delay," \
+            "# and the edge alone without derates. The chip adds its clock's margin to" \
+            "# the hold uncertainty of the instance's clock pin." \
+            "" \
+            [format "%-12s %s" corner $corner] \
+            [format "%-12s early %.4f, late %.4f" derates $derate(early) $derate(late)] \
+            "" \
+            [format "%-12s %8s %8s %16s" clock edge margin margin_derated]]
+        foreach clock $margin_clocks {
+            lappend lines [format "%-12s %8.2f %8.2f %16.2f" $clock [round_up [lindex $edge_delay($clock) 0]] \
+                [lindex $largest($clock|none) 0] [lindex $largest($clock|derated) 0]]
+        }
+        lappend lines [format "%-12s %8s %8.2f %16.2f" all "" [lindex $largest(all|none) 0] [lindex $largest(all|derated) 0]] ""
+        lappend lines [format "%-24s %-12s %8s %8s %8s %16s  %s" port clock latency delay margin margin_derated endpoint]
+        foreach name [lsort -dictionary [array names inside]] {
+            lassign $inside($name) clock latency delay endpoint
+            lappend lines [format "%-24s %-12s %8.2f %8.2f %8.2f %16.2f  %s" $name $clock $latency $delay \
+                $hold_margin($name|none) $hold_margin($name|derated) $endpoint]
+        }
+        set channel [open $margin_file w]
+        puts $channel [join $lines \n]
+        close $channel
+        puts [format "HOLD MARGINS %s: largest %.2f ps, %.2f ps derated" [file tail $margin_file] \
+            [lindex $largest(all|none) 0] [lindex $largest(all|derated) 0]]
+    }
 }
 
 file delete $log_file $body_sdc $drivers_sdc

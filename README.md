@@ -60,11 +60,11 @@ The hold buffers fell by two thirds because the scan chains are now ordered by c
 Release 1.2 adds spare cells for metal-only ECOs and early timing models that the chip can time hold with, and leaves the RTL, the testbench, the constraints, the outline, the macro and pin placement and the power grid as released. Its closure run has not been made yet. What is built is listed below.
 
 - Spare cells: 86 groups of 16 cells (178.1 um2, 2.3% of the cell area at placement), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11, and runs/spares_placed.png). The placement reads 53.1% and global routing overflows nowhere. `make spare-check` measures them on the final database, and `make handoff` lists them.
-- Early Liberty models: `rkm_mover_ss_early.lib` and `rkm_mover_ff_early.lib` beside the late ones, read with `read_liberty -min` for hold (integration notes, section 2).
+- Early Liberty models: `rkm_mover_ss_early.lib` and `rkm_mover_ff_early.lib` beside the late ones, read with `read_liberty -min` for hold, and the chip's hold margin at each input derived from the block's own timing (integration notes, section 2).
 - The hold stage after routing times setup at SS on what it buffers and stops the build where a buffered path would fall below 5 ps of setup (specification, section 11.8).
 - The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access. On run 20's routed database the slew stage, which had taken 4 to 29 nets in six passes and stopped, converged in three passes (runs/run20_spares.rst).
 
-Not yet built are the metal-only ECO stage on the released database with its trial of at least 40 spares and 40 nets, its sign-off configuration with a `[frozen]` table, a chip hold margin for the early models that follows from the block's own timing, and the closure and release runs.
+Not yet built are the metal-only ECO stage on the released database with its trial of at least 40 spares and 40 nets, its sign-off configuration with a `[frozen]` table, and the closure and release runs.
 
 Run 20, the first full run with the spares, and run 20b, the ECO and sign-off on its routed database, give the trial figures below. Run 20b's spares were placed before the fix that holds them FIRM at insertion, so 64 of them lie in a zone, and the closure run will place them anew.
 
@@ -92,7 +92,7 @@ The items below are known and open.
 - The ECO's held-net routing did not converge with 13 to 16 changed nets in the dense key-macro channel (runs 16 and 17) nor in run 20's slew stage, and now blocks the corner it found instead of taking up the held net. Run 20b's slew stage converged with it in three passes. It has not yet been run in a whole `make signoff`.
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
 - One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved.
-- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, so hold at the block's inputs from the views needs a margin at the chip (integration notes, section 2). On release 1.1 that margin was 11.0 ps at FF with 5% derates, and run 20b needed 11.2 ps, so the read-back failed there. The margin is to be derived from the block's own timing.
+- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and writes it beside the views: 14.5 ps on `clk_core` at FF and 29.1 ps at SS with 5% derates, 2.5 ps and 9.1 ps without (run 20b, integration notes, section 2). The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
 - The workload power of run 20b is 0.33 mW over release 1.2's goal, in the clock tree (see above).
 - The landing test takes 30 to 34 minutes, over the 20-minute aim (see below).
 
@@ -147,7 +147,7 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | `make eco` | slew and capacitance repair at both corners, then hold repair at FF, refused where it leaves a buffered path below 5 ps of setup at SS, on the extracted routed database, written as the flow's `eco` variant with its own GDS |
 | `make eco-hold-refusal` | the hold stage run again with a 500 ps setup margin, which it must refuse |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the resolved SDC of each mode under `build/handoff/` |
-| `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, and the check failing on bad copies of the views |
+| `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, the hold margins of the inputs written beside the views, and the check failing on bad copies of the views |
 | `make signoff` | everything above, the full sign-off and the own checks |
 | `make place-report`, `make picture` | placed timing report and layout picture |
 | `make floorplan-check`, `make final-floorplan-check`, `make place-check`, `make check-faults` | floorplan, layer and placement targets, and each check failing on its bad inputs |
