@@ -108,10 +108,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = flow/constraints/func.sdc
 
 # LVT buffers only, stronger towards the root. Gated subtrees are
-# balanced by level against the free ones.
+# balanced by level against the free ones. The tree builder also uses the
+# root buffer along the H-tree's upper levels, and with the spares placed
+# it rounded one level of clk_core's H-tree to 8 um and put 110 BUFx24
+# there instead of 46, 0.44 mW more (flow run 20). BUFx12f at the root
+# gives the tree 0.3 mW less than release 1.1's at the tree step and at
+# global routing, with less insertion delay.
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
     -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
-    -root_buf BUFx24_ASAP7_75t_L
+    -root_buf BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Routing

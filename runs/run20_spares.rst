@@ -134,8 +134,29 @@ tree step of run 20 made 110 ``BUFx24`` and 32 ``BUFx12f`` buffers where
 run 18 made 46 and 96. The tree builder's H-tree for ``clk_core`` saw a
 sink region of 143.9 x 98.9 um against 144.3 x 99.7 um and rounded one
 level's segment to 8 um instead of 10, and the placement with the FIRM
-spares gives the same 110 and 32. Pinning that segment or the root
-buffer is the next step, and its timing must be closed again.
+spares gives the same 110 and 32.
+
+The tree builder puts the root buffer along the H-tree's upper levels. The
+tree step was run again on the placement with the FIRM spares, with
+``BUFx12f_ASAP7_75t_L`` as the root buffer and nothing else changed, in a
+build folder of its own, and taken through global routing. OpenSTA's
+clock power at TT, with the placement's parasitics, is listed below for the
+three trees. It tracks sign-off's workload figure, 0.33 mW apart for runs
+18 and 20 where sign-off read 0.44 mW.
+
+=========================================  ============  ========  ========================
+Tree                                       Clock power   BUFx24    Global route
+=========================================  ============  ========  ========================
+Run 18, root ``BUFx24``                    11.0 mW       46        setup +7.17 ps, hold +15.03 ps
+Run 20, root ``BUFx24``                    11.3 mW       110       setup +7.12 ps, hold +14.93 ps
+FIRM spares, root ``BUFx12f``              10.7 mW       0         setup +7.92 ps, hold +15.30 ps
+=========================================  ============  ========  ========================
+
+With ``BUFx12f`` at the root the largest insertion delay at the tree step
+fell from 298 to 278 ps, global routing overflowed nowhere, and the tree
+step's hold buffers rose from 1,332 to 1,400. The flow's tree now uses
+``BUFx12f`` at the root. Its workload power is first judged by the
+closure run.
 
 The hand-off views of run 20b were written and read back. The early and
 late Liberty models of SS and FF agreed with the netlist within 1 ps, and

@@ -78,7 +78,7 @@ Run 20, the first full run with the spares, and run 20b, the ECO and sign-off on
 | Workload power at TT without the spares' own | at most 75.84 mW | 75.74 mW | 76.17 mW | missed, clock tree +0.44 mW |
 | Spares' own power | at most 10 uW | | 1.86 uW | met |
 
-Sign-off on run 20b passed 29 checks with the spares in the design, among them `structure`, `equiv`, `rtl`, `crossings`, `constrained`, `gatesim`, `drc` and `lvs`, and failed only `record`, whose cell area is release 1.1's without the spares. The power goal is missed because the tree builder rounded one level of the core clock's H-tree to 8 um instead of 10 and made 110 `BUFx24` where run 18 made 46 (run 20 record, section 5).
+Sign-off on run 20b passed 29 checks with the spares in the design, among them `structure`, `equiv`, `rtl`, `crossings`, `constrained`, `gatesim`, `drc` and `lvs`, and failed only `record`, whose cell area is release 1.1's without the spares. The power goal is missed because the tree builder rounded one level of the core clock's H-tree to 8 um instead of 10 and made 110 `BUFx24` where run 18 made 46 (run 20 record, section 5). The tree now has `BUFx12f` at its root, which gave 0.3 mW less clock power than release 1.1's tree at the tree step and at global routing, with no overflow and +7.9 ps of setup there; the closure run will give its workload power.
 
 ## Status
 
@@ -93,7 +93,7 @@ The items below are known and open.
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
 - One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved.
 - The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and writes it beside the views: 14.5 ps on `clk_core` at FF and 29.1 ps at SS with 5% derates, 2.5 ps and 9.1 ps without (run 20b, integration notes, section 2). The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
-- The workload power of run 20b is 0.33 mW over release 1.2's goal, in the clock tree (see above).
+- The workload power of run 20b is 0.33 mW over release 1.2's goal, in the clock tree. The root buffer changed since has not yet been through a whole run (see above).
 - The landing test takes 30 to 34 minutes, over the 20-minute aim (see below).
 
 RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`.
