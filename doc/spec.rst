@@ -1109,8 +1109,12 @@ them is set by the drop analysis of the first routed database.
 
 The core clock enters at the north centre. The project's clock hooks build
 the tree with LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, with a
-``BUFx24`` root) against the parasitics of M5, and global routing keeps its
-nets on M5 to M7. The tree builder gives the ten clock gates a short tree
+``BUFx12f`` root) against the parasitics of M5, and global routing keeps its
+nets on M5 to M7. The tree builder also uses the root buffer along the
+upper levels of its H-tree. With a ``BUFx24`` root, as up to release 1.1,
+the spares' placement moved one level's rounded segment from 10 to 8 um
+and the tree took 110 ``BUFx24`` instead of 46 and 0.44 mW more (flow run
+20). The tree builder gives the ten clock gates a short tree
 of their own and the registers a six-level tree, and balances the gated
 engine subtrees by level against the free one. The fabric clock enters at
 the north-west with the AHB pins and drives only the fabric logic.
