@@ -486,16 +486,19 @@ the data stable until the beat is taken. The one exception is a core reset,
 which lowers ``pg_axis_tvalid`` at once and leaves an output unit without
 its TLAST (section 10.1). The program path must discard such a unit.
 
-With the program stream stalled the block stops taking new headers once both
-output slots, the engines, the FIFO and both input slots are full. It never
-stalls inside a unit on the read stream.
+With the program stream stalled the block takes three units: two fill the
+output slots, and the third holds the next-unit key registers until an output
+slot is free, so no further header is accepted. It never stalls inside a unit
+on the read stream.
 
 4.3 Throughput
 --------------
 
 With both streams free of back-pressure and units offered back to back, the
 distance between the TLASTs of successive output units is 4,128 ``clk_core``
-cycles (8,256 at ``SBOX_COLUMNS`` = 8). The header of a unit that is offered
+cycles (8,256 at ``SBOX_COLUMNS`` = 8). The last unit of a run, with no next
+unit whose tweak slot falls between its pairs, follows 4,096 cycles (8,192)
+after the unit before it. The header of a unit that is offered
 while the next-unit key registers are full waits until the forward engine
 starts the previous unit.
 
@@ -552,7 +555,8 @@ Closing checks, and the unpins of units dropped at their start, follow the
 order of the headers. The closing check of a unit is made after its last
 block is encrypted. A unit dropped at its start for its generation or a
 missing key writes its unpin only after every earlier unit has made its
-closing check, even when the earlier unit is still in the engines. The pin
+closing check, even when the earlier unit is still in the engines, and within
+64 ``clk_core`` edges of the later of that check and its own decision. The pin
 undo of a badly framed unit is not ordered with the other units.
 
 ==========================================
@@ -691,7 +695,8 @@ the next edge.
 ``key_ready`` is low while the core is not ready. It is also low for the
 beat that would be the fourth of a write in the three cycles after a header
 handshake, so that no key write completes on edges 2 to 4 of a lookup. The
-first three beats of a write are never held. ``key_ready`` does not depend
+first three beats of a write are never held. Beats discarded after a beat 4
+without ``key_last`` (section 6.3) are never held. ``key_ready`` does not depend
 on ``key_valid``, ``key_last``, ``key_slot`` or ``key_kind``.
 
 6.2 Key pairs
@@ -752,7 +757,8 @@ tag's entry is queued.
 A check passes when the pin count is 0 and ``CORE_STATUS`` bit 2 (framing
 error) is clear. ``purge_done_valid`` then rises with ``purge_done_tag``
 equal to the purged tag, at the earliest three edges after the purge request
-or after the write that made the count zero. It stays high until
+or after the write that made the count zero, and at the latest 120 edges after
+the later of those and the fall of ``CORE_STATUS`` bit 2. It stays high until
 ``purge_done_ready`` is high at an edge. At that edge the purge ends,
 ``purge_ready`` rises for the next cycle, and ``COUNT[7]`` increments at the
 next edge.
@@ -810,6 +816,8 @@ below.
      - core access, wait states, then OKAY or a two-cycle ERROR
 
 A core access holds ``ahb_hreadyout`` low from its first data-phase cycle.
+With the core ready and both clocks at their rated frequencies, a core access
+holds ``ahb_hreadyout`` low for at most 24 ``clk_fabric`` cycles.
 It first waits, without an error, until two ``clk_fabric`` edges have passed
 since the fabric reset and until the acknowledge of the previous core access
 has returned to zero. If the fabric then sees the core not ready, the access
@@ -1052,6 +1060,10 @@ sees two events in one cycle. The counters are listed below.
 When no unit is in flight, ``COUNT[0]`` equals the sum of ``COUNT[1]`` to
 ``COUNT[5]``.
 
+A counter increments, and a ``CORE_STATUS`` bit is set, at most 16
+``clk_core`` edges after its event, unless sections 4.4, 6 and 7 give its
+edge.
+
 A counter read is served at one ``clk_core`` edge and returns the value
 before that edge. An increment at the same edge is not included and is seen
 by the next read. The same holds for ``CORE_STATUS``.
@@ -1100,10 +1112,10 @@ cycles. The report crosses through a two-stage synchronizer. Within four
 rise, clears ``CTRL.enable`` and sets ``STATUS.core_reset_seen``. This holds
 for every core reset that begins after the fabric has seen the core out of
 reset since its own reset, including a reset during the sweep of an earlier
-one, when ``core_ready`` is already low. A core reset that is still
-reported when the fabric's synchronizer settles, two ``clk_fabric`` edges
-after the fabric reset ends, leaves ``STATUS.core_reset_seen`` at 0
-(section 10.3).
+one, when ``core_ready`` is already low. A core reset that is reported at
+the first ``clk_fabric`` edge after the fabric reset ends (edge 5 of section
+10.4) leaves ``STATUS.core_reset_seen`` at 0. One whose report rises after
+that edge sets it.
 
 A core access that a core reset cuts ends either with OKAY or with a
 two-cycle ERROR. It ends with OKAY when the fabric sees the acknowledge
@@ -1143,11 +1155,10 @@ stays 0 for a core that was running.
 ----------------
 
 When both resets are asserted, the core behaves as in section 10.1 and the
-fabric as in section 10.2. ``STATUS.core_reset_seen`` reads 0 afterwards
-when the core-reset report is still high at the edge at which the fabric's
-synchronizer settles, two ``clk_fabric`` edges after the fabric reset ends.
-The fabric takes such a report as a reset that began before its own, and
-sets the bit only for a report that rises after it. The bit is set if the
+fabric as in section 10.2. A core reset that is reported at the first
+``clk_fabric`` edge after the fabric reset ends (edge 5 of section 10.4)
+leaves ``STATUS.core_reset_seen`` at 0. One whose report rises after that
+edge sets it. The bit is set if the
 core reset begins after the fabric has seen the core out of reset since the
 fabric reset. ``CTRL.enable`` is 0.
 
@@ -1157,7 +1168,10 @@ fabric reset. ``CTRL.enable`` is 0.
 The reset edges and minimum lengths are listed below. Edges are counted on
 the domain's own clock from the first edge that samples the new level of the
 reset input. A transition inside the setup window of that edge can add one
-edge. Both clocks run during a reset.
+edge. ``clk_core`` runs during a reset of either domain. ``clk_fabric`` may
+stop between AHB transfers, and the core carries on. It must run during a
+reset of either domain, and after a core reset until
+``STATUS.core_reset_seen`` is set.
 
 .. list-table::
    :header-rows: 1
