@@ -419,6 +419,12 @@ that is g+1. It writes at the edge after its read. The next grant comes with
 that write at the earliest, so every granted request holds the arbiter for
 two cycles.
 
+A purge check belongs to the purge that is outstanding at its grant. It
+completes that purge only while the purge is still outstanding and
+``purge_done_valid`` is low. A cancel or a taken acknowledgement ends the
+purge, drops a check that is still waiting, and leaves a check already
+granted without effect, so a purge ends exactly once.
+
 The grant is decided from flip-flops alone and never looks at the read
 stream, because ``rd_axis_tvalid`` arrives late in the cycle. A header
 accepted at the grant edge therefore reads the entry first, and the granted
@@ -570,7 +576,10 @@ done and lowers it after it sees the request low.
 Each domain has one ``rkm_reset_sync``. Its first two stages are asserted
 asynchronously and released synchronously. Two plain flip-flops follow, so
 the assertion also reaches the logic on a clock edge. The output is active
-high and is not scanned. Every other flip-flop has a synchronous active-high
+high and is not scanned. The second asynchronous stage is also given out as
+an early reset. Only the fabric's request to the core reads it, so that no
+request starts once ``rst_fabric_n`` has fallen. That register feeds nothing
+but the core's synchronizer, which absorbs a transition off the clock. Every other flip-flop has a synchronous active-high
 reset from its own domain's synchronizer, because ASAP7 has no scan
 flip-flop with an asynchronous reset. The engine clock gates are enabled
 during reset, so the engines are reset as well.
@@ -599,7 +608,10 @@ ends with OKAY if the fabric sees its acknowledge no later than
 A fabric reset alone clears the enable bit and the fabric status. The core
 stops accepting headers once the cleared enable has crossed and finishes the
 units in flight. A register access in flight either takes effect completely
-or not at all, because its request registers keep their contents. A reset of
+or not at all. Its write data is taken once, at the first data-phase edge,
+while the master still drives it, and no request starts once the reset input
+has fallen (section 8.1). A request raised before then reads registers that
+nothing changes until the core has acknowledged it. A reset of
 both domains combines the two. The interface specification gives the port
 behaviour in each case.
 

@@ -121,17 +121,20 @@ module rkm_response_proof #(
 
   logic rst_core;
   logic rst_fabric;
+  logic rst_fabric_early;
 
   rkm_reset_sync u_core_reset (
-    .clk     (clk_core),
-    .reset_n (rst_core_n),
-    .reset   (rst_core)
+    .clk         (clk_core),
+    .reset_n     (rst_core_n),
+    .reset       (rst_core),
+    .reset_early ()
   );
 
   rkm_reset_sync u_fabric_reset (
-    .clk     (clk_fabric),
-    .reset_n (rst_fabric_n),
-    .reset   (rst_fabric)
+    .clk         (clk_fabric),
+    .reset_n     (rst_fabric_n),
+    .reset       (rst_fabric),
+    .reset_early (rst_fabric_early)
   );
 
   // ======================================================================
@@ -197,6 +200,7 @@ module rkm_response_proof #(
   rkm_ahb_regs u_design (
     .clk_fabric              (clk_fabric),
     .rst_fabric              (rst_fabric),
+    .rst_fabric_early        (rst_fabric_early),
     .clk_core                (clk_core),
     .rst_core                (rst_core),
     .ahb_hsel                (ahb_hsel),
@@ -225,6 +229,7 @@ module rkm_response_proof #(
   rkm_ahb_regs_mutant u_mutant (
     .clk_fabric              (clk_fabric),
     .rst_fabric              (rst_fabric),
+    .rst_fabric_early        (rst_fabric_early),
     .clk_core                (clk_core),
     .rst_core                (rst_core),
     .ahb_hsel                (ahb_hsel),

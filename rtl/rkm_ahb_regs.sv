@@ -5,6 +5,7 @@
 module rkm_ahb_regs (
   input  logic        clk_fabric,
   input  logic        rst_fabric,
+  input  logic        rst_fabric_early,
   input  logic        clk_core,
   input  logic        rst_core,
 
@@ -185,18 +186,28 @@ module rkm_ahb_regs (
     end
   end
 
-  // Request registers carry no reset and are not loaded during the
-  // fabric reset, so the core never sees a half-cleared command.
+  // Request registers carry no reset, and the write data is taken once,
+  // at the first data-phase edge. A master that the same reset input
+  // resets stops driving its data, so a later copy could be foreign.
   logic capture;
+  logic data_phase;
 
   assign capture = !rst_fabric && transfer && ahb_hreadyout && size_ok && mapped && needs_core;
+
+  always_ff @(posedge clk_fabric) begin
+    if (rst_fabric) begin
+      data_phase <= 1'b0;
+    end else begin
+      data_phase <= capture;
+    end
+  end
 
   always_ff @(posedge clk_fabric) begin
     if (capture) begin
       core_request_address <= word;
       core_request_write   <= ahb_hwrite;
     end
-    if (!rst_fabric && state == CORE_START) begin
+    if (!rst_fabric && data_phase) begin
       core_request_write_data <= ahb_hwdata;
     end
   end
@@ -209,10 +220,13 @@ module rkm_ahb_regs (
     end
   end
 
+  // No request starts once rst_fabric_n has fallen. The early reset
+  // arrives off the clock, and request feeds only the core's synchronizer.
   always_ff @(posedge clk_fabric) begin
     if (rst_fabric) begin
       request <= 1'b0;
-    end else if (state == CORE_START && settle[1] && !acknowledge_seen && core_ready_seen) begin
+    end else if (state == CORE_START && settle[1] && !acknowledge_seen && core_ready_seen
+                 && !rst_fabric_early) begin
       request <= 1'b1;
     end else if (state == CORE_WAIT && (acknowledge_seen || !core_ready_seen)) begin
       request <= 1'b0;

@@ -5,7 +5,8 @@
 module rkm_reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic reset_early
 );
 
   logic release_first;
@@ -33,5 +34,9 @@ module rkm_reset_sync (
   end
 
   assign reset = hold_second;
+
+  // Asserted as the input falls, two edges ahead of the reset, and meant
+  // only for logic that must stop at once: it arrives off the clock.
+  assign reset_early = release_second;
 
 endmodule

@@ -343,20 +343,38 @@ module rkm_tag_unit (
   logic purge_accept;
   logic purge_pass;
   logic purge_cancel;
+  logic purge_end;
+  logic purge_check_live;
   logic framing_error_before;
   logic purge_recheck;
 
   assign purge_ready  = core_ready && !purge_outstanding;
   assign purge_accept = purge_valid && purge_ready;
-  assign purge_pass   = op_write && op_purge && count_empty && !framing_error_status;
+  assign purge_pass   = op_write && op_purge && purge_check_live && !purge_done_valid
+                        && count_empty && !framing_error_status;
   assign purge_cancel = op_write && op_cancel && purge_outstanding && !purge_done_valid;
+  assign purge_end    = purge_cancel || (purge_done_valid && purge_done_ready);
+
+  // A granted check belongs to the purge outstanding at its grant. The
+  // purge can end by a cancel or an acknowledgement while the check is
+  // still reading, and a new purge can be accepted behind it, so the
+  // check completes nothing once its own purge has ended.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      purge_check_live <= 1'b0;
+    end else if (purge_end) begin
+      purge_check_live <= 1'b0;
+    end else if (grant_purge) begin
+      purge_check_live <= 1'b1;
+    end
+  end
 
   // Any write to the purged entry, or the framing error bit clearing,
   // arms the check again. A failed check never retries on its own, so
   // a waiting purge leaves the table to the other requests. The check is
   // disarmed at its read, because a lookup can write the entry between
   // the grant and the read and the check sees that write.
-  assign purge_recheck = purge_outstanding && !purge_done_valid
+  assign purge_recheck = purge_outstanding && !purge_done_valid && !purge_pass
                          && ((table_enable && table_write && table_address == purge_done_tag)
                              || (framing_error_before && !framing_error_status));
 
@@ -389,7 +407,7 @@ module rkm_tag_unit (
 
       if (purge_accept) begin
         purge_check_pending <= 1'b1;
-      end else if ((op_read && op_purge) || purge_cancel) begin
+      end else if ((op_read && op_purge) || purge_end) begin
         purge_check_pending <= 1'b0;
       end else if (purge_recheck) begin
         purge_check_pending <= 1'b1;
