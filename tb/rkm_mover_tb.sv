@@ -1969,6 +1969,7 @@ module rkm_mover_tb;
     ahb_write(A_CORE_STATUS, 32'hFFFF_FFFF);
     check_core_status("all sticky bits cleared");
     finish_checks("ahb");
+    closing_unpin_races();
   endtask
 
   // ====================================================================
@@ -2213,6 +2214,7 @@ module rkm_mover_tb;
     // Lookup pin next to the closing check of a unit sent alone
     closing_check_collisions(7, spare_slot(4));
     finish_checks("pins");
+    purge_races();
   endtask
 
 
@@ -2273,6 +2275,290 @@ module rkm_mover_tb;
       settle("closing check collision", 2 * UNIT_CYCLES);
     end
     check_table(tag, "count and entry after closing check collisions");
+  endtask
+
+  // Purge ends seen on the ports
+  string ledger_what;
+  bit    ledger_on           = 0;
+  int    ledger_barred       = -1;
+  bit    ledger_outstanding  = 0;
+  int    ledger_tag          = 0;
+  bit    ledger_ready_before = 1;
+  bit    ledger_taken_before = 0;
+  bit    ledger_stale_seen   = 0;
+  bit    ledger_barred_seen  = 0;
+  int    ledger_accepts      = 0;
+  int    ledger_acks         = 0;
+  int    ledger_cancels      = 0;
+  int    ledger_stale        = 0;
+  int    purged_expected     = 0;
+  int    cancelled_expected  = 0;
+
+  always @(posedge clk_core) begin : purge_ledger
+    bit taken;
+    if (ledger_on) begin
+      if (purge_ready && !ledger_ready_before && !ledger_taken_before && ledger_outstanding) begin
+        ledger_cancels++;
+        ledger_outstanding = 0;
+      end
+      if (purge_done_valid && !ledger_outstanding && !ledger_stale_seen) begin
+        fail($sformatf("%s: purge_done_valid with tag %0d after its purge had ended", ledger_what,
+                       purge_done_tag));
+        ledger_stale_seen = 1;
+      end
+      if (purge_done_valid && ledger_outstanding && ledger_tag == ledger_barred
+          && !ledger_barred_seen) begin
+        fail($sformatf("%s: purge of tag %0d acknowledged while its pin count is not 0",
+                       ledger_what, ledger_tag));
+        ledger_barred_seen = 1;
+      end
+      taken = purge_done_valid && purge_done_ready_pin;
+      if (taken && ledger_outstanding)
+        ledger_acks++;
+      else if (taken)
+        ledger_stale++;
+      if (taken)
+        ledger_outstanding = 0;
+      if (purge_valid_pin && purge_ready) begin
+        ledger_accepts++;
+        ledger_outstanding = 1;
+        ledger_tag         = int'(purge_tag_pin);
+      end
+      ledger_ready_before = purge_ready;
+      ledger_taken_before = taken;
+    end
+  end
+
+  // Ledger start, with the purge port idle
+  task automatic ledger_open(input string what, input int barred);
+    if (!purge_ready || purge_done_valid)
+      fail($sformatf("%s: purge port not idle at the start", what));
+    ledger_what         = what;
+    ledger_barred       = barred;
+    ledger_outstanding  = 0;
+    ledger_ready_before = 1;
+    ledger_taken_before = 0;
+    ledger_stale_seen   = 0;
+    ledger_barred_seen  = 0;
+    ledger_accepts      = 0;
+    ledger_acks         = 0;
+    ledger_cancels      = 0;
+    ledger_stale        = 0;
+    purge_cancelling    = 1;
+    ledger_on           = 1;
+  endtask
+
+  // Ledger end, each purge ended and counted once
+  task automatic ledger_close(input int accepts);
+    logic [31:0] purged;
+    logic [31:0] cancelled;
+    string       what;
+    what = ledger_what;
+    @(posedge clk_core);
+    ledger_on = 0;
+    if (ledger_accepts != accepts)
+      fail($sformatf("%s: %0d purges accepted, expected %0d", what, ledger_accepts, accepts));
+    if (ledger_outstanding)
+      fail($sformatf("%s: purge of tag %0d neither acknowledged nor cancelled", what, ledger_tag));
+    purged_expected            += ledger_acks;
+    cancelled_expected         += ledger_cancels;
+    counter_model[C_CANCELLED] += ledger_cancels;
+    purge_outstanding = 0;
+    purge_cancelling  = 0;
+    purge_idle_from   = core_edge;
+    core_cycles(4);
+    ahb_read(A_COUNT + 12'(C_PURGED * 4), purged);
+    ahb_read(A_COUNT + 12'(C_CANCELLED * 4), cancelled);
+    if (purged != purged_expected || cancelled != cancelled_expected)
+      fail($sformatf("%s: COUNT[7] %0d and COUNT[10] %0d, expected %0d and %0d (%0d acknowledged, %0d cancelled, %0d taken with no purge)",
+                     what, purged, cancelled, purged_expected, cancelled_expected, ledger_acks,
+                     ledger_cancels, ledger_stale));
+    purged_expected    = int'(purged);
+    cancelled_expected = int'(cancelled);
+  endtask
+
+  // Cancel latency on a waiting purge
+  task automatic cancel_latency(input int tag, output int latency);
+    longint launch;
+    purged_expected    = counter_model[C_PURGED];
+    cancelled_expected = counter_model[C_CANCELLED];
+    ledger_open("cancel latency", tag);
+    purge_request(tag);
+    core_cycles(20);
+    launch = core_edge;
+    fork
+      ahb_write(A_PURGE_CANCEL, 32'h1);
+      begin
+        while (!purge_ready)
+          @(posedge clk_core);
+        latency = int'(core_edge - launch);
+      end
+    join
+    ledger_close(1);
+    note($sformatf("PURGE_CANCEL ends a waiting purge %0d cycles after its launch", latency));
+  endtask
+
+  // Purge of a tag at zero accepted next to a cancel
+  task automatic purge_cancel_races(input int tag, input int latency);
+    longint launch;
+    int     shift;
+    purged_expected    = counter_model[C_PURGED];
+    cancelled_expected = counter_model[C_CANCELLED];
+    pin_repair(tag, 0);
+    for (int step = 0; step < 28; step++) begin
+      shift = step % 14 - 10;
+      ledger_open($sformatf("cancel next to the purge of tag %0d, shift %0d", tag, shift), -1);
+      @(posedge clk_core);
+      launch = core_edge;
+      fork
+        ahb_write(A_PURGE_CANCEL, 32'h1);
+        begin
+          while (core_edge < launch + latency + shift)
+            @(posedge clk_core);
+          purge_request(tag);
+        end
+      join
+      core_cycles(30);
+      ledger_close(1);
+    end
+  endtask
+
+  // Badly framed unit that sets CORE_STATUS bit 2
+  task automatic framing_drop();
+    int index;
+    index = queue_index();
+    queue_unit(0, header_with(record_header(0), -1, -1, 0, 0), 1, 0, 0);
+    wait_accepted(index);
+    core_cycles(20);
+  endtask
+
+  // Purge accepted next to the clear of a framing error
+  task automatic purge_framing_races(input int tag);
+    int     latency;
+    int     shift;
+    longint launch;
+    pin_repair(tag, 0);
+    framing_drop();
+    purge_request(tag);
+    core_cycles(20);
+    launch = core_edge;
+    ahb_write(A_CORE_STATUS, 32'h1 << S_FRAMING);
+    wait_purge_done(400, "purge after a framing clear");
+    latency = int'(purge_rise_edge - launch);
+    note($sformatf("purge acknowledged %0d cycles after the launch of the framing clear", latency));
+    purged_expected    = counter_model[C_PURGED];
+    cancelled_expected = counter_model[C_CANCELLED];
+    for (int step = 0; step < 26; step++) begin
+      shift = step % 13 - 14;
+      framing_drop();
+      ledger_open($sformatf("framing clear next to the purge of tag %0d, shift %0d", tag, shift),
+                  -1);
+      @(posedge clk_core);
+      launch = core_edge;
+      fork
+        ahb_write(A_CORE_STATUS, 32'h1 << S_FRAMING);
+        begin
+          while (core_edge < launch + latency + shift)
+            @(posedge clk_core);
+          purge_request(tag);
+        end
+      join
+      core_cycles(1);
+      wait_purge_done(400, "purge next to a framing clear");
+      core_cycles(30);
+      ledger_close(1);
+    end
+  endtask
+
+  // Cancel launched `lead` cycles after a unit's header, next purge behind it
+  task automatic purge_unpin_race(input int record, input logic [127:0] header, input int tag,
+                                  input int barred, input int lead, input bit hold,
+                                  input string what);
+    int     index;
+    longint accepted;
+    index = queue_index();
+    queue_unit(record, header, UNIT_BEATS, 0, 0);
+    wait_accepted(index);
+    accepted = units[index].accept_edge;
+    core_cycles(4);
+    ledger_open(what, barred);
+    purge_request(tag);
+    done_hold = hold;
+    while (core_edge < accepted + lead)
+      @(posedge clk_core);
+    fork
+      ahb_write(A_PURGE_CANCEL, 32'h1);
+      purge_request(barred);
+      begin
+        core_cycles(40);
+        done_hold = 0;
+      end
+    join
+    ahb_write(A_PURGE_CANCEL, 32'h1);
+    core_cycles(10);
+    ledger_close(2);
+    wait_outputs(what, 2 * UNIT_CYCLES);
+  endtask
+
+  // Cancel swept across the unpin that releases a waiting purge
+  task automatic purge_unpin_races(input int record, input logic [127:0] header, input int tag,
+                                   input int barred, input int latency, input int first,
+                                   input int last, input string what);
+    int index;
+    int release_edges;
+    pin_repair(tag, 0);
+    pin_repair(barred, 3);
+    index = queue_index();
+    queue_unit(record, header, UNIT_BEATS, 0, 0);
+    wait_accepted(index);
+    core_cycles(4);
+    purge_request(tag);
+    core_cycles(1);
+    wait_purge_done(2 * UNIT_CYCLES, what);
+    release_edges = int'(purge_rise_edge - units[index].accept_edge);
+    wait_outputs(what, 2 * UNIT_CYCLES);
+    note($sformatf("%s: purge acknowledged %0d cycles after the header", what, release_edges));
+    purged_expected    = counter_model[C_PURGED];
+    cancelled_expected = counter_model[C_CANCELLED];
+    for (int offset = first; offset <= last; offset++) begin
+      purge_unpin_race(record, header, tag, barred, release_edges + offset - latency, 0,
+                       $sformatf("%s, offset %0d, purge_done_ready high", what, offset));
+      purge_unpin_race(record, header, tag, barred, release_edges + offset - latency, 1,
+                       $sformatf("%s, offset %0d, purge_done_ready held low", what, offset));
+    end
+  endtask
+
+  // Purge ends against cancels, unpins and the framing clear
+  task automatic purge_races();
+    int tag;
+    int barred;
+    int latency;
+    tag    = free_tag(40, 0);
+    barred = free_tag(77, 0);
+    ahb_write(A_CORE_STATUS, 32'h1 << S_FRAMING);
+    pin_repair(barred, 3);
+    cancel_latency(barred, latency);
+    purge_cancel_races(free_tag(50, 0), latency);
+    program_table_entry(tag, record_entry(2));
+    purge_unpin_races(2, header_with(record_header(2), tag, record_generation(2) ^ 12'h0F0, 1, 1),
+                      tag, barred, latency, -6, 1, "cancel next to the unpin of a dropped unit");
+    purge_framing_races(free_tag(70, 0));
+    finish_checks("purge races");
+  endtask
+
+  // Purge races on the closing unpin of a unit that is sent
+  task automatic closing_unpin_races();
+    int tag;
+    int barred;
+    int latency;
+    tag    = free_tag(40, 0);
+    barred = free_tag(77, 0);
+    program_table_entry(tag, record_entry(9));
+    pin_repair(barred, 3);
+    cancel_latency(barred, latency);
+    purge_unpin_races(9, header_with(record_header(9), tag, -1, 1, 1), tag, barred, latency, -3,
+                      -1, "cancel next to a closing unpin");
+    finish_checks("closing unpin races");
   endtask
 
   // ====================================================================
@@ -2610,6 +2896,145 @@ module rkm_mover_tb;
     end
   endtask
 
+  // Fabric reset falling within the current cycle
+  task automatic fabric_reset_now(input int cycles);
+    rst_fabric_n = 1'b0;
+    fabric_fall  = fabric_edge;
+    fabric_resets++;
+    enable_model     = 0;
+    reset_seen_model = 0;
+    block_headers(core_edge + 16);
+    repeat (cycles) @(posedge clk_fabric);
+    fabric_reset_release();
+  endtask
+
+  // Core write cut by a fabric reset near its address phase
+  task automatic fabric_cut_write(input logic [11:0] address, input logic [31:0] previous,
+                                  input logic [31:0] data, input logic [31:0] stray,
+                                  input int gap, input int offset);
+    bit on_bus;
+    on_bus = 0;
+    ahb_acquire();
+    @(posedge clk_fabric);
+    fork
+      begin
+        ahb_hsel   <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr  <= address;
+        ahb_hwrite <= 1'b1;
+        ahb_hsize  <= SIZE_WORD;
+        @(posedge clk_fabric);
+        ahb_hwdata <= previous;
+        if (gap < 0) begin
+          on_bus = 1;
+        end else begin
+          ahb_hsel   <= 1'b0;
+          ahb_htrans <= 2'b00;
+        end
+        do
+          @(posedge clk_fabric);
+        while (!ahb_hreadyout);
+        if (ahb_hresp)
+          fail($sformatf("setup write of %h to %h ended with ERROR", previous, address));
+        else
+          ahb_write_effect(address, previous);
+        if (gap >= 0) begin
+          repeat (gap) @(posedge clk_fabric);
+          ahb_hsel   <= 1'b1;
+          ahb_htrans <= 2'b10;
+          ahb_haddr  <= address;
+          ahb_hwrite <= 1'b1;
+          ahb_hsize  <= SIZE_WORD;
+          on_bus = 1;
+          @(posedge clk_fabric);
+        end
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= rst_fabric_n ? data : stray;
+        forever begin
+          @(posedge clk_fabric);
+          if (!rst_fabric_n) begin
+            ahb_hwdata <= stray;
+            break;
+          end
+          if (ahb_hreadyout)
+            break;
+        end
+      end
+      begin
+        wait (on_bus);
+        forever begin
+          #(fabric_period_ns * 0.2);
+          if (ahb_hready)
+            break;
+          @(posedge clk_fabric);
+        end
+        if (offset < 0) begin
+          #(fabric_period_ns * 0.1);
+        end else begin
+          repeat (offset + 1) @(posedge clk_fabric);
+          #(fabric_period_ns * 0.3);
+        end
+        fabric_reset_now(FABRIC_RESET_MIN);
+      end
+    join
+    repeat (4) @(posedge clk_fabric);
+    ahb_busy = 0;
+  endtask
+
+  // TABLE write of 222222 over 111111 cut by a fabric reset
+  task automatic table_write_cuts(input int tag);
+    logic [31:0] data;
+    logic [31:0] stray;
+    int          gap;
+    int          offset;
+    for (int step = 0; step < 16; step++) begin
+      gap    = step < 4 ? -1 : step < 8 ? 0 : step < 12 ? 1 : 20;
+      offset = step % 4 - 1;
+      stray  = random_word() | 32'h0080_0000;
+      fabric_cut_write(A_TABLE + 12'(tag * 4), 32'h0011_1111, 32'h0022_2222, stray, gap, offset);
+      ahb_read(A_TABLE + 12'(tag * 4), data);
+      if ((data[23:0] !== 24'h111111 && data[23:0] !== 24'h222222)
+          || data[31:24] !== 8'(table_count[tag]))
+        fail($sformatf("TABLE[%0d] write cut by a fabric reset at address phase %0d, %0d idle cycles after a core access (-1: pipelined), left %h (stray data %h)",
+                       tag, offset, gap, data, stray));
+      table_low[tag] = data[23:0];
+      check_table((tag + 1) % 256, "neighbour of a cut table write");
+    end
+    set_enable(1);
+  endtask
+
+  // PIN_REPAIR of one tag from 7 to 9 cut by a fabric reset, every count at 7
+  task automatic pin_repair_cuts(input int tag);
+    logic [31:0] data;
+    logic [31:0] stray;
+    int          other;
+    int          gap;
+    int          offset;
+    for (int entry = 0; entry < 256; entry++)
+      pin_repair(entry, 7);
+    for (int step = 0; step < 16; step++) begin
+      gap    = step < 4 ? -1 : step < 8 ? 0 : step < 12 ? 1 : 20;
+      offset = step % 4 - 1;
+      other  = (tag + 1 + 23 * step) % 256;
+      stray  = random_word();
+      stray[15:0] = {8'h78, 8'(other)};
+      fabric_cut_write(A_PIN_REPAIR, {16'h0, 8'd7, 8'(tag)}, {16'h0, 8'd9, 8'(tag)}, stray, gap,
+                       offset);
+      ahb_read(A_TABLE + 12'(tag * 4), data);
+      if ((data[31:24] !== 8'd7 && data[31:24] !== 8'd9) || data[23:0] !== table_low[tag])
+        fail($sformatf("PIN_REPAIR of tag %0d to 9 cut by a fabric reset at address phase %0d, %0d idle cycles after a core access (-1: pipelined), left %h (stray data %h)",
+                       tag, offset, gap, data, stray));
+      table_count[tag] = int'(data[31:24]);
+      check_table(other, $sformatf("entry named by the stray data of a PIN_REPAIR cut at address phase %0d, %0d idle cycles after a core access",
+                                   offset, gap));
+      check_table((tag + 1) % 256, "neighbour of a cut repair");
+    end
+    for (int entry = 0; entry < 256; entry++)
+      check_table(entry, "table after cut pin repairs");
+    set_enable(1);
+  endtask
+
   task automatic test_reset_fabric();
     int          previous;
     logic [31:0] data;
@@ -2654,6 +3079,9 @@ module rkm_mover_tb;
     check_table(record_tag(11), "table write during fabric reset");
     set_enable(1);
     finish_checks("reset_fabric");
+    table_write_cuts(free_tag(90, 0));
+    pin_repair_cuts(free_tag(100, 0));
+    finish_checks("fabric reset against a core write");
   endtask
 
   // ====================================================================
