@@ -783,6 +783,9 @@ counted, and the acknowledgement completes normally. The cancel passes
 through the table arbiter, so it is ordered with the checks. When a check
 and a cancel are both waiting, the check goes first.
 
+A purge ends exactly once, by its acknowledgement or by a cancel, and
+``purge_done_valid`` is never high while no purge is outstanding.
+
 A core reset ends an outstanding purge without an acknowledgement. The
 requester sends it again once ``purge_ready`` is high.
 
@@ -1143,8 +1146,10 @@ edges after ``CTRL.enable`` has cleared, and it finishes and sends every
 unit already accepted. The core ports, counters, ``CORE_STATUS`` and the
 table are not affected.
 
-A core access in flight either takes effect completely or not at all. A
-table write lands whole or not at all, and the data of a read is lost. The
+A core access in flight either takes effect completely or not at all. An
+access whose first data-phase edge comes after ``rst_fabric_n`` falls has no
+effect. A table write lands whole or not at all, with the data of its own
+data phase, and the data of a read is lost. The
 first transfer after the reset is served normally. A transfer to ``CTRL`` or
 ``STATUS`` in the first cycle after the reset completes with no wait state.
 A core access in the first cycle after the reset waits two ``clk_fabric``
