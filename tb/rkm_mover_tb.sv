@@ -1970,6 +1970,7 @@ module rkm_mover_tb;
     check_core_status("all sticky bits cleared");
     finish_checks("ahb");
     closing_unpin_races();
+    purge_wait_access_twins();
   endtask
 
   // ====================================================================
@@ -2559,6 +2560,105 @@ module rkm_mover_tb;
     purge_unpin_races(9, header_with(record_header(9), tag, -1, 1, 1), tag, barred, latency, -3,
                       -1, "cancel next to a closing unpin");
     finish_checks("closing unpin races");
+  endtask
+
+  // Table reads with a purge waiting on a pinned tag, each repeated from
+  // the same clock phase as a twin read made with no purge. The two clocks
+  // return to one phase every `repeat_edges` fabric cycles, so the twins
+  // must take exactly the same number of data cycles.
+  task automatic purge_wait_access_twins();
+    localparam int READS   = 24;
+    localparam int SPACING = 29;
+    int     tag;
+    int     other;
+    int     core_ps;
+    int     fabric_ps;
+    int     divisor;
+    int     remainder;
+    int     repeat_edges;
+    int     shift;
+    int     mismatches;
+    int     alone_cycles  [READS];
+    longint alone_start   [READS];
+    int     beside_cycles [READS];
+    longint beside_start  [READS];
+    longint first;
+    logic [11:0] address;
+
+    // Phase repeat of the two clocks
+    core_ps   = int'(core_period_ns * 1000.0);
+    fabric_ps = int'(fabric_period_ns * 1000.0);
+    divisor   = core_ps;
+    remainder = fabric_ps;
+    while (remainder != 0) begin
+      int next;
+      next      = divisor % remainder;
+      divisor   = remainder;
+      remainder = next;
+    end
+    repeat_edges = core_ps / divisor;
+    shift = repeat_edges * ((READS * SPACING + 200 + repeat_edges - 1) / repeat_edges);
+    if (shift > 20000) begin
+      fail($sformatf("waiting purge twins: clocks repeat their phase only every %0d fabric cycles",
+                     repeat_edges));
+      return;
+    end
+
+    // Pinned tag, sticky bits clear
+    tag   = free_tag(100, 0);
+    other = record_tag(3);
+    pin_repair(tag, 2);
+    ahb_write(A_CORE_STATUS, 32'h1F);
+    check_core_status("before the waiting purge twins");
+    core_cycles(20);
+
+    // Reads with no purge
+    first = fabric_edge + 4;
+    for (int read = 0; read < READS; read++) begin
+      while (fabric_edge < first + read * SPACING)
+        @(posedge clk_fabric);
+      address = A_TABLE + 12'((read % 2 == 0 ? tag : other) * 4);
+      alone_start[read] = fabric_edge;
+      measure_access(0, address, alone_cycles[read]);
+    end
+
+    // Purge held by the pin count, its first check failed
+    purge_must_wait = 1;
+    purge_request(tag);
+    core_cycles(30);
+    if (!purge_outstanding)
+      fail("waiting purge twins: purge not accepted");
+
+    // Same reads, same phases
+    for (int read = 0; read < READS; read++) begin
+      while (fabric_edge < first + shift + read * SPACING)
+        @(posedge clk_fabric);
+      address = A_TABLE + 12'((read % 2 == 0 ? tag : other) * 4);
+      beside_start[read] = fabric_edge;
+      measure_access(0, address, beside_cycles[read]);
+    end
+
+    // Compare twins
+    mismatches = 0;
+    for (int read = 0; read < READS; read++) begin
+      if (beside_start[read] != alone_start[read] + shift) begin
+        fail($sformatf("waiting purge twins: read %0d started at fabric edge %0d, twin at %0d",
+                       read, beside_start[read], alone_start[read]));
+      end else if (beside_cycles[read] != alone_cycles[read]) begin
+        mismatches++;
+        fail($sformatf("TABLE read %0d with a purge waiting took %0d fabric cycles, %0d with none",
+                       read, beside_cycles[read], alone_cycles[read]));
+      end
+    end
+    note($sformatf("%0d twin TABLE reads %0d fabric cycles apart, %0d differ", READS, shift,
+                   mismatches));
+
+    // Release and acknowledge
+    check_core_status("purge waiting after the twins");
+    purge_must_wait = 0;
+    pin_repair(tag, 0);
+    wait_purge_done(300, "purge after the twin reads");
+    check_counters("waiting purge twins", 2);
   endtask
 
   // ====================================================================
