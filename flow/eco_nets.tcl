@@ -371,6 +371,7 @@ proc eco_route {changed label {fill 1}} {
     set passes    6
     set routing   $changed
     set blockages {}
+    set end_iter  4
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set stem $::results/eco_${label}_$pass
         set channel [open $stem.txt w]
@@ -390,6 +391,7 @@ proc eco_route {changed label {fill 1}} {
         set ::env(ECO_BLOCKAGES) $stem.blockages
         set ::env(ECO_ROUTED_DB) $stem.odb
         set ::env(ECO_DRC)       $stem.drc
+        set ::env(ECO_END_ITER)  $end_iter
         exec openroad -exit -no_init -threads $::threads flow/eco_route.tcl >@ stdout 2>@ stderr
 
         # Violations that the router left
@@ -469,8 +471,14 @@ proc eco_route {changed label {fill 1}} {
         if {$violations == 0 && $next eq {}} {
             break
         }
+        # Violations with no held net to take up, such as spacing to supply
+        # wiring, get one more pass with the stubborn-tile iterations
         if {$violations > 0 && $taken eq {}} {
-            error "eco_nets: routing violations left in $stem.drc"
+            if {$end_iter > 4} {
+                error "eco_nets: routing violations left in $stem.drc"
+            }
+            puts "ECO $label, pass $pass: violations with no net to take up, next pass with 8 router iterations"
+            set end_iter 8
         }
         if {$pass == $passes} {
             error "eco_nets: violations left after $passes passes, see $stem.drc and $stem.check"

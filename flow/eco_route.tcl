@@ -150,7 +150,9 @@ puts "ECO route: $kept held pieces near the guides kept, the rest set aside"
 # A violation against held wiring cannot be mended here, so the router
 # stops at iteration 4, before its first on stubborn tiles, and
 # eco_nets.tcl takes up the held net instead. Over new cells under held
-# wires, each stubborn-tile iteration grew the session by 5 to 8 GB.
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 4 -verbose 1
+# wires, each stubborn-tile iteration grew the session by 5 to 8 GB. A
+# pass after one that left violations with no held net to take up, such
+# as spacing to supply wiring, gets four more iterations (ECO_END_ITER).
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(ECO_END_ITER) -verbose 1
 
 write_db $::env(ECO_ROUTED_DB)
