@@ -1204,8 +1204,11 @@ following steps.
    only the held pieces within 1 um of the changed nets' guides, and stops
    after its fifth iteration, before its first on stubborn tiles. A net that it leaves in a violation is routed
    again in the next pass, and so are a held net that it names and the
-   held net behind a blockage that it could not keep. The new wires of
-   the other nets are copied into the database.
+   held net behind a blockage that it could not keep. A violation with no
+   held net to take up, such as spacing to supply wiring, gets one further
+   pass whose router runs four iterations more, into its stubborn tiles,
+   and a violation left after that stops the build. The new wires of the
+   other nets are copied into the database.
 #. The router's own checker looks at a box 1 um around each routed net, in
    a session of its own, against every wire of the design. A marker on a
    routed net is kept only when a fresh check of a box 1 um around it finds
