@@ -4,7 +4,7 @@ Arrowwood-RKM (`rkm_mover`) is the garbage-collection rekey mover of a Key Per I
 
 ![Routed rkm_mover, clock nets](runs/routed_clocks.png)
 
-The picture shows the macros and the routed clock nets of flow run 18, the closure run of release 1.1, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
+The picture shows the macros and the routed clock nets of flow run 21, the layout of the mended RTL, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
 
 ## Releases
 
@@ -55,48 +55,49 @@ Release 1.1 set its own goals against release 1.0. They are listed below with th
 
 The hold buffers fell by two thirds because the scan chains are now ordered by clock leaf once the tree is built, so that a scan link's own clock-to-output covers its hold check, and because scan links are repaired to 10 ps on the estimate while every other endpoint keeps 15 ps. The last hold repair runs after routing on the extracted design at FF, with the port budgets resolved as sign-off resolves them. The specification derives the margins from the measured error of the estimate by class (section 11.10), and the records of runs 16 to 18 show the steps.
 
-## Release 1.2, in progress
+## Since release 1.1
 
-Release 1.2 adds spare cells for metal-only ECOs and early timing models that the chip can time hold with, and leaves the RTL, the testbench, the constraints, the outline, the macro and pin placement and the power grid as released. Its closure run has not been made yet. What is built is listed below.
+Release 1.1's RTL has three defects at the ports, which commit `c372e5c` mends (runs/run21_mended_rtl.rst).
 
-- Spare cells: 86 groups of 16 cells (178.1 um2, 2.3% of the cell area at placement), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11, and runs/spares_placed.png). The placement reads 53.1% and global routing overflows nowhere. `make spare-check` measures them on the final database, and `make handoff` lists them.
+- A purge check that was granted or armed while its purge ended, by a cancel or by a taken acknowledgement, raised `purge_done_valid` after the end. A requester could take it as the completion of the next purge, whose tag's count was never checked. A check now completes only the purge outstanding at its grant (specification, section 6).
+- A fabric reset that fell after a core write's address phase landed the write with data that the reset AHB master no longer drove, because the write data was loaded at every edge of the first data-phase state. It is now taken once, at the first data-phase edge.
+- A fabric reset that fell in the cycle before the address phase let the request to the core rise at the two edges before the internal reset. The request now stays low once `rst_fabric_n` has fallen (specification, sections 8.1 and 8.2).
+
+Main also holds what was built towards release 1.2. None of it has been released.
+
+- Spare cells: groups of 16 cells (83 groups and 171.8 um2 in run 21), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11). `make spare-check` measures them on the final database, and `make handoff` lists them.
 - Early Liberty models: `rkm_mover_ss_early.lib` and `rkm_mover_ff_early.lib` beside the late ones, read with `read_liberty -min` for hold, and the chip's hold margin at each input derived from the block's own timing (integration notes, section 2).
 - The hold stage after routing times setup at SS on what it buffers and stops the build where a buffered path would fall below 5 ps of setup (specification, section 11.8).
-- The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access. On run 20's routed database the slew stage, which had taken 4 to 29 nets in six passes and stopped, converged in three passes (runs/run20_spares.rst).
+- The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access, and a pass that leaves a violation with no net to take up is followed by one whose router runs into its stubborn tiles (specification, section 11.8).
 
-Not yet built are the metal-only ECO stage on the released database with its trial of at least 40 spares and 40 nets, its sign-off configuration with a `[frozen]` table, and the closure and release runs.
-
-Run 20, the first full run with the spares, and run 20b, the ECO and sign-off on its routed database, give the trial figures below. Run 20b's spares were placed before the fix that holds them FIRM at insertion, so 64 of them lie in a zone, and the closure run will place them anew.
-
-| Goal of release 1.2 | Target | 1.1, runs 18 and 19 | Run 20b | |
-|---|---|---|---|---|
-| Spares as planned (`make spare-check`) | count, area, coverage, none in a zone or chain, outputs open | none | 86 groups, 178.1 um2, 44.8 um largest distance outside the zones; 64 spares in a zone | missed on run 20b, met at placement since |
-| Worst setup at SS, both modes | at least 0 | +13.4 ps, +4.66 ns | +9.11 ps, +4.64 ns | met |
-| Worst hold at FF, both modes | at least +5 ps and at most 1 ps below M = 6 ps | +6.6 ps | +6.87 ps | met |
-| Cell area without the spares | at most 8,291 um2 | 8,209.0 um2 | 8,214.1 um2 | met |
-| Hold buffers | at most 1,600 | 1,525 | 1,446 | met |
-| Workload power at TT without the spares' own | at most 75.84 mW | 75.74 mW | 76.17 mW | missed, clock tree +0.44 mW |
-| Spares' own power | at most 10 uW | | 1.86 uW | met |
-
-Sign-off on run 20b passed 29 checks with the spares in the design, among them `structure`, `equiv`, `rtl`, `crossings`, `constrained`, `gatesim`, `drc` and `lvs`, and failed only `record`, whose cell area is release 1.1's without the spares. The power goal is missed because the tree builder rounded one level of the core clock's H-tree to 8 um instead of 10 and made 110 `BUFx24` where run 18 made 46 (run 20 record, section 5). The tree now has `BUFx12f` at its root, which gave 0.3 mW less clock power than release 1.1's tree at the tree step and at global routing, with no overflow and +7.9 ps of setup there; the closure run will give its workload power.
+Not built are the metal-only ECO stage with its trial of at least 40 spares and 40 nets and its sign-off configuration, and the closure and release runs of release 1.2.
 
 ## Status
 
-Release 1.1 is **signed off** and is the released hand-off. Its commit is `d705772`. The release run, flow run 19, was one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty `build/`. It gave SIGNOFF PASS with 30 checks passed, `record` 16 of 16 against runs/signoff.csv, and antenna, rebuilt, levels and faults not applicable, and every own check of `make signoff` passed with each of its bad inputs failing, in 3 h 36 min (runs/run19_release.rst). Every database of run 19 equals that of the closure run 18 byte for byte, and 95 of the 96 sign-off figures are equal (the RTL simulation's run time differs). Every goal of the release is met. Release 1.0 (`cae234b`) stays signed off and buildable. signoff/pending is empty.
+Main at the mended RTL is **not signed off**. Flow run 21 laid out commit `c372e5c` (runs/run21_mended_rtl.rst), and `make signoff SIGNOFF_ARGS=--record` on the same build at commit `8e9c4c9` gave SIGNOFF PASS with 28 checks passed (antenna, rebuilt, levels, faults and record not applicable) and wrote runs/signoff.csv anew. Four of the project's own checks failed in that run and have not been mended:
+
+- `final-scan-sim` counts 7,320 scan flip-flops in the final netlist against 7,154 in the chain list. The 166 spare flip-flops are not left out of its count.
+- `handoff` stopped on the SS Liberty view ("the output tables of build/handoff/rkm_mover_ss.lib have different points"), so `handoff-check` could not run.
+- `check-faults` found that the bad utilization case of the floorplan check no longer applies its edit.
+
+The other own checks of that run passed. Release 1.1 (`d705772`) therefore stays the released hand-off.
+
+Release 1.1 (`d705772`, release run 19, runs/run19_release.rst) and release 1.0 (`cae234b`) stay buildable from their commits. Both hold the RTL defects above.
 
 The items below are known and open.
 
 - The SRAM timing and power views are the kit's typical-only fakeram models, so every figure that involves a macro is an estimate.
-- The port paths keep 866 hold buffers in release 1.1 (902 in run 20b), 625 of them on the 130 read-stream inputs. Their capture registers have at least 266 ps of setup slack, so a tree that clocks them ahead of the registers' mean, as it already does for the macros, could recover most of them (run 18 record, section 2). It has not been built.
+- The port paths keep 866 hold buffers in release 1.1, 625 of them on the 130 read-stream inputs. Their capture registers have at least 266 ps of setup slack, so a tree that clocks them ahead of the registers' mean, as it already does for the macros, could recover most of them (run 18 record, section 2). It has not been built.
 - The hold stage after routing times hold at FF and setup at SS in the functional mode. Setup in shift mode and the TT corner are left to sign-off.
-- The ECO's held-net routing did not converge with 13 to 16 changed nets in the dense key-macro channel (runs 16 and 17) nor in run 20's slew stage, and now blocks the corner it found instead of taking up the held net. Run 20b's slew stage converged with it in three passes. It has not yet been run in a whole `make signoff`.
+- The ECO's held-net routing converged in run 21's slew stage only at its sixth and last pass, after the pass with the router's stubborn-tile iterations moved the wires of 11 nets. A larger change can run out of passes.
+- Run 21's detailed route took 75 minutes against 43 in run 18. The cause was not looked into.
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
-- One control mutant survives the mutants check (the response load condition in `rkm_ahb_regs`). The testbench cannot show it, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved.
-- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and writes it beside the views: 14.5 ps on `clk_core` at FF and 29.1 ps at SS with 5% derates, 2.5 ps and 9.1 ps without (run 20b, integration notes, section 2). The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
-- The workload power of run 20b is 0.33 mW over release 1.2's goal, in the clock tree. The root buffer changed since has not yet been through a whole run (see above).
-- The landing test takes 30 to 34 minutes, over the 20-minute aim (see below).
+- Two control mutants survive the mutants check. The response load condition in `rkm_ahb_regs` cannot be shown by the testbench, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The reset value of `framing_error_before` in `rkm_tag_unit` stuck at 1 changes nothing at the ports, because the only term that reads it also needs an outstanding purge, and none can be accepted before the sweep after the reset ends. That argument has not been proved by a tool.
+- A `CTRL` write whose address phase is taken at the first clk_fabric edge after `rst_fabric_n` falls loads `CTRL.enable` at the next edge from data that the reset master no longer drives, one edge before the reset clears it. The core could see that level for about three clk_core cycles. This was found by reading the RTL and has not been tested or mended.
+- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and writes it beside the views. The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
+- The landing test takes 26 to 34 minutes, over the 20-minute aim (see below).
 
-RTL freeze is declared at commit `1e96be7`, the last commit that changed `rtl/`.
+RTL freeze is declared at commit `c372e5c`, the last commit that changed `rtl/`.
 
 ## Hand-off
 
