@@ -139,14 +139,26 @@ if {![llength $tables]} {
     exit 1
 }
 
-set loads [concat 0 [lrange [lsort -real -unique [concat {*}[lmap entry $tables {lindex $entry 6}]]] 1 end]]
+# Each output is timed at its own tables' points, since the model takes
+# them from the cell that drives the pin
+array set pin_loads {}
 foreach entry $tables {
-    if {[llength [lindex $entry 6]] != [llength $loads]} {
-        puts stderr "handoff: the output tables of $lib_file have different points"
+    lassign $entry - - name - - - index
+    set loads [concat 0 [lrange $index 1 end]]
+    if {[info exists pin_loads($name)] && $pin_loads($name) ne $loads} {
+        puts stderr "handoff: the output tables of $name in $lib_file have different points"
+        exit 1
+    }
+    set pin_loads($name) $loads
+}
+set pins [lsort -unique [lmap entry $tables {lindex $entry 2}]]
+set steps [llength $pin_loads([lindex $pins 0])]
+foreach name $pins {
+    if {[llength $pin_loads($name)] != $steps} {
+        puts stderr "handoff: the output tables of $name in $lib_file have [llength $pin_loads($name)] points, not $steps"
         exit 1
     }
 }
-set pins [lsort -unique [lmap entry $tables {lindex $entry 2}]]
 foreach port [all_outputs] {
     set port_of([get_full_name $port]) $port
 }
@@ -158,11 +170,14 @@ foreach clock [all_clocks] {
 unset_timing_derate
 
 # Latest and earliest arrival after each clock edge, and slew, at the
-# port; keys max or min, pin, clock, edge, output transition and load
+# port; keys max or min, pin, clock, edge, output transition and the
+# number of the load point
 array set arrival {}
 array set slew {}
-foreach load $loads {
-    set_load -pin_load $load [all_outputs]
+for {set step 0} {$step < $steps} {incr step} {
+    foreach name $pins {
+        set_load -pin_load [lindex $pin_loads($name) $step] $port_of($name)
+    }
     # The timer reduces each net's parasitics with the loads of the moment
     # and keeps the reduction, so the SPEF is read again for the new load
     read_spef $::env(HANDOFF_SPEF)
@@ -172,7 +187,7 @@ foreach load $loads {
         set vertex [lindex [[sta::get_port_pin_error port $port_of($name)] vertices] 0]
         foreach rf {rise fall} {
             foreach min_max {max min} {
-                set slew($min_max|$name|$rf|$load) [ps [$vertex slew $rf $min_max]]
+                set slew($min_max|$name|$rf|$step) [ps [$vertex slew $rf $min_max]]
                 set paths [$vertex path_iterator $rf $min_max]
                 while {[$paths has_next]} {
                     set path [$paths next]
@@ -181,7 +196,7 @@ foreach load $loads {
                     }
                     set edge [expr {$mark eq "^" ? "rise" : "fall"}]
                     set value [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]]}]
-                    set key $min_max|$name|$clock|$edge|$rf|$load
+                    set key $min_max|$name|$clock|$edge|$rf|$step
                     if {[info exists arrival($key)]} {
                         set value [tcl::mathfunc::$min_max $value $arrival($key)]
                     }
@@ -196,7 +211,7 @@ foreach load $loads {
 # One view: each table of an output anew, at the pin's capacitance plus
 # each load, with the latest arrivals for max and the earliest for min
 proc write_view {min_max library path} {
-    global corner lib_lines tables loads pins own_cap clock_of_port
+    global corner lib_lines tables pin_loads steps pins own_cap clock_of_port
     set lines $lib_lines
     lset lines 0 [regsub {^library \([^)]+\)} [lindex $lines 0] "library ($library)"]
     set unloaded_shift 0.0
@@ -216,12 +231,12 @@ proc write_view {min_max library path} {
             set key $min_max|$name|$rf
         }
         set values {}
-        foreach load $loads {
-            if {![info exists figures($key|$load)]} {
-                puts stderr "handoff: no $min_max path to $name for its $table table from $related with $load fF on it"
+        for {set step 0} {$step < $steps} {incr step} {
+            if {![info exists figures($key|$step)]} {
+                puts stderr "handoff: no $min_max path to $name for its $table table from $related with [lindex $pin_loads($name) $step] fF on it"
                 exit 1
             }
-            lappend values $figures($key|$load)
+            lappend values $figures($key|$step)
         }
         set cap $own_cap($name)
         set line [lindex $lines $number]
@@ -230,7 +245,7 @@ proc write_view {min_max library path} {
             set old [split [lindex [regexp -inline {values\("([^"]+)"\)} $line] 1] ,]
             set unloaded_shift [expr {max($unloaded_shift, abs([lindex $values 0] - [lookup $index $old $cap]))}]
         }
-        set points [join [lmap load $loads {format %.5f [expr {$cap + $load}]}] ", "]
+        set points [join [lmap load $pin_loads($name) {format %.5f [expr {$cap + $load}]}] ", "]
         lset lines $index_line [regsub {index_1\("[^"]+"\)} [lindex $lines $index_line] "index_1(\"$points\")"]
         lset lines $number [regsub {values\("[^"]+"\)} $line "values(\"[join [lmap value $values {format %.5f $value}] ,]\")"]
     }
@@ -242,7 +257,7 @@ proc write_view {min_max library path} {
     puts -nonewline $channel [join $lines \n]
     close $channel
     set summary [format "HANDOFF LIB $corner %s: %d output tables of %d pins timed again at %d loads" \
-        [file tail $path] [llength $tables] [llength $pins] [llength $loads]]
+        [file tail $path] [llength $tables] [llength $pins] $steps]
     if {$min_max eq "max"} {
         append summary [format ", unloaded ports within %.3f ps of the model" $unloaded_shift]
     }

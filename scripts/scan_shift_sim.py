@@ -185,6 +185,7 @@ def main():
     parser.add_argument("--work", default="build/scan/sim")
     parser.add_argument("--liberty", default=os.path.join(REPOSITORY, "build/kit/asap7/lib/NLDM"))
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--spare-prefix", default="spare_")
     arguments = parser.parse_args()
 
     for path in (arguments.netlist, arguments.chains):
@@ -200,13 +201,16 @@ def main():
     netlist_text = open(arguments.netlist).read()
     if "module rkm_mover" not in netlist_text:
         fail(f"{arguments.netlist} holds no module rkm_mover")
-    netlist_flops = len(re.findall(r"^\s*SDFH\w+\s", netlist_text, re.M))
+    # Spare flops stay out of the chains, tied off
+    flop_names = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)", netlist_text, re.M)
+    spare_flops = sum(1 for name in flop_names if name.startswith(arguments.spare_prefix))
+    netlist_flops = len(flop_names) - spare_flops
     if netlist_flops != sum(lengths):
-        fail(f"the netlist has {netlist_flops} SDFH flops and the chain list {sum(lengths)}")
+        fail(f"the netlist has {netlist_flops} SDFH flops besides {spare_flops} spares and the chain list {sum(lengths)}")
     netlist_latches = len(re.findall(r"^\s*DLL\w+\s", netlist_text, re.M))
     if netlist_latches != sum(latches.values()):
         fail(f"the netlist has {netlist_latches} lockup latches and the chain list {sum(latches.values())}")
-    print(f"scan_shift_sim: chains {lengths}, {netlist_flops} flops, lockup latches in chains {sorted(latches)}")
+    print(f"scan_shift_sim: chains {lengths}, {netlist_flops} flops and {spare_flops} spares, lockup latches in chains {sorted(latches)}")
 
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
