@@ -141,8 +141,10 @@ buffer, which leaves out the wire from the buffer to the pin. On the
 release 1.0 databases (flow run 15) its tables were up to 6.9 ps early at
 SS and 8.0 ps at FF with 10 fF, and their slews up to 48 ps and 54 ps fast.
 At SS with 30 fF they were up to 16.6 ps early. ``flow/handoff.tcl``
-therefore times every output again on the SPEF with no load and with six
-loads from 2.88 to 92.16 fF. It writes the latest arrival and its slew at
+therefore times every output again on the SPEF with no load and with the
+six further loads of its own tables, from 2.88 to 92.16 fF for every output
+but ``scan_out[7]``, whose tables run from 23.04 to 737.28 fF in run 21
+because a stronger buffer drives it. It writes the latest arrival and its slew at
 the pin into the late model, and the earliest arrival and its slew into the
 early model. Each table point lies at the pin's own capacitance plus that
 load, so the chip reads the tables at its load plus the pin's capacitance,
@@ -154,125 +156,122 @@ derates, and the setup and hold arcs are single values. At the outputs the
 later launch in flat timing keeps the hold slack from the early models
 below flat timing, or within the arcs' 1 ps tolerance above it, so the
 outputs need no hold margin. At an input the hold slack from the early
-models can be larger, for two reasons. The chip's derates leave a hold arc
-as it is, so they never reach the block's own clock latency to the capture
-register or its data delay from the input pin. And the chip's driver on a
-clock port slows the edge at the root of the block's clock tree, which
-delays every register by a few ps in flat timing but not in the arcs. The
-chip must therefore keep a hold margin at each input when it times hold
-with the models. On the input's worst hold path it is::
+models can be larger, for three reasons. The chip's derates leave a hold
+arc as it is, so they never reach the block's own clock latency to the
+capture register or its data delay from the input pin. The chip's driver
+on a clock port slows the edge at the root of the block's clock tree,
+which delays every register by a few ps in flat timing but not in the
+arcs. And the models take each pin's capacitance as a lumped load on the
+chip's driver, which gives a data input's driver more delay than flat
+timing does where the wire from the pin is long and its resistance
+shields the driver. The chip must therefore keep a hold margin at each
+input when it times hold with the models. On the input's worst hold path
+it is::
 
-   margin = edge + (late - 1) * L + (1 - early) * D
+   margin = edge + lumped + (late - 1) * L + (1 - early) * D
 
 where L is the clock latency inside the block to the capture register, D
 the data delay from the input pin to that register, late and early the
-derates (1.05 and 0.95 in the block's SDC), and edge the edge term of the
-capture clock. All three are flat timing of the netlist and SPEF with the
-SDC's driving cells and without derates. L and D are taken from the first
-pin past the port, since the driver's own delay into the pin is seen by
-flat timing and by the models alike. The edge term is the delay that the
-driver's slow edge adds between that first pin and the register, the
-latency with the driver less the latency with an ideal edge, and the
-largest over the inputs of a clock is taken for all of them. Without
-derates the margin is the edge term alone. The slow edge of a data input's
-driver only delays the data, which helps hold, so it is left out.
+derates (1.05 and 0.95 in the block's SDC), edge the edge term of the
+capture clock and lumped the input's lumped-load term. L, D and the edge
+term are flat timing of the netlist and SPEF with the SDC's driving cells
+and without derates, taken from the first pin past the port. The edge term
+is the delay that the driver's slow edge adds between that first pin and
+the register, the latency with the driver less the latency with an ideal
+edge, and the largest over the inputs of a clock is taken for all of them.
+The lumped-load term is the driver's delay into the pin's capacitance in
+the models, less the driver's delay to the first pin past the port in
+flat timing beyond that pin's arrival with an ideal edge, for the worse of
+the rising and falling edge and at least 0. Without derates the margin is
+edge + lumped. The same lumped load on a clock port delays the models'
+clock, and the data input's slower edge delays flat timing's data past
+the first pin. Both help hold and are left out.
 
-``make handoff-check`` computes the margins at each corner in its flat
-session and writes them into ``rkm_mover_ss_hold_margins.txt`` and
+``make handoff-check`` times the drivers into the lumped loads in a
+session of the models alone, computes the margins at each corner in its
+flat session and writes them into ``rkm_mover_ss_hold_margins.txt`` and
 ``rkm_mover_ff_hold_margins.txt`` in the folder of the views, but only for
 views that pass the check. Each file gives the edge term and the largest
 margin of each clock without and with the SDC's derates, the largest of
-all inputs, and for every input its clock, L, D and both margins, from
-which a chip with other derates can work out its own. The margins of each
-clock are listed below in ps for flow run 18 (release 1.1) and for run
-20b, run 20's routed database with the ECO run again.
+all inputs, and for every input its clock, L, D, the lumped-load term and
+both margins, from which a chip with other derates can work out its own.
+The terms and margins of each clock on flow run 21's final database are
+listed below in ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 19 19 19 19
 
    * - Corner, clock
-     - Run 18, no derates
-     - Run 18, 5% derates
-     - Run 20b, no derates
-     - Run 20b, 5% derates
+     - Edge term
+     - Largest lumped-load term
+     - Margin, no derates
+     - Margin, 5% derates
    * - SS, ``clk_core``
-     - 9.32
-     - 29.09
-     - 9.10
-     - 29.06
+     - 6.61
+     - 4.22 (``key_last``)
+     - 10.84
+     - 26.82
    * - SS, ``clk_fabric``
-     - 5.79
-     - 15.52
-     - 5.79
-     - 15.52
+     - 5.47
+     - 0.20
+     - 5.68
+     - 14.56
    * - FF, ``clk_core``
-     - 2.65
-     - 14.44
-     - 2.48
-     - 14.52
+     - 1.64
+     - 3.41 (``key_last``)
+     - 5.05
+     - 14.22
    * - FF, ``clk_fabric``
-     - 2.22
-     - 7.85
-     - 2.22
-     - 7.87
+     - 1.99
+     - 0.08
+     - 2.08
+     - 7.05
 
-The edge term is checked against the measurement without derates, which
-holds the driver's effect alone. In the chip context of section 2.1 the
-hold slack from the models at the inputs exceeds flat timing by at most
-5.18 ps at SS and 1.68 ps at FF without derates, below the edge terms of
-9.1 to 9.3 ps (``clk_core``) and 5.8 ps (``clk_fabric``) at SS and of 2.5
-to 2.6 ps and 2.2 ps at FF. The same driver
-makes the models' hold slack at the outputs 4.3 to 7.0 ps smaller than
-flat timing at SS and up to 1.7 ps smaller at FF. The excess at the inputs
-stays below the edge term because the models take each pin's capacitance
-as a lumped load, which gives the driver more delay than the extracted net
-does where the wire from the pin is long. Measured once in the models'
-session on run 20b at FF, the driver had 2.2 ps more delay on
-``clk_core``, which lowers the models' hold slack, and 2.2 to 2.7 ps more
-on ``key_last``, which raises it. The largest differences and the least
-margin left at any input are listed below in ps.
+``key_last`` has the largest lumped-load term because its input buffer is
+placed 77 um from the pin, behind 16.3 fF of wire. In the chip context of
+section 2.1 at FF without derates its hold slack from the models exceeds
+flat timing by 2.01 ps on a rising edge. That is 3.33 ps more driver delay
+in the models (11.74 ps into the lumped 16.9 fF, against 8.40 ps in flat
+timing beyond the ideal arrival of 14.64 ps at the buffer's input), less
+1.06 ps that the slower edge adds past that input in flat timing, less
+1.90 ps by which flat timing's driver on ``clk_core`` is faster, plus the
+edge term of 1.64 ps. The input's lumped-load term is 3.41 ps, from the
+falling edge. Without that term the excess was above the margin, and the
+check failed on run 21. The
+largest differences from flat timing and the least margin left at any
+input in the chip context of section 2.1 are listed below in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 19 20 19
+   :widths: 30 35 35
 
    * - Corner, derates
-     - Run 18, largest difference
-     - Run 18, least margin left
-     - Run 20b, largest difference
-     - Run 20b, least margin left
+     - Largest difference
+     - Least margin left
    * - SS, none
-     - +5.18 (``key_data[4]``)
-     - 3.31 (``ahb_hwdata[7]``)
-     - +4.70 (``key_data[29]``)
-     - 3.26 (``ahb_hwdata[15]``)
+     - +4.11 (``key_last``)
+     - 3.51 (``ahb_hwdata[22]``)
    * - SS, 5%
-     - +23.19 (``rd_axis_tdata[6]``)
-     - 3.32 (``ahb_hwdata[10]``)
-     - +23.13 (``rd_axis_tdata[39]``)
-     - 3.28 (``ahb_hwdata[15]``)
+     - +20.35 (``rd_axis_tdata[104]``)
+     - 3.52 (``ahb_hwdata[6]``)
    * - FF, none
-     - +1.53 (``key_last``)
-     - 1.12 (``key_last``)
-     - +1.68 (``key_last``)
-     - 0.80 (``key_last``)
+     - +2.01 (``key_last``)
+     - 1.62 (``ahb_haddr[11]``)
    * - FF, 5%
-     - +10.73 (``key_last``)
-     - 1.36 (``key_last``)
-     - +11.20 (``key_last``)
-     - 1.08 (``key_last``)
+     - +10.89 (``key_last``)
+     - 1.64 (``ahb_haddr[11]``)
 
 In OpenSTA the margin is set as hold uncertainty on the instance's clock
 pins when hold is timed with the models. Uncertainty on a pin replaces
 that of the clock, so the value set there must be the clock's hold
 uncertainty plus the clock's margin, and the clock's setup uncertainty
-must be set on the pin as well. For FF with the 5% derates on run 20b
+must be set on the pin as well. For FF with the 5% derates on run 21
 that is::
 
-   set_clock_uncertainty -hold  24.52 [get_pins u_mover/clk_core]
+   set_clock_uncertainty -hold  24.22 [get_pins u_mover/clk_core]
    set_clock_uncertainty -setup 30.00 [get_pins u_mover/clk_core]
-   set_clock_uncertainty -hold  17.87 [get_pins u_mover/clk_fabric]
+   set_clock_uncertainty -hold  17.05 [get_pins u_mover/clk_fabric]
    set_clock_uncertainty -setup 75.00 [get_pins u_mover/clk_fabric]
 
 The margins hold for the SDC's driving cells. A chip that drives a clock

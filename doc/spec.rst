@@ -1382,9 +1382,11 @@ registers that a port reaches, and its clock-to-output tables give the
 latest arrival after the clock edge against the load on the pin. Those
 tables add the load to the output buffer as a lumped load and leave out
 the wire from the buffer to the pin, through which the block sees the
-top's load. The same session therefore times each output again on the
-SPEF, with no load and with six loads from 2.88 to 92.16 fF on the port,
-and reads the SPEF again for each load, since the timer keeps each net's
+top's load. The model takes a table's points from the cell that drives the
+output, so they run from 2.88 to 92.16 fF for most outputs and from 23.04
+to 737.28 fF for an output behind a stronger buffer. The same session therefore times each output again on the
+SPEF, with no load and with the six further loads of the output's own
+tables on the port, and reads the SPEF again for each set of loads, since the timer keeps each net's
 reduced parasitics with the load they were reduced for. At each load it
 takes both the latest and the earliest arrival after each clock edge and
 the slew of each at the port. The late view is the model with its output
@@ -1419,10 +1421,12 @@ may exceed the netlist's by no more than the arcs' 1 ps. An input's may
 exceed it by no more than the input's hold margin, which the check derives
 in the same run from the block's flat timing on the input's worst hold
 path. The margin is the delay that the clock driver's slow edge adds in
-the block's tree, plus the derates' share of the clock latency inside the
-block to the capture register and of the data delay from the pin to it,
-each taken past the first pin inside the block (Arrowwood-RKM integration
-notes, section 2). For views that pass, the check writes the margins of
+the block's tree, plus the extra delay that the views give the input's
+driver by lumping the pin's capacitance on it, plus the derates' share of
+the clock latency inside the block to the capture register and of the data
+delay from the pin to it, each taken past the first pin inside the block
+(Arrowwood-RKM integration notes, section 2). The driver's delay into the
+lumped load is timed in a session of the views alone. For views that pass, the check writes the margins of
 each corner beside the views (``rkm_mover_ss_hold_margins.txt``,
 ``rkm_mover_ff_hold_margins.txt``), and it times the views once more with
 each clock's largest margin added to the hold uncertainty of the

@@ -588,6 +588,75 @@ if {$mode eq "func"} {
     puts $wrapper_channel [join $wrapper \n]
     close $wrapper_channel
 
+    # The views lump each input's capacitance on the chip's driver, where
+    # flat timing sees the driver shielded by the wire's resistance, so the
+    # driver's delay into the lumped load is timed in a session of the views
+    # with the driving cells alone
+    set drive_session {
+        source flow/corner_libs.tcl
+        puts "DRIVE SESSION"
+        foreach lef [concat $kit_lefs $dir/rkm_mover.lef] {
+            read_lef $lef
+        }
+        read_liberty -max $late_file
+        read_liberty -min $early_file
+        read_verilog $wrapper_file
+        link_design rkm_chip
+        read_sdc $drivers_sdc
+        create_clock -name drive -period 1000
+        set_input_delay 0 -clock drive [all_inputs]
+        sta::find_timing_paths -unconstrained -path_delay min
+
+        # Arrival at the block's pin on each port's net, which the port's
+        # own vertex does not carry past the input delay
+        foreach port [all_inputs] {
+            set pin [get_pins -of_objects [get_nets [get_full_name $port]]]
+            set vertex [lindex [$pin vertices] 0]
+            set delays {}
+            foreach rf {rise fall} {
+                set paths [$vertex path_iterator $rf min]
+                set delay ""
+                while {[$paths has_next]} {
+                    set value [sta::time_sta_ui [[$paths next] arrival]]
+                    set delay [expr {$delay eq "" ? $value : min($delay, $value)}]
+                }
+                $paths finish
+                lappend delays $delay
+            }
+            puts [list DRIVE [get_full_name $port] {*}$delays]
+        }
+    }
+    set session_channel [file tempfile session_file .tcl]
+    foreach name {corner dir kit_lefs late_file early_file wrapper_file drivers_sdc} {
+        puts $session_channel [list set $name [set $name]]
+    }
+    puts $session_channel $drive_session
+    close $session_channel
+    set status [catch {exec openroad -exit -no_init -threads [thread_count] $session_file 2>@1} output]
+    file delete $session_file
+    set drive_output [lindex [regexp -inline {DRIVE SESSION\n(.*)$} $output] 1]
+    set messages [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-\d+\].*$} $drive_output]
+    if {$status} {
+        lappend messages "stopped: [lrange [split $output \n] end-2 end]"
+    }
+    array set lumped_drive {}
+    foreach line [split $drive_output \n] {
+        if {[string match "DRIVE *" $line] && [llength $line] == 4 && [string is double -strict [lindex $line 2]] \
+                && [string is double -strict [lindex $line 3]]} {
+            set lumped_drive([lindex $line 1]|rise) [lindex $line 2]
+            set lumped_drive([lindex $line 1]|fall) [lindex $line 3]
+        }
+    }
+    set inputs_driven [llength [all_inputs -no_clocks]]
+    set drive_missing {}
+    foreach port [all_inputs -no_clocks] {
+        if {![info exists lumped_drive([get_full_name $port]|rise)]} {
+            lappend drive_missing [get_full_name $port]
+        }
+    }
+    verdict "$corner lumped drive session" [expr {![llength $drive_missing] && ![llength $messages]}] \
+        "[expr {$inputs_driven - [llength $drive_missing]}] of $inputs_driven inputs timed, missing: [lrange $drive_missing 0 4], [llength $messages] messages [lrange $messages 0 2]"
+
     # The reset inputs are timed against a maximum delay without clock
     # latency, which the views' setup arcs, holding the latency, cannot
     # give, so their setup is listed apart
@@ -638,8 +707,21 @@ if {$mode eq "func"} {
         set latency [expr {[ps [$path_end target_clk_delay]] - $clock_driver}]
         set delay [expr {[ps [$path_end data_arrival_time]] - $start - $data_driver}]
         set clock [get_name [[$path_end target_clk_edge] clock]]
-        set inside($name) [list $clock $latency $delay $endpoint]
+
+        # Lumped term: the views' driver delay into the pin's capacitance
+        # less flat timing's delay to the first pin past the port beyond its
+        # ideal arrival, for each edge at the port
+        set lumped 0.0
+        foreach rf {rise fall} {
+            if {![info exists lumped_drive($name|$rf)]} {
+                continue
+            }
+            set flat_drive [expr {[pin_arrival $data_sink $rf min] - $start - $ideal_arrival([get_full_name $data_sink])}]
+            set lumped [expr {max($lumped, $lumped_drive($name|$rf) - $flat_drive)}]
+        }
+        set inside($name) [list $clock $latency $delay $endpoint $lumped]
         keep_extreme edge_delay $clock [expr {$latency - $ideal_latency($endpoint)}] $name max
+        keep_extreme lumped_most $clock $lumped $name max
     }
 
     # Margins go to the chip rounded up to 0.01 ps
@@ -649,18 +731,18 @@ if {$mode eq "func"} {
 
     # The edge term of a clock is its largest over the inputs' registers
     foreach name [array names inside] {
-        lassign $inside($name) clock latency delay
+        lassign $inside($name) clock latency delay - lumped
         set edge_term [lindex $edge_delay($clock) 0]
-        set hold_margin($name|none) [round_up $edge_term]
-        set hold_margin($name|derated) [round_up [expr {$edge_term + ($derate(late) - 1) * $latency + (1 - $derate(early)) * $delay}]]
+        set hold_margin($name|none) [round_up [expr {$edge_term + $lumped}]]
+        set hold_margin($name|derated) [round_up [expr {$edge_term + $lumped + ($derate(late) - 1) * $latency + (1 - $derate(early)) * $delay}]]
         foreach state {none derated} {
             keep_extreme largest $clock|$state $hold_margin($name|$state) $name max
             keep_extreme largest all|$state $hold_margin($name|$state) $name max
         }
     }
     set margin_clocks [lsort [array names edge_delay]]
-    set details [lmap clock $margin_clocks {format "%s edge %.3f ps (%s), largest %.2f ps derated (%s)" \
-        $clock {*}$edge_delay($clock) {*}$largest($clock|derated)}]
+    set details [lmap clock $margin_clocks {format "%s edge %.3f ps (%s), lumped up to %.3f ps (%s), largest %.2f ps, %.2f ps derated (%s)" \
+        $clock {*}$edge_delay($clock) {*}$lumped_most($clock) [lindex $largest($clock|none) 0] {*}$largest($clock|derated)}]
     verdict "$corner hold margins" [expr {[array size inside] && ![llength $unmeasured]}] \
         "[array size inside] inputs, [join $details {; }], inputs without the ideal timing of their path: [lrange $unmeasured 0 4]"
 
@@ -845,9 +927,9 @@ if {$mode eq "func"} {
             "#" \
             "# Hold slack at an input from the early view may exceed flat timing by" \
             "# its margin, in ps, with the SDC's driving cells. On the input's worst" \
-            "# hold path, margin = edge + (late - 1) * latency + (1 - early) * delay," \
-            "# and the edge alone without derates. The chip adds its clock's margin to" \
-            "# the hold uncertainty of the instance's clock pin." \
+            "# hold path, margin = edge + lumped + (late - 1) * latency" \
+            "# + (1 - early) * delay, and edge + lumped without derates. The chip adds" \
+            "# its clock's margin to the hold uncertainty of the instance's clock pin." \
             "" \
             [format "%-12s %s" corner $corner] \
             [format "%-12s early %.4f, late %.4f" derates $derate(early) $derate(late)] \
@@ -858,10 +940,10 @@ if {$mode eq "func"} {
                 [lindex $largest($clock|none) 0] [lindex $largest($clock|derated) 0]]
         }
         lappend lines [format "%-12s %8s %8.2f %16.2f" all "" [lindex $largest(all|none) 0] [lindex $largest(all|derated) 0]] ""
-        lappend lines [format "%-24s %-12s %8s %8s %8s %16s  %s" port clock latency delay margin margin_derated endpoint]
+        lappend lines [format "%-24s %-12s %8s %8s %8s %8s %16s  %s" port clock latency delay lumped margin margin_derated endpoint]
         foreach name [lsort -dictionary [array names inside]] {
-            lassign $inside($name) clock latency delay endpoint
-            lappend lines [format "%-24s %-12s %8.2f %8.2f %8.2f %16.2f  %s" $name $clock $latency $delay \
+            lassign $inside($name) clock latency delay endpoint lumped
+            lappend lines [format "%-24s %-12s %8.2f %8.2f %8.2f %8.2f %16.2f  %s" $name $clock $latency $delay $lumped \
                 $hold_margin($name|none) $hold_margin($name|derated) $endpoint]
         }
         set channel [open $margin_file w]
