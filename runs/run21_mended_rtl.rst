@@ -146,11 +146,76 @@ could not run without the views, and ``check-faults`` failed on the bad
 utilization case, whose edit no longer applies. The design is therefore
 not signed off.
 
-4 Not run
+4 Own checks mended, sign-off again
+===================================
+
+The four own checks failed on scripts that had not followed the layout.
+The design, the flow and the sign-off configuration were left as they
+were, and the layout is run 21's.
+
+=====================  ==============================================  ===========================================
+Check                  Cause                                           Mend
+=====================  ==============================================  ===========================================
+``final-scan-sim``     The 166 spare SDFH flip-flops, tied off and     Flip-flops named with the spare prefix are
+                       in no chain, counted against the chain list.    left out of the netlist's count.
+``handoff``            ``scan_out[7]`` is driven by a stronger         Each output is timed at its own tables'
+                       buffer, whose tables run from 23.04 to          points, with the unloaded port first.
+                       737.28 fF, against 2.88 to 92.16 fF for the
+                       other 183 outputs.
+``handoff-check``      Run on the mended views, it failed at FF on     A lumped-load term joins the margin, timed
+                       ``key_last``: the models gave it 2.01 ps more   in a session of the models alone
+                       hold slack than flat timing, against a margin   (integration notes, section 2).
+                       of 1.65 ps.
+``check-faults``       The bad utilization case removed every third    The case leaves the fixed (dont-touch)
+                       two-level gate, and the spares' gates cannot    cells in place.
+                       be removed.
+=====================  ==============================================  ===========================================
+
+``key_last``'s input buffer is placed 77 um from its pin, behind 16.3 fF
+of wire. The models lump the pin's 16.9 fF on the chip's driver and give
+it 11.74 ps of delay on a rising edge, where flat timing gives 8.40 ps
+beyond the wire's ideal delay to the buffer. The margin had no term for
+that, because every earlier layout kept the data inputs' buffers near their
+pins. With the term, the largest margins at FF are 5.05 ps on ``clk_core``
+and 2.08 ps on ``clk_fabric`` (1.65 and 2.00 ps before), and at SS 10.84 ps
+and 5.68 ps (6.62 and 5.47 ps before)::
+
+   FAIL  FF chip key_last       hold slack: views 36.81 ps, netlist 34.80 ps, more than 1.65 ps above
+   pass  FF lumped drive session 277 of 277 inputs timed, missing: , 0 messages
+   pass  FF hold margins        265 inputs, clk_core edge 1.644 ps (key_data[62]), lumped up to 3.405 ps (key_last), largest 5.05 ps, 14.22 ps derated (key_last); ...
+   pass  FF chip hold           views less netlist: 0 ports above their margin (inputs) or 1.0 ps (outputs); ... closest to its margin ahb_haddr[11], +0.43 ps, margin 2.05 ps
+
+The drive session was seen failing once, in its first form, which read
+the arrival at the port's own vertex and timed no input ("0 of 277 inputs
+timed"). The eleven damaged copies of the views still make the check fail,
+the hold arc of ``key_last`` 5 ps small at FF among them.
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` then ran on a clone of
+``d30361f`` with a copy of run 21's build folder, in which no flow stage
+ran again. The clone was moved forward to ``6642404``, which changes only
+the hand-off check and documents, while the sign-off command ran and before
+the own checks began, so every own check ran at ``6642404``. The run took
+241 minutes, beside the landing test from 18:06. Sign-off gave the same
+result and wrote the same ``runs/signoff.csv`` as the first time, and every
+own check passed::
+
+   SIGNOFF PASS rkm_mover: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   scan_shift_sim: chains [895, 895, 894, 894, 894, 894, 894, 894], 7154 flops and 166 spares, lockup latches in chains [7]
+   HANDOFF LIB FF rkm_mover_ff.lib: 736 output tables of 184 pins timed again at 7 loads, unloaded ports within 0.000 ps of the model
+   HOLD MARGINS rkm_mover_ff_hold_margins.txt: largest 5.05 ps, 14.22 ps derated
+   25 passed, 0 failed, 0 skipped
+   11 passed, 0 failed
+
+The last two lines are ``check-faults`` and the damaged views of
+``handoff-check``. The swapped scan links and the unreset control register
+made their simulations fail, and the hold stage refused its repair at the
+500 ps setup margin, as they must.
+
+5 Not run
 =========
 
-The landing test (``make ci``) was not run whole on the final commit. Its
-sign-off groups ran within this run's sign-off, and the placement check,
-the floorplan check, the early sign-off, ``crossings`` and ``structure``
-passed on this run's placed database. No release run was made, and
-``make hold-estimate`` was not run.
+The landing test (``.ci/run`` with an empty home folder) passed on a clean
+checkout of ``6642404`` in 67 minutes. No release run was made, and
+``make hold-estimate`` was not run. The design was not laid out again after
+the own checks were mended, since none of them changed the design, and
+``key_last``'s input buffer stays 77 um from its pin.

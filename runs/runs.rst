@@ -39,6 +39,7 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 20   GDS, spare cells, ECO stopped     +7.2 (4)     0          +9.4 (6)   0         0             8,533  run20_spares.rst
 20b  ECO and sign-off on run 20        +9.1 (7)     0          +6.9 (7)   not run   0             8,392  run20_spares.rst
 21   make eco, sign-off, mended RTL    +19.9 (4)    0          +6.4 (6)   0         0             8,554  run21_mended_rtl.rst
+21b  sign-off of run 21, own checks    +22.5 (7)    0          +6.2 (7)   not run   0             8,414  run21_mended_rtl.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -63,6 +64,8 @@ databases equal run 18's byte for byte.
 (7) Sign-off's figures at SS and FF on the final database. Area from sign-off,
 the 178 um2 of spare cells included. Run 20's area at global route includes
 them too. Run 21's area at global route includes its 172 um2 of spare
-cells, and its figures come from the final report before the ECO.
+cells, and its figures come from the final report before the ECO. Run
+21b is run 21's layout signed off again after the own checks were mended,
+with sign-off's figures and its area, the 172 um2 of spare cells included.
 
 The sign-off run that decided something is recorded in mutants_baseline.rst.

@@ -19,29 +19,29 @@ Release 1.0's commit holds the design, its flow and its sign-off, but not the in
 
 ## Targets and results
 
-The targets of the specification are listed below against release 1.0 (run 15) and release 1.1 (closure run 18, whose databases and figures the release run 19 repeated byte for byte).
+The targets of the specification are listed below against release 1.0 (run 15), release 1.1 (closure run 18, whose databases and figures the release run 19 repeated byte for byte) and main at the mended RTL (flow run 21 and its sign-off at commit `6642404`).
 
-| Target | Limit | 1.0, run 15 | 1.1, runs 18 and 19 |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps | met, worst setup slack +13.4 ps (`key_valid` to `u_keys.staging`), also at TT and FF |
-| Fabric clock | 2.5 ns | met at every corner | met at every corner |
-| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold met at FF | setup +4.66 ns at SS, hold +6.6 ps at FF |
-| Hold at FF | 0 | +5.4 ps | +6.6 ps in both modes (`u_keys` to `u_forward`) |
-| Slew, capacitance, fanout | Liberty's | met after the ECO (4 cells, 12 nets routed again) | met; the ECO had no slew or load to repair and buffered 2 hold endpoints (4 nets routed again) |
-| Port budgets, drivers, loads, derates | specification's | met in both modes | met in both modes |
-| Cycles per data unit, steady state | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | 4,128 |
-| Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | 5 cycles |
-| Scan chains | 8, within 5% | 8 chains of 894 flip-flops, shifted in simulation of the final netlist | 8 chains of 894 flip-flops, ordered by clock leaf, shifted in simulation of the final netlist |
-| Outline | 1.25:1, 53% of the core less the keep-out, die at most 35,030 um2 | die 209.25 x 167.40 um (35,028 um2), 52.5% at placement | same outline and placement |
-| South-east keep-out | no cells, macros or M1 to M3 | clean on the placed and routed design | clean on the placed and routed design |
-| Pin edges, macro orientation, signal layers | specification's | clean, signals on M2 to M7 | clean, signals on M2 to M7 |
-| SLVT share | at most 28% of instances | 0.16% | 0.17% |
-| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% of 0.70 V | VDD 1.57%, VSS 1.77% of 0.70 V |
-| DRC and LVS | no class of error beyond a stock block's | both pass | both pass |
-| 256x128 instances | none | none in any netlist or database | none in any netlist or database |
-| Synthesized cells | at most 80,000 | 65,853 | 65,853 |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.81% | lines 100%, branches 99.81% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control | 100% of 30, 95% of 20 in control |
+| Target | Limit | 1.0, run 15 | 1.1, runs 18 and 19 | Main, run 21 |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps | met, worst setup slack +13.4 ps (`key_valid` to `u_keys.staging`), also at TT and FF | met, worst setup slack +22.5 ps (`pg_axis_tready` to `u_tx`), also at TT and FF |
+| Fabric clock | 2.5 ns | met at every corner | met at every corner | met at every corner |
+| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold met at FF | setup +4.66 ns at SS, hold +6.6 ps at FF | setup +4.64 ns at SS, hold +6.2 ps at FF |
+| Hold at FF | 0 | +5.4 ps | +6.6 ps in both modes (`u_keys` to `u_forward`) | +6.2 ps in both modes |
+| Slew, capacitance, fanout | Liberty's | met after the ECO (4 cells, 12 nets routed again) | met; the ECO had no slew or load to repair and buffered 2 hold endpoints (4 nets routed again) | met; the ECO buffered one net for slew and one hold endpoint |
+| Port budgets, drivers, loads, derates | specification's | met in both modes | met in both modes | met in both modes |
+| Cycles per data unit, steady state | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | 4,128 | 4,128 |
+| Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | 5 cycles | 5 cycles |
+| Scan chains | 8, within 5% | 8 chains of 894 flip-flops, shifted in simulation of the final netlist | 8 chains of 894 flip-flops, ordered by clock leaf, shifted in simulation of the final netlist | 8 chains of 894 or 895 flip-flops, ordered by clock leaf, shifted in simulation of the final netlist |
+| Outline | 1.25:1, 53% of the core less the keep-out, die at most 35,030 um2 | die 209.25 x 167.40 um (35,028 um2), 52.5% at placement | same outline and placement | same outline and floorplan, 83 spare groups added after global placement |
+| South-east keep-out | no cells, macros or M1 to M3 | clean on the placed and routed design | clean on the placed and routed design | clean on the placed and routed design |
+| Pin edges, macro orientation, signal layers | specification's | clean, signals on M2 to M7 | clean, signals on M2 to M7 | clean, signals on M2 to M7 |
+| SLVT share | at most 28% of instances | 0.16% | 0.17% | 0.14% |
+| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% of 0.70 V | VDD 1.57%, VSS 1.77% of 0.70 V | VDD 1.74%, VSS 1.37% of 0.70 V |
+| DRC and LVS | no class of error beyond a stock block's | both pass | both pass | both pass |
+| 256x128 instances | none | none in any netlist or database | none in any netlist or database | none in any netlist or database |
+| Synthesized cells | at most 80,000 | 65,853 | 65,853 | 64,714 |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.81% | lines 100%, branches 99.81% | lines 100%, branches 99.81% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control | 100% of 30, 95% of 20 in control | 100% of 30, 95% of 20 in control |
 
 Release 1.1 set its own goals against release 1.0. They are listed below with the figures of the closure run and the release run, which are equal.
 
@@ -67,6 +67,7 @@ Main also holds what was built towards release 1.2. None of it has been released
 
 - Spare cells: groups of 16 cells (83 groups and 171.8 um2 in run 21), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11). `make spare-check` measures them on the final database, and `make handoff` lists them.
 - Early Liberty models: `rkm_mover_ss_early.lib` and `rkm_mover_ff_early.lib` beside the late ones, read with `read_liberty -min` for hold, and the chip's hold margin at each input derived from the block's own timing (integration notes, section 2).
+- The inputs' hold margins for timing with the Liberty views include the extra delay that the views give a chip driver by lumping the pin's capacitance on it (integration notes, section 2), and each output's model tables are timed at their own points.
 - The hold stage after routing times setup at SS on what it buffers and stops the build where a buffered path would fall below 5 ps of setup (specification, section 11.8).
 - The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access, and a pass that leaves a violation with no net to take up is followed by one whose router runs into its stubborn tiles (specification, section 11.8).
 
@@ -74,15 +75,9 @@ Not built are the metal-only ECO stage with its trial of at least 40 spares and 
 
 ## Status
 
-Main at the mended RTL is **not signed off**. Flow run 21 laid out commit `c372e5c` (runs/run21_mended_rtl.rst), and `make signoff SIGNOFF_ARGS=--record` on the same build at commit `8e9c4c9` gave SIGNOFF PASS with 28 checks passed (antenna, rebuilt, levels, faults and record not applicable) and wrote runs/signoff.csv anew. Four of the project's own checks failed in that run and have not been mended:
+Main at the mended RTL is **signed off** and not released. Flow run 21 laid out commit `c372e5c` (runs/run21_mended_rtl.rst). `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on that build, started at commit `d30361f` and moved to `6642404` before its own checks began, gave SIGNOFF PASS with 28 checks passed (antenna, rebuilt, levels, faults and record not applicable), wrote runs/signoff.csv with the same figures as before, and every own check passed, the hand-off views and their read-back included. Four own checks had failed in the first sign-off of run 21 on scripts that had not followed the new layout (the spare flip-flops in the scan simulation's count, an output whose model tables have other points, the bad utilization case, and the inputs' hold margins). The scripts were mended and the design was left as it was.
 
-- `final-scan-sim` counts 7,320 scan flip-flops in the final netlist against 7,154 in the chain list. The 166 spare flip-flops are not left out of its count.
-- `handoff` stopped on the SS Liberty view ("the output tables of build/handoff/rkm_mover_ss.lib have different points"), so `handoff-check` could not run.
-- `check-faults` found that the bad utilization case of the floorplan check no longer applies its edit.
-
-The other own checks of that run passed. Release 1.1 (`d705772`) therefore stays the released hand-off.
-
-Release 1.1 (`d705772`, release run 19, runs/run19_release.rst) and release 1.0 (`cae234b`) stay buildable from their commits. Both hold the RTL defects above.
+Release 1.1 (`d705772`, release run 19, runs/run19_release.rst) stays the latest release, and it and release 1.0 (`cae234b`) stay buildable from their commits. Both hold the RTL defects above. No release run has been made of main.
 
 The items below are known and open.
 
@@ -94,8 +89,8 @@ The items below are known and open.
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
 - Two control mutants survive the mutants check. The response load condition in `rkm_ahb_regs` cannot be shown by the testbench, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The reset value of `framing_error_before` in `rkm_tag_unit` stuck at 1 changes nothing at the ports, because the only term that reads it also needs an outstanding purge, and none can be accepted before the sweep after the reset ends. That argument has not been proved by a tool.
 - A `CTRL` write whose address phase is taken at the first clk_fabric edge after `rst_fabric_n` falls loads `CTRL.enable` at the next edge from data that the reset master no longer drives, one edge before the reset clears it. The core could see that level for about three clk_core cycles. This was found by reading the RTL and has not been tested or mended.
-- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and writes it beside the views. The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
-- The landing test takes 26 to 34 minutes, over the 20-minute aim (see below).
+- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, and they lump each input's capacitance on the chip's driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and the drivers' delay into the lumped loads, and writes it beside the views. On run 21 the largest margin at FF without derates is 5.05 ps on `clk_core`, 3.41 ps of it from `key_last`, whose input buffer is placed 77 um from its pin. The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
+- The landing test takes 26 to 69 minutes, over the 20-minute aim (see below). `.ci/run` with an empty home folder passed on commit `6642404` in 67 minutes, beside the own checks of run 21's second sign-off.
 
 RTL freeze is declared at commit `c372e5c`, the last commit that changed `rtl/`.
 
