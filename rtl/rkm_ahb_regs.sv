@@ -241,13 +241,16 @@ module rkm_ahb_regs (
     end
   end
 
-  // CTRL and STATUS
+  // CTRL and STATUS. A write whose data phase comes after rst_fabric_n
+  // has fallen is dropped, because the reset master may no longer drive
+  // its data. The early reset arrives off the clock, and enable reaches
+  // the core only through its synchronizer.
   always_ff @(posedge clk_fabric) begin
     if (rst_fabric) begin
       enable <= 1'b0;
     end else if (core_reset_event) begin
       enable <= 1'b0;
-    end else if (state == LOCAL && write_ctrl) begin
+    end else if (state == LOCAL && write_ctrl && !rst_fabric_early) begin
       enable <= ahb_hwdata[0];
     end
   end
@@ -257,7 +260,7 @@ module rkm_ahb_regs (
       core_reset_seen <= 1'b0;
     end else if (core_reset_event) begin
       core_reset_seen <= 1'b1;
-    end else if (state == LOCAL && write_status && ahb_hwdata[0]) begin
+    end else if (state == LOCAL && write_status && ahb_hwdata[0] && !rst_fabric_early) begin
       core_reset_seen <= 1'b0;
     end
   end

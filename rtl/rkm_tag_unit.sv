@@ -357,8 +357,8 @@ module rkm_tag_unit (
 
   // A granted check belongs to the purge outstanding at its grant. The
   // purge can end by a cancel or an acknowledgement while the check is
-  // still reading, and a new purge can be accepted behind it, so the
-  // check completes nothing once its own purge has ended.
+  // still reading, and a new purge can be accepted behind it, so once its
+  // own purge has ended the check neither completes nor disarms anything.
   always_ff @(posedge clk) begin
     if (rst) begin
       purge_check_live <= 1'b0;
@@ -407,7 +407,7 @@ module rkm_tag_unit (
 
       if (purge_accept) begin
         purge_check_pending <= 1'b1;
-      end else if ((op_read && op_purge) || purge_end) begin
+      end else if ((op_read && op_purge && purge_check_live) || purge_end) begin
         purge_check_pending <= 1'b0;
       end else if (purge_recheck) begin
         purge_check_pending <= 1'b1;
