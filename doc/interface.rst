@@ -784,7 +784,9 @@ through the table arbiter, so it is ordered with the checks. When a check
 and a cancel are both waiting, the check goes first.
 
 A purge ends exactly once, by its acknowledgement or by a cancel, and
-``purge_done_valid`` is never high while no purge is outstanding.
+``purge_done_valid`` is never high while no purge is outstanding. A purge
+accepted right after another has ended is checked and acknowledged within
+the bounds above, whatever state the ended purge's check was in.
 
 A core reset ends an outstanding purge without an acknowledgement. The
 requester sends it again once ``purge_ready`` is high.
@@ -1148,7 +1150,7 @@ table are not affected.
 
 A core access in flight either takes effect completely or not at all. An
 access whose first data-phase edge comes after ``rst_fabric_n`` falls has no
-effect. A table write lands whole or not at all, with the data of its own
+effect, whether it goes to ``CTRL``, to ``STATUS`` or to the core. A table write lands whole or not at all, with the data of its own
 data phase, and the data of a read is lost. The
 first transfer after the reset is served normally. A transfer to ``CTRL`` or
 ``STATUS`` in the first cycle after the reset completes with no wait state.
@@ -1247,6 +1249,10 @@ one address or resource is listed below.
      - cancel against a passing check
      - the check goes first when both wait. A cancel after
        ``purge_done_valid`` has risen does nothing.
+   * - Purge
+     - check of an ended purge against the next purge
+     - the old check has no effect. The next purge is acknowledged within
+       120 edges of section 7.
    * - Key macros and flags
      - key write against a lookup
      - a write completing at or before edge 1 is seen. None completes at

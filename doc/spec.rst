@@ -421,9 +421,12 @@ two cycles.
 
 A purge check belongs to the purge that is outstanding at its grant. It
 completes that purge only while the purge is still outstanding and
-``purge_done_valid`` is low. A cancel or a taken acknowledgement ends the
-purge, drops a check that is still waiting, and leaves a check already
-granted without effect, so a purge ends exactly once.
+``purge_done_valid`` is low, and its read disarms the pending check only in
+that case. A cancel or a taken acknowledgement ends the purge, drops a check
+that is still waiting, and leaves a check already granted without effect, so
+a purge ends exactly once. A lookup can hold the read of such a check until
+after the next purge has been accepted, and the next purge's own check is
+then granted when the old one has written.
 
 The grant is decided from flip-flops alone and never looks at the read
 stream, because ``rd_axis_tvalid`` arrives late in the cycle. A header
@@ -577,9 +580,16 @@ Each domain has one ``rkm_reset_sync``. Its first two stages are asserted
 asynchronously and released synchronously. Two plain flip-flops follow, so
 the assertion also reaches the logic on a clock edge. The output is active
 high and is not scanned. The second asynchronous stage is also given out as
-an early reset. Only the fabric's request to the core reads it, so that no
-request starts once ``rst_fabric_n`` has fallen. That register feeds nothing
-but the core's synchronizer, which absorbs a transition off the clock. Every other flip-flop has a synchronous active-high
+an early reset. The fabric's request to the core and the ``CTRL`` and
+``STATUS`` writes read it, so that no request starts and neither register
+takes write data once ``rst_fabric_n`` has fallen. A transition off the
+clock is harmless there. The request and the enable bit reach the core only
+through its synchronizers, and a read of ``CTRL`` or ``STATUS`` in that
+window answers a master that is itself in reset, before the internal reset
+clears both registers. The request's write data is taken at the first
+data-phase edge without the early reset, so that it always belongs to any
+request that the same edge starts.
+Every other flip-flop has a synchronous active-high
 reset from its own domain's synchronizer, because ASAP7 has no scan
 flip-flop with an asynchronous reset. The engine clock gates are enabled
 during reset, so the engines are reset as well.
@@ -609,8 +619,9 @@ A fabric reset alone clears the enable bit and the fabric status. The core
 stops accepting headers once the cleared enable has crossed and finishes the
 units in flight. A register access in flight either takes effect completely
 or not at all. Its write data is taken once, at the first data-phase edge,
-while the master still drives it, and no request starts once the reset input
-has fallen (section 8.1). A request raised before then reads registers that
+while the master still drives it. No request starts, and neither ``CTRL``
+nor ``STATUS`` takes write data, once the reset input has fallen (section
+8.1). A request raised before then reads registers that
 nothing changes until the core has acknowledged it. A reset of
 both domains combines the two. The interface specification gives the port
 behaviour in each case.
