@@ -2529,6 +2529,124 @@ module rkm_mover_tb;
     end
   endtask
 
+  // Cancel launched `lead` cycles before a purge of the unpinned tag
+  // `first` is raised, with `second` held valid behind it and a header
+  // offered to be taken `offset` edges after the first acceptance. The
+  // edges of the cancel's effect and of the header, counted from that
+  // acceptance, are given back (99: not seen).
+  task automatic cancel_header_race(input int first, input int second, input logic [127:0] header,
+                                    input int lead, input int offset, output int cancel,
+                                    output int taken);
+    int     index;
+    int     resets;
+    bit     acked;
+    bit     aborted;
+    longint launch;
+    longint accepted;
+    longint behind;
+    string  what;
+    what   = $sformatf("cancel next to the purge of tag %0d, lead %0d, header offset %0d", first,
+                       lead, offset);
+    cancel = 99;
+    taken  = 99;
+    index  = -1;
+    wait_stream_idle();
+    ledger_open(what, -1);
+    @(posedge clk_core);
+    launch   = core_edge;
+    accepted = launch + lead + 1;
+    fork
+      ahb_write(A_PURGE_CANCEL, 32'h1);
+      begin
+        while (core_edge < launch + lead)
+          @(posedge clk_core);
+        purge_valid <= 1'b1;
+        purge_tag   <= first[7:0];
+        @(posedge clk_core);
+        if (!purge_ready)
+          fail($sformatf("%s: purge not accepted at once", what));
+        purge_tag <= second[7:0];
+
+        // First purge ends by its acknowledgement or by the cancel
+        do begin
+          acked = purge_done_valid && purge_done_ready_pin;
+          @(posedge clk_core);
+        end while (!purge_ready);
+        if (!acked)
+          cancel = int'(core_edge - 1 - accepted);
+        behind = core_edge;
+        purge_valid <= 1'b0;
+
+        // Second purge acknowledged within 120 edges of its acceptance
+        do
+          @(posedge clk_core);
+        while (!purge_done_valid && !purge_ready && core_edge <= behind + 120);
+        if (purge_done_valid) begin
+          if (int'(purge_done_tag) != second)
+            fail($sformatf("%s: acknowledgement of tag %0d, expected tag %0d", what, purge_done_tag,
+                           second));
+        end else if (purge_ready && cancel == 99) begin
+          cancel = int'(core_edge - 1 - accepted);
+        end else begin
+          fail($sformatf("%s: purge of tag %0d accepted at edge %0d not acknowledged within 120 edges (cancel at %0d, header at %0d, counted from the purge of tag %0d)",
+                         what, second, behind, cancel, taken, first));
+        end
+      end
+      begin
+        while (core_edge < launch + lead + offset)
+          @(posedge clk_core);
+        rd_busy = 1;
+        resets  = core_resets;
+        unit_header(0, header, UNIT_BEATS, 0, resets, index, aborted);
+        if (!aborted) begin
+          taken = int'(units[index].accept_edge - accepted);
+          unit_body(index, resets, aborted);
+        end
+        rd_busy = 0;
+      end
+    join
+
+    // A purge left waiting is cancelled so that the sweep goes on
+    if (!purge_ready && !purge_done_valid)
+      ahb_write(A_PURGE_CANCEL, 32'h1);
+    core_cycles(10);
+    ledger_close(2);
+    note($sformatf("%s: cancel at %0d, header at %0d", what, cancel, taken));
+  endtask
+
+  // Cancel swept across the acceptance of a purge of an unpinned tag, a
+  // header dropped at its start taken around the cancel's effect, and a
+  // purge of a second unpinned tag held valid behind the first
+  task automatic cancel_header_races(input int latency);
+    int           first;
+    int           second;
+    int           dropped;
+    int           cancel;
+    int           taken;
+    int           hits;
+    logic [127:0] header;
+    first   = free_tag(50, 0);
+    second  = free_tag(60, 0);
+    dropped = free_tag(80, 0);
+    header  = header_with(record_header(0), dropped, 'h081, 0, 0);
+    pin_repair(first, 0);
+    pin_repair(second, 0);
+    program_table_entry(dropped, entry_of('h080, record_destination(0), record_source(0)));
+    ahb_write(A_CORE_STATUS, 32'h1 << S_FRAMING);
+    purged_expected    = counter_model[C_PURGED];
+    cancelled_expected = counter_model[C_CANCELLED];
+    hits = 0;
+    for (int lead = latency - 4; lead <= latency - 1; lead++) begin
+      for (int offset = -1; offset <= 2; offset++) begin
+        cancel_header_race(first, second, header, lead, offset, cancel, taken);
+        if (cancel == 1 && taken == 1)
+          hits++;
+      end
+    end
+    if (hits == 0)
+      fail("cancel and header sweep: no cancel took effect at the edge after the purge acceptance with the header taken at that edge");
+  endtask
+
   // Purge ends against cancels, unpins and the framing clear
   task automatic purge_races();
     int tag;
@@ -2544,6 +2662,7 @@ module rkm_mover_tb;
     purge_unpin_races(2, header_with(record_header(2), tag, record_generation(2) ^ 12'h0F0, 1, 1),
                       tag, barred, latency, -6, 1, "cancel next to the unpin of a dropped unit");
     purge_framing_races(free_tag(70, 0));
+    cancel_header_races(latency);
     finish_checks("purge races");
   endtask
 
@@ -3135,6 +3254,92 @@ module rkm_mover_tb;
     set_enable(1);
   endtask
 
+  // Write of zero to CTRL, with enable clear and a header waiting, cut by
+  // a minimum-length fabric reset that falls in the cycle before its
+  // address phase (position -1) or in its data phase (0). The master is
+  // reset with the block and drops its write data at once for `stray`.
+  task automatic ctrl_write_cut(input int position, input logic [31:0] stray);
+    int    accepted;
+    int    sent;
+    bit    stop;
+    bit    seen;
+    string where;
+    string what;
+    if (position < 0)
+      where = "in the cycle before its address phase";
+    else
+      where = "in its data phase";
+    what     = $sformatf("CTRL write of 0 cut by a fabric reset %s (stray data %h)", where, stray);
+    accepted = unit_count;
+    sent     = units_out;
+    stop     = 0;
+    seen     = 0;
+    if (!rd_header_due || rd_axis_tready)
+      fail($sformatf("%s: no header waiting before the write", what));
+    ahb_acquire();
+    @(posedge clk_fabric);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= A_CTRL;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize  <= SIZE_WORD;
+    fork
+      begin
+        if (position >= 0)
+          @(posedge clk_fabric);
+        #(fabric_period_ns * 0.3);
+        fabric_reset_now(FABRIC_RESET_MIN);
+        fabric_cycles(4);
+        stop = 1;
+      end
+      begin
+        @(posedge clk_fabric);
+        if (!ahb_hready)
+          fail($sformatf("%s: address phase not taken", what));
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= rst_fabric_n ? 32'h0 : stray;
+        wait (!rst_fabric_n);
+        ahb_hwdata <= stray;
+      end
+
+      // Read and program streams stay still
+      while (!stop) begin
+        @(posedge clk_core);
+        if (rd_axis_tvalid_pin && rd_axis_tready && !seen) begin
+          fail($sformatf("%s: header taken at core edge %0d though CTRL.enable was never set", what,
+                         core_edge));
+          seen = 1;
+        end
+        if (pg_axis_tvalid && !seen) begin
+          fail($sformatf("%s: program stream beat with no unit accepted", what));
+          seen = 1;
+        end
+      end
+    join
+    ahb_busy = 0;
+    if (unit_count != accepted || units_out != sent)
+      fail($sformatf("%s: %0d units accepted and %0d sent during the reset", what,
+                     unit_count - accepted, units_out - sent));
+    ahb_expect(A_CTRL, 32'h0, 32'hFFFF_FFFF, {what, ", CTRL"});
+  endtask
+
+  // Both cuts with a header kept waiting. A unit taken by mistake is let
+  // out and its header offered again, so that each cut starts alike.
+  task automatic ctrl_write_cuts();
+    set_enable(0);
+    core_cycles(10);
+    for (int position = -1; position <= 0; position++) begin
+      if (!rd_header_due) begin
+        wait_outputs("CTRL write cuts", 3 * UNIT_CYCLES);
+        queue_record(0);
+      end
+      core_cycles(20);
+      ctrl_write_cut(position, position < 0 ? 32'habca_0b87 : random_word() | 32'h1);
+    end
+    set_enable(1);
+  endtask
+
   task automatic test_reset_fabric();
     int          previous;
     logic [31:0] data;
@@ -3181,6 +3386,7 @@ module rkm_mover_tb;
     finish_checks("reset_fabric");
     table_write_cuts(free_tag(90, 0));
     pin_repair_cuts(free_tag(100, 0));
+    ctrl_write_cuts();
     finish_checks("fabric reset against a core write");
   endtask
 
