@@ -134,6 +134,53 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------
+# Setup on the extracted wires
+# ----------------------------------------------------------------------
+
+# Detailed routing can cost a wide-fanout net more than the global route
+# estimated. On run 22 the key port's staging enable, 102 loads behind one
+# buffer, fell from +5.2 ps at global route to -5.3 ps extracted. Such
+# endpoints are mended here by resizing and buffering only, so that the
+# logic stays as frozen.
+set setup_margin  5
+set setup_rounds  2
+set setup_cells   0
+
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts "ECO setup round $round: worst setup slack [format %.2f $worst] ps"
+    if {$worst >= $setup_margin} {
+        break
+    }
+
+    remove_fillers
+    set before       [net_shapes]
+    set masters      [instance_masters]
+    set cells_before [llength [$block getInsts]]
+
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_last_gasp -verbose
+
+    set changed [eco_place $masters $before]
+    set added [expr {[llength [$block getInsts]] - $cells_before}]
+    puts "ECO setup round $round: $added cells added, [llength $changed] nets to route"
+    if {$changed eq {}} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        break
+    }
+    incr setup_cells $added
+    incr added_cells $added
+    incr rerouted_nets [llength [eco_route $changed setup_$round]]
+
+    load_extracted $spef $::env(CORNERS)
+    report_round "setup round $round"
+}
+puts "ECO setup result: $setup_cells cells added, worst setup slack\
+      [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+
+# ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 
