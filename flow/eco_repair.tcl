@@ -84,6 +84,35 @@ proc buffer_far_loads {} {
     puts "ECO: $buffers buffers beside drivers"
 }
 
+# One repair on the extracted wires: fillers out, the repair, the changed
+# cells placed and their nets routed again, then a new extraction. Returns
+# the cells added, or -1 where the repair changed no net.
+proc repair_round {title label repair} {
+    global block spef
+    remove_fillers
+    set before       [net_shapes]
+    set masters      [instance_masters]
+    set cells_before [llength [$block getInsts]]
+
+    set_dont_use $::env(DONT_USE_CELLS)
+    uplevel #0 $repair
+
+    set changed [eco_place $masters $before]
+    set added [expr {[llength [$block getInsts]] - $cells_before}]
+    puts "ECO $title: $added cells added, [llength $changed] nets to route"
+    if {$changed eq {}} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        return -1
+    }
+    incr ::added_cells $added
+    incr ::rerouted_nets [llength [eco_route $changed $label]]
+
+    load_extracted $spef $::env(CORNERS)
+    report_round $title
+    return $added
+}
+
 # ----------------------------------------------------------------------
 # Extracted starting point
 # ----------------------------------------------------------------------
@@ -103,34 +132,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
         break
     }
 
-    # ------------------------------------------------------------------
-    # Repair on the extracted wires
-    # ------------------------------------------------------------------
-
-    remove_fillers
-    set before       [net_shapes]
-    set masters      [instance_masters]
-    set cells_before [llength [$block getInsts]]
-
     # The margins catch nets just under a limit here that the final
     # extraction, which orders the new wires differently, puts just over it
-    set_dont_use $::env(DONT_USE_CELLS)
-    buffer_far_loads
-    repair_design -slew_margin 3 -cap_margin 3 -verbose
-
-    set changed [eco_place $masters $before]
-    set added [expr {[llength [$block getInsts]] - $cells_before}]
-    puts "ECO round $round: $added cells added, [llength $changed] nets to route"
-    if {$changed eq {}} {
-        filler_placement $::env(FILL_CELLS)
-        global_connect
+    set added [repair_round "round $round" $round {
+        buffer_far_loads
+        repair_design -slew_margin 3 -cap_margin 3 -verbose
+    }]
+    if {$added < 0} {
         break
     }
-    incr added_cells $added
-    incr rerouted_nets [llength [eco_route $changed $round]]
-
-    load_extracted $spef $::env(CORNERS)
-    report_round "round $round"
 }
 
 # ----------------------------------------------------------------------
@@ -153,29 +163,14 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
         break
     }
 
-    remove_fillers
-    set before       [net_shapes]
-    set masters      [instance_masters]
-    set cells_before [llength [$block getInsts]]
-
-    set_dont_use $::env(DONT_USE_CELLS)
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal -skip_last_gasp -verbose
-
-    set changed [eco_place $masters $before]
-    set added [expr {[llength [$block getInsts]] - $cells_before}]
-    puts "ECO setup round $round: $added cells added, [llength $changed] nets to route"
-    if {$changed eq {}} {
-        filler_placement $::env(FILL_CELLS)
-        global_connect
+    set added [repair_round "setup round $round" setup_$round {
+        repair_timing -setup -setup_margin $::setup_margin -repair_tns 0 -skip_pin_swap -skip_gate_cloning \
+            -skip_buffer_removal -skip_last_gasp -verbose
+    }]
+    if {$added < 0} {
         break
     }
     incr setup_cells $added
-    incr added_cells $added
-    incr rerouted_nets [llength [eco_route $changed setup_$round]]
-
-    load_extracted $spef $::env(CORNERS)
-    report_round "setup round $round"
 }
 puts "ECO setup result: $setup_cells cells added, worst setup slack\
       [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
