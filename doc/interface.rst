@@ -1150,10 +1150,11 @@ table are not affected.
 
 A core access in flight either takes effect completely or not at all. An
 access whose first data-phase edge comes after ``rst_fabric_n`` falls has no
-effect, whether it goes to ``CTRL``, to ``STATUS`` or to the core. A table write lands whole or not at all, with the data of its own
-data phase, and the data of a read is lost. The
-first transfer after the reset is served normally. A transfer to ``CTRL`` or
-``STATUS`` in the first cycle after the reset completes with no wait state.
+effect, whether it goes to ``CTRL``, to ``STATUS`` or to the core. A table
+write lands whole or not at all, with the data of its own data phase, and
+the data of a read is lost. The first transfer after the reset is served
+normally. A transfer to ``CTRL`` or ``STATUS`` in the first cycle after the
+reset completes with no wait state.
 A core access in the first cycle after the reset waits two ``clk_fabric``
 edges for the synchronizers and then proceeds. ``STATUS.core_reset_seen``
 stays 0 for a core that was running.

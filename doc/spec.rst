@@ -588,11 +588,10 @@ through its synchronizers, and a read of ``CTRL`` or ``STATUS`` in that
 window answers a master that is itself in reset, before the internal reset
 clears both registers. The request's write data is taken at the first
 data-phase edge without the early reset, so that it always belongs to any
-request that the same edge starts.
-Every other flip-flop has a synchronous active-high
-reset from its own domain's synchronizer, because ASAP7 has no scan
-flip-flop with an asynchronous reset. The engine clock gates are enabled
-during reset, so the engines are reset as well.
+request that the same edge starts. Every other flip-flop has a synchronous
+active-high reset from its own domain's synchronizer, because ASAP7 has no
+scan flip-flop with an asynchronous reset. The engine clock gates are
+enabled during reset, so the engines are reset as well.
 
 The internal reset is asserted at the second edge after the reset input
 falls and released at the fourth edge after it rises. A transition inside
@@ -621,10 +620,9 @@ units in flight. A register access in flight either takes effect completely
 or not at all. Its write data is taken once, at the first data-phase edge,
 while the master still drives it. No request starts, and neither ``CTRL``
 nor ``STATUS`` takes write data, once the reset input has fallen (section
-8.1). A request raised before then reads registers that
-nothing changes until the core has acknowledged it. A reset of
-both domains combines the two. The interface specification gives the port
-behaviour in each case.
+8.1). A request raised before then reads registers that nothing changes
+until the core has acknowledged it. A reset of both domains combines the
+two. The interface specification gives the port behaviour in each case.
 
 8.3 Minimum reset lengths
 -------------------------
@@ -1189,7 +1187,11 @@ extracted wires show and leave the rest of the layout as it is. The first
 repairs slew and capacitance at both corners. The global route's wire
 estimate is short on a few long nets, so their extracted load after
 detailed routing breaks the Liberty limits of the driver (320 ps of slew,
-and 23.04 fF at the output of an ``AOI21x1``). The second repairs hold at
+and 23.04 fF at the output of an ``AOI21x1``). It then repairs setup at
+both corners where the worst slack is below 5 ps, because the detailed route
+can also cost a wide net more delay than the global route estimated. On flow
+run 22 a BUFx10 with 102 loads on the key port's staging path lost about
+10 ps that way, and the path missed by 5.3 ps. The second repairs hold at
 FF to the margin of section 11.10 and must not take a path that it
 buffers below its setup margin at SS. Each round of either stage runs the
 following steps.
@@ -1203,6 +1205,9 @@ following steps.
    the loads more than 20 um away, and ``repair_design`` then runs with
    margins of 3% on slew and capacitance, so that nets just under a limit
    are buffered too, since the final extraction can put them just over it.
+   The first stage's setup rounds run ``repair_timing -setup`` with a
+   margin of 5 ps instead. It resizes and buffers, but swaps no pins,
+   clones no gates and removes no buffers.
    In the second stage ``repair_timing -hold`` buffers every endpoint
    below the margin. The stage stops the build instead when more than 40
    endpoints are below it.
@@ -1236,8 +1241,9 @@ following steps.
    passes at most are allowed.
 #. Fill cells are placed again, and the design is extracted once more.
 
-The first stage repeats while a violation is left, three rounds at most.
-The second runs once.
+The first stage repeats while a violation is left, three rounds at most,
+and then runs its setup rounds while the worst setup slack is below 5 ps,
+two at most. The second stage runs once.
 
 The router's own incremental repair was not kept for these stages. Given
 the whole routed database, the detailed router takes up every routed net
