@@ -163,8 +163,14 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
         break
     }
 
+    # repair_timing routes what it changes again with the global router,
+    # which crashes on the first resized cell (in GRT addDirtyNet) unless
+    # this session has a global route of its own
     set added [repair_round "setup round $round" setup_$round {
-        repair_timing -setup -setup_margin $::setup_margin -repair_tns 0 -skip_pin_swap -skip_gate_cloning \
+        source $::env(FASTROUTE_TCL)
+        source flow/route_layers.tcl
+        global_route -allow_congestion
+        repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal -skip_last_gasp -verbose
     }]
     if {$added < 0} {
