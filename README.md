@@ -57,11 +57,13 @@ The hold buffers fell by two thirds because the scan chains are now ordered by c
 
 ## Since release 1.1
 
-Release 1.1's RTL has three defects at the ports, which commit `c372e5c` mends (runs/run21_mended_rtl.rst).
+Release 1.1's RTL has five defects at the ports. Commit `c372e5c` mends the first three (runs/run21_mended_rtl.rst) and commit `2d82f0b` the last two (runs/run22_purge_ctrl.rst).
 
 - A purge check that was granted or armed while its purge ended, by a cancel or by a taken acknowledgement, raised `purge_done_valid` after the end. A requester could take it as the completion of the next purge, whose tag's count was never checked. A check now completes only the purge outstanding at its grant (specification, section 6).
 - A fabric reset that fell after a core write's address phase landed the write with data that the reset AHB master no longer drove, because the write data was loaded at every edge of the first data-phase state. It is now taken once, at the first data-phase edge.
 - A fabric reset that fell in the cycle before the address phase let the request to the core rise at the two edges before the internal reset. The request now stays low once `rst_fabric_n` has fallen (specification, sections 8.1 and 8.2).
+- A check granted in the cycle in which its purge ended, and held off by a lookup until the next purge was accepted, disarmed the next purge's check at its read, so that purge was never acknowledged. Such a check now disarms nothing (specification, section 6).
+- A `CTRL` write whose data phase came after the fall of `rst_fabric_n` loaded `CTRL.enable` from data that the reset master no longer drove, one edge before the internal reset cleared it, and the core could take a waiting header. `CTRL` and `STATUS` now take no write data once `rst_fabric_n` has fallen (specification, section 8.1).
 
 Main also holds what was built towards release 1.2. None of it has been released.
 
@@ -75,7 +77,7 @@ Not built are the metal-only ECO stage with its trial of at least 40 spares and 
 
 ## Status
 
-Main at the mended RTL is **signed off** and not released. Flow run 21 laid out commit `c372e5c` (runs/run21_mended_rtl.rst). `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on that build, started at commit `d30361f` and moved to `6642404` before its own checks began, gave SIGNOFF PASS with 28 checks passed (antenna, rebuilt, levels, faults and record not applicable), wrote runs/signoff.csv with the same figures as before, and every own check passed, the hand-off views and their read-back included. Four own checks had failed in the first sign-off of run 21 on scripts that had not followed the new layout (the spare flip-flops in the scan simulation's count, an output whose model tables have other points, the bad utilization case, and the inputs' hold margins). The scripts were mended and the design was left as it was.
+Main at the RTL of commit `2d82f0b` is **not signed off**. Flow run 22 laid it out and missed setup at SS by 5.3 ps after routing, and flow run 23 laid it out again with a setup round in the ECO, which reached +6.47 ps in the flow's final report (runs/run22_purge_ctrl.rst). The sign-off of run 23 had not ended when this was written. Flow run 21 and its sign-off (runs/run21_mended_rtl.rst) are of the RTL before `2d82f0b`.
 
 Release 1.1 (`d705772`, release run 19, runs/run19_release.rst) stays the latest release, and it and release 1.0 (`cae234b`) stay buildable from their commits. Both hold the RTL defects above. No release run has been made of main.
 
@@ -84,15 +86,15 @@ The items below are known and open.
 - The SRAM timing and power views are the kit's typical-only fakeram models, so every figure that involves a macro is an estimate.
 - The port paths keep 866 hold buffers in release 1.1, 625 of them on the 130 read-stream inputs. Their capture registers have at least 266 ps of setup slack, so a tree that clocks them ahead of the registers' mean, as it already does for the macros, could recover most of them (run 18 record, section 2). It has not been built.
 - The hold stage after routing times hold at FF and setup at SS in the functional mode. Setup in shift mode and the TT corner are left to sign-off.
-- The ECO's held-net routing converged in run 21's slew stage only at its sixth and last pass, after the pass with the router's stubborn-tile iterations moved the wires of 11 nets. A larger change can run out of passes.
-- Run 21's detailed route took 75 minutes against 43 in run 18. The cause was not looked into.
+- The ECO's held-net routing converged in the slew stage of runs 21, 22 and 23 only at its sixth and last pass, after the pass with the router's stubborn-tile iterations moved the wires of 11 nets in run 21. A larger change can run out of passes.
+- The detailed route took 75 minutes in run 21, 87 in run 22 and 76 in run 23, all at 13 or 14 threads, against 43 in run 18. The cause was not looked into.
+- The global route estimated run 22's worst setup path, from `key_valid` through a buffer with 102 loads to `u_keys.staging`, at +5.2 ps, and after detailed routing it read -5.3 ps. The flow repairs setup at global route to a 5 ps margin, which that error exceeds, and the ECO's setup round now repairs such misses on the extracted wires (specification, section 11.8).
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
 - Two control mutants survive the mutants check. The response load condition in `rkm_ahb_regs` cannot be shown by the testbench, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The reset value of `framing_error_before` in `rkm_tag_unit` stuck at 1 changes nothing at the ports, because the only term that reads it also needs an outstanding purge, and none can be accepted before the sweep after the reset ends. That argument has not been proved by a tool.
-- A `CTRL` write whose address phase is taken at the first clk_fabric edge after `rst_fabric_n` falls loads `CTRL.enable` at the next edge from data that the reset master no longer drives, one edge before the reset clears it. The core could see that level for about three clk_core cycles. This was found by reading the RTL and has not been tested or mended.
 - The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, and they lump each input's capacitance on the chip's driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and the drivers' delay into the lumped loads, and writes it beside the views. On run 21 the largest margin at FF without derates is 5.05 ps on `clk_core`, 3.41 ps of it from `key_last`, whose input buffer is placed 77 um from its pin. The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
 - The landing test takes 26 to 69 minutes, over the 20-minute aim (see below). `.ci/run` with an empty home folder passed on commit `6642404` in 67 minutes, beside the own checks of run 21's second sign-off.
 
-RTL freeze is declared at commit `c372e5c`, the last commit that changed `rtl/`.
+RTL freeze is declared at commit `2d82f0b`, the last commit that changed `rtl/`.
 
 ## Hand-off
 
