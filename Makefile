@@ -127,8 +127,9 @@ $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb $(STEP_RECORDS)/6_report.txt $(STEP_RECO
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The hold stage must refuse its repair with the setup margin at 500 ps.
-# The grep fails where the stage found nothing to buffer, so the case
-# cannot pass without a refusal.
+# The hold margin goes up to 10 ps, since a layout that meets 6 ps leaves
+# the stage nothing to buffer, and the grep fails where it found nothing,
+# so the case cannot pass without a refusal.
 ECO_REFUSAL := build/eco_refusal
 
 .PHONY: eco-hold-refusal
@@ -137,7 +138,7 @@ eco-hold-refusal: $(ECO_RESULTS)/6_1_slew.odb
 	cp $< $(ECO_REFUSAL)/results/asap7/rkm_mover/eco/
 	! $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	  WORK_HOME=$(ECO_REFUSAL) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=eco \
-	  ECO_BASE=$(FLOW_RESULTS) ECO_HOLD_SETUP_MARGIN=500 run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold
+	  ECO_BASE=$(FLOW_RESULTS) ECO_HOLD_SLACK_MARGIN=10 ECO_HOLD_SETUP_MARGIN=500 run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold
 	grep 'eco_hold: hold repair refused' $(ECO_REFUSAL)/logs/asap7/rkm_mover/eco/6_0_hold.log
 
 # ----------------------------------------------------------------------

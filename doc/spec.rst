@@ -1302,8 +1302,11 @@ stage then stops the build and lists the endpoints behind the new cells
 with their hold at FF and their setup at SS, before and after. The buffer
 is not taken out again, because its endpoint would then fail hold at
 sign-off, so a refused repair needs another fix of the path. With the
-setup margin raised to 500 ps, the stage must refuse the repair of the
-path from ``scan_in[4]`` and stop the build.
+hold margin raised to 10 ps and the setup margin to 500 ps, the stage must
+refuse its repair and stop the build. On run 23 it buffered 29 endpoints
+there and refused 18 of the 238 endpoints behind them. The hold margin is
+raised because run 23 meets 6 ps after its slew rounds, which leaves the
+stage nothing to repair at its own margin.
 
 The setup margin (``ECO_HOLD_SETUP_MARGIN``) is 5 ps, the margin that the
 flow keeps over its setup estimates. The check needs none for its own

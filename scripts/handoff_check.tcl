@@ -490,6 +490,18 @@ if {$mode eq "func"} {
             $compared $worst [string map {| " "} $worst_key] $tolerance]
     }
 
+    # Clock ports: arrival at each first pin past the port with an ideal
+    # edge, for the output margins
+    array set clock_sink_ideal {}
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        foreach pin [get_pins -of_objects [get_nets [clock_port $clock_name]]] {
+            foreach rf {rise fall} {
+                set clock_sink_ideal($clock_name|[get_full_name $pin]|$rf) [pin_arrival [get_full_name $pin] $rf min]
+            }
+        }
+    }
+
     compare_view late max late_arcs late_capacitance
     compare_view early min early_arcs early_capacitance
 }
@@ -506,10 +518,11 @@ verdict sdc_${mode}_drivers [expr {![llength $messages]}] "[llength $messages] m
 # constraints, with their driving cells and loads, and again with the two
 # views in its place in a session of their own, first without derates and
 # then with the SDC's. At an output the views' hold slack may exceed the
-# netlist's by no more than the arcs' tolerance. At an input it may exceed
-# it by no more than the input's hold margin, which follows from the
-# block's own timing below and is handed to the chip in the margin file,
-# or the chip would pass a hold path that fails flat.
+# netlist's by no more than the arcs' tolerance and the output margin of
+# its clock. At an input it may exceed it by no more than the input's hold
+# margin. Both margins follow from the block's own timing below and are
+# handed to the chip in the margin file, or the chip would pass a hold
+# path that fails flat.
 if {$mode eq "func"} {
     # Worst hold and setup slack of the paths from each input and to each
     # output, in this session and in the views' session
@@ -550,6 +563,7 @@ if {$mode eq "func"} {
             set_clock_uncertainty -hold $hold [get_pins u_mover/$pin]
             set_clock_uncertainty -setup $setup [get_pins u_mover/$pin]
         }
+        read_sdc $output_margin_file
         foreach {name hold setup} [port_slacks] {
             puts [list MARGIN $name $hold $setup]
         }
@@ -608,7 +622,9 @@ if {$mode eq "func"} {
         sta::find_timing_paths -unconstrained -path_delay min
 
         # Arrival at the block's pin on each port's net, which the port's
-        # own vertex does not carry past the input delay
+        # own vertex does not carry past the input delay. A clock pin of the
+        # views also starts unclocked paths at 0, so only the drive clock's
+        # arrivals count.
         foreach port [all_inputs] {
             set pin [get_pins -of_objects [get_nets [get_full_name $port]]]
             set vertex [lindex [$pin vertices] 0]
@@ -617,7 +633,11 @@ if {$mode eq "func"} {
                 set paths [$vertex path_iterator $rf min]
                 set delay ""
                 while {[$paths has_next]} {
-                    set value [sta::time_sta_ui [[$paths next] arrival]]
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ [\^v]min drive } [$path tag]]} {
+                        continue
+                    }
+                    set value [sta::time_sta_ui [$path arrival]]
                     set delay [expr {$delay eq "" ? $value : min($delay, $value)}]
                 }
                 $paths finish
@@ -746,10 +766,50 @@ if {$mode eq "func"} {
     verdict "$corner hold margins" [expr {[array size inside] && ![llength $unmeasured]}] \
         "[array size inside] inputs, [join $details {; }], inputs without the ideal timing of their path: [lrange $unmeasured 0 4]"
 
+    # Output margins. The views lump a clock pin's capacitance on the chip's
+    # driver too, which delays the launch of every output in the views.
+    # Where the wire from the pin to the tree's root is long, that delay
+    # exceeds flat timing's, so the outputs gain hold slack. The slower edge
+    # in flat timing's tree works the other way and is left out.
+    set clock_unmeasured {}
+    foreach key [lsort [array names clock_sink_ideal]] {
+        lassign [split $key |] clock pin rf
+        set port [clock_port $clock]
+        if {$clock_sink_ideal($key) eq "" || ![info exists lumped_drive($port|$rf)]} {
+            lappend clock_unmeasured "$pin $rf"
+            continue
+        }
+        set flat_drive [expr {[pin_arrival $pin $rf min] - $clock_sink_ideal($key)}]
+        keep_extreme clock_lumped $clock [expr {max(0.0, $lumped_drive($port|$rf) - $flat_drive)}] "$pin $rf" max
+    }
+    foreach clock [array names clock_lumped] {
+        set output_margin($clock) [round_up [lindex $clock_lumped($clock) 0]]
+    }
+
+    # Each output takes the margin of the clock that launches its worst
+    # hold path
+    set launch_missing {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set path_end [lindex [find_timing_paths -to $port -path_delay min] 0]
+        set clock ""
+        if {$path_end ne ""} {
+            set clock [get_name [get_property $path_end startpoint_clock]]
+        }
+        if {![info exists output_margin($clock)]} {
+            lappend launch_missing $name
+            continue
+        }
+        set output_launch($name) $clock
+    }
+    set details [lmap clock [lsort [array names clock_lumped]] {format "%s %.2f ps (%s)" $clock $output_margin($clock) [lindex $clock_lumped($clock) 1]}]
+    verdict "$corner output margins" [expr {[array size output_margin] == [llength [all_clocks]] && ![llength $clock_unmeasured] && ![llength $launch_missing]}] \
+        "[array size output_launch] outputs, [join $details {, }], clock pins without a lumped or ideal arrival: [lrange $clock_unmeasured 0 3], outputs without a launch clock: [lrange $launch_missing 0 4]"
+
     # One comparison, with or without the derates
     proc chip_context {label derated} {
         global corner text dir kit_lefs late_file early_file wrapper_file port_slacks view_session \
-            unclocked outputs tolerance hold_margin margin_clocks largest clock_uncertainty
+            unclocked outputs tolerance hold_margin margin_clocks largest clock_uncertainty output_margin output_launch
         set flat_slacks [port_slacks]
         set state [expr {$derated ? "derated" : "none"}]
 
@@ -782,6 +842,30 @@ if {$mode eq "func"} {
         puts $context_channel [join $context_lines \n]
         close $context_channel
 
+        # The output margins go on as a second minimum output delay, lower
+        # by the margin of the output's launch clock, which the timer takes
+        # as the worse of the two
+        set margin_lines {}
+        set unmatched_delays {}
+        foreach line $context_lines {
+            if {![regexp {^set_output_delay } $line] || ![regexp {(^|\s)-min(\s|$)} $line]} {
+                continue
+            }
+            if {![regexp {^set_output_delay (\S+) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> value options name] \
+                    || ![info exists output_launch($name)]} {
+                lappend unmatched_delays $line
+                continue
+            }
+            if {![regexp {(^|\s)-add_delay(\s|$)} $options]} {
+                append options " -add_delay"
+            }
+            lappend margin_lines [format "set_output_delay %.4f %s \[get_ports {%s}\]" \
+                [expr {$value - $output_margin($output_launch($name))}] $options $name]
+        }
+        set margin_channel [file tempfile output_margin_file .sdc]
+        puts $margin_channel [join $margin_lines \n]
+        close $margin_channel
+
         # Each clock pin of the instance takes the clock's own uncertainty,
         # since a pin's replaces the clock's, with the hold margin added
         set pin_uncertainty {}
@@ -793,7 +877,7 @@ if {$mode eq "func"} {
         }
 
         set session_channel [file tempfile session_file .tcl]
-        foreach name {corner dir kit_lefs late_file early_file wrapper_file context_file pin_uncertainty} {
+        foreach name {corner dir kit_lefs late_file early_file wrapper_file context_file pin_uncertainty output_margin_file} {
             puts $session_channel [list set $name [set $name]]
         }
         puts $session_channel $port_slacks
@@ -803,7 +887,7 @@ if {$mode eq "func"} {
         # Long lines of a session's output can come back broken, so the
         # views' session writes one line a port
         set status [catch {exec openroad -exit -no_init -threads [thread_count] $session_file 2>@1} output]
-        file delete $context_file $session_file
+        file delete $context_file $output_margin_file $session_file
         set view_output [lindex [regexp -inline {VIEW SESSION\n(.*)$} $output] 1]
         set messages [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-\d+\].*$} $view_output]
         if {$status} {
@@ -818,13 +902,15 @@ if {$mode eq "func"} {
                 set margin_slack($name) [list $hold $setup]
             }
         }
-        verdict "$label session" [expr {![llength $unresolved] && [array size view_slack] && [array size margin_slack] == [array size view_slack] && ![llength $messages]}] \
-            "[llength $context_lines] constraint lines, reference pins without a clock: [lsort -unique $unresolved], [array size view_slack] ports timed, [array size margin_slack] with the margins, [llength $messages] messages [lrange $messages 0 2]"
+        verdict "$label session" [expr {![llength $unresolved] && ![llength $unmatched_delays] && [array size view_slack] && [array size margin_slack] == [array size view_slack] && ![llength $messages]}] \
+            "[llength $context_lines] constraint lines, reference pins without a clock: [lsort -unique $unresolved], [llength $margin_lines] output delays with the margins, unmatched: [lrange $unmatched_delays 0 1], [array size view_slack] ports timed, [array size margin_slack] with the margins, [llength $messages] messages [lrange $messages 0 2]"
 
         # A difference is the views' slack less the netlist's
         set above 0
         set applied 0
         set applied_above {}
+        set applied_outputs 0
+        set outputs_above {}
         set setup_moved {}
         foreach {name hold setup} $flat_slacks {
             if {![info exists view_slack($name)] || ![info exists margin_slack($name)]} {
@@ -862,7 +948,12 @@ if {$mode eq "func"} {
                     continue
                 }
                 if {$kind eq "outputs"} {
-                    set limit $tolerance
+                    set limit [expr {$tolerance + $output_margin($output_launch($name))}]
+                    keep_extreme closest $key [expr {$limit - $difference}] "$name, [format "%+.2f ps, allowed %.2f ps" $difference $limit]" min
+                    if {$with_margin eq "none" || $with_margin - $flat > $tolerance} {
+                        lappend outputs_above "$name [format %.2f $with_margin] ps"
+                    }
+                    incr applied_outputs
                 } elseif {[info exists hold_margin($name|$state)]} {
                     set limit $hold_margin($name|$state)
                     keep_extreme closest $key [expr {$limit - $difference}] "$name, [format "%+.2f ps, margin %.2f ps" $difference $limit]" min
@@ -883,8 +974,9 @@ if {$mode eq "func"} {
             }
         }
         set applied_margins [join [lmap clock $margin_clocks {format "%s %.2f ps" $clock [lindex $largest($clock|$state) 0]}] ", "]
-        verdict "$label margins applied" [expr {$applied && ![llength $applied_above] && ![llength $setup_moved]}] \
-            "hold margins on the instance's clock pins ($applied_margins): [expr {$applied - [llength $applied_above]}] of $applied inputs at or below flat, above: [lrange $applied_above 0 2], setup slack moved at [llength $setup_moved] ports [lrange $setup_moved 0 2]"
+        set applied_output_margins [join [lmap clock [lsort [array names output_margin]] {format "%s %.2f ps" $clock $output_margin($clock)}] ", "]
+        verdict "$label margins applied" [expr {$applied && $applied_outputs && ![llength $applied_above] && ![llength $outputs_above] && ![llength $setup_moved]}] \
+            "hold margins on the instance's clock pins ($applied_margins): [expr {$applied - [llength $applied_above]}] of $applied inputs at or below flat, above: [lrange $applied_above 0 2]; output margins ($applied_output_margins): [expr {$applied_outputs - [llength $outputs_above]}] of $applied_outputs outputs at most [format %.1f $tolerance] ps above flat, above: [lrange $outputs_above 0 2]; setup slack moved at [llength $setup_moved] ports [lrange $setup_moved 0 2]"
         foreach check {hold setup} {
             set details {}
             foreach kind {inputs outputs "inputs under a maximum delay"} {
@@ -901,7 +993,7 @@ if {$mode eq "func"} {
             set ok [expr {[info exists count($check|inputs)] && [info exists count($check|outputs)]}]
             if {$check eq "hold"} {
                 set ok [expr {$ok && !$above}]
-                set details [linsert $details 0 [format "%d ports above their margin (inputs) or %.1f ps (outputs)" $above $tolerance]]
+                set details [linsert $details 0 [format "%d ports above their margin (inputs) or %.1f ps and the output margin (outputs)" $above $tolerance]]
             }
             verdict "$label $check" $ok "views less netlist: [join $details {; }]"
         }
@@ -923,21 +1015,24 @@ if {$mode eq "func"} {
     # file in the folder always belongs to checked views
     if {!$failures} {
         set lines [list \
-            "# [file tail $margin_file]    Hold margins of the block's inputs at $corner" \
+            "# [file tail $margin_file]    Hold margins of the block's ports at $corner" \
             "#" \
             "# Hold slack at an input from the early view may exceed flat timing by" \
             "# its margin, in ps, with the SDC's driving cells. On the input's worst" \
             "# hold path, margin = edge + lumped + (late - 1) * latency" \
             "# + (1 - early) * delay, and edge + lumped without derates. The chip adds" \
             "# its clock's margin to the hold uncertainty of the instance's clock pin." \
+            "# At an output, hold slack may exceed flat timing by the output margin of" \
+            "# its launch clock, with or without derates, and the chip adds it to the" \
+            "# hold requirement of the paths from that output." \
             "" \
             [format "%-12s %s" corner $corner] \
             [format "%-12s early %.4f, late %.4f" derates $derate(early) $derate(late)] \
             "" \
-            [format "%-12s %8s %8s %16s" clock edge margin margin_derated]]
+            [format "%-12s %8s %8s %16s %8s" clock edge margin margin_derated output]]
         foreach clock $margin_clocks {
-            lappend lines [format "%-12s %8.2f %8.2f %16.2f" $clock [round_up [lindex $edge_delay($clock) 0]] \
-                [lindex $largest($clock|none) 0] [lindex $largest($clock|derated) 0]]
+            lappend lines [format "%-12s %8.2f %8.2f %16.2f %8.2f" $clock [round_up [lindex $edge_delay($clock) 0]] \
+                [lindex $largest($clock|none) 0] [lindex $largest($clock|derated) 0] $output_margin($clock)]
         }
         lappend lines [format "%-12s %8s %8.2f %16.2f" all "" [lindex $largest(all|none) 0] [lindex $largest(all|derated) 0]] ""
         lappend lines [format "%-24s %-12s %8s %8s %8s %8s %16s  %s" port clock latency delay lumped margin margin_derated endpoint]
@@ -949,8 +1044,9 @@ if {$mode eq "func"} {
         set channel [open $margin_file w]
         puts $channel [join $lines \n]
         close $channel
-        puts [format "HOLD MARGINS %s: largest %.2f ps, %.2f ps derated" [file tail $margin_file] \
-            [lindex $largest(all|none) 0] [lindex $largest(all|derated) 0]]
+        puts [format "HOLD MARGINS %s: largest %.2f ps, %.2f ps derated, outputs %s" [file tail $margin_file] \
+            [lindex $largest(all|none) 0] [lindex $largest(all|derated) 0] \
+            [join [lmap clock [lsort [array names output_margin]] {format "%s %.2f ps" $clock $output_margin($clock)}] ", "]]
     }
 }
 

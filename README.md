@@ -4,7 +4,7 @@ Arrowwood-RKM (`rkm_mover`) is the garbage-collection rekey mover of a Key Per I
 
 ![Routed rkm_mover, clock nets](runs/routed_clocks.png)
 
-The picture shows the macros and the routed clock nets of flow run 21, the layout of the mended RTL, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
+The picture shows the macros and the routed clock nets of flow run 23, the layout of the RTL of commit `2d82f0b`, with signal and supply nets hidden: input slots in the south-west, the tag table and both key macros on the north edge, the output slots on the east edge above the south-east keep-out (dark). The placed design of run 8 is in runs/placed.png.
 
 ## Releases
 
@@ -67,10 +67,11 @@ Release 1.1's RTL has five defects at the ports. Commit `c372e5c` mends the firs
 
 Main also holds what was built towards release 1.2. None of it has been released.
 
-- Spare cells: groups of 16 cells (83 groups and 171.8 um2 in run 21), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11). `make spare-check` measures them on the final database, and `make handoff` lists them.
+- Spare cells: groups of 16 cells (84 groups and 173.9 um2 in run 23), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11). `make spare-check` measures them on the final database, and `make handoff` lists them.
 - Early Liberty models: `rkm_mover_ss_early.lib` and `rkm_mover_ff_early.lib` beside the late ones, read with `read_liberty -min` for hold, and the chip's hold margin at each input derived from the block's own timing (integration notes, section 2).
 - The inputs' hold margins for timing with the Liberty views include the extra delay that the views give a chip driver by lumping the pin's capacitance on it (integration notes, section 2), and each output's model tables are timed at their own points.
 - The hold stage after routing times setup at SS on what it buffers and stops the build where a buffered path would fall below 5 ps of setup (specification, section 11.8).
+- The ECO repairs setup at both corners on the extracted wires after its slew rounds, while the worst slack is below 5 ps, by resizing and buffering only, and routes the changed nets again as the other rounds do (specification, section 11.8).
 - The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access, and a pass that leaves a violation with no net to take up is followed by one whose router runs into its stubborn tiles (specification, section 11.8).
 
 Not built are the metal-only ECO stage with its trial of at least 40 spares and 40 nets and its sign-off configuration, and the closure and release runs of release 1.2.
@@ -143,7 +144,7 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit/` without the withdrawn 256x128 views |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, databases under `build/flow/` |
 | `make eco` | slew and capacitance repair at both corners, then hold repair at FF, refused where it leaves a buffered path below 5 ps of setup at SS, on the extracted routed database, written as the flow's `eco` variant with its own GDS |
-| `make eco-hold-refusal` | the hold stage run again with a 500 ps setup margin, which it must refuse |
+| `make eco-hold-refusal` | the hold stage run again with a 10 ps hold margin and a 500 ps setup margin, whose repair it must refuse |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the resolved SDC of each mode under `build/handoff/` |
 | `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, the hold margins of the inputs written beside the views, and the check failing on bad copies of the views |
 | `make signoff` | everything above, the full sign-off and the own checks |
