@@ -118,15 +118,20 @@ bad_views lib_early_is_late rkm_mover_ff_early.lib [edited lib_early_is_late $li
 lappend cases lib_early_is_late func FF "FF chip hold"
 unset lib
 
-# The hold arc of key_last made 5 ps smaller in the early view, as slack
-# that the chip would take at that input and flat timing does not have
+# Both hold arcs of key_last made 5 ps smaller in the early view, as slack
+# that the chip would take at that input and flat timing does not have.
+# The chip takes the worse edge, which hides a change of one arc by more
+# than the edges lie apart (2.05 ps on run 23).
 set lib [read_file $views/rkm_mover_ff_early.lib]
-if {![regexp -indices {pin\("key_last"\).*?timing_type : hold_rising;\s*rise_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $lib -> value_at]} {
+if {![regexp -indices {pin\("key_last"\).*?timing_type : hold_rising;\s*rise_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $lib -> rise_at fall_at]} {
     error "handoff_faults: no hold arc of key_last"
 }
-lassign $value_at first last
-set value [string range $lib $first $last]
-bad_views lib_hold_early rkm_mover_ff_early.lib [string replace $lib $first $last [format %.5f [expr {$value - 5}]]]
+foreach value_at [list $fall_at $rise_at] {
+    lassign $value_at first last
+    set value [string range $lib $first $last]
+    set lib [string replace $lib $first $last [format %.5f [expr {$value - 5}]]]
+}
+bad_views lib_hold_early rkm_mover_ff_early.lib $lib
 lappend cases lib_hold_early func FF "FF chip key_last"
 unset lib
 
