@@ -144,7 +144,7 @@ At SS with 30 fF they were up to 16.6 ps early. ``flow/handoff.tcl``
 therefore times every output again on the SPEF with no load and with the
 six further loads of its own tables, from 2.88 to 92.16 fF for every output
 but ``scan_out[7]``, whose tables run from 23.04 to 737.28 fF in run 21
-because a stronger buffer drives it. It writes the latest arrival and its slew at
+and from 11.52 to 103.68 fF in run 23, because a stronger buffer drives it. It writes the latest arrival and its slew at
 the pin into the late model, and the earliest arrival and its slew into the
 early model. Each table point lies at the pin's own capacitance plus that
 load, so the chip reads the tables at its load plus the pin's capacitance,
@@ -152,11 +152,10 @@ as OpenSTA does. The chip needs no margin for the clock-to-output arcs. The
 differences from flat timing are listed in section 2.1.
 
 Every arc is timed with an ideal edge at the block's pins and without
-derates, and the setup and hold arcs are single values. At the outputs the
-later launch in flat timing keeps the hold slack from the early models
-below flat timing, or within the arcs' 1 ps tolerance above it, so the
-outputs need no hold margin. At an input the hold slack from the early
-models can be larger, for three reasons. The chip's derates leave a hold
+derates, and the setup and hold arcs are single values. The hold slack
+from the early models can be larger than flat timing's at the inputs and
+at the outputs, so the chip must keep a hold margin at both. At an input
+there are three reasons. The chip's derates leave a hold
 arc as it is, so they never reach the block's own clock latency to the
 capture register or its data delay from the input pin. The chip's driver
 on a clock port slows the edge at the root of the block's clock tree,
@@ -185,7 +184,20 @@ flat timing beyond that pin's arrival with an ideal edge, for the worse of
 the rising and falling edge and at least 0. Without derates the margin is
 edge + lumped. The same lumped load on a clock port delays the models'
 clock, and the data input's slower edge delays flat timing's data past
-the first pin. Both help hold and are left out.
+the first pin. Both help hold at the inputs and are left out.
+
+At an output the lumped load on the clock port works the other way. The
+models put the clock pin's whole capacitance on the chip's driver, which
+delays the launch of every output, while in flat timing the wire from the
+clock pin to the root of the tree shields part of it. The output margin
+of a clock is that clock port's lumped-load term, computed as for a data
+input at each first pin past the port, the worst of them and of both
+edges, and at least 0. The edge term at the launch register makes flat
+timing later and is left out. The derates shorten the term, so the same
+margin serves with them. On run 23 ``clk_core``'s pin is 15.6 fF at FF,
+into which the models give the driver 10.92 ps on a rising edge, while
+flat timing gives it 8.38 ps beyond the ideal 8.23 ps of wire to the
+root buffer.
 
 ``make handoff-check`` times the drivers into the lumped loads in a
 session of the models alone, computes the margins at each corner in its
@@ -195,52 +207,46 @@ views that pass the check. Each file gives the edge term and the largest
 margin of each clock without and with the SDC's derates, the largest of
 all inputs, and for every input its clock, L, D, the lumped-load term and
 both margins, from which a chip with other derates can work out its own.
-The terms and margins of each clock on flow run 21's final database are
-listed below in ps.
+It also gives the output margin of each clock. The terms and margins of
+each clock on flow run 23's final database are listed below in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 14 22 14 16 14
 
    * - Corner, clock
      - Edge term
      - Largest lumped-load term
      - Margin, no derates
      - Margin, 5% derates
+     - Output margin
    * - SS, ``clk_core``
-     - 6.61
-     - 4.22 (``key_last``)
-     - 10.84
-     - 26.82
+     - 6.32
+     - 2.66 (``key_data[35]``)
+     - 8.97
+     - 28.51
+     - 2.60
    * - SS, ``clk_fabric``
-     - 5.47
+     - 5.41
      - 0.20
-     - 5.68
-     - 14.56
+     - 5.62
+     - 14.07
+     - 0.83
    * - FF, ``clk_core``
-     - 1.64
-     - 3.41 (``key_last``)
-     - 5.05
-     - 14.22
+     - 1.48
+     - 2.57 (``key_data[35]``)
+     - 4.06
+     - 16.23
+     - 2.69
    * - FF, ``clk_fabric``
-     - 1.99
+     - 2.01
      - 0.08
-     - 2.08
-     - 7.05
+     - 2.10
+     - 6.82
+     - 0.40
 
-``key_last`` has the largest lumped-load term because its input buffer is
-placed 77 um from the pin, behind 16.3 fF of wire. In the chip context of
-section 2.1 at FF without derates its hold slack from the models exceeds
-flat timing by 2.01 ps on a rising edge. That is 3.33 ps more driver delay
-in the models (11.74 ps into the lumped 16.9 fF, against 8.40 ps in flat
-timing beyond the ideal arrival of 14.64 ps at the buffer's input), less
-1.06 ps that the slower edge adds past that input in flat timing, less
-1.90 ps by which flat timing's driver on ``clk_core`` is faster, plus the
-edge term of 1.64 ps. The input's lumped-load term is 3.41 ps, from the
-falling edge. Without that term the excess was above the margin, and the
-check failed on run 21. The
-largest differences from flat timing and the least margin left at any
-input in the chip context of section 2.1 are listed below in ps.
+The largest differences from flat timing and the least margin left at any
+input in the chip context of section 2.1 on run 23 are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -250,37 +256,47 @@ input in the chip context of section 2.1 are listed below in ps.
      - Largest difference
      - Least margin left
    * - SS, none
-     - +4.11 (``key_last``)
-     - 3.51 (``ahb_hwdata[22]``)
+     - +2.40 (``ahb_haddr[0]``)
+     - 3.21 (``ahb_haddr[0]``)
    * - SS, 5%
-     - +20.35 (``rd_axis_tdata[104]``)
-     - 3.52 (``ahb_hwdata[6]``)
+     - +20.47 (``key_data[35]``)
+     - 3.23 (``ahb_haddr[0]``)
    * - FF, none
-     - +2.01 (``key_last``)
-     - 1.62 (``ahb_haddr[11]``)
+     - +0.65 (``ahb_haddr[0]``)
+     - 1.45 (``ahb_haddr[0]``)
    * - FF, 5%
-     - +10.89 (``key_last``)
-     - 1.64 (``ahb_haddr[11]``)
+     - +11.62 (``key_data[35]``)
+     - 1.45 (``ahb_haddr[0]``)
+
+At the outputs the largest difference on run 23 is +1.14 ps at FF
+(``pg_axis_tdata[94]``), against 3.69 ps allowed, and every output is
+below flat timing at SS.
 
 In OpenSTA the margin is set as hold uncertainty on the instance's clock
 pins when hold is timed with the models. Uncertainty on a pin replaces
 that of the clock, so the value set there must be the clock's hold
 uncertainty plus the clock's margin, and the clock's setup uncertainty
-must be set on the pin as well. For FF with the 5% derates on run 21
+must be set on the pin as well. For FF with the 5% derates on run 23
 that is::
 
-   set_clock_uncertainty -hold  24.22 [get_pins u_mover/clk_core]
+   set_clock_uncertainty -hold  26.23 [get_pins u_mover/clk_core]
    set_clock_uncertainty -setup 30.00 [get_pins u_mover/clk_core]
-   set_clock_uncertainty -hold  17.05 [get_pins u_mover/clk_fabric]
+   set_clock_uncertainty -hold  16.82 [get_pins u_mover/clk_fabric]
    set_clock_uncertainty -setup 75.00 [get_pins u_mover/clk_fabric]
+
+The output margin is added to the hold requirement of every path that
+starts at an output of the block, by the margin of the clock that
+launches it. Where the chip's registers are replaced by output delays, as
+in the check of section 2.1, it is a second minimum output delay, lower
+by the margin and given with ``-add_delay``.
 
 The margins hold for the SDC's driving cells. A chip that drives a clock
 port with a weaker cell than ``BUFx4_ASAP7_75t_L`` must time hold at the
 block's inputs flat.
 
 Setup from the late models is also above flat timing in places: at the
-outputs by up to 8.7 ps at SS and 2.3 ps at FF, and at the inputs with the
-5% derates by up to 27.1 ps at SS and 21.2 ps at FF (section 2.1). The chip
+outputs by up to 5.8 ps at SS and 2.1 ps at FF, and at the inputs with the
+5% derates by up to 30.3 ps at SS and 21.8 ps at FF on run 23 (section 2.1). The chip
 must keep these amounts as setup margin or time those paths flat. The reset
 inputs are constrained by a maximum delay that ignores clock latency, which
 a setup arc holding the block's clock latency cannot give, so their setup
@@ -301,9 +317,8 @@ and hold of each input. Every setup, hold and clock-to-output arc and every
 slew at an output must agree within 1 ps, early or late.
 
 The figures of this section were measured on views written by
-``flow/handoff.tcl`` from the final database and SPEF of flow run 18, the
-closure run of release 1.1. The late models written there are byte-equal
-to those of the release. The largest differences of the models, the model
+``flow/handoff.tcl`` from the final database and SPEF of flow run 23. The
+largest differences of the models, the model
 less the netlist in ps, are listed below. A negative difference is early,
 an arrival, slew, setup or hold that the model makes smaller than flat
 timing.
@@ -328,25 +343,25 @@ timing.
      - 0.000
      - 0.000
    * - Clock-to-output, late, 368
-     - -0.230
-     - +0.164
-     - -0.146
-     - +0.133
-   * - Clock-to-output, early, 368
-     - -0.294
-     - +0.241
-     - -0.175
+     - -0.257
+     - +0.297
+     - -0.130
      - +0.132
+   * - Clock-to-output, early, 368
+     - -0.264
+     - +0.306
+     - -0.122
+     - +0.134
    * - Output slew, late, 368
-     - -0.768
-     - +0.384
-     - -0.270
-     - +0.245
+     - -0.857
+     - +0.570
+     - -0.247
+     - +0.277
    * - Output slew, early, 368
-     - -0.769
-     - +0.385
-     - -0.272
-     - +0.245
+     - -0.860
+     - +0.566
+     - -0.216
+     - +0.283
 
 Between the table points the differences grow a little. On the release 1.0
 databases (flow run 15) with 30 fF on the outputs, clock-to-output stayed
@@ -378,30 +393,30 @@ than flat timing.
      - SS, 5% derates
      - FF, 5% derates
    * - Hold, 265 inputs
-     - +1.69 to +5.18
-     - -1.60 to +1.53
-     - +9.39 to +23.19
-     - +4.73 to +10.73
+     - -1.71 to +2.40
+     - -3.14 to +0.65
+     - +8.53 to +20.47
+     - +3.99 to +11.62
    * - Hold, 184 outputs
-     - -7.00 to -4.33
-     - -1.69 to -0.12
-     - -6.65 to -4.12
-     - -1.61 to -0.11
+     - -4.55 to -3.40
+     - -1.60 to +1.14
+     - -4.32 to -3.23
+     - -1.52 to +1.08
    * - Setup, 265 inputs
-     - -3.20 to -0.04
-     - -0.27 to +2.17
-     - +6.70 to +27.11
-     - +4.07 to +21.15
+     - -1.05 to +2.89
+     - -0.15 to +3.40
+     - +6.12 to +30.33
+     - +3.59 to +21.78
    * - Setup, 184 outputs
-     - +5.76 to +8.29
-     - +0.64 to +2.20
-     - +6.05 to +8.70
-     - +0.67 to +2.31
+     - +4.65 to +5.49
+     - -0.89 to +2.00
+     - +4.88 to +5.76
+     - -0.93 to +2.11
    * - Setup, 2 reset inputs
-     - +60.1 to +207.5
-     - +39.1 to +135.8
-     - +61.3 to +208.9
-     - +39.8 to +136.6
+     - +48.5 to +227.3
+     - +29.4 to +147.1
+     - +49.7 to +228.5
+     - +30.0 to +147.8
 
 The worst hold slack in the chip context, flat and from the models, is
 listed below in ps.
@@ -416,42 +431,44 @@ listed below in ps.
      - Outputs, flat
      - Outputs, models
    * - SS, none
-     - 56.86
-     - 59.06
-     - 106.71
-     - 99.96
+     - 51.61
+     - 52.25
+     - 114.26
+     - 109.92
    * - FF, none
-     - 21.74
-     - 22.17
-     - 53.46
-     - 51.81
+     - 21.59
+     - 21.07
+     - 53.51
+     - 51.92
    * - SS, 5%
-     - 30.21
-     - 50.33
-     - 100.88
-     - 94.46
+     - 24.11
+     - 39.54
+     - 108.05
+     - 103.93
    * - FF, 5%
-     - 7.15
-     - 15.52
-     - 50.29
-     - 48.72
+     - 7.08
+     - 13.41
+     - 50.34
+     - 48.83
 
 The check fails if the hold slack of an input from the models exceeds
 flat timing by more than the input's margin of section 2, computed in the
-same run, or that of an output by more than the arcs' tolerance of 1 ps.
-The models are then timed once more with each clock's largest margin set
-on the instance's clock pins as section 2 gives it, and every input must
-come out at or below flat timing with every setup slack unchanged. The
-differences at the outputs come from the driver on the clock port. Timed
-once by hand with no driving cell on the clock ports, the outputs agreed
-with flat timing within 0.3 ps at both corners.
+same run, or that of an output by more than the arcs' tolerance of 1 ps
+and the output margin of its launch clock. The models are then timed once
+more with each clock's largest margin set on the instance's clock pins and
+each output margin set as a second minimum output delay, as section 2
+gives them. Every input must come out at or below flat timing, every
+output at most 1 ps above it, and every setup slack unchanged. The
+differences at the outputs come from the driver on the clock port. On
+run 18, timed once by hand with no driving cell on the clock ports, the
+outputs agreed with flat timing within 0.3 ps at both corners.
 
 The check is also run on eleven damaged copies of the views (a truncated
 SPEF, a port renamed in the netlist and in the LEF, a renamed LEF macro,
 an SDC that names a missing port, a setup arc moved by 10 ps, a late
 clock-to-output arc 2 ps early, an early clock-to-output arc 2 ps late, an
-output slew 2 ps fast, the late model in place of the early one, and the
-hold arc of ``key_last`` 5 ps small in the early model at FF), and it must
+output slew 2 ps fast, the late model in place of the early one, and both
+hold arcs of ``key_last`` 5 ps small in the early model at FF), and it must
 fail on each.
 
 ==========================================

@@ -173,7 +173,105 @@ Cells added by the ECO                      4               4 and 1 swap
 3 Sign-off
 ==========
 
-``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` was started at 06:43 on
-run 23's build, in the same clone moved forward to ``e10a2aa``, so no flow
-stage ran again. Its result had not been read when this section was
-written.
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` ran from 06:43 on run
+23's build, in the same clone moved forward to ``e10a2aa``, so no flow
+stage ran again. The sign-off command took 7,426 s and passed, with
+``bench`` 16 of 16, ``mutants``, ``coverage``, ``gatesim``, ``equiv``,
+``rtl``, ``crossings``, ``slack``, ``drc`` and ``lvs`` among its checks::
+
+   SIGNOFF PASS rkm_mover: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   figures: bench_unit_cycles=4128 synth_cells=64901 ... cell_area_um2=8341.9 ... power_mw=75.89 period_ns=0.909 setup_slack_ns=0.006468 hold_slack_ns=0.006928
+
+The worst setup slack at SS is +6.5 ps in both modes' functional timing
+(``u_forward.slot_cycle[0]`` to ``u_forward.next_key[1][85]``), +122.4 ps at
+TT and +173.2 ps at FF, and shift mode has +4.641 ns at SS. The worst hold
+slack is +6.9 ps at FF in both modes, +14.0 ps at TT and +24.1 ps at SS.
+Two own checks then failed, and the whole run ended after 179 minutes with
+exit status 2::
+
+   OWN CHECK FAIL: eco-hold-refusal
+   HANDOFF CHECK FAIL: 49 items failed
+   OWN CHECK FAIL: handoff-check
+
+4 Own checks mended
+===================
+
+Both checks failed on scripts that had not followed the layout. The
+design, the flow and the sign-off configuration were left as they were.
+
+=====================  ==============================================  ===========================================
+Check                  Cause                                           Mend
+=====================  ==============================================  ===========================================
+``eco-hold-refusal``   Run 23 leaves no endpoint below 6 ps of hold    The case raises the hold margin to 10 ps,
+                       after the slew rounds, so the hold stage had    at which the stage buffered 29 endpoints
+                       nothing to buffer and nothing to refuse.        and refused 18 of the 238 behind them.
+``handoff-check``      At FF, 38 outputs of ``clk_core`` had 1.00 to   Each output may exceed flat timing by the
+                       1.14 ps more hold slack from the views than     arcs' 1 ps and the output margin of its
+                       flat timing, against the arcs' 1 ps tolerance.  launch clock, which the check derives from
+                                                                       the clock pin's lumped load and writes to
+                                                                       the margin file (commit ``671f811``).
+=====================  ==============================================  ===========================================
+
+The views lump ``clk_core``'s 15.6 fF pin on the chip's driver and give it
+10.92 ps on a rising edge. In flat timing the root buffers are 8.23 ps of
+wire away from the pin with an ideal edge, and the driver adds 8.38 ps to
+that, so the models launch every output up to 2.69 ps late at FF. The edge
+term at each launch register takes back part of it, and the largest
+excess was 1.14 ps at ``pg_axis_tdata[94]``. The drive session also had
+to count only the arrivals of its own clock, because a clock pin of the
+views starts unclocked paths at 0 ps and made every clock's drive 0::
+
+   FAIL  FF chip pg_axis_tdata[94] hold slack: views 88.65 ps, netlist 87.52 ps, more than 1.00 ps above
+   pass  FF output margins      184 outputs, clk_core 2.69 ps (clkbuf_regs_0_clk_core/A fall), clk_fabric 0.40 ps (clkbuf_0_clk_fabric/A fall), ...
+   pass  FF chip hold           views less netlist: 0 ports above their margin (inputs) or 1.0 ps and the output margin (outputs); ... closest to its margin pg_axis_tdata[94], +1.14 ps, allowed 3.69 ps
+   pass  FF chip margins applied ... 265 of 265 inputs at or below flat, ... 184 of 184 outputs at most 1.0 ps above flat, ...
+
+At SS the output margins are 2.60 ps on ``clk_core`` and 0.83 ps on
+``clk_fabric``, and every output is below flat timing.
+
+The own checks were then run one by one at ``671f811`` on the same build,
+from 17:22, and ``signoff run signoff/rkm_mover.toml -j 3 --record -v``
+ran beside them from 17:24. No flow stage ran again. The sign-off command
+passed again in 159 minutes and wrote the same ``runs/signoff.csv``::
+
+   SIGNOFF PASS rkm_mover: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   pass drop/VDD: 1.577 % (at most 3), 11 mV at place8811 (170.829, 89.37)
+   pass drop/VSS: 1.2736 % (at most 3), 8.91 mV at place8788 (180.441, 84.24)
+   pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The one control survivor is the response load in ``rkm_ahb_regs``. The
+reset value of ``framing_error_before`` stuck at 1, a survivor of earlier
+sign-offs, was caught by ``test=ahb``. Every own check passed but one
+damaged copy of the hand-off views::
+
+   VT CHECK PASS: SLVT 0.15%, limit 28%
+   scan_shift_sim: chains [895, 895, 894, 894, 894, 894, 894, 894], 7154 flops and 168 spares, lockup latches in chains [7]
+   25 passed, 0 failed, 0 skipped
+   HOLD MARGINS rkm_mover_ff_hold_margins.txt: largest 4.06 ps, 16.23 ps derated, outputs clk_core 2.69 ps, clk_fabric 0.40 ps
+   FAIL  lib_hold_early (expected FF chip key_last to fail, log build/handoff_faults/lib_hold_early.log)
+
+That copy made the rising hold arc of ``key_last`` 5 ps small in the early
+model at FF. On run 23 the falling arc lies 2.05 ps under the rising one,
+so the chip's worst edge was the falling one and its slack did not move.
+The arc comparison still failed the copy, but the chip-context item that
+the case names did not. The case now makes both arcs 5 ps small (commit
+``d3f75e0``), and run again alone it failed as it must::
+
+   FAIL  FF chip key_last       hold slack: views 31.46 ps, netlist 29.15 ps, more than 1.68 ps above
+   pass  lib_hold_early (fails FF chip key_last)
+
+The other ten damaged copies failed at ``671f811`` as they must, and the
+hold stage refused its repair at the 10 ps hold and 500 ps setup margins.
+The hand-off check sessions on the real views passed at SS and FF, and in
+shift mode.
+
+5 Not run
+=========
+
+No release run was made, ``make hold-estimate`` was not run, and the
+landing test (``.ci/run``) was not run on the final commit before it
+landed. The damaged copies of the hand-off views other than
+``lib_hold_early`` were not run again after its mend, which changed only
+that case. The design was not laid out again after the own checks were
+mended, since neither mend changed the design, and the root buffers of
+``clk_core`` stay 8.23 ps of wire from the clock pin at FF.

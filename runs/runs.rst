@@ -42,6 +42,7 @@ Run  Stage reached                     WNS (ps)     TNS (ps)   Hold       Overfl
 21b  sign-off of run 21, own checks    +22.5 (7)    0          +6.2 (7)   not run   0             8,414  run21_mended_rtl.rst
 22   make eco, purge and CTRL mended   -5.29 (8)    -67.23     +6.0 (8)   0         0             8,481  run22_purge_ctrl.rst
 23   make eco, ECO setup round         +6.47 (8)    0          +6.9 (8)   0         0             8,482  run22_purge_ctrl.rst
+23b  sign-off of run 23, own checks    +6.5 (7)     0          +6.9 (7)   not run   0             8,342  run22_purge_ctrl.rst
 ===  ================================  ===========  =========  =========  ========  ============  =====  ==========
 
 (1) Synthesis timing without wires.
@@ -69,6 +70,7 @@ them too. Run 21's area at global route includes its 172 um2 of spare
 cells, and its figures come from the final report before the ECO. Run
 21b is run 21's layout signed off again after the own checks were mended,
 with sign-off's figures and its area, the 172 um2 of spare cells included.
+Run 23b is run 23's layout signed off, with its 174 um2 of spare cells.
 
 (8) The final report after the ECO, both corners loaded, and the ECO's hold
 at FF on the extracted design (run 22: no endpoint below 6 ps). Area is

@@ -19,27 +19,27 @@ Release 1.0's commit holds the design, its flow and its sign-off, but not the in
 
 ## Targets and results
 
-The targets of the specification are listed below against release 1.0 (run 15), release 1.1 (closure run 18, whose databases and figures the release run 19 repeated byte for byte) and main at the mended RTL (flow run 21 and its sign-off at commit `6642404`).
+The targets of the specification are listed below against release 1.0 (run 15), release 1.1 (closure run 18, whose databases and figures the release run 19 repeated byte for byte) and main at the mended RTL of commit `2d82f0b` (flow run 23 and its sign-off).
 
-| Target | Limit | 1.0, run 15 | 1.1, runs 18 and 19 | Main, run 21 |
+| Target | Limit | 1.0, run 15 | 1.1, runs 18 and 19 | Main, run 23 |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps | met, worst setup slack +13.4 ps (`key_valid` to `u_keys.staging`), also at TT and FF | met, worst setup slack +22.5 ps (`pg_axis_tready` to `u_tx`), also at TT and FF |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps | met, worst setup slack +2.8 ps | met, worst setup slack +13.4 ps (`key_valid` to `u_keys.staging`), also at TT and FF | met, worst setup slack +6.5 ps (`u_forward.slot_cycle` to `u_forward.next_key`), also at TT and FF |
 | Fabric clock | 2.5 ns | met at every corner | met at every corner | met at every corner |
-| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold met at FF | setup +4.66 ns at SS, hold +6.6 ps at FF | setup +4.64 ns at SS, hold +6.2 ps at FF |
-| Hold at FF | 0 | +5.4 ps | +6.6 ps in both modes (`u_keys` to `u_forward`) | +6.2 ps in both modes |
-| Slew, capacitance, fanout | Liberty's | met after the ECO (4 cells, 12 nets routed again) | met; the ECO had no slew or load to repair and buffered 2 hold endpoints (4 nets routed again) | met; the ECO buffered one net for slew and one hold endpoint |
+| Scan shift clock | 10 ns | setup +4.65 ns at SS, hold met at FF | setup +4.66 ns at SS, hold +6.6 ps at FF | setup +4.64 ns at SS, hold +6.9 ps at FF |
+| Hold at FF | 0 | +5.4 ps | +6.6 ps in both modes (`u_keys` to `u_forward`) | +6.9 ps in both modes |
+| Slew, capacitance, fanout | Liberty's | met after the ECO (4 cells, 12 nets routed again) | met; the ECO had no slew or load to repair and buffered 2 hold endpoints (4 nets routed again) | met; the ECO added 4 buffers for slew and load and swapped one cell to SLVT for setup |
 | Port budgets, drivers, loads, derates | specification's | met in both modes | met in both modes | met in both modes |
 | Cycles per data unit, steady state | at most 4,200 | 4,128 (`FIGURE unit_cycles`) | 4,128 | 4,128 |
 | Header to both slots' keys registered | at most 6 cycles | 5 cycles (RTL assertion, model) | 5 cycles | 5 cycles |
 | Scan chains | 8, within 5% | 8 chains of 894 flip-flops, shifted in simulation of the final netlist | 8 chains of 894 flip-flops, ordered by clock leaf, shifted in simulation of the final netlist | 8 chains of 894 or 895 flip-flops, ordered by clock leaf, shifted in simulation of the final netlist |
-| Outline | 1.25:1, 53% of the core less the keep-out, die at most 35,030 um2 | die 209.25 x 167.40 um (35,028 um2), 52.5% at placement | same outline and placement | same outline and floorplan, 83 spare groups added after global placement |
+| Outline | 1.25:1, 53% of the core less the keep-out, die at most 35,030 um2 | die 209.25 x 167.40 um (35,028 um2), 52.5% at placement | same outline and placement | same outline and floorplan, 84 spare groups added after global placement |
 | South-east keep-out | no cells, macros or M1 to M3 | clean on the placed and routed design | clean on the placed and routed design | clean on the placed and routed design |
 | Pin edges, macro orientation, signal layers | specification's | clean, signals on M2 to M7 | clean, signals on M2 to M7 | clean, signals on M2 to M7 |
-| SLVT share | at most 28% of instances | 0.16% | 0.17% | 0.14% |
-| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% of 0.70 V | VDD 1.57%, VSS 1.77% of 0.70 V | VDD 1.74%, VSS 1.37% of 0.70 V |
+| SLVT share | at most 28% of instances | 0.16% | 0.17% | 0.15% |
+| Static IR drop | at most 3% per rail | VDD 1.58%, VSS 1.77% of 0.70 V | VDD 1.57%, VSS 1.77% of 0.70 V | VDD 1.58%, VSS 1.27% of 0.70 V |
 | DRC and LVS | no class of error beyond a stock block's | both pass | both pass | both pass |
 | 256x128 instances | none | none in any netlist or database | none in any netlist or database | none in any netlist or database |
-| Synthesized cells | at most 80,000 | 65,853 | 65,853 | 64,714 |
+| Synthesized cells | at most 80,000 | 65,853 | 65,853 | 64,901 |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.81% | lines 100%, branches 99.81% | lines 100%, branches 99.81% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% of 30, 95% of 20 in control | 100% of 30, 95% of 20 in control | 100% of 30, 95% of 20 in control |
 
@@ -69,7 +69,7 @@ Main also holds what was built towards release 1.2. None of it has been released
 
 - Spare cells: groups of 16 cells (84 groups and 173.9 um2 in run 23), placed after global placement where the logic lies and outside the keep-out, the macro halos and the pin-edge channels, with every input tied low and every output open (specification, section 11.11). `make spare-check` measures them on the final database, and `make handoff` lists them.
 - Early Liberty models: `rkm_mover_ss_early.lib` and `rkm_mover_ff_early.lib` beside the late ones, read with `read_liberty -min` for hold, and the chip's hold margin at each input derived from the block's own timing (integration notes, section 2).
-- The inputs' hold margins for timing with the Liberty views include the extra delay that the views give a chip driver by lumping the pin's capacitance on it (integration notes, section 2), and each output's model tables are timed at their own points.
+- The inputs' hold margins for timing with the Liberty views include the extra delay that the views give a chip driver by lumping the pin's capacitance on it, each output has a hold margin of its launch clock for the same delay on the clock pin (integration notes, section 2), and each output's model tables are timed at their own points.
 - The hold stage after routing times setup at SS on what it buffers and stops the build where a buffered path would fall below 5 ps of setup (specification, section 11.8).
 - The ECO repairs setup at both corners on the extracted wires after its slew rounds, while the worst slack is below 5 ps, by resizing and buffering only, and routes the changed nets again as the other rounds do (specification, section 11.8).
 - The ECO's held-net routing blocks the corner that a routed net broke against a held one instead of taking the held net up, unless the corner lies at the held net's pin access, and a pass that leaves a violation with no net to take up is followed by one whose router runs into its stubborn tiles (specification, section 11.8).
@@ -78,7 +78,7 @@ Not built are the metal-only ECO stage with its trial of at least 40 spares and 
 
 ## Status
 
-Main at the RTL of commit `2d82f0b` is **not signed off**. Flow run 22 laid it out and missed setup at SS by 5.3 ps after routing, and flow run 23 laid it out again with a setup round in the ECO, which reached +6.47 ps in the flow's final report (runs/run22_purge_ctrl.rst). The sign-off of run 23 had not ended when this was written. Flow run 21 and its sign-off (runs/run21_mended_rtl.rst) are of the RTL before `2d82f0b`.
+Main at the RTL of commit `2d82f0b` is **signed off** and not released. Flow run 22 laid it out and missed setup at SS by 5.3 ps after routing, and flow run 23 laid it out again with a setup round in the ECO (runs/run22_purge_ctrl.rst). `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on run 23's build at commit `e10a2aa` gave SIGNOFF PASS with 28 checks passed (antenna, rebuilt, levels, faults, record and lock not applicable) and renewed runs/signoff.csv, but two own checks failed on scripts that had not followed the layout: the hold stage's refusal case found nothing to buffer, and the hand-off check had no hold margin for the outputs. Both were mended at commit `671f811`, without a change to the design or the flow. At that commit `signoff run signoff/rkm_mover.toml -j 3 --record` on the same build gave SIGNOFF PASS again with the same 28 checks and the same runs/signoff.csv, in 159 minutes, and the own checks of `make signoff`, run one by one on the same build, all passed but one damaged copy of the hand-off views, whose edit a second hold edge hid. That case was mended at commit `d3f75e0` and passed when run again alone. The design is therefore signed off on run 23, with every own check passed at `671f811` or, for that case, at `d3f75e0`. No ECO script or metal change of an earlier layout exists outside the flow's own ECO stage, which runs in every layout.
 
 Release 1.1 (`d705772`, release run 19, runs/run19_release.rst) stays the latest release, and it and release 1.0 (`cae234b`) stay buildable from their commits. Both hold the RTL defects above. No release run has been made of main.
 
@@ -91,9 +91,9 @@ The items below are known and open.
 - The detailed route took 75 minutes in run 21, 87 in run 22 and 76 in run 23, all at 13 or 14 threads, against 43 in run 18. The cause was not looked into.
 - The global route estimated run 22's worst setup path, from `key_valid` through a buffer with 102 loads to `u_keys.staging`, at +5.2 ps, and after detailed routing it read -5.3 ps. The flow repairs setup at global route to a 5 ps margin, which that error exceeds, and the ECO's setup round now repairs such misses on the extracted wires (specification, section 11.8).
 - A timing session in shift mode with `scan_en` held at 1 disables one arc of each engine's clock gate, so 2,861 scan inputs have no hold check in the project's own shift sessions (`make hold-estimate`). Sign-off times them, and the hold stage times every scan input in the functional view with `scan_en` free.
-- Two control mutants survive the mutants check. The response load condition in `rkm_ahb_regs` cannot be shown by the testbench, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The reset value of `framing_error_before` in `rkm_tag_unit` stuck at 1 changes nothing at the ports, because the only term that reads it also needs an outstanding purge, and none can be accepted before the sweep after the reset ends. That argument has not been proved by a tool.
-- The Liberty views come in late and early pairs for setup and hold. Their setup and hold arcs carry no derate and no clock-port driver, and they lump each input's capacitance on the chip's driver, so hold at the block's inputs from the views needs a margin at the chip. `make handoff-check` derives it per input from the block's own timing and the drivers' delay into the lumped loads, and writes it beside the views. On run 21 the largest margin at FF without derates is 5.05 ps on `clk_core`, 3.41 ps of it from `key_last`, whose input buffer is placed 77 um from its pin. The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
-- The landing test takes 26 to 69 minutes, over the 20-minute aim (see below). `.ci/run` with an empty home folder passed on commit `6642404` in 67 minutes, beside the own checks of run 21's second sign-off.
+- One control mutant survives the mutants check of run 23's sign-off, and the reset value of `framing_error_before` stuck at 1, which survived earlier sign-offs, was caught there by `test=ahb`. The response load condition in `rkm_ahb_regs` cannot be shown by the testbench, and `make prove-response` proves it equal to the design at the AHB outputs for every master, under the clock ratio, the reset minimum lengths and a core answer within 13 clk_fabric edges, a bound that comes from the specification's analysis (section 8.3) and is not itself proved. The argument of earlier releases that the `framing_error_before` mutant changes nothing at the ports was never proved by a tool, and the catch shows that it does not hold for the mended RTL.
+- The Liberty views come in late and early pairs for setup and hold. Their arcs carry no derate and no clock-port driver, and they lump each pin's capacitance on the chip's driver, the clock pins' included, so hold from the views needs a margin at the chip at the inputs and at the outputs. `make handoff-check` derives both from the block's own timing and the drivers' delay into the lumped loads, and writes them beside the views. On run 23 the largest input margin at FF without derates is 4.06 ps on `clk_core`, 2.57 ps of it from the lumped load of `key_data[35]`, and `clk_core`'s output margin is 2.69 ps at FF, because its root buffers are placed 8.23 ps of wire from the clock pin (integration notes, section 2). The rule holds only for the specification's `BUFx4_ASAP7_75t_L` clock drivers.
+- The landing test takes 26 to 69 minutes, over the 20-minute aim (see below). `.ci/run` with an empty home folder passed on commit `6642404` in 67 minutes, beside the own checks of run 21's second sign-off, and the landing before this change passed its CI in 68 minutes. It was not run on the final commit before it landed.
 
 RTL freeze is declared at commit `2d82f0b`, the last commit that changed `rtl/`.
 
@@ -146,7 +146,7 @@ The steps of the landing test were timed one by one on a clean checkout of commi
 | `make eco` | slew and capacitance repair at both corners, then hold repair at FF, refused where it leaves a buffered path below 5 ps of setup at SS, on the extracted routed database, written as the flow's `eco` variant with its own GDS |
 | `make eco-hold-refusal` | the hold stage run again with a 10 ps hold margin and a 500 ps setup margin, whose repair it must refuse |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the resolved SDC of each mode under `build/handoff/` |
-| `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, the hold margins of the inputs written beside the views, and the check failing on bad copies of the views |
+| `make handoff-check` | the views read back, the Liberty arcs against the netlist's timing at SS and FF, the hold margins of the inputs and outputs written beside the views, and the check failing on bad copies of the views |
 | `make signoff` | everything above, the full sign-off and the own checks |
 | `make place-report`, `make picture` | placed timing report and layout picture |
 | `make floorplan-check`, `make final-floorplan-check`, `make place-check`, `make check-faults` | floorplan, layer and placement targets, and each check failing on its bad inputs |
